@@ -1,0 +1,676 @@
+Jobfish-QM design specification
+===============================
+
+Jobfish-QM is the queue manager of one of the four pipes of a 12.8 Tbps
+switch, built in ASAP7 for an 800 MHz core clock. It keeps 256 queues of
+256-byte cells as linked lists of eight-slot blocks in a buffer of 16,384
+cells, and it holds only the cells' addresses and descriptors. Ingress
+writes the payload at the address an enqueue returns, and payload read
+fetches it at the address a dequeue returns. The design is one flat level,
+``qm``, with the parameters ``HEAD_ENTRIES = 16`` and ``TAIL_ENTRIES = 16``.
+What is seen at its ports and registers is specified in the Jobfish-QM
+interface.
+
+The organisation follows the hybrid packet buffers of the references. Queue
+bodies lie in banked memory, while small caches hold the tail block that is
+being filled and the head block that is being drained of each active queue
+(A DRAM/SRAM Memory Scheme for Fast Packet Buffers, section 3, and Designing
+Packet Buffers in High-Bandwidth Switches and Routers, section II). Here the
+banked memory is on-die SRAM, so the caches hide a bank's latency and
+conflicts rather than DRAM access time.
+
+Data structures
+---------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 12 70
+
+   * - Item
+     - Size
+     - Layout
+   * - block
+     - 11 bits
+     - ``{bank[2:0], row[7:0]}``, 2,048 blocks in eight banks of 256
+   * - cell address
+     - 14 bits
+     - ``{block, slot[2:0]}``
+   * - slot entry
+     - 16 bits
+     - length[7:0] (bytes minus one), sop, eop, flags[3:0], parity[1:0]
+   * - slot row
+     - 128 bits
+     - the eight slot entries of one block, always written whole
+   * - descriptor
+     - 32 bits
+     - next[10:0], fill[3:0], queue[7:0], closed, spare[1:0], check[5:0]
+   * - tail word
+     - 64 bits
+     - valid, open block, fill of the open block, enqueue count[15:0]
+   * - head word
+     - 64 bits
+     - valid, head block, head slot, dequeue count[15:0]
+
+The sizes follow from the buffer. 16,384 cells in blocks of eight give 2,048
+blocks, which eight banks of 256 rows hold. One slot row of 8 x 16 bits is
+one 128-bit word, so each bank has a 256x128 slot memory. The descriptor has
+26 data bits, and a Hamming (32,26) code with overall parity adds six check
+bits, so each bank has a 256x32 descriptor memory. Each queue has a tail
+word and a head word, 512 words of 64 bits in all, held in four 128x64
+two-port memories interleaved on ``queue[1:0]`` with the word address
+``{head, queue[7:2]}``.
+
+A block is open while the tail side fills it and closed once its descriptor
+has ``closed = 1`` with its fill (1 to 8) and the next block. Its slot row is
+written whole, when the block closes and also when the tail cache evicts it
+still open. In that case the row is read back and merged on the queue's next
+miss. The next block is allocated when a block closes, so every chain ends
+in one allocated, open block, which is the queue's tail. Free blocks are
+chained through their descriptors in one free list per bank, with
+``closed = 0``.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 22 60
+
+   * - Unit
+     - Module
+     - Job
+   * - enqueue pipelines
+     - ``qm_enqueue`` x2
+     - register the request, look up the tail cache, assign the slot, return
+       the cell address
+   * - tail block cache
+     - ``qm_tail_cache``
+     - 16 open blocks, fully associative on the queue. Fills a slot row,
+       closes it when full or on request from the head side, and writes it
+       back still open on eviction
+   * - block allocator
+     - ``qm_allocator``
+     - per-bank free lists with two ready blocks per bank in registers, a
+       random choice among idle banks, release of consumed blocks, and the
+       chaining of all descriptors after reset
+   * - banks and crossbar
+     - ``qm_bank`` x8, ``qm_crossbar``
+     - each bank owns one slot and one descriptor memory, arbitrates its
+       requesters, and encodes and checks the code and parity
+   * - head block cache
+     - ``qm_head_cache``
+     - 16 active queues, fully associative. Holds the current block and the
+       prefetched next block, rows and descriptors, per entry
+   * - dequeue pipelines
+     - ``qm_dequeue`` x2
+     - register the request, look up the head cache, advance the head
+       index, read the slot, return the response
+   * - queue state
+     - ``qm_queue_state``
+     - the four two-port memories. Written back on eviction, read on a
+       miss, cleared during initialisation
+   * - events
+     - ``qm_events``
+     - queue-empty events to the scheduler
+   * - register port
+     - ``qm_csr``, ``qm_csr_core``
+     - the reg_clk side of the port, the handshake to the core side,
+       configuration, counters and error injection
+   * - wrappers
+     - ``qm_sram_*``, ``qm_clock_gate``, ``qm_sync``, ``qm_reset_sync``
+     - every memory, clock gate, synchroniser and reset synchroniser stands
+       behind one
+
+The bank of a new block is drawn at random among idle banks, which are the
+banks that have a ready free block and no allocation granted in the cycle.
+Banks other than that of the queue's current tail block are preferred, so
+consecutive blocks of a queue usually lie in different banks (A DRAM/SRAM
+Memory Scheme for Fast Packet Buffers, section 5). The preference yields
+when only the tail's own bank has a free block, because a close must never
+wait for a bank that has none.
+
+Bank requesters are served in a fixed order: writes from the tail side,
+reads from the head side, reads from the tail side, and the allocator.
+During initialisation only the allocator runs.
+
+Visibility between the caches
+-----------------------------
+
+The head side may enter a block only once it is closed. All that the tail
+side tells the head side travels in one ordered stream without
+back-pressure, and within a cycle its lanes are ordered as two closes, one
+answer and two notices.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Message
+     - Meaning
+   * - close
+     - block B of queue Q is closed with its fill and its successor. Sent in
+       the cycle in which the bank grants the write of row and descriptor,
+       so a later read sees both
+   * - notice
+     - one or two cells were appended to Q. Sent no later than the cycle in
+       which the cell address leaves the enqueue port
+   * - answer FIRST
+     - B is Q's first block. The head word {valid, B, slot 0} is already
+       written, and no close of B has been sent yet
+   * - answer NO_CELL
+     - reply to an early-close request for B, which is Q's open block and
+       empty
+   * - answer COUNT
+     - reply to a count request, giving Q's enqueue count including every
+       notice sent so far, and Q's open block
+
+The head side sends two kinds of request, one at a time and held until
+taken. An early-close request names the block that a head entry is waiting
+for. The tail side closes the block if it is still the queue's open block
+and holds a cell, answers NO_CELL if it is open and empty, and sends nothing
+if it has already closed it, since that close is then ahead in the stream. A
+count request follows every head-cache fill after a miss, so that no notice
+falls between the head word that was read and the count. Both requests are
+served on the queue's tail-cache entry, which orders the answer with the
+queue's own notices and closes.
+
+Two further rules were fixed between the units. A head entry never writes
+back a head word while it holds no valid head block, because the tail side
+may have written the queue's first head word in the meantime. A dequeue taken
+in the cycle after a cell's address has left its port must find the cell,
+which the notice rule above guarantees.
+
+The protocol is checked with two Murphi models at the smallest size at which
+requests collide: two queues, two banks of two blocks, two-entry caches and
+one enqueue in flight. The message model covers closes, announcements,
+prefetch, early closes, eviction with write-back and read-back, a head fill
+racing a close, a queue's first block, the bank preference and the reserve
+at a full buffer. The cycle-level model follows the head cache, the prefetch
+and both dequeue ports edge by edge. Neither model has been run yet.
+
+Full buffer and reserve
+-----------------------
+
+Enqueues that need a new block, which are the enqueue that fills a block and
+the first enqueue of a queue, are held once the free count falls to the
+reserve of R blocks. Only early closes draw on the reserve. An early close
+follows a block that holds at least one cell, and that block is released
+once its cells are dequeued, so one early close at a time keeps the dequeue
+side moving and a full buffer never stops dequeues.
+
+The reserve must cover the enqueues already past the ready decision. At most
+two blocks are allocated for enqueues per cycle, one per port, because two
+cells of one queue in a cycle close at most one block. If D cycles pass
+between the free count reaching R and the last enqueue that was let in
+taking its block, the reserve must hold 2D blocks for them and one for an
+early close. The RTL fixes D and R. The provisional value is R = 8, which
+allows D = 3 with one block to spare. The capacity that follows from R is
+derived in the Jobfish-QM interface, section Full buffer.
+
+Pipelines and latency
+---------------------
+
+Edges are counted from the edge that takes the request (edge 0). A response
+at edge n is sampled by the receiver at edge n, from a register loaded at
+edge n-1.
+
+.. list-table:: Dequeue on a head-cache hit
+   :header-rows: 1
+   :widths: 12 88
+
+   * - Edge
+     - Register loaded
+   * - 0
+     - input register at the notch edge
+   * - 1
+     - lookup, and the prefetch of the successor when this request enters a
+       block
+   * - 2
+     - head-index update
+   * - 3
+     - slot read from the entry and parity check
+   * - 4
+     - transport towards the east edge
+   * - 5
+     - output register, and the queue-empty event
+   * - 6
+     - response sampled by payload read
+
+The head-index update is a one-cycle loop per entry that adds 0, 1 or 2, so
+both ports can take consecutive cells of one queue in the same cycle, also
+across the boundary into the prefetched block. This loop spans both dequeue
+ports and is expected to be the tightest path of the design. A miss, or a cell that is not
+yet in a closed block, holds both dequeue ports until it is served.
+Requests that came in behind the registered ready wait in skid buffers, and
+responses leave each port in request order.
+
+.. list-table:: Prefetch, edges counted from the request that enters block P
+   :header-rows: 1
+   :widths: 12 88
+
+   * - Edge
+     - Step
+   * - 1
+     - successor S issued from the lookup stage into the issue register
+   * - 2
+     - S's address in the slot and descriptor memories' own input
+       registers, driven straight from the bank arbiter
+   * - 3
+     - row and descriptor in the return register at the head cache
+   * - 4
+     - code checked, row and descriptor written into the entry
+   * - 5
+     - lookup of the first pair that enters S (taken at edge 4)
+
+A block of eight cells lasts four cycles at two dequeues per cycle, so the
+pair that enters S is taken at edge 4 and looks S up at edge 5. The prefetch
+lands one cycle earlier, and a bank conflict of one cycle costs nothing. A
+separate bank request register would make the prefetch land at edge 5 and
+stall both ports once per block, which gives 1.6 cells per cycle instead of
+two.
+
+.. list-table:: Enqueue on a tail-cache hit
+   :header-rows: 1
+   :widths: 12 88
+
+   * - Edge
+     - Register loaded
+   * - 0
+     - input register at the west edge
+   * - 1
+     - tail-cache lookup
+   * - 2
+     - slot assigned, fill updated, cell address in the output register
+   * - 3
+     - cell address sampled by ingress
+
+A miss evicts an entry, writing its row back still open, and reads the
+queue's tail word and open row through a miss queue. The miss queue absorbs
+two misses per cycle while their queues fall in different state memories
+and their rows in different banks. The sustained rate is two enqueues and
+two dequeues per cycle while the scheduler rotates among no more queues than
+the head cache holds, with ingress spread at random over all 256 queues. The
+workload run measures it, and its figures are not yet measured.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 20 8 18 32
+
+   * - Memory
+     - Kit cell
+     - Count
+     - Size (um)
+     - Instances
+   * - slot, 256x128
+     - ``fakeram_256x128``
+     - 8
+     - 16.72 x 84.0
+     - ``u_bank[b].u_slot_ram``
+   * - descriptor, 256x32
+     - ``fakeram7_256x32``
+     - 8
+     - 8.36 x 42.0
+     - ``u_bank[b].u_desc_ram``
+   * - queue state, 128x64, two-port
+     - ``fakeregfile_128x64``
+     - 4
+     - 8.36 x 33.6
+     - ``u_state[s]``, the queues with ``queue[1:0] = s``
+
+The memories cover 8 x 1,404.5 + 8 x 351.1 + 4 x 280.9 = 15,168 um2. The
+kit's memory views are typical-only, so every memory figure in this document
+is an estimate. The kit's Liberty files also charge each memory about 2.3 mW
+of clock and leakage power, while the requirements give each whole memory's
+power (2.5 mW for a slot memory, 1.0 mW for the others). The flow therefore
+builds run-time copies of the memory views without power groups, and
+sign-off adds the requirements' figures. The project keeps its own
+simulation model of the two-port memory.
+
+Floorplan
+---------
+
+The outline is a rectangle of 2:1, long side east-west, with its north-east
+quarter removed for the egress scheduler. Its size follows from the cell
+area and the starting utilisation of 52%.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Item
+     - Figure
+   * - scan flops, 12,000 at 0.3645 um2 (SDFHx1, LVT)
+     - 4,374 um2
+   * - other cells, 38,000 at about 0.09 um2
+     - 3,420 um2
+   * - standard cells
+     - about 7,800 um2
+   * - memories
+     - 15,168 um2
+   * - core area at 52%, (7,800 + 15,168) / 0.52
+     - 44,170 um2
+   * - L-shape of 3/4 of a box of 2a x a, so 1.5 a\ :sup:`2` = 44,170
+     - a = 171.6 um
+   * - bounding box
+     - 343.2 x 171.6 um
+   * - notch, and the height of each leg
+     - 171.6 x 85.8 um, 85.8 um
+
+The first estimate of 12,000 flops rests mostly on the caches. A head entry
+holds about 330 bits (two rows of 128 bits, two blocks, fills, the head
+index and two counts), so the head cache holds about 5,300 flops. A tail
+entry holds about 170 bits, so the tail cache holds about 2,700. Port
+registers, return registers, skid buffers, the miss queue, the allocator's
+ready blocks and the counters make up the rest. The first synthesis replaces
+all these figures.
+
+Coordinates start at the south-west corner. The notch spans x from 171.6 to
+343.2 um and y from 85.8 to 171.6 um.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Region
+     - Contents
+   * - west edge, both quarters
+     - enqueue pins and registers, both enqueue pipelines, the tail cache,
+       and the four queue-state memories, whose common users are tail misses
+   * - north-west quarter
+     - banks 0 to 3. Four slot memories flush with the north edge in two
+       mirrored pairs facing a logic channel, with their descriptor memories
+       stacked beside them
+   * - south-west quarter
+     - allocator, crossbar centre, head cache and dequeue pipelines against
+       the notch corner, register port at the south edge
+   * - south leg, east of the corner
+     - banks 4 to 7 in the same arrangement, standing the leg's full height
+   * - east end
+     - response transport and output registers at the east edge
+
+A bank group of four slot memories and four descriptor memories, stacked in
+pairs, is 4 x 16.72 + 2 x 8.36 = 83.6 um wide and 84 um tall. It fits a
+quarter of 171.6 x 85.8 um with 88 um of width left for channels and logic.
+In the south leg the 84 um slot memories leave only 1.8 um of the leg's
+height, so no cell row runs above or below them. The memories keep R0 or
+MY, because a turned memory would put its M4 pins and supply stripes across
+the layer's preferred direction.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 14 30
+
+   * - Edge
+     - Ports
+     - Pins
+     - Length (um)
+   * - west
+     - enqueue
+     - 78
+     - 171.6
+   * - notch, facing west
+     - dequeue requests and readies
+     - 20
+     - 85.8
+   * - notch, facing south
+     - queue events
+     - 18
+     - 171.6
+   * - east
+     - dequeue responses
+     - 78
+     - 85.8
+   * - south
+     - register port, clocks, resets, scan
+     - 99
+     - 343.2
+
+The densest edge is the east end with 78 pins on 85.8 um, about 1.1 um per
+pin against an M4 pitch of 48 nm. The dequeue pins sit close to the notch
+corner. A prefetch crosses the corner to either bank group and back, which
+is why it has its own four-cycle pipeline. Logic between the bank groups
+crosses over the memories on M5 to M7, which the memories leave free, or
+runs through the channels, which hold the repeaters. The clock enters at the
+south edge below the corner. If the first placement shows the east bank
+group cutting the south leg too hard, the group moves east and the response
+stage moves into its channels.
+
+Power grid
+----------
+
+Signals route on M1 to M7 and power uses M8 and M9. The grid is an M8 and M9
+mesh over the whole L, joined to the M1 and M2 rails by via stacks and to
+each memory's M4 stripes by short straps. The static drop budget is 3% of
+0.63 V, which is 18.9 mV per rail. The design is flat, so the whole budget
+belongs to this level.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Item
+     - Figure
+   * - standard cells at SS (estimate)
+     - 45 mW
+   * - memories, 8 x 2.5 mW + 12 x 1.0 mW
+     - 32 mW
+   * - total, and current at 0.63 V
+     - 77 mW, 122 mA
+   * - feed points per rail on M9 at a 50 um pitch, 44,170 / 2,500
+     - about 18
+   * - average current per feed point
+     - 6.9 mA
+
+The drop is judged at SS with the requirements' memory powers, with the feed
+points at an assumed 50 um bump pitch on M9, since a feed along every strap
+would show no drop at all. Sign-off's power and IR checks are not yet
+run.
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 34 50
+
+   * - Clock
+     - Period
+     - Domain
+   * - ``core_clk``
+     - 1.25 ns (func), 10 ns (shift)
+     - everything but the register port's outer side
+   * - ``reg_clk``
+     - 10 ns, asynchronous (func), timed with core_clk (shift)
+     - register port capture and answer
+
+The modes are func, the main mode, and shift (``scan_en = 1``). Timing uses
+the kit's SS, TT and FF corners with 5% derates, 10% on the typical-only
+memory views, and 35 ps setup and 8 ps hold uncertainty.
+
+Each reset is asserted asynchronously at its port and released through a
+two-flop reset synchroniser in its own domain. Every other flop takes it as
+a synchronous reset, because no ASAP7 scan flop has an asynchronous reset.
+Each ready is also forced low by its domain's synchronised reset, whose
+assertion is asynchronous, so no transfer is taken in the cycle a reset
+arrives. After a core reset, the allocator chains the eight free lists in
+256 cycles, one descriptor write per bank per cycle, and the queue state
+clears its 512 words in 128 cycles, all four memories in parallel. The
+readies rise once both are done.
+
+The register port crosses the domains with a four-phase handshake. The
+request crosses to core_clk through a two-flop synchroniser, and the core
+side takes address and data into its own register in the cycle the
+synchronised request rises. The acknowledge and the core's readiness come
+back through two-flop synchronisers. While the core is in reset or
+initialising, the reg_clk side answers each request itself with
+``csr_error``, so a request never hangs and never returns half-cleared data.
+After a register-port reset, the reg_clk side starts no request until it has
+seen the core's acknowledge of a dropped request fall.
+
+Scan and clock gating
+---------------------
+
+Full scan uses eight balanced chains, stitched by location after the first
+global placement. With about 12,000 flops a chain holds about 1,500 flops,
+so a load takes 1,500 shift cycles, 15 us at 100 MHz. The few reg_clk flops
+end one chain behind a lockup latch. Clock gates (ICG, with SE on
+``scan_en``) sit on each cache entry's write, on the queue-state writes and
+on the counter banks.
+
+Budgets
+-------
+
+Cells by unit
+~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 24 30
+
+   * - Unit
+     - Planned cells
+     - First synthesis
+   * - head cache (HEAD_ENTRIES = 16)
+     - 17,000
+     - not yet measured
+   * - tail cache
+     - 9,000
+     - not yet measured
+   * - banks and crossbar
+     - 10,000
+     - not yet measured
+   * - dequeue pipelines
+     - 2,500
+     - not yet measured
+   * - enqueue pipelines
+     - 2,000
+     - not yet measured
+   * - allocator
+     - 2,000
+     - not yet measured
+   * - queue state
+     - 2,000
+     - not yet measured
+   * - events, register port and counters
+     - 3,000
+     - not yet measured
+   * - clock gates
+     - 500
+     - not yet measured
+   * - total
+     - 48,000
+     - not yet measured
+
+The head cache moves the size most, about 1,000 cells per entry. The
+accepted range of 8 to 24 entries spans about 40,000 to 56,000 cells, and
+the entry count is settled after the first synthesis.
+
+Core clock
+~~~~~~~~~~
+
+The flop figures are those of the LVT scan flop at SS with a 20 ps input
+slew and about 3 fF of load. The memory figures are typical-only, with 10%
+added, and are estimates.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Item
+     - Figure
+   * - period, less 35 ps setup uncertainty
+     - 1,250 - 35 = 1,215 ps
+   * - flop clock to output, flop setup
+     - 70 ps, 25 ps
+   * - memory clock to output, 218 ps plus 10% (estimate)
+     - 240 ps
+   * - memory setup (estimate)
+     - 50 ps
+   * - flop to flop, logic and wire at 5% derate, (1,215 - 25) / 1.05 - 70
+     - 1,063 ps
+   * - memory output to flop, (1,215 - 25 - 240) / 1.05
+     - 905 ps
+   * - flop to memory input, (1,215 - 50) / 1.05 - 70
+     - 1,040 ps
+
+A NAND2 stage with a fan-out of four takes about 25 ps at SS, so a
+flop-to-flop path holds about 40 such stages before wire. The head-index
+loop, which decodes the 16-way lookup result, adds 0, 1 or 2 across both
+ports and compares with the fill, has to fit there. The prefetch return path
+leaves 905 ps for the crossbar multiplexer and the wire across the corner.
+
+The port budgets leave the following time inside the block, with the same
+derate and flop figures.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 40
+
+   * - Port group
+     - Outside
+     - Inside
+   * - enqueue inputs
+     - 500 ps
+     - (1,215 - 500 - 25) / 1.05 = 657 ps
+   * - enqueue outputs
+     - 500 ps
+     - (1,215 - 500) / 1.05 - 70 = 611 ps
+   * - dequeue requests
+     - 440 ps
+     - (1,215 - 440 - 25) / 1.05 = 714 ps
+   * - dequeue readies and events
+     - 440 ps
+     - (1,215 - 440) / 1.05 - 70 = 668 ps
+   * - dequeue responses
+     - 680 ps
+     - (1,215 - 680) / 1.05 - 70 = 440 ps
+
+Every port is registered at its edge, so these paths hold only wire and
+buffers between pin and register. The response path has the least time,
+which is why the response output registers sit at the east edge.
+
+Threshold voltage
+~~~~~~~~~~~~~~~~~
+
+Flops and the clock tree use LVT. SLVT is used only where timing repair
+needs it, and at most 28% of cells may be SLVT. No x1 SLVT flop is used,
+because the kit update bans it.
+
+Static IR drop
+~~~~~~~~~~~~~~
+
+The limit is 18.9 mV per rail, from the power figures above.
+
+ECO
+~~~
+
+After sign-off a kit update bans AOI and OAI cells with three-input stacks
+and the x1 SLVT flops, and raises wire capacitance by 10% on M1 to M4 and by
+5% on M5 to M7. A script derives both from the installed kit at build time.
+The ECO may change at most 6% of the standard-cell instances, which is about
+3,000 of 50,000. Each banned cell costs at least two changed instances (an
+AOI31 becomes an AND3 and a NOR2), so 3% of banned cells would spend the
+whole allowance. The frozen design therefore keeps three-stack AOI and OAI
+cells at 1% of instances or fewer, which costs at most 1,000 changes (2%),
+and uses no x1 SLVT flop. That leaves about 2,000 changes for timing repair.
+The capacitance rise slows a 20-stage path by about 30 to 40 ps, so the
+frozen design is also timed with the updated capacitance from the first
+full pass on, and closure keeps positive slack there. Spare cells are
+placed. The cell-mix check and the updated-capacitance timing run are not
+yet run.
+
+Verification
+------------
+
+The interface specification and the Python reference model at the ports
+come before the RTL. The model takes the cell addresses that the design
+returns and checks them, the order and fields of every dequeue, the empty
+answers, the queue-empty events, the error statuses, the capacity rule and
+the register map. The self-checking testbench is written from the interface
+specification, with at most twelve runs under 40 s together. The runs that
+cover each design-review finding are listed in the Jobfish-QM design review.
+None of the testbench runs, the Murphi models or the sign-off runs has been
+run yet.
