@@ -1,0 +1,2213 @@
+`timescale 1ns / 1ps
+
+module qm_tb;
+
+  localparam int QUEUES = 256;
+  localparam int BLOCKS = 2048;
+  localparam int HEAD_ENTRIES = 16;
+  localparam int RESERVE = 8;
+  localparam int HIT_ENQUEUE_EDGES = 3;
+  localparam int HIT_DEQUEUE_EDGES = 6;
+  localparam int CSR_ACK_LIMIT = 16;
+
+  localparam logic [1:0] STATUS_CELL = 2'd0;
+  localparam logic [1:0] STATUS_EMPTY = 2'd1;
+  localparam logic [1:0] STATUS_PARITY = 2'd2;
+  localparam logic [1:0] STATUS_DESC = 2'd3;
+
+  localparam logic [9:0] ADDR_ID = 10'h000;
+  localparam logic [9:0] ADDR_STATUS = 10'h001;
+  localparam logic [9:0] ADDR_CONTROL = 10'h002;
+  localparam logic [9:0] ADDR_INJECT = 10'h003;
+  localparam logic [9:0] ADDR_ERR_SLOT_PARITY = 10'h004;
+  localparam logic [9:0] ADDR_ERR_DESC_CORRECTED = 10'h005;
+  localparam logic [9:0] ADDR_ERR_DESC_UNCORRECTABLE = 10'h006;
+  localparam logic [9:0] ADDR_ENQ_CELLS0 = 10'h008;
+  localparam logic [9:0] ADDR_DEQ_CELLS0 = 10'h00A;
+  localparam logic [9:0] ADDR_DEQ_EMPTY0 = 10'h00C;
+
+  // enqueue queue choice
+  localparam int PICK_RANDOM = 0;
+  localparam int PICK_PAIR = 1;
+  localparam int PICK_FRESH = 2;
+
+  // dequeue queue choice
+  localparam int DEQ_RANDOM = 0;
+  localparam int DEQ_PAIR = 1;
+  localparam int DEQ_WINDOW = 2;
+
+  // clocks and resets
+  real core_period = 1.25;
+  logic core_clk = 1'b0;
+  logic reg_clk = 1'b0;
+  logic core_rst_n = 1'b1;
+  logic reg_rst_n = 1'b1;
+
+  initial begin
+    void'($value$plusargs("period_ns=%f", core_period));
+    forever begin
+      #(core_period / 2.0);
+      core_clk = ~core_clk;
+    end
+  end
+
+  initial begin
+    #3.37;
+    forever begin
+      #5.0;
+      reg_clk = ~reg_clk;
+    end
+  end
+
+  // ports
+  logic enq_valid [2];
+  logic [7:0] enq_queue [2];
+  logic [7:0] enq_length [2];
+  logic enq_sop [2];
+  logic enq_eop [2];
+  logic [3:0] enq_flags [2];
+  logic enq_ready [2];
+  logic enq_cell_valid [2];
+  logic [13:0] enq_cell [2];
+
+  logic deq_valid [2];
+  logic [7:0] deq_queue [2];
+  logic deq_ready [2];
+
+  logic evt_valid [2];
+  logic [7:0] evt_queue [2];
+
+  logic rsp_valid [2];
+  logic [7:0] rsp_queue [2];
+  logic [13:0] rsp_cell [2];
+  logic [7:0] rsp_length [2];
+  logic rsp_sop [2];
+  logic rsp_eop [2];
+  logic [3:0] rsp_flags [2];
+  logic [1:0] rsp_status [2];
+
+  logic csr_req = 1'b0;
+  logic csr_write = 1'b0;
+  logic [9:0] csr_addr = '0;
+  logic [31:0] csr_wdata = '0;
+  logic csr_ack;
+  logic [31:0] csr_rdata;
+  logic csr_error;
+
+  logic scan_en = 1'b0;
+  logic [7:0] scan_in = '0;
+  logic [7:0] scan_out;
+
+  initial begin
+    for (int port = 0; port < 2; port++) begin
+      enq_valid[port] = 1'b0;
+      enq_queue[port] = '0;
+      enq_length[port] = '0;
+      enq_sop[port] = 1'b0;
+      enq_eop[port] = 1'b0;
+      enq_flags[port] = '0;
+      deq_valid[port] = 1'b0;
+      deq_queue[port] = '0;
+    end
+  end
+
+  qm dut (
+    .core_clk(core_clk),
+    .core_rst_n(core_rst_n),
+    .reg_clk(reg_clk),
+    .reg_rst_n(reg_rst_n),
+    .enq0_valid(enq_valid[0]),
+    .enq0_queue(enq_queue[0]),
+    .enq0_length(enq_length[0]),
+    .enq0_sop(enq_sop[0]),
+    .enq0_eop(enq_eop[0]),
+    .enq0_flags(enq_flags[0]),
+    .enq0_ready(enq_ready[0]),
+    .enq0_cell_valid(enq_cell_valid[0]),
+    .enq0_cell(enq_cell[0]),
+    .enq1_valid(enq_valid[1]),
+    .enq1_queue(enq_queue[1]),
+    .enq1_length(enq_length[1]),
+    .enq1_sop(enq_sop[1]),
+    .enq1_eop(enq_eop[1]),
+    .enq1_flags(enq_flags[1]),
+    .enq1_ready(enq_ready[1]),
+    .enq1_cell_valid(enq_cell_valid[1]),
+    .enq1_cell(enq_cell[1]),
+    .deq0_valid(deq_valid[0]),
+    .deq0_queue(deq_queue[0]),
+    .deq0_ready(deq_ready[0]),
+    .deq1_valid(deq_valid[1]),
+    .deq1_queue(deq_queue[1]),
+    .deq1_ready(deq_ready[1]),
+    .evt0_valid(evt_valid[0]),
+    .evt0_queue(evt_queue[0]),
+    .evt1_valid(evt_valid[1]),
+    .evt1_queue(evt_queue[1]),
+    .rsp0_valid(rsp_valid[0]),
+    .rsp0_queue(rsp_queue[0]),
+    .rsp0_cell(rsp_cell[0]),
+    .rsp0_length(rsp_length[0]),
+    .rsp0_sop(rsp_sop[0]),
+    .rsp0_eop(rsp_eop[0]),
+    .rsp0_flags(rsp_flags[0]),
+    .rsp0_status(rsp_status[0]),
+    .rsp1_valid(rsp_valid[1]),
+    .rsp1_queue(rsp_queue[1]),
+    .rsp1_cell(rsp_cell[1]),
+    .rsp1_length(rsp_length[1]),
+    .rsp1_sop(rsp_sop[1]),
+    .rsp1_eop(rsp_eop[1]),
+    .rsp1_flags(rsp_flags[1]),
+    .rsp1_status(rsp_status[1]),
+    .csr_req(csr_req),
+    .csr_write(csr_write),
+    .csr_addr(csr_addr),
+    .csr_wdata(csr_wdata),
+    .csr_ack(csr_ack),
+    .csr_rdata(csr_rdata),
+    .csr_error(csr_error),
+    .scan_en(scan_en),
+    .scan_in(scan_in),
+    .scan_out(scan_out)
+  );
+
+  // scoreboard records
+  typedef struct packed {
+    logic [7:0] queue;
+    logic [7:0] length;
+    logic sop;
+    logic eop;
+    logic [3:0] flags;
+    logic hit;
+    logic answered;
+    logic [13:0] address;
+    logic taken;
+    logic [13:0] taken_cell;
+    logic [31:0] order;
+    logic [31:0] accept_cycle;
+    logic [31:0] answer_cycle;
+  } cell_record_t;
+
+  typedef struct packed {
+    logic [7:0] queue;
+    logic port;
+    logic hit;
+    logic [31:0] accept_cycle;
+    logic responded;
+    logic [31:0] response_cycle;
+    logic [1:0] status;
+    logic [13:0] address;
+    logic [7:0] length;
+    logic sop;
+    logic eop;
+    logic [3:0] flags;
+    logic event_seen;
+  } request_record_t;
+
+  cell_record_t cell_records [int];
+  request_record_t request_records [int];
+  int queue_cells [QUEUES][$];
+  int queue_requests [QUEUES][$];
+  int enq_pending [2][$];
+  int deq_pending [2][$];
+  int cell_owner [int];
+  int order_cell [longint];
+  int block_full_cycle [int];
+  int queue_order [QUEUES];
+  int answered_outstanding [QUEUES];
+  bit enqueue_warm [QUEUES];
+  bit dequeue_warm [QUEUES];
+  int last_cell [QUEUES];
+  int block_live [BLOCKS];
+  int next_record = 0;
+  int enq_nonhit_outstanding = 0;
+  int deq_nonhit_outstanding = 0;
+
+  // run state
+  string test_name = "workload";
+  int seed = 1;
+  bit trace = 1'b0;
+  int cycle = 0;
+  bit monitor_on = 1'b0;
+  bit failed = 1'b0;
+  int watchdog_cycles = 200000;
+  int pending_age_limit = 3000;
+  int deq_blocked_limit = 0;
+  bit events_enabled = 1'b1;
+  bit chaos = 1'b0;
+  bit expect_parity = 1'b0;
+  bit expect_desc = 1'b0;
+  int parity_responses = 0;
+  int desc_responses = 0;
+  int reset_edges = 0;
+  int release_edge = -1;
+  int first_ready_edge [4];
+  bit first_ready_valid [4];
+  bit stimulus_on = 1'b0;
+  event monitor_done;
+
+  // counters
+  longint enq_accepts = 0;
+  longint deq_accepts = 0;
+  longint enq_port_accepts [2];
+  longint deq_port_cells [2];
+  longint deq_port_empties [2];
+  int events_seen [2];
+  int enq_blocked_run = 0;
+  int enq_answer_idle = 0;
+  int deq_blocked_run = 0;
+  int outstanding_cells = 0;
+
+  // burst measurement
+  bit burst_on = 1'b0;
+  int burst_target = 0;
+  int burst_first_accept = -1;
+  int burst_last_accept = -1;
+  int burst_accepts = 0;
+  int burst_first_response = -1;
+  int burst_last_response = -1;
+  int burst_responses = 0;
+  bit burst_ready_low = 1'b0;
+
+  // stimulus settings
+  bit enq_on = 1'b0;
+  int enq_percent = 100;
+  int enq_pick = PICK_RANDOM;
+  int enq_set [$];
+  int enq_budget = -1;
+  int fresh_depth = 32;
+  int fresh_recent [$];
+  bit enq_hit_check = 1'b0;
+
+  bit deq_on = 1'b0;
+  int deq_percent = 100;
+  int deq_mode = DEQ_RANDOM;
+  int deq_set [$];
+  int deq_budget = -1;
+  int deq_any_percent = 0;
+  bit deq_need_closed = 1'b0;
+  bit deq_hit_check = 1'b0;
+  int window [HEAD_ENTRIES];
+  bit in_window [QUEUES];
+  int window_scan = 0;
+  int window_pointer = 0;
+  int window_min_backlog = 1;
+
+  bit enq_took [2];
+  bit deq_took [2];
+  bit enq_hit_flag [2];
+  bit deq_hit_flag [2];
+  bit deq_live [2];
+
+  initial begin
+    for (int port = 0; port < 2; port++) begin
+      enq_port_accepts[port] = 0;
+      deq_port_cells[port] = 0;
+      deq_port_empties[port] = 0;
+      events_seen[port] = 0;
+      enq_took[port] = 1'b0;
+      deq_took[port] = 1'b0;
+      enq_hit_flag[port] = 1'b0;
+      deq_hit_flag[port] = 1'b0;
+      deq_live[port] = 1'b0;
+    end
+    for (int k = 0; k < 4; k++) begin
+      first_ready_edge[k] = -1;
+      first_ready_valid[k] = 1'b0;
+    end
+    for (int b = 0; b < BLOCKS; b++) begin
+      block_live[b] = 0;
+    end
+    for (int k = 0; k < HEAD_ENTRIES; k++) begin
+      window[k] = -1;
+    end
+    for (int q = 0; q < QUEUES; q++) begin
+      queue_order[q] = 0;
+      answered_outstanding[q] = 0;
+      enqueue_warm[q] = 1'b0;
+      dequeue_warm[q] = 1'b0;
+      last_cell[q] = -1;
+      in_window[q] = 1'b0;
+    end
+  end
+
+  function automatic void fail(string reason);
+    if (!failed) begin
+      failed = 1'b1;
+      $display("BENCH FAIL %s (test %s, cycle %0d)", reason, test_name, cycle);
+      $error("%s", reason);
+    end
+    $finish;
+  endfunction
+
+  function automatic int block_of(int address);
+    return address >> 3;
+  endfunction
+
+  function automatic int slot_of(int address);
+    return address & 7;
+  endfunction
+
+  function automatic longint order_key(int queue, int order);
+    return (longint'(queue) << 32) | longint'(order);
+  endfunction
+
+  function automatic void clear_core_state();
+    cell_records.delete();
+    request_records.delete();
+    cell_owner.delete();
+    order_cell.delete();
+    block_full_cycle.delete();
+    for (int q = 0; q < QUEUES; q++) begin
+      queue_cells[q].delete();
+      queue_requests[q].delete();
+      queue_order[q] = 0;
+      answered_outstanding[q] = 0;
+      enqueue_warm[q] = 1'b0;
+      dequeue_warm[q] = 1'b0;
+      last_cell[q] = -1;
+    end
+    for (int port = 0; port < 2; port++) begin
+      enq_pending[port].delete();
+      deq_pending[port].delete();
+    end
+    for (int b = 0; b < BLOCKS; b++) begin
+      block_live[b] = 0;
+    end
+    enq_nonhit_outstanding = 0;
+    deq_nonhit_outstanding = 0;
+    outstanding_cells = 0;
+    events_enabled = 1'b1;
+    chaos = 1'b0;
+  endfunction
+
+  // a cell still counted in use may be reused once a dequeue already in flight has taken it
+  function automatic bit cell_claimed(int id);
+    cell_record_t record;
+    int queue;
+    record = cell_records[id];
+    queue = record.queue;
+    for (int k = 0; k < queue_cells[queue].size() && k < queue_requests[queue].size(); k++) begin
+      if (queue_cells[queue][k] == id) begin
+        return 1'b1;
+      end
+    end
+    return 1'b0;
+  endfunction
+
+  function automatic void check_block_reuse(int id, int block);
+    for (int q = 0; q < QUEUES; q++) begin
+      for (int k = queue_requests[q].size(); k < queue_cells[q].size(); k++) begin
+        cell_record_t other;
+        other = cell_records[queue_cells[q][k]];
+        if (other.answered && block_of(other.address) == block) begin
+          fail($sformatf("block %h given to queue %0d while queue %0d still holds cell %h",
+                         block, cell_records[id].queue, q, other.address));
+        end
+      end
+    end
+  endfunction
+
+  function automatic void check_neighbours(int queue, int order, int address);
+    longint key;
+    int previous;
+    int following;
+    if (order == 0 && slot_of(address) != 0) begin
+      fail($sformatf("first cell %h of queue %0d is not in slot 0", address, queue));
+    end
+    key = order_key(queue, order - 1);
+    if (order > 0 && order_cell.exists(key)) begin
+      previous = order_cell[key];
+      if (!((block_of(previous) == block_of(address) && slot_of(address) == slot_of(previous) + 1) ||
+            (block_of(previous) != block_of(address) && slot_of(address) == 0))) begin
+        fail($sformatf("queue %0d cell %h follows %h out of slot order", queue, address, previous));
+      end
+    end
+    key = order_key(queue, order + 1);
+    if (order_cell.exists(key)) begin
+      following = order_cell[key];
+      if (!((block_of(following) == block_of(address) && slot_of(following) == slot_of(address) + 1) ||
+            (block_of(following) != block_of(address) && slot_of(following) == 0))) begin
+        fail($sformatf("queue %0d cell %h follows %h out of slot order", queue, following, address));
+      end
+    end
+  endfunction
+
+  // enqueue answers
+  function automatic void take_enqueue_answer(int port);
+    int id;
+    int address;
+    int latency;
+    cell_record_t record;
+    if (enq_pending[port].size() == 0) begin
+      fail($sformatf("enq%0d cell address with no enqueue outstanding", port));
+    end
+    id = enq_pending[port].pop_front();
+    record = cell_records[id];
+    address = enq_cell[port];
+    latency = cycle - int'(record.accept_cycle);
+    if (latency < HIT_ENQUEUE_EDGES) begin
+      fail($sformatf("enq%0d answer at edge %0d, earliest is %0d", port, latency, HIT_ENQUEUE_EDGES));
+    end
+    if (record.hit && latency != HIT_ENQUEUE_EDGES) begin
+      fail($sformatf("enq%0d queue %0d tail-cache hit answered at edge %0d, expected %0d",
+                     port, record.queue, latency, HIT_ENQUEUE_EDGES));
+    end
+    if (!record.hit) begin
+      enq_nonhit_outstanding--;
+    end
+    if (cell_owner.exists(address) && cell_records.exists(cell_owner[address]) && !cell_claimed(cell_owner[address])) begin
+      fail($sformatf("cell %h handed out again to queue %0d while queue %0d holds it",
+                     address, record.queue, cell_records[cell_owner[address]].queue));
+    end
+    if (slot_of(address) == 0) begin
+      if (block_live[block_of(address)] > 0) begin
+        check_block_reuse(id, block_of(address));
+      end
+      block_full_cycle.delete(block_of(address));
+    end
+    if (slot_of(address) == 7) begin
+      block_full_cycle[block_of(address)] = cycle;
+    end
+    record.answered = 1'b1;
+    record.address = address;
+    record.answer_cycle = cycle;
+    order_cell[order_key(record.queue, record.order)] = address;
+    check_neighbours(record.queue, record.order, address);
+    enqueue_warm[record.queue] = 1'b1;
+    if (int'(record.order) + 1 == queue_order[record.queue]) begin
+      last_cell[record.queue] = address;
+    end
+    if (record.taken) begin
+      if (record.taken_cell != address) begin
+        fail($sformatf("queue %0d dequeue returned cell %h before its enqueue answered %h",
+                       record.queue, record.taken_cell, address));
+      end
+      cell_records.delete(id);
+    end else begin
+      cell_owner[address] = id;
+      answered_outstanding[record.queue]++;
+      block_live[block_of(address)]++;
+      cell_records[id] = record;
+    end
+  endfunction
+
+  // dequeue resolution in request order per queue
+  function automatic void resolve_request(int id);
+    request_record_t request;
+    cell_record_t record;
+    int queue;
+    int cid;
+    bit forbidden;
+    bit required;
+    request = request_records[id];
+    queue = request.queue;
+    if (request.status == STATUS_CELL || request.status == STATUS_PARITY) begin
+      if (request.status == STATUS_PARITY && !expect_parity) begin
+        fail($sformatf("rsp%0d queue %0d slot parity error with none injected", request.port, queue));
+      end
+      if (chaos) begin
+        if (queue_cells[queue].size() > 0) begin
+          cid = queue_cells[queue].pop_front();
+          outstanding_cells--;
+          if (cell_records[cid].answered) begin
+            answered_outstanding[queue]--;
+            block_live[block_of(cell_records[cid].address)]--;
+            cell_records.delete(cid);
+          end
+        end
+        return;
+      end
+      if (queue_cells[queue].size() == 0) begin
+        fail($sformatf("rsp%0d queue %0d returned cell %h, but the queue holds no cell",
+                       request.port, queue, request.address));
+      end
+      cid = queue_cells[queue].pop_front();
+      outstanding_cells--;
+      record = cell_records[cid];
+      if (record.answered && record.address != request.address) begin
+        fail($sformatf("rsp%0d queue %0d returned cell %h, expected %h (enqueued at cycle %0d, answered at %0d)",
+                       request.port, queue, request.address, record.address, record.accept_cycle,
+                       record.answer_cycle));
+      end
+      if (request.status == STATUS_PARITY) begin
+        parity_responses++;
+        if (record.answered && slot_of(record.address) != 0) begin
+          fail($sformatf("rsp%0d parity error on cell %h, which is not in slot 0", request.port, record.address));
+        end
+      end else if (request.length != record.length || request.sop != record.sop ||
+                   request.eop != record.eop || request.flags != record.flags) begin
+        fail($sformatf("rsp%0d queue %0d cell %h fields %h/%b/%b/%h, expected %h/%b/%b/%h",
+                       request.port, queue, request.address, request.length, request.sop, request.eop,
+                       request.flags, record.length, record.sop, record.eop, record.flags));
+      end
+      if (record.answered) begin
+        if (record.address != request.address) begin
+          fail($sformatf("rsp%0d queue %0d returned cell %h, expected %h (enqueued at cycle %0d)",
+                         request.port, queue, request.address, record.address, record.accept_cycle));
+        end
+        if (cell_owner.exists(record.address) && cell_owner[record.address] == cid) begin
+          cell_owner.delete(record.address);
+        end
+        answered_outstanding[queue]--;
+        block_live[block_of(record.address)]--;
+        cell_records.delete(cid);
+      end else begin
+        record.taken = 1'b1;
+        record.taken_cell = request.address;
+        cell_records[cid] = record;
+      end
+      forbidden = 1'b0;
+      required = events_enabled;
+      for (int k = 0; k < queue_cells[queue].size(); k++) begin
+        cell_record_t later;
+        later = cell_records[queue_cells[queue][k]];
+        if (later.answered && later.answer_cycle < request.accept_cycle) begin
+          forbidden = 1'b1;
+        end
+        if (later.accept_cycle <= request.response_cycle) begin
+          required = 1'b0;
+        end
+      end
+      if (request.event_seen && (forbidden || !events_enabled)) begin
+        fail($sformatf("evt%0d queue %0d raised while the queue still holds a visible cell or events are off",
+                       request.port, queue));
+      end
+      if (!request.event_seen && required) begin
+        fail($sformatf("evt%0d missing for queue %0d, whose last cell %h was taken",
+                       request.port, queue, request.address));
+      end
+      dequeue_warm[queue] = 1'b1;
+    end else if (request.status == STATUS_EMPTY) begin
+      if (request.event_seen) begin
+        fail($sformatf("evt%0d raised with an empty-queue response", request.port));
+      end
+      if (!chaos) begin
+        for (int k = 0; k < queue_cells[queue].size(); k++) begin
+          cell_record_t later;
+          later = cell_records[queue_cells[queue][k]];
+          if (later.answered && later.answer_cycle < request.accept_cycle) begin
+            fail($sformatf("rsp%0d queue %0d answered empty, but cell %h left enq port at cycle %0d before the dequeue at cycle %0d",
+                           request.port, queue, later.address, later.answer_cycle, request.accept_cycle));
+          end
+        end
+      end
+      dequeue_warm[queue] = 1'b1;
+    end else begin
+      if (!expect_desc) begin
+        fail($sformatf("rsp%0d queue %0d uncorrectable descriptor with none injected", request.port, queue));
+      end
+      if (request.event_seen) begin
+        fail($sformatf("evt%0d raised with an uncorrectable-descriptor response", request.port));
+      end
+      desc_responses++;
+      chaos = 1'b1;
+    end
+  endfunction
+
+  function automatic void resolve_queue(int queue);
+    while (queue_requests[queue].size() > 0 && request_records[queue_requests[queue][0]].responded) begin
+      int id;
+      id = queue_requests[queue].pop_front();
+      resolve_request(id);
+      request_records.delete(id);
+    end
+  endfunction
+
+  function automatic void take_response(int port);
+    int id;
+    int latency;
+    request_record_t request;
+    if (deq_pending[port].size() == 0) begin
+      fail($sformatf("rsp%0d response with no dequeue outstanding", port));
+    end
+    id = deq_pending[port].pop_front();
+    request = request_records[id];
+    if (rsp_queue[port] != request.queue) begin
+      fail($sformatf("rsp%0d queue %0d, expected %0d (dequeue at cycle %0d)",
+                     port, rsp_queue[port], request.queue, request.accept_cycle));
+    end
+    latency = cycle - int'(request.accept_cycle);
+    if (request.hit && latency > HIT_DEQUEUE_EDGES) begin
+      fail($sformatf("rsp%0d queue %0d head-cache hit answered at edge %0d, limit %0d",
+                     port, request.queue, latency, HIT_DEQUEUE_EDGES));
+    end
+    if (!request.hit) begin
+      deq_nonhit_outstanding--;
+    end
+    if (evt_valid[port] && evt_queue[port] != rsp_queue[port]) begin
+      fail($sformatf("evt%0d names queue %0d with a response for queue %0d", port, evt_queue[port], rsp_queue[port]));
+    end
+    request.responded = 1'b1;
+    request.response_cycle = cycle;
+    request.status = rsp_status[port];
+    request.address = rsp_cell[port];
+    request.length = rsp_length[port];
+    request.sop = rsp_sop[port];
+    request.eop = rsp_eop[port];
+    request.flags = rsp_flags[port];
+    request.event_seen = evt_valid[port];
+    request_records[id] = request;
+    if (rsp_status[port] == STATUS_EMPTY) begin
+      deq_port_empties[port]++;
+    end else if (rsp_status[port] != STATUS_DESC) begin
+      deq_port_cells[port]++;
+    end
+    if (evt_valid[port]) begin
+      events_seen[port]++;
+    end
+    if (burst_on) begin
+      if (burst_first_response < 0) begin
+        burst_first_response = cycle;
+      end
+      burst_last_response = cycle;
+      burst_responses++;
+    end
+    resolve_queue(request.queue);
+  endfunction
+
+  function automatic void take_enqueue(int port);
+    cell_record_t record;
+    int id;
+    id = next_record++;
+    record = '0;
+    record.queue = enq_queue[port];
+    record.length = enq_length[port];
+    record.sop = enq_sop[port];
+    record.eop = enq_eop[port];
+    record.flags = enq_flags[port];
+    record.hit = enq_hit_flag[port] && enq_nonhit_outstanding == 0;
+    record.order = queue_order[record.queue]++;
+    record.accept_cycle = cycle;
+    cell_records[id] = record;
+    queue_cells[record.queue].push_back(id);
+    enq_pending[port].push_back(id);
+    if (!record.hit) begin
+      enq_nonhit_outstanding++;
+    end
+    outstanding_cells++;
+    enq_accepts++;
+    enq_port_accepts[port]++;
+  endfunction
+
+  function automatic void take_dequeue(int port);
+    request_record_t request;
+    int id;
+    id = next_record++;
+    request = '0;
+    request.queue = deq_queue[port];
+    request.port = port[0];
+    request.hit = deq_hit_flag[port] && deq_nonhit_outstanding == 0;
+    request.accept_cycle = cycle;
+    request_records[id] = request;
+    queue_requests[request.queue].push_back(id);
+    deq_pending[port].push_back(id);
+    if (!request.hit) begin
+      deq_nonhit_outstanding++;
+    end
+    deq_accepts++;
+    if (burst_on) begin
+      if (burst_first_accept < 0) begin
+        burst_first_accept = cycle;
+      end
+      burst_last_accept = cycle;
+      burst_accepts++;
+    end
+  endfunction
+
+  function automatic void print_trace();
+    string line;
+    line = "";
+    for (int port = 0; port < 2; port++) begin
+      if (enq_valid[port] && enq_ready[port]) begin
+        line = {line, $sformatf(" enq%0d q%0d", port, enq_queue[port])};
+      end
+      if (enq_cell_valid[port] && enq_pending[port].size() > 0) begin
+        line = {line, $sformatf(" cell%0d q%0d %h", port, cell_records[enq_pending[port][0]].queue, enq_cell[port])};
+      end
+      if (deq_valid[port] && deq_ready[port]) begin
+        line = {line, $sformatf(" deq%0d q%0d", port, deq_queue[port])};
+      end
+      if (rsp_valid[port]) begin
+        line = {line, $sformatf(" rsp%0d q%0d %h s%0d", port, rsp_queue[port], rsp_cell[port], rsp_status[port])};
+      end
+      if (evt_valid[port]) begin
+        line = {line, $sformatf(" evt%0d q%0d", port, evt_queue[port])};
+      end
+    end
+    if (!enq_ready[0] || !enq_ready[1] || !deq_ready[0] || !deq_ready[1]) begin
+      line = {line, $sformatf(" ready %b%b%b%b", enq_ready[0], enq_ready[1], deq_ready[0], deq_ready[1])};
+    end
+    if (line != "") begin
+      $display("trace %0d%s", cycle, line);
+    end
+  endfunction
+
+  function automatic void check_ages();
+    for (int port = 0; port < 2; port++) begin
+      if (enq_pending[port].size() > 0 &&
+          cycle - int'(cell_records[enq_pending[port][0]].accept_cycle) > pending_age_limit) begin
+        fail($sformatf("enq%0d enqueue taken at cycle %0d never answered", port,
+                       cell_records[enq_pending[port][0]].accept_cycle));
+      end
+      if (deq_pending[port].size() > 0 &&
+          cycle - int'(request_records[deq_pending[port][0]].accept_cycle) > pending_age_limit) begin
+        fail($sformatf("deq%0d dequeue taken at cycle %0d never answered", port,
+                       request_records[deq_pending[port][0]].accept_cycle));
+      end
+    end
+  endfunction
+
+  // monitor
+  always @(negedge core_rst_n) begin
+    clear_core_state();
+    reset_edges = 0;
+    for (int k = 0; k < 4; k++) begin
+      first_ready_edge[k] = -1;
+    end
+  end
+
+  always @(posedge core_clk) begin
+    cycle++;
+    for (int port = 0; port < 2; port++) begin
+      enq_took[port] = 1'b0;
+      deq_took[port] = 1'b0;
+    end
+    if (cycle > watchdog_cycles) begin
+      fail($sformatf("watchdog, run not finished after %0d cycles", watchdog_cycles));
+    end
+    if (!core_rst_n) begin
+      reset_edges++;
+      release_edge = -1;
+      for (int port = 0; port < 2; port++) begin
+        if (monitor_on && (enq_ready[port] || deq_ready[port])) begin
+          fail($sformatf("port %0d ready high at edge %0d of a core reset", port, reset_edges));
+        end
+        if (monitor_on && reset_edges >= 2 && (enq_cell_valid[port] || rsp_valid[port] || evt_valid[port])) begin
+          fail($sformatf("port %0d valid output at edge %0d of a core reset", port, reset_edges));
+        end
+      end
+    end else if (monitor_on) begin
+      if (release_edge < 0) begin
+        release_edge = cycle;
+        for (int k = 0; k < 4; k++) begin
+          first_ready_edge[k] = -1;
+        end
+      end
+      for (int port = 0; port < 2; port++) begin
+        if (enq_ready[port] && first_ready_edge[port] < 0) begin
+          first_ready_edge[port] = cycle;
+          first_ready_valid[port] = enq_valid[port];
+        end
+        if (deq_ready[port] && first_ready_edge[2 + port] < 0) begin
+          first_ready_edge[2 + port] = cycle;
+          first_ready_valid[2 + port] = deq_valid[port];
+        end
+      end
+      if (trace) begin
+        print_trace();
+      end
+      enq_answer_idle++;
+      for (int port = 0; port < 2; port++) begin
+        if (enq_cell_valid[port]) begin
+          take_enqueue_answer(port);
+          enq_answer_idle = 0;
+        end
+      end
+      for (int port = 0; port < 2; port++) begin
+        if (evt_valid[port] && !rsp_valid[port]) begin
+          fail($sformatf("evt%0d queue %0d with no response in the same cycle", port, evt_queue[port]));
+        end
+        if (rsp_valid[port]) begin
+          take_response(port);
+        end
+      end
+      for (int port = 0; port < 2; port++) begin
+        if (enq_valid[port] && enq_ready[port]) begin
+          take_enqueue(port);
+          enq_took[port] = 1'b1;
+        end
+      end
+      for (int port = 0; port < 2; port++) begin
+        if (deq_valid[port] && deq_ready[port]) begin
+          take_dequeue(port);
+          deq_took[port] = 1'b1;
+        end
+      end
+      if (!enq_ready[0] && !enq_ready[1]) begin
+        enq_blocked_run++;
+      end else begin
+        enq_blocked_run = 0;
+      end
+      if (!deq_ready[0] || !deq_ready[1]) begin
+        deq_blocked_run++;
+        if (burst_on && burst_first_accept >= 0 && burst_accepts < burst_target) begin
+          burst_ready_low = 1'b1;
+        end
+      end else begin
+        deq_blocked_run = 0;
+      end
+      if (deq_blocked_limit > 0 && deq_blocked_run > deq_blocked_limit) begin
+        fail($sformatf("dequeue ready low for %0d cycles", deq_blocked_run));
+      end
+      check_ages();
+    end
+    -> monitor_done;
+  end
+
+  // stimulus
+  function automatic int held_count(int queue);
+    int count;
+    count = 0;
+    for (int port = 0; port < 2; port++) begin
+      if (deq_live[port] && deq_queue[port] == queue) begin
+        count++;
+      end
+    end
+    return count;
+  endfunction
+
+  // true when the cell that the next dequeue of the queue would take, skipping some, is answered
+  function automatic bit cell_ready(int queue, int skip);
+    int index;
+    cell_record_t record;
+    index = queue_requests[queue].size() + held_count(queue) + skip;
+    if (index >= queue_cells[queue].size()) begin
+      return 1'b0;
+    end
+    record = cell_records[queue_cells[queue][index]];
+    if (!record.answered) begin
+      return 1'b0;
+    end
+    if (deq_need_closed) begin
+      if (!block_full_cycle.exists(block_of(record.address))) begin
+        return 1'b0;
+      end
+      if (block_full_cycle[block_of(record.address)] + 16 > cycle) begin
+        return 1'b0;
+      end
+    end
+    return 1'b1;
+  endfunction
+
+  function automatic int backlog(int queue);
+    return answered_outstanding[queue] - queue_requests[queue].size() - held_count(queue);
+  endfunction
+
+  function automatic void drive_enqueue(int port, int queue);
+    enq_valid[port] = 1'b1;
+    enq_queue[port] = queue;
+    enq_length[port] = $urandom_range(255, 0);
+    enq_sop[port] = $urandom_range(1, 0);
+    enq_eop[port] = $urandom_range(1, 0);
+    enq_flags[port] = $urandom_range(15, 0);
+    enq_hit_flag[port] = enq_hit_check && enqueue_warm[queue];
+    if (enq_budget > 0) begin
+      enq_budget--;
+    end
+  endfunction
+
+  function automatic int pick_fresh();
+    int queue;
+    bit recent;
+    queue = enq_set[0];
+    for (int attempt = 0; attempt < 256; attempt++) begin
+      queue = enq_set[$urandom_range(enq_set.size() - 1, 0)];
+      recent = 1'b0;
+      foreach (fresh_recent[k]) begin
+        if (fresh_recent[k] == queue) begin
+          recent = 1'b1;
+        end
+      end
+      if (!recent) begin
+        break;
+      end
+    end
+    fresh_recent.push_back(queue);
+    if (fresh_recent.size() > fresh_depth) begin
+      void'(fresh_recent.pop_front());
+    end
+    return queue;
+  endfunction
+
+  function automatic void stimulate_enqueue();
+    bit free [2];
+    int queue;
+    for (int port = 0; port < 2; port++) begin
+      free[port] = !enq_valid[port] || enq_took[port];
+      if (!enq_on) begin
+        enq_valid[port] = 1'b0;
+        free[port] = 1'b0;
+      end else if (free[port]) begin
+        enq_valid[port] = 1'b0;
+      end
+    end
+    if (!enq_on || enq_set.size() == 0) begin
+      return;
+    end
+    if (enq_pick == PICK_PAIR) begin
+      if (free[0] && free[1] && enq_budget != 0 && $urandom_range(99, 0) < enq_percent) begin
+        queue = enq_set[$urandom_range(enq_set.size() - 1, 0)];
+        drive_enqueue(0, queue);
+        if (enq_budget != 0) begin
+          drive_enqueue(1, queue);
+        end
+      end
+      return;
+    end
+    for (int port = 0; port < 2; port++) begin
+      if (free[port] && enq_budget != 0 && $urandom_range(99, 0) < enq_percent) begin
+        if (enq_pick == PICK_FRESH) begin
+          queue = pick_fresh();
+        end else begin
+          queue = enq_set[$urandom_range(enq_set.size() - 1, 0)];
+        end
+        drive_enqueue(port, queue);
+      end
+    end
+  endfunction
+
+  function automatic void drive_dequeue(int port, int queue, bit hit);
+    deq_valid[port] = 1'b1;
+    deq_queue[port] = queue;
+    deq_live[port] = 1'b1;
+    deq_hit_flag[port] = hit;
+    if (deq_budget > 0) begin
+      deq_budget--;
+    end
+  endfunction
+
+  function automatic int next_window_queue();
+    int queue;
+    for (int pass = 0; pass < 2; pass++) begin
+      for (int k = 0; k < deq_set.size(); k++) begin
+        queue = deq_set[(window_scan + k) % deq_set.size()];
+        if (!in_window[queue] && backlog(queue) >= (pass == 0 ? window_min_backlog : 1)) begin
+          window_scan = (window_scan + k + 1) % deq_set.size();
+          return queue;
+        end
+      end
+    end
+    return -1;
+  endfunction
+
+  // the scheduler keeps HEAD_ENTRIES queues in a window and serves them in turn; a queue leaves
+  // only once it has nothing left to give and nothing in flight, so the window moves slowly and
+  // the next queue in rotation has been filling since its last visit
+  function automatic void refresh_window();
+    int queue;
+    for (int k = 0; k < HEAD_ENTRIES; k++) begin
+      queue = window[k];
+      if (queue >= 0 && backlog(queue) <= 0 && queue_requests[queue].size() == 0 && held_count(queue) == 0) begin
+        in_window[queue] = 1'b0;
+        window[k] = -1;
+      end
+    end
+    for (int k = 0; k < HEAD_ENTRIES; k++) begin
+      if (window[k] < 0) begin
+        window[k] = next_window_queue();
+        if (window[k] >= 0) begin
+          in_window[window[k]] = 1'b1;
+        end
+      end
+    end
+  endfunction
+
+  function automatic void clear_window();
+    for (int k = 0; k < HEAD_ENTRIES; k++) begin
+      if (window[k] >= 0) begin
+        in_window[window[k]] = 1'b0;
+      end
+      window[k] = -1;
+    end
+  endfunction
+
+  function automatic int pick_dequeue_queue(int need);
+    int queue;
+    int start;
+    if (deq_any_percent > 0 && $urandom_range(99, 0) < deq_any_percent) begin
+      return deq_set[$urandom_range(deq_set.size() - 1, 0)];
+    end
+    if (deq_mode == DEQ_WINDOW) begin
+      for (int k = 0; k < HEAD_ENTRIES; k++) begin
+        queue = window[(window_pointer + k) % HEAD_ENTRIES];
+        if (queue >= 0 && cell_ready(queue, need - 1)) begin
+          window_pointer = (window_pointer + k + 1) % HEAD_ENTRIES;
+          return queue;
+        end
+      end
+      return -1;
+    end
+    start = $urandom_range(deq_set.size() - 1, 0);
+    for (int k = 0; k < deq_set.size(); k++) begin
+      queue = deq_set[(start + k) % deq_set.size()];
+      if (cell_ready(queue, need - 1)) begin
+        return queue;
+      end
+    end
+    return -1;
+  endfunction
+
+  function automatic void stimulate_dequeue();
+    bit free [2];
+    int queue;
+    bit hit;
+    for (int port = 0; port < 2; port++) begin
+      free[port] = !deq_valid[port] || deq_took[port];
+      deq_live[port] = deq_valid[port] && !deq_took[port];
+      if (!deq_on) begin
+        deq_valid[port] = 1'b0;
+        deq_live[port] = 1'b0;
+        free[port] = 1'b0;
+      end else if (free[port]) begin
+        deq_valid[port] = 1'b0;
+        deq_live[port] = 1'b0;
+      end
+    end
+    if (!deq_on || deq_set.size() == 0) begin
+      return;
+    end
+    if (deq_mode == DEQ_WINDOW) begin
+      refresh_window();
+    end
+    if (deq_mode == DEQ_PAIR) begin
+      if (free[0] && free[1] && deq_budget != 0 && $urandom_range(99, 0) < deq_percent) begin
+        queue = pick_dequeue_queue(deq_budget == 1 ? 1 : 2);
+        if (queue >= 0) begin
+          hit = deq_hit_check && deq_need_closed && dequeue_warm[queue];
+          drive_dequeue(0, queue, hit);
+          if (deq_budget != 0) begin
+            drive_dequeue(1, queue, hit);
+          end
+        end
+      end
+      return;
+    end
+    for (int port = 0; port < 2; port++) begin
+      if (free[port] && deq_budget != 0 && $urandom_range(99, 0) < deq_percent) begin
+        queue = pick_dequeue_queue(1);
+        if (queue >= 0) begin
+          drive_dequeue(port, queue, deq_hit_check && deq_need_closed && dequeue_warm[queue]);
+        end
+      end
+    end
+  endfunction
+
+  always @(negedge core_clk) begin
+    if (stimulus_on) begin
+      stimulate_enqueue();
+      stimulate_dequeue();
+    end
+  end
+
+  // register port
+  task automatic csr_access(input bit write, input logic [9:0] address, input logic [31:0] data,
+                            input int limit, output logic [31:0] rdata, output bit error);
+    int waited;
+    @(negedge reg_clk);
+    csr_req = 1'b1;
+    csr_write = write;
+    csr_addr = address;
+    csr_wdata = data;
+    waited = 0;
+    do begin
+      @(negedge reg_clk);
+      waited++;
+      if (waited > limit && !csr_ack) begin
+        fail($sformatf("register %h not acknowledged within %0d reg_clk cycles", address, limit));
+      end
+    end while (!csr_ack);
+    rdata = csr_rdata;
+    error = csr_error;
+    if (write && rdata != 0) begin
+      fail($sformatf("register write to %h answered with read data %h", address, rdata));
+    end
+    csr_req = 1'b0;
+    waited = 0;
+    do begin
+      @(negedge reg_clk);
+      waited++;
+      if (waited > limit && csr_ack) begin
+        fail($sformatf("register %h acknowledge stuck high", address));
+      end
+    end while (csr_ack);
+  endtask
+
+  task automatic csr_read(input logic [9:0] address, output logic [31:0] data);
+    bit error;
+    csr_access(1'b0, address, '0, CSR_ACK_LIMIT, data, error);
+    if (error) begin
+      fail($sformatf("register read of %h refused", address));
+    end
+  endtask
+
+  task automatic csr_write_word(input logic [9:0] address, input logic [31:0] data);
+    logic [31:0] rdata;
+    bit error;
+    csr_access(1'b1, address, data, CSR_ACK_LIMIT, rdata, error);
+    if (error) begin
+      fail($sformatf("register write of %h refused", address));
+    end
+  endtask
+
+  task automatic csr_expect(input logic [9:0] address, input logic [31:0] expected, input string what);
+    logic [31:0] data;
+    csr_read(address, data);
+    if (data != expected) begin
+      fail($sformatf("%s: register %h reads %h, expected %h", what, address, data, expected));
+    end
+  endtask
+
+  task automatic csr_expect_refused(input bit write, input logic [9:0] address, input string what);
+    logic [31:0] data;
+    bit error;
+    csr_access(write, address, 32'hFFFF_FFFF, CSR_ACK_LIMIT, data, error);
+    if (!error || data != 0) begin
+      fail($sformatf("%s: register %h answered error %b data %h, expected a refusal with data 0",
+                     what, address, error, data));
+    end
+  endtask
+
+  // sequencing helpers
+  task automatic cycles(int count);
+    repeat (count) @(monitor_done);
+  endtask
+
+  function automatic bit quiet();
+    return !enq_valid[0] && !enq_valid[1] && !deq_valid[0] && !deq_valid[1] &&
+           enq_pending[0].size() == 0 && enq_pending[1].size() == 0 &&
+           deq_pending[0].size() == 0 && deq_pending[1].size() == 0;
+  endfunction
+
+  task automatic wait_quiet(int limit);
+    int waited;
+    waited = 0;
+    @(monitor_done);
+    while (!quiet()) begin
+      @(monitor_done);
+      waited++;
+      if (waited > limit) begin
+        fail($sformatf("traffic not finished within %0d cycles", limit));
+      end
+    end
+    cycles(4);
+  endtask
+
+  task automatic wait_enqueue_done(int limit);
+    int waited;
+    waited = 0;
+    while (enq_budget != 0 || enq_valid[0] || enq_valid[1] ||
+           enq_pending[0].size() > 0 || enq_pending[1].size() > 0) begin
+      @(monitor_done);
+      waited++;
+      if (waited > limit) begin
+        fail($sformatf("enqueues not finished within %0d cycles", limit));
+      end
+    end
+    enq_on = 1'b0;
+  endtask
+
+  task automatic wait_dequeue_done(int limit);
+    int waited;
+    waited = 0;
+    while (deq_budget != 0 || deq_valid[0] || deq_valid[1] ||
+           deq_pending[0].size() > 0 || deq_pending[1].size() > 0) begin
+      @(monitor_done);
+      waited++;
+      if (waited > limit) begin
+        fail($sformatf("dequeues not finished within %0d cycles", limit));
+      end
+    end
+    deq_on = 1'b0;
+  endtask
+
+  task automatic enqueue_cells(int queue, int count, bit pairs);
+    enq_set.delete();
+    enq_set.push_back(queue);
+    enq_pick = pairs ? PICK_PAIR : PICK_RANDOM;
+    enq_percent = 100;
+    enq_budget = count;
+    enq_on = 1'b1;
+    wait_enqueue_done(20 * count + 200);
+  endtask
+
+  task automatic dequeue_cells(int queue, int count, bit pairs);
+    if (count <= 0) begin
+      return;
+    end
+    deq_set.delete();
+    deq_set.push_back(queue);
+    deq_mode = pairs ? DEQ_PAIR : DEQ_RANDOM;
+    deq_percent = 100;
+    deq_any_percent = 0;
+    deq_budget = count;
+    deq_on = 1'b1;
+    wait_dequeue_done(20 * count + 400);
+  endtask
+
+  function automatic bit empty_hit(int queue);
+    return deq_hit_check && dequeue_warm[queue] && queue_cells[queue].size() == 0 &&
+           queue_requests[queue].size() == 0;
+  endfunction
+
+  // dequeues on the given ports at one edge, whatever the queue holds
+  task automatic dequeue_at_once(bit port0, bit port1, int queue);
+    bit want [2];
+    want[0] = port0;
+    want[1] = port1;
+    @(negedge core_clk);
+    stimulus_on = 1'b0;
+    for (int port = 0; port < 2; port++) begin
+      deq_valid[port] = want[port];
+      deq_queue[port] = queue;
+      deq_hit_flag[port] = empty_hit(queue);
+    end
+    while (deq_valid[0] || deq_valid[1]) begin
+      @(monitor_done);
+      @(negedge core_clk);
+      for (int port = 0; port < 2; port++) begin
+        if (deq_took[port]) begin
+          deq_valid[port] = 1'b0;
+          deq_hit_flag[port] = 1'b0;
+        end
+      end
+    end
+    stimulus_on = 1'b1;
+    wait_quiet(2000);
+  endtask
+
+  task automatic dequeue_once(int port, int queue);
+    dequeue_at_once(port == 0, port == 1, queue);
+  endtask
+
+  task automatic check_free_blocks(string what);
+    logic [31:0] status;
+    int used;
+    used = 0;
+    for (int q = 0; q < QUEUES; q++) begin
+      if (queue_order[q] > 0) begin
+        used++;
+      end
+    end
+    csr_read(ADDR_STATUS, status);
+    if (status[27:16] != BLOCKS - used) begin
+      fail($sformatf("%s: STATUS free blocks %0d, expected %0d with %0d queues used and none holding a cell",
+                     what, status[27:16], BLOCKS - used, used));
+    end
+  endtask
+
+  task automatic drain_all(int limit);
+    enq_on = 1'b0;
+    deq_set.delete();
+    for (int q = 0; q < QUEUES; q++) begin
+      deq_set.push_back(q);
+    end
+    clear_window();
+    deq_mode = DEQ_WINDOW;
+    window_min_backlog = 1;
+    deq_percent = 100;
+    deq_any_percent = 0;
+    deq_budget = -1;
+    deq_on = 1'b1;
+    repeat (limit) begin
+      @(monitor_done);
+      if (outstanding_cells == 0 && quiet()) begin
+        break;
+      end
+    end
+    if (outstanding_cells != 0) begin
+      fail($sformatf("%0d cells not returned by the drain", outstanding_cells));
+    end
+    deq_on = 1'b0;
+    wait_quiet(2000);
+    check_free_blocks("after a drain");
+  endtask
+
+  task automatic set_random_enqueue(int count, int percent);
+    enq_set.delete();
+    while (enq_set.size() < count) begin
+      int queue;
+      bit seen;
+      queue = $urandom_range(QUEUES - 1, 0);
+      seen = 1'b0;
+      foreach (enq_set[k]) begin
+        if (enq_set[k] == queue) begin
+          seen = 1'b1;
+        end
+      end
+      if (!seen) begin
+        enq_set.push_back(queue);
+      end
+    end
+    enq_pick = PICK_RANDOM;
+    enq_percent = percent;
+    enq_budget = -1;
+  endtask
+
+  function automatic void dequeue_from_enqueue_set();
+    deq_set.delete();
+    foreach (enq_set[k]) begin
+      deq_set.push_back(enq_set[k]);
+    end
+  endfunction
+
+  function automatic int closed_cells(int queue);
+    int count;
+    count = 0;
+    for (int k = 0; k < queue_cells[queue].size(); k++) begin
+      cell_record_t record;
+      record = cell_records[queue_cells[queue][k]];
+      if (record.answered && block_full_cycle.exists(block_of(record.address))) begin
+        count++;
+      end
+    end
+    return count;
+  endfunction
+
+  task automatic core_reset_pulse(int edges);
+    @(posedge core_clk);
+    #(core_period * 0.37);
+    core_rst_n = 1'b0;
+    cycles(edges);
+    #(core_period * 0.21);
+    core_rst_n = 1'b1;
+  endtask
+
+  task automatic wait_init(bit check_window);
+    int waited;
+    waited = 0;
+    while (first_ready_edge[0] < 0 || first_ready_edge[1] < 0 ||
+           first_ready_edge[2] < 0 || first_ready_edge[3] < 0) begin
+      @(monitor_done);
+      waited++;
+      if (waited > 400) begin
+        fail("readies not high within 400 cycles of the core reset release");
+      end
+    end
+    if (check_window) begin
+      for (int k = 0; k < 4; k++) begin
+        if (first_ready_edge[k] - release_edge < 256 || first_ready_edge[k] - release_edge > 273) begin
+          fail($sformatf("%s%0d ready rose %0d cycles after the reset release, expected 256 to 272",
+                         k < 2 ? "enq" : "deq", k % 2, first_ready_edge[k] - release_edge));
+        end
+      end
+    end
+  endtask
+
+  // the register side hears of the end of initialisation through a synchroniser
+  task automatic wait_register_side();
+    logic [31:0] data;
+    bit error;
+    bit served;
+    served = 1'b0;
+    for (int k = 0; k < 3 && !served; k++) begin
+      csr_access(1'b0, ADDR_STATUS, '0, CSR_ACK_LIMIT, data, error);
+      served = !error;
+    end
+    if (!served || data[0] != 1'b1) begin
+      fail($sformatf("register read after initialisation: error %b data %h", error, data));
+    end
+  endtask
+
+  function automatic void print_rate(string name, longint count, int span);
+    $display("FIGURE %s %0d.%03d", name, count / span, ((count % span) * 1000 + span / 2) / span);
+  endfunction
+
+  function automatic int blocks_in_use();
+    bit used [BLOCKS];
+    int count;
+    count = 0;
+    for (int b = 0; b < BLOCKS; b++) begin
+      used[b] = block_live[b] > 0;
+      count += used[b];
+    end
+    return count;
+  endfunction
+
+  // tests
+  task automatic test_workload();
+    int start;
+    longint enq_start;
+    longint deq_start;
+    watchdog_cycles = 40000;
+    set_random_enqueue(QUEUES, 100);
+    enq_on = 1'b1;
+    cycles(3000);
+
+    deq_set.delete();
+    for (int q = 0; q < QUEUES; q++) begin
+      deq_set.push_back(q);
+    end
+    clear_window();
+    deq_mode = DEQ_WINDOW;
+    window_min_backlog = 16;
+    deq_percent = 100;
+    deq_budget = -1;
+    deq_on = 1'b1;
+    cycles(2000);
+
+    start = cycle;
+    enq_start = enq_accepts;
+    deq_start = deq_accepts;
+    cycles(10000);
+    print_rate("enqueue_cells_per_cycle", enq_accepts - enq_start, cycle - start);
+    print_rate("dequeue_cells_per_cycle", deq_accepts - deq_start, cycle - start);
+
+    enq_on = 1'b0;
+    deq_on = 1'b0;
+    wait_quiet(3000);
+  endtask
+
+  task automatic test_pairs();
+    int queues [4];
+    watchdog_cycles = 20000;
+    enq_hit_check = 1'b1;
+    for (int k = 0; k < 4; k++) begin
+      queues[k] = 4 * k + $urandom_range(3, 0) + 16 * $urandom_range(15, 0);
+    end
+
+    // odd start on two queues, so that pairs straddle block ends
+    enqueue_cells(queues[0], 1, 1'b0);
+    enqueue_cells(queues[1], 1, 1'b0);
+    enq_set.delete();
+    foreach (queues[k]) begin
+      enq_set.push_back(queues[k]);
+    end
+    enq_pick = PICK_PAIR;
+    enq_budget = 4 * 64;
+    enq_on = 1'b1;
+    wait_enqueue_done(4000);
+    wait_quiet(1000);
+    cycles(20);
+
+    // dequeue pairs one queue at a time, so that no prefetches meet in a bank
+    deq_hit_check = 1'b1;
+    deq_need_closed = 1'b1;
+    foreach (queues[k]) begin
+      dequeue_cells(queues[k], 1, 1'b0);
+    end
+    foreach (queues[k]) begin
+      dequeue_cells(queues[k], closed_cells(queues[k]) & ~1, 1'b1);
+    end
+    deq_hit_check = 1'b0;
+    deq_need_closed = 1'b0;
+
+    // pairs on both sides at once
+    deq_set.delete();
+    foreach (queues[k]) begin
+      deq_set.push_back(queues[k]);
+    end
+    deq_mode = DEQ_PAIR;
+    deq_budget = -1;
+    deq_percent = 70;
+    deq_on = 1'b1;
+    enq_budget = -1;
+    enq_percent = 60;
+    enq_on = 1'b1;
+    cycles(2000);
+    enq_on = 1'b0;
+    cycles(50);
+    enq_hit_check = 1'b0;
+    drain_all(4000);
+  endtask
+
+  task automatic test_drain();
+    int queue;
+    watchdog_cycles = 10000;
+    queue = $urandom_range(QUEUES - 1, 0);
+    enq_hit_check = 1'b1;
+    enqueue_cells(queue, 512, 1'b1);
+    enq_hit_check = 1'b0;
+    wait_quiet(500);
+    cycles(20);
+
+    // one cell brings the queue into the head cache and leaves pairs straddling blocks
+    deq_need_closed = 1'b1;
+    deq_hit_check = 1'b1;
+    dequeue_cells(queue, 1, 1'b0);
+    cycles(10);
+
+    burst_on = 1'b1;
+    burst_target = 510;
+    burst_ready_low = 1'b0;
+    dequeue_cells(queue, 510, 1'b1);
+    burst_on = 1'b0;
+    if (burst_ready_low) begin
+      fail("dequeue ready fell while one queue of full blocks was drained");
+    end
+    if (burst_accepts != 510 || burst_last_accept - burst_first_accept + 1 != 255) begin
+      fail($sformatf("drain took %0d dequeues over %0d cycles, expected 510 over 255",
+                     burst_accepts, burst_last_accept - burst_first_accept + 1));
+    end
+    if (burst_responses != 510 || burst_last_response - burst_first_response + 1 != 255) begin
+      fail($sformatf("drain gave %0d responses over %0d cycles, expected 510 over 255",
+                     burst_responses, burst_last_response - burst_first_response + 1));
+    end
+    print_rate("drain_dequeue_cells_per_cycle", burst_accepts, burst_last_accept - burst_first_accept + 1);
+    dequeue_cells(queue, 1, 1'b0);
+    deq_need_closed = 1'b0;
+    if (outstanding_cells != 0) begin
+      fail("cells left after the drain");
+    end
+
+    // the queue is empty and held, so an empty answer meets the hit bound too
+    dequeue_once(0, queue);
+    dequeue_at_once(1'b1, 1'b1, queue);
+    deq_hit_check = 1'b0;
+    check_free_blocks("after the drain");
+  endtask
+
+  task automatic test_chase();
+    int queues [3];
+    watchdog_cycles = 20000;
+    for (int k = 0; k < 3; k++) begin
+      queues[k] = $urandom_range(QUEUES - 1, 0);
+    end
+
+    // single cells, then pairs, then a mix with empty answers allowed
+    for (int phase = 0; phase < 3; phase++) begin
+      enq_set.delete();
+      deq_set.delete();
+      foreach (queues[k]) begin
+        enq_set.push_back(queues[k]);
+        deq_set.push_back(queues[k]);
+      end
+      enq_pick = phase == 1 ? PICK_PAIR : PICK_RANDOM;
+      enq_percent = phase == 0 ? 30 : 50;
+      enq_budget = -1;
+      deq_mode = phase == 1 ? DEQ_PAIR : DEQ_RANDOM;
+      deq_percent = 100;
+      deq_any_percent = phase == 2 ? 30 : 0;
+      deq_budget = -1;
+      enq_on = 1'b1;
+      deq_on = 1'b1;
+      cycles(1500);
+    end
+    deq_any_percent = 0;
+    drain_all(3000);
+  endtask
+
+  task automatic test_evict();
+    watchdog_cycles = 30000;
+    set_random_enqueue(48, 100);
+    dequeue_from_enqueue_set();
+    enq_on = 1'b1;
+    cycles(600);
+    deq_mode = DEQ_RANDOM;
+    deq_percent = 100;
+    deq_any_percent = 5;
+    deq_budget = -1;
+    deq_on = 1'b1;
+    cycles(5000);
+    deq_any_percent = 0;
+    drain_all(8000);
+  endtask
+
+  task automatic test_outside();
+    int target;
+    int fresh;
+    watchdog_cycles = 20000;
+    target = $urandom_range(QUEUES - 1, 0);
+
+    // crowd both caches with other queues
+    set_random_enqueue(40, 100);
+    enq_set = enq_set.find(item) with (item != target);
+    enq_budget = 400;
+    enq_on = 1'b1;
+    wait_enqueue_done(4000);
+    drain_all(4000);
+
+    // cells that no dequeue has seen, then dequeue them
+    enqueue_cells(target, 5, 1'b0);
+    cycles(20);
+    dequeue_cells(target, 5, 1'b0);
+    dequeue_once(1, target);
+
+    // first use of fresh queues: empty, one cell, a closed first block, a dequeue racing the first enqueue
+    for (int k = 0; k < 4; k++) begin
+      do begin
+        fresh = $urandom_range(QUEUES - 1, 0);
+      end while (queue_order[fresh] != 0);
+      if (k == 0) begin
+        dequeue_once(0, fresh);
+        enqueue_cells(fresh, 1, 1'b0);
+        dequeue_cells(fresh, 1, 1'b0);
+      end else if (k == 1) begin
+        enqueue_cells(fresh, 9 + $urandom_range(6, 0), 1'b1);
+        drain_all(1000);
+      end else begin
+        enq_set.delete();
+        enq_set.push_back(fresh);
+        deq_set.delete();
+        deq_set.push_back(fresh);
+        enq_pick = PICK_RANDOM;
+        enq_percent = 100;
+        enq_budget = 3;
+        deq_mode = DEQ_RANDOM;
+        deq_any_percent = 100;
+        deq_percent = 100;
+        deq_budget = 4;
+        enq_on = 1'b1;
+        deq_on = 1'b1;
+        wait_enqueue_done(500);
+        wait_dequeue_done(500);
+        deq_any_percent = 0;
+        drain_all(1000);
+      end
+    end
+  endtask
+
+  function automatic int empty_open_blocks();
+    int count;
+    count = 0;
+    for (int q = 0; q < QUEUES; q++) begin
+      if (last_cell[q] >= 0 && slot_of(last_cell[q]) == 7) begin
+        count++;
+      end
+    end
+    return count;
+  endfunction
+
+  // blocks in use are known exactly while no dequeue has closed a block early
+  task automatic check_full_stop(string what);
+    int used_queues;
+    int open_cells;
+    int capacity;
+    int expected_free;
+    logic [31:0] status;
+    used_queues = 0;
+    open_cells = 0;
+    for (int q = 0; q < QUEUES; q++) begin
+      if (queue_order[q] > 0) begin
+        used_queues++;
+      end
+      if (last_cell[q] >= 0 && slot_of(last_cell[q]) != 7) begin
+        open_cells += slot_of(last_cell[q]) + 1;
+      end
+    end
+    capacity = 8 * (BLOCKS - RESERVE - used_queues) + open_cells;
+    $display("FIGURE %s_cells %0d", what, outstanding_cells);
+    $display("FIGURE %s_capacity_figure %0d", what, capacity);
+    if (outstanding_cells < capacity) begin
+      fail($sformatf("%s: enqueues stopped at %0d cells, the specification's figure is %0d (U %0d, F %0d)",
+                     what, outstanding_cells, capacity, used_queues, open_cells));
+    end
+    csr_read(ADDR_STATUS, status);
+    if (status[27:16] > RESERVE) begin
+      fail($sformatf("%s: enqueues stopped with %0d blocks free", what, status[27:16]));
+    end
+    if (enq_pending[0].size() == 0 && enq_pending[1].size() == 0) begin
+      expected_free = BLOCKS - blocks_in_use() - empty_open_blocks();
+      if (status[27:16] != expected_free) begin
+        fail($sformatf("%s: STATUS free blocks %0d, expected %0d", what, status[27:16], expected_free));
+      end
+    end
+  endtask
+
+  task automatic fill_until_stop();
+    enq_on = 1'b1;
+    enq_answer_idle = 0;
+    cycles(10);
+    while (enq_answer_idle < 200) begin
+      @(monitor_done);
+    end
+    enq_on = 1'b0;
+    cycles(20);
+  endtask
+
+  task automatic test_full();
+    int bank_heads [8];
+    int best_bank;
+    int outside;
+    watchdog_cycles = 90000;
+    pending_age_limit = 30000;
+
+    // fill from empty until enqueues stop
+    set_random_enqueue(QUEUES, 100);
+    fill_until_stop();
+    check_full_stop("full");
+
+    // release whole head blocks of one bank, so that the next fill leaves the free blocks there
+    for (int b = 0; b < 8; b++) begin
+      bank_heads[b] = 0;
+    end
+    for (int q = 0; q < QUEUES; q++) begin
+      if (queue_cells[q].size() >= 16 && cell_records[queue_cells[q][0]].answered &&
+          slot_of(cell_records[queue_cells[q][0]].address) == 0) begin
+        bank_heads[cell_records[queue_cells[q][0]].address >> 11]++;
+      end
+    end
+    best_bank = 0;
+    for (int b = 1; b < 8; b++) begin
+      if (bank_heads[b] > bank_heads[best_bank]) begin
+        best_bank = b;
+      end
+    end
+    deq_blocked_limit = 300;
+    for (int q = 0; q < QUEUES; q++) begin
+      if (queue_cells[q].size() >= 16 && cell_records[queue_cells[q][0]].answered &&
+          slot_of(cell_records[queue_cells[q][0]].address) == 0 &&
+          (cell_records[queue_cells[q][0]].address >> 11) == best_bank) begin
+        dequeue_cells(q, 8, 1'b1);
+      end
+    end
+    wait_quiet(2000);
+
+    // fill again until the stop
+    fill_until_stop();
+    wait_quiet(2000);
+    outside = 0;
+    for (int b = 0; b < BLOCKS; b++) begin
+      if ((b >> 8) != best_bank && block_live[b] == 0) begin
+        outside++;
+      end
+    end
+    $display("FIGURE full_free_bank %0d", best_bank);
+    $display("FIGURE full_blocks_released %0d", bank_heads[best_bank]);
+    $display("FIGURE full_blocks_without_cells_outside_bank %0d", outside);
+    $display("FIGURE full_empty_open_blocks %0d", empty_open_blocks());
+    check_full_stop("refill");
+
+    // drain, queues whose open block lies in that bank first
+    deq_set.delete();
+    for (int q = 0; q < QUEUES; q++) begin
+      if (last_cell[q] >= 0 && slot_of(last_cell[q]) != 7 && (last_cell[q] >> 11) == best_bank) begin
+        deq_set.push_back(q);
+      end
+    end
+    for (int q = 0; q < QUEUES; q++) begin
+      if (!(last_cell[q] >= 0 && slot_of(last_cell[q]) != 7 && (last_cell[q] >> 11) == best_bank)) begin
+        deq_set.push_back(q);
+      end
+    end
+    clear_window();
+    deq_mode = DEQ_WINDOW;
+    window_min_backlog = 1;
+    deq_percent = 100;
+    deq_budget = -1;
+    deq_on = 1'b1;
+    repeat (40000) begin
+      @(monitor_done);
+      if (outstanding_cells == 0 && quiet()) begin
+        break;
+      end
+    end
+    if (outstanding_cells != 0) begin
+      fail($sformatf("%0d cells not returned after the full buffer", outstanding_cells));
+    end
+    deq_on = 1'b0;
+    wait_quiet(2000);
+    deq_blocked_limit = 0;
+    check_free_blocks("after draining the full buffer");
+  endtask
+
+  task automatic test_empty();
+    int queue;
+    int other;
+    watchdog_cycles = 20000;
+    queue = $urandom_range(QUEUES - 1, 0);
+    other = (queue + 1 + $urandom_range(QUEUES - 2, 0)) % QUEUES;
+
+    // never used since reset
+    dequeue_once(0, queue);
+    dequeue_once(1, other);
+    dequeue_at_once(1'b1, 1'b1, queue);
+
+    // the last cell on port 0, on port 1, a pair with one cell left, a pair with two
+    deq_hit_check = 1'b1;
+    for (int round = 0; round < 8; round++) begin
+      enqueue_cells(queue, 2 + $urandom_range(9, 0), 1'b0);
+      cycles(4);
+      dequeue_cells(queue, queue_cells[queue].size() - (round % 4 == 3 ? 2 : 1), 1'b0);
+      case (round % 4)
+        0: dequeue_once(0, queue);
+        1: dequeue_once(1, queue);
+        default: dequeue_at_once(1'b1, 1'b1, queue);
+      endcase
+      dequeue_once(round % 2, queue);
+    end
+    deq_hit_check = 1'b0;
+
+    // events off
+    csr_write_word(ADDR_CONTROL, 32'h0);
+    csr_expect(ADDR_CONTROL, 32'h0, "CONTROL after clearing events");
+    events_enabled = 1'b0;
+    enqueue_cells(other, 5, 1'b1);
+    cycles(4);
+    dequeue_cells(other, 5, 1'b0);
+    dequeue_at_once(1'b1, 1'b1, other);
+    csr_write_word(ADDR_CONTROL, 32'h1);
+    events_enabled = 1'b1;
+    enqueue_cells(other, 2, 1'b1);
+    cycles(4);
+    dequeue_cells(other, 2, 1'b1);
+
+    // empty answers counted per port
+    wait_quiet(100);
+    csr_expect(ADDR_DEQ_EMPTY0, deq_port_empties[0], "DEQ_EMPTY0");
+    csr_expect(ADDR_DEQ_EMPTY0 + 1, deq_port_empties[1], "DEQ_EMPTY1");
+    csr_expect(ADDR_DEQ_CELLS0, deq_port_cells[0], "DEQ_CELLS0");
+    csr_expect(ADDR_DEQ_CELLS0 + 1, deq_port_cells[1], "DEQ_CELLS1");
+    if (events_seen[0] == 0 || events_seen[1] == 0) begin
+      fail($sformatf("queue-empty events seen %0d on port 0 and %0d on port 1", events_seen[0], events_seen[1]));
+    end
+    check_free_blocks("after the empty-queue run");
+  endtask
+
+  task automatic test_errors();
+    int queue;
+    logic [31:0] data;
+    bit error;
+    watchdog_cycles = 30000;
+
+    // identity, status, control
+    csr_expect(ADDR_ID, 32'h514D_0001, "ID");
+    csr_expect(ADDR_STATUS, 32'h0800_0001, "STATUS after reset");
+    csr_expect(ADDR_CONTROL, 32'h1, "CONTROL reset value");
+    csr_expect(ADDR_INJECT, 32'h0, "INJECT reset value");
+    for (int a = ADDR_ERR_SLOT_PARITY; a <= ADDR_DEQ_EMPTY0 + 1; a++) begin
+      if (a != 10'h007) begin
+        csr_expect(a[9:0], 32'h0, "counter reset value");
+      end
+    end
+    csr_write_word(ADDR_ID, 32'h1234_5678);
+    csr_expect(ADDR_ID, 32'h514D_0001, "ID after a write");
+    csr_write_word(ADDR_STATUS, 32'h0);
+    csr_expect(ADDR_STATUS, 32'h0800_0001, "STATUS after a write");
+    csr_write_word(ADDR_CONTROL, 32'hFFFF_FFFE);
+    csr_read(ADDR_CONTROL, data);
+    if (data[0] != 1'b0) begin
+      fail("CONTROL bit 0 not cleared by a write");
+    end
+    csr_write_word(ADDR_CONTROL, 32'h1);
+    csr_expect(ADDR_CONTROL, 32'h1, "CONTROL written back");
+    csr_expect_refused(1'b0, 10'h007, "read of an unmapped address");
+    csr_expect_refused(1'b1, 10'h3FF, "write of an unmapped address");
+    csr_expect_refused(1'b0, 10'h010, "read of an unmapped address");
+    csr_expect(ADDR_CONTROL, 32'h1, "CONTROL after refused writes");
+
+    // traffic counters
+    queue = $urandom_range(QUEUES - 1, 0);
+    set_random_enqueue(6, 100);
+    enq_budget = 70 + $urandom_range(20, 0);
+    enq_on = 1'b1;
+    wait_enqueue_done(2000);
+    drain_all(2000);
+    dequeue_once(0, queue);
+    dequeue_once(1, queue);
+    dequeue_once(1, queue);
+    for (int port = 0; port < 2; port++) begin
+      csr_expect(ADDR_ENQ_CELLS0 + port, enq_port_accepts[port], "ENQ_CELLS");
+      csr_expect(ADDR_DEQ_CELLS0 + port, deq_port_cells[port], "DEQ_CELLS");
+      csr_expect(ADDR_DEQ_EMPTY0 + port, deq_port_empties[port], "DEQ_EMPTY");
+    end
+    for (int port = 0; port < 2; port++) begin
+      csr_write_word(ADDR_ENQ_CELLS0 + port, 32'h0);
+      csr_write_word(ADDR_DEQ_CELLS0 + port, 32'h5);
+      csr_write_word(ADDR_DEQ_EMPTY0 + port, 32'hFFFF_FFFF);
+      csr_expect(ADDR_ENQ_CELLS0 + port, 32'h0, "ENQ_CELLS after clearing");
+      csr_expect(ADDR_DEQ_CELLS0 + port, 32'h0, "DEQ_CELLS after clearing");
+      csr_expect(ADDR_DEQ_EMPTY0 + port, 32'h0, "DEQ_EMPTY after clearing");
+      enq_port_accepts[port] = 0;
+      deq_port_cells[port] = 0;
+      deq_port_empties[port] = 0;
+    end
+
+    // withdrawn injection
+    csr_write_word(ADDR_INJECT, 32'h7);
+    csr_expect(ADDR_INJECT, 32'h7, "INJECT armed");
+    csr_write_word(ADDR_INJECT, 32'h0);
+    csr_expect(ADDR_INJECT, 32'h0, "INJECT withdrawn");
+    queue = (queue + 1) % QUEUES;
+    enqueue_cells(queue, 8, 1'b1);
+    cycles(20);
+    dequeue_cells(queue, 8, 1'b0);
+
+    // slot parity
+    csr_write_word(ADDR_INJECT, 32'h1);
+    csr_expect(ADDR_INJECT, 32'h1, "INJECT parity armed");
+    queue = (queue + 1) % QUEUES;
+    expect_parity = 1'b1;
+    enqueue_cells(queue, 11, 1'b0);
+    cycles(20);
+    csr_expect(ADDR_INJECT, 32'h0, "INJECT parity used");
+    dequeue_cells(queue, 11, 1'b1);
+    expect_parity = 1'b0;
+    if (parity_responses != 1) begin
+      fail($sformatf("%0d slot parity responses, expected 1", parity_responses));
+    end
+    csr_expect(ADDR_ERR_SLOT_PARITY, 32'h1, "ERR_SLOT_PARITY");
+    csr_write_word(ADDR_ERR_SLOT_PARITY, 32'h0);
+    csr_expect(ADDR_ERR_SLOT_PARITY, 32'h0, "ERR_SLOT_PARITY cleared");
+    csr_expect(ADDR_DEQ_CELLS0, deq_port_cells[0], "DEQ_CELLS0 with a parity response");
+    csr_expect(ADDR_DEQ_CELLS0 + 1, deq_port_cells[1], "DEQ_CELLS1 with a parity response");
+
+    // single-bit descriptor error
+    csr_write_word(ADDR_INJECT, 32'h2);
+    csr_expect(ADDR_INJECT, 32'h2, "INJECT single armed");
+    queue = (queue + 1) % QUEUES;
+    enqueue_cells(queue, 12, 1'b1);
+    cycles(20);
+    csr_expect(ADDR_INJECT, 32'h0, "INJECT single used");
+    dequeue_cells(queue, 12, 1'b1);
+    csr_read(ADDR_ERR_DESC_CORRECTED, data);
+    if (data == 0) begin
+      fail("ERR_DESC_CORRECTED did not count the injected single-bit error");
+    end
+    csr_expect(ADDR_ERR_DESC_UNCORRECTABLE, 32'h0, "ERR_DESC_UNCORRECTABLE after a single-bit error");
+    csr_write_word(ADDR_ERR_DESC_CORRECTED, 32'h0);
+    csr_expect(ADDR_ERR_DESC_CORRECTED, 32'h0, "ERR_DESC_CORRECTED cleared");
+    check_free_blocks("after the corrected error");
+
+    // double-bit descriptor error, after which only order is checked until a core reset
+    csr_write_word(ADDR_INJECT, 32'h4);
+    queue = (queue + 1) % QUEUES;
+    expect_desc = 1'b1;
+    enqueue_cells(queue, 16, 1'b1);
+    cycles(20);
+    csr_expect(ADDR_INJECT, 32'h0, "INJECT double used");
+    for (int k = 0; k < 16 && desc_responses == 0; k++) begin
+      dequeue_once(k % 2, queue);
+    end
+    if (desc_responses == 0) begin
+      fail("no uncorrectable-descriptor response after a double-bit injection");
+    end
+    csr_read(ADDR_ERR_DESC_UNCORRECTABLE, data);
+    if (data == 0) begin
+      fail("ERR_DESC_UNCORRECTABLE did not count the injected error");
+    end
+    dequeue_once(0, queue);
+    dequeue_at_once(1'b1, 1'b1, queue);
+
+    core_reset_pulse(6);
+    wait_init(1'b0);
+    wait_register_side();
+    expect_desc = 1'b0;
+    csr_expect(ADDR_ERR_DESC_UNCORRECTABLE, 32'h0, "ERR_DESC_UNCORRECTABLE after a core reset");
+    csr_expect(ADDR_INJECT, 32'h0, "INJECT after a core reset");
+    csr_expect(ADDR_STATUS, 32'h0800_0001, "STATUS after a core reset");
+    enqueue_cells(queue, 9, 1'b1);
+    cycles(10);
+    dequeue_cells(queue, 9, 1'b1);
+    dequeue_once(1, queue);
+    csr_access(1'b0, ADDR_ID, '0, CSR_ACK_LIMIT, data, error);
+    if (error || data != 32'h514D_0001) begin
+      fail("ID read after the error run");
+    end
+  endtask
+
+  task automatic test_core_reset();
+    int queues_before [$];
+    logic [31:0] data;
+    bit error;
+    watchdog_cycles = 20000;
+    set_random_enqueue(24, 90);
+    dequeue_from_enqueue_set();
+    deq_mode = DEQ_RANDOM;
+    deq_percent = 60;
+    deq_any_percent = 10;
+    deq_budget = -1;
+    enq_on = 1'b1;
+    deq_on = 1'b1;
+    cycles(800 + $urandom_range(200, 0));
+    for (int q = 0; q < QUEUES; q++) begin
+      if (queue_cells[q].size() > 0) begin
+        queues_before.push_back(q);
+      end
+    end
+    if (queues_before.size() == 0) begin
+      fail("no cells held when the core reset came");
+    end
+
+    // every port keeps a request up through reset and initialisation
+    enq_percent = 100;
+    deq_percent = 100;
+    deq_any_percent = 100;
+    cycles(2);
+    fork
+      core_reset_pulse(8);
+      begin
+        #(core_period * 2.0);
+        csr_access(1'b0, ADDR_ID, '0, CSR_ACK_LIMIT, data, error);
+        if (error && data != 0) begin
+          fail("register read refused during a core reset with nonzero data");
+        end
+      end
+    join
+    for (int k = 0; k < 3; k++) begin
+      csr_access(1'b0, ADDR_ID, '0, CSR_ACK_LIMIT, data, error);
+      if (!error || data != 0) begin
+        fail($sformatf("register read during initialisation answered error %b data %h", error, data));
+      end
+    end
+    wait_init(1'b1);
+    for (int k = 0; k < 4; k++) begin
+      if (!first_ready_valid[k]) begin
+        fail($sformatf("%s%0d had no request at its first ready edge", k < 2 ? "enq" : "deq", k % 2));
+      end
+    end
+
+    // a register access straight after initialisation
+    wait_register_side();
+
+    // every queue that held cells is now empty
+    enq_on = 1'b0;
+    deq_on = 1'b0;
+    deq_any_percent = 0;
+    wait_quiet(500);
+    for (int k = 0; k < queues_before.size() && k < 8; k++) begin
+      if (queue_cells[queues_before[k]].size() == 0) begin
+        dequeue_once(k % 2, queues_before[k]);
+      end
+    end
+    csr_expect(ADDR_CONTROL, 32'h1, "CONTROL after core reset");
+
+    // traffic again
+    set_random_enqueue(24, 80);
+    dequeue_from_enqueue_set();
+    enq_on = 1'b1;
+    deq_mode = DEQ_RANDOM;
+    deq_percent = 60;
+    deq_on = 1'b1;
+    cycles(800);
+    drain_all(4000);
+  endtask
+
+  task automatic test_reg_reset();
+    logic [31:0] data;
+    bit error;
+    longint enq_before;
+    longint deq_before;
+    watchdog_cycles = 20000;
+    set_random_enqueue(20, 80);
+    dequeue_from_enqueue_set();
+    deq_mode = DEQ_RANDOM;
+    deq_percent = 70;
+    deq_budget = -1;
+    enq_on = 1'b1;
+    deq_on = 1'b1;
+    cycles(300);
+    csr_write_word(ADDR_CONTROL, 32'h1);
+
+    // a read in flight when the reset comes, early and then late in its handshake
+    for (int round = 0; round < 2; round++) begin
+      @(negedge reg_clk);
+      csr_req = 1'b1;
+      csr_write = 1'b0;
+      csr_addr = round == 0 ? ADDR_ID : ADDR_STATUS;
+      repeat (1 + 2 * round) @(posedge reg_clk);
+      #1.3;
+      enq_before = enq_accepts;
+      deq_before = deq_accepts;
+      reg_rst_n = 1'b0;
+      csr_req = 1'b0;
+      #0.1;
+      if (csr_ack) begin
+        fail("csr_ack high after a register-port reset");
+      end
+      repeat (5) begin
+        @(negedge reg_clk);
+        if (csr_ack) begin
+          fail("csr_ack high during a register-port reset");
+        end
+      end
+      #2.1;
+      reg_rst_n = 1'b1;
+      if (enq_accepts == enq_before || deq_accepts == deq_before) begin
+        fail("core traffic stopped during a register-port reset");
+      end
+
+      // first reg_clk cycle after the release
+      csr_access(1'b0, ADDR_ID, '0, 64, data, error);
+      if (error || data != 32'h514D_0001) begin
+        fail($sformatf("first register read after a register-port reset: error %b data %h", error, data));
+      end
+    end
+    csr_expect(ADDR_CONTROL, 32'h1, "CONTROL kept through a register-port reset");
+    csr_read(ADDR_STATUS, data);
+    if (data[0] != 1'b1) begin
+      fail("STATUS init_done low after a register-port reset");
+    end
+    cycles(200);
+    drain_all(4000);
+    for (int port = 0; port < 2; port++) begin
+      csr_expect(ADDR_ENQ_CELLS0 + port, enq_port_accepts[port], "ENQ_CELLS kept through a register-port reset");
+      csr_expect(ADDR_DEQ_CELLS0 + port, deq_port_cells[port], "DEQ_CELLS kept through a register-port reset");
+    end
+  endtask
+
+  task automatic test_onestate();
+    int state;
+    int start;
+    longint enq_start;
+    watchdog_cycles = 30000;
+    state = $urandom_range(3, 0);
+    enq_set.delete();
+    for (int q = state; q < QUEUES; q += 4) begin
+      enq_set.push_back(q);
+    end
+
+    // no queue comes back within 32 picks, so none can still sit in the tail cache
+    enq_pick = PICK_FRESH;
+    fresh_depth = 32;
+    enq_percent = 100;
+    enq_budget = -1;
+    enq_on = 1'b1;
+    cycles(300);
+    start = cycle;
+    enq_start = enq_accepts;
+    cycles(2000);
+    print_rate("onestate_enqueue_cells_per_cycle", enq_accepts - enq_start, cycle - start);
+    enq_on = 1'b0;
+    wait_quiet(2000);
+    drain_all(12000);
+  endtask
+
+  // sequence
+  initial begin
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    void'($urandom(seed));
+    trace = $test$plusargs("trace");
+
+    #0.3;
+    core_rst_n = 1'b0;
+    reg_rst_n = 1'b0;
+    cycles(6);
+    monitor_on = 1'b1;
+    #(core_period * 0.29);
+    core_rst_n = 1'b1;
+    reg_rst_n = 1'b1;
+    stimulus_on = 1'b1;
+    wait_init(1'b1);
+    wait_register_side();
+
+    case (test_name)
+      "workload": test_workload();
+      "pairs": test_pairs();
+      "drain": test_drain();
+      "chase": test_chase();
+      "evict": test_evict();
+      "outside": test_outside();
+      "full": test_full();
+      "empty": test_empty();
+      "errors": test_errors();
+      "core_reset": test_core_reset();
+      "reg_reset": test_reg_reset();
+      "onestate": test_onestate();
+      default: fail($sformatf("unknown test %s", test_name));
+    endcase
+
+    wait_quiet(3000);
+    if (outstanding_cells != 0 && test_name != "workload") begin
+      fail($sformatf("%0d cells left at the end", outstanding_cells));
+    end
+    $display("FIGURE cycles %0d", cycle);
+    if (!failed) begin
+      $display("BENCH PASS");
+    end
+    $finish;
+  end
+
+endmodule
