@@ -1,0 +1,540 @@
+module qm_head_cache
+  import qm_pkg::*;
+#(
+  parameter int HEAD_ENTRIES = 16
+) (
+  input  logic clk,
+  input  logic reset,
+  input  logic scan_en,
+
+  // lookup and update stages of both dequeue pipelines
+  input  logic [HEAD_ENTRIES-1:0] lookup_hit [2],
+  input  logic update_valid [2],
+  input  logic update_miss [2],
+  input  queue_t update_queue [2],
+  input  logic [HEAD_ENTRIES-1:0] update_hit [2],
+  output logic go,
+  output logic [1:0] update_status [2],
+  output cell_t update_cell [2],
+  output logic update_buffer [2],
+  output logic update_last [2],
+
+  // tags and rows
+  output logic [HEAD_ENTRIES-1:0] entry_valid,
+  output queue_t entry_queue [HEAD_ENTRIES],
+  output row_t rows [HEAD_ENTRIES][2],
+  output logic retag_valid,
+  output queue_t retag_queue,
+  output logic [HEAD_ENTRIES-1:0] retag_entry,
+
+  // stream in
+  input  close_t close [2],
+  input  answer_t answer,
+  input  notice_t notice [2],
+
+  // requests out
+  output request_t request,
+  input  logic request_ready,
+
+  // releases
+  output logic rel_valid [2],
+  output block_t rel_block [2],
+
+  // banks
+  output bank_read_t head_read [2],
+  input  logic head_read_grant [2],
+  input  logic head_read_valid [2],
+  input  row_t head_read_row [2],
+  input  desc_word_t head_read_desc [2],
+
+  // queue state
+  output state_read_t head_state_read,
+  input  logic head_state_read_grant,
+  input  logic head_state_read_valid,
+  input  logic [63:0] head_state_read_data,
+  output state_write_t head_state_write,
+  input  logic head_state_write_grant,
+
+  // decoder errors, one bit per channel
+  output logic [1:0] desc_corrected,
+  output logic [1:0] desc_uncorrectable
+);
+
+  localparam int INDEX = $clog2(HEAD_ENTRIES);
+
+  // stream register
+  close_t close_q [2];
+  answer_t answer_q;
+  notice_t notice_q [2];
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      for (int l = 0; l < 2; l++) begin
+        close_q[l] <= '0;
+        notice_q[l] <= '0;
+      end
+      answer_q <= '0;
+    end else begin
+      close_q <= close;
+      answer_q <= answer;
+      notice_q <= notice;
+    end
+  end
+
+  // entry outputs
+  logic used [HEAD_ENTRIES];
+  logic busy [HEAD_ENTRIES];
+  logic entry_stall [HEAD_ENTRIES][2];
+  logic [1:0] entry_status [HEAD_ENTRIES][2];
+  cell_t entry_cell [HEAD_ENTRIES][2];
+  logic entry_buffer [HEAD_ENTRIES][2];
+  logic entry_last [HEAD_ENTRIES][2];
+  logic shift [HEAD_ENTRIES];
+  logic shift_twice [HEAD_ENTRIES];
+  block_t release_block [HEAD_ENTRIES][2];
+  logic read_want [HEAD_ENTRIES];
+  block_t read_block [HEAD_ENTRIES];
+  logic read_early [HEAD_ENTRIES];
+  logic chain_want [HEAD_ENTRIES];
+  logic close_want [HEAD_ENTRIES];
+  block_t close_block [HEAD_ENTRIES];
+  logic writeback_valid [HEAD_ENTRIES];
+  head_word_t writeback_word [HEAD_ENTRIES];
+
+  // entry inputs
+  logic return_mine [HEAD_ENTRIES];
+  logic retag_mine [HEAD_ENTRIES];
+  logic head_load [HEAD_ENTRIES];
+  logic count_load [HEAD_ENTRIES];
+  count_t count_available;
+  logic read_taken [HEAD_ENTRIES];
+  logic close_taken [HEAD_ENTRIES];
+  logic used_clear;
+
+  // read return, one register per channel
+  logic return_valid [2];
+  logic [INDEX-1:0] return_entry [2];
+  block_t return_block [2];
+  logic return_early [2];
+  row_t return_row [2];
+  desc_word_t return_desc [2];
+  desc_decoded_t decoded [2];
+
+  head_word_t head_word;
+
+  assign head_word = head_state_read_data;
+
+  // stall across both ports
+  logic port_stall [2];
+  logic port_shift [2];
+  block_t port_release [2];
+
+  always_comb begin
+    for (int p = 0; p < 2; p++) begin
+      port_stall[p] = update_miss[p];
+      update_status[p] = '0;
+      update_cell[p] = '0;
+      update_buffer[p] = 1'b0;
+      update_last[p] = 1'b0;
+      for (int e = 0; e < HEAD_ENTRIES; e++) begin
+        if (update_hit[p][e]) begin
+          port_stall[p] = port_stall[p] | entry_stall[e][p];
+          update_status[p] = update_status[p] | entry_status[e][p];
+          update_cell[p] = update_cell[p] | entry_cell[e][p];
+          update_buffer[p] = update_buffer[p] | entry_buffer[e][p];
+          update_last[p] = update_last[p] | entry_last[e][p];
+        end
+      end
+    end
+    go = !(update_valid[0] && port_stall[0]) && !(update_valid[1] && port_stall[1]);
+  end
+
+  logic frozen;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      frozen <= 1'b0;
+    end else begin
+      frozen <= !go;
+    end
+  end
+
+  // entries
+  for (genvar e = 0; e < HEAD_ENTRIES; e++) begin : g_entry
+    localparam int CHANNEL = e % 2;
+
+    assign return_mine[e] = return_valid[CHANNEL] && return_entry[CHANNEL] == INDEX'(e);
+
+    qm_head_entry u_entry (
+      .clk(clk),
+      .reset(reset),
+      .scan_en(scan_en),
+      .hit0(update_hit[0][e]),
+      .hit1(update_hit[1][e]),
+      .go(go),
+      .frozen(frozen),
+      .lookup_hit0(lookup_hit[0][e]),
+      .lookup_hit1(lookup_hit[1][e]),
+      .close(close_q),
+      .answer(answer_q),
+      .notice(notice_q),
+      .return_valid(return_mine[e]),
+      .return_block(return_block[CHANNEL]),
+      .return_early(return_early[CHANNEL]),
+      .return_closed(decoded[CHANNEL].desc.closed),
+      .return_fill(decoded[CHANNEL].desc.fill),
+      .return_next(decoded[CHANNEL].desc.next),
+      .return_uncorrectable(decoded[CHANNEL].uncorrectable),
+      .return_row(return_row[CHANNEL]),
+      .retag(retag_mine[e]),
+      .retag_queue(retag_queue),
+      .head_load(head_load[e]),
+      .head_valid_word(head_word.valid),
+      .head_block(head_word.block),
+      .head_slot(head_word.slot),
+      .head_count(head_word.count),
+      .count_load(count_load[e]),
+      .count_available(count_available),
+      .read_taken(read_taken[e]),
+      .close_taken(close_taken[e]),
+      .used_clear(used_clear),
+      .valid(entry_valid[e]),
+      .queue(entry_queue[e]),
+      .used(used[e]),
+      .busy(busy[e]),
+      .stall(entry_stall[e]),
+      .status(entry_status[e]),
+      .cell_address(entry_cell[e]),
+      .buffer_select(entry_buffer[e]),
+      .last(entry_last[e]),
+      .shift(shift[e]),
+      .shift_twice(shift_twice[e]),
+      .release_block(release_block[e]),
+      .read_want(read_want[e]),
+      .read_block(read_block[e]),
+      .read_early(read_early[e]),
+      .chain_want(chain_want[e]),
+      .close_want(close_want[e]),
+      .close_block(close_block[e]),
+      .writeback_valid(writeback_valid[e]),
+      .writeback_word(writeback_word[e]),
+      .rows(rows[e])
+    );
+  end
+
+  // not recently used
+  always_comb begin
+    used_clear = 1'b1;
+    for (int e = 0; e < HEAD_ENTRIES; e++) begin
+      if (entry_valid[e] && !used[e]) begin
+        used_clear = 1'b0;
+      end
+    end
+  end
+
+  // block reads, even entries on channel 0 and odd entries on channel 1
+  logic issue_valid [2];
+  logic [INDEX-1:0] issue_entry [2];
+  block_t issue_block [2];
+  logic issue_early [2];
+  logic pick_valid [2];
+  logic [INDEX-1:0] pick_entry [2];
+  logic sent_valid [2];
+  logic [INDEX-1:0] sent_entry [2];
+  block_t sent_block [2];
+  logic sent_early [2];
+
+  logic chain_valid [2];
+
+  always_comb begin
+    for (int c = 0; c < 2; c++) begin
+      pick_valid[c] = 1'b0;
+      pick_entry[c] = '0;
+      chain_valid[c] = 1'b0;
+      for (int e = HEAD_ENTRIES - 1; e >= 0; e--) begin
+        if (e % 2 == c && read_want[e]) begin
+          pick_valid[c] = 1'b1;
+          pick_entry[c] = INDEX'(e);
+        end
+        if (e % 2 == c && chain_want[e]) begin
+          chain_valid[c] = 1'b1;
+        end
+      end
+    end
+    for (int e = 0; e < HEAD_ENTRIES; e++) begin
+      if (chain_valid[e % 2]) begin
+        read_taken[e] = !issue_valid[e % 2] && chain_want[e];
+      end else begin
+        read_taken[e] = !issue_valid[e % 2] && pick_valid[e % 2] && pick_entry[e % 2] == INDEX'(e);
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int c = 0; c < 2; c++) begin
+      if (reset) begin
+        issue_valid[c] <= 1'b0;
+        sent_valid[c] <= 1'b0;
+        return_valid[c] <= 1'b0;
+      end else begin
+        if (!issue_valid[c]) begin
+          issue_valid[c] <= pick_valid[c] || chain_valid[c];
+        end else if (head_read_grant[c]) begin
+          issue_valid[c] <= 1'b0;
+        end
+        sent_valid[c] <= issue_valid[c] && head_read_grant[c];
+        return_valid[c] <= sent_valid[c] && head_read_valid[c];
+      end
+
+      if (!issue_valid[c] && chain_valid[c]) begin
+        issue_entry[c] <= return_entry[c];
+        issue_block[c] <= decoded[c].desc.next;
+        issue_early[c] <= 1'b1;
+      end else if (!issue_valid[c]) begin
+        issue_entry[c] <= pick_entry[c];
+        issue_block[c] <= read_block[pick_entry[c]];
+        issue_early[c] <= read_early[pick_entry[c]];
+      end
+      sent_entry[c] <= issue_entry[c];
+      sent_block[c] <= issue_block[c];
+      sent_early[c] <= issue_early[c];
+      return_entry[c] <= sent_entry[c];
+      return_block[c] <= sent_block[c];
+      return_early[c] <= sent_early[c];
+      return_row[c] <= head_read_row[c];
+      return_desc[c] <= head_read_desc[c];
+    end
+  end
+
+  always_comb begin
+    for (int c = 0; c < 2; c++) begin
+      head_read[c].valid = issue_valid[c];
+      head_read[c].block = issue_block[c];
+      decoded[c] = desc_decode(return_desc[c]);
+      desc_corrected[c] = return_valid[c] && decoded[c].corrected;
+      desc_uncorrectable[c] = return_valid[c] && decoded[c].uncorrectable;
+    end
+  end
+
+  // victim choice, free entries first, then not recently used
+  logic [HEAD_ENTRIES-1:0] eligible;
+  logic victim_found;
+  logic [INDEX-1:0] victim_pick;
+
+  always_comb begin
+    logic found_free;
+    logic found_old;
+    logic [INDEX-1:0] free_pick;
+    logic [INDEX-1:0] old_pick;
+    logic [INDEX-1:0] any_pick;
+    found_free = 1'b0;
+    found_old = 1'b0;
+    victim_found = 1'b0;
+    free_pick = '0;
+    old_pick = '0;
+    any_pick = '0;
+    for (int e = HEAD_ENTRIES - 1; e >= 0; e--) begin
+      eligible[e] = !busy[e] && !update_hit[0][e] && !update_hit[1][e];
+      if (eligible[e]) begin
+        victim_found = 1'b1;
+        any_pick = INDEX'(e);
+        if (!entry_valid[e]) begin
+          found_free = 1'b1;
+          free_pick = INDEX'(e);
+        end
+        if (!used[e]) begin
+          found_old = 1'b1;
+          old_pick = INDEX'(e);
+        end
+      end
+    end
+    victim_pick = found_free ? free_pick : found_old ? old_pick : any_pick;
+  end
+
+  // miss handling, the count is asked for once the head word is in
+  typedef enum logic [2:0] {
+    FILL_IDLE,
+    FILL_EVICT,
+    FILL_READ,
+    FILL_HEAD,
+    FILL_COUNT
+  } fill_state_t;
+
+  fill_state_t fill_state;
+  logic [INDEX-1:0] victim;
+  queue_t fill_queue;
+  count_t fill_dequeued;
+  logic count_request;
+  logic miss_present;
+  queue_t miss_queue;
+  logic evict_now;
+  logic count_answer;
+
+  assign miss_present = (update_valid[0] && update_miss[0]) || (update_valid[1] && update_miss[1]);
+  assign miss_queue = (update_valid[0] && update_miss[0]) ? update_queue[0] : update_queue[1];
+  assign evict_now = fill_state == FILL_EVICT && !go && (!writeback_valid[victim] || head_state_write_grant);
+  assign count_answer = fill_state == FILL_COUNT && !count_request && answer_q.valid && answer_q.kind == ANSWER_COUNT
+                        && answer_q.queue == fill_queue;
+  assign count_available = answer_q.count - fill_dequeued;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      fill_state <= FILL_IDLE;
+      victim <= '0;
+      fill_queue <= '0;
+      fill_dequeued <= '0;
+      count_request <= 1'b0;
+    end else begin
+      case (fill_state)
+        FILL_IDLE: begin
+          if (miss_present && victim_found) begin
+            victim <= victim_pick;
+            fill_queue <= miss_queue;
+            fill_state <= FILL_EVICT;
+          end
+        end
+        FILL_EVICT: begin
+          if (evict_now) begin
+            fill_state <= FILL_READ;
+          end
+        end
+        FILL_READ: begin
+          if (head_state_read_grant) begin
+            fill_state <= FILL_HEAD;
+          end
+        end
+        FILL_HEAD: begin
+          if (head_state_read_valid) begin
+            fill_dequeued <= head_word.valid ? head_word.count : '0;
+            count_request <= 1'b1;
+            fill_state <= FILL_COUNT;
+          end
+        end
+        FILL_COUNT: begin
+          if (count_answer) begin
+            fill_state <= FILL_IDLE;
+          end
+        end
+        default: begin
+          fill_state <= FILL_IDLE;
+        end
+      endcase
+
+      if (count_request && (!request.valid || request_ready)) begin
+        count_request <= 1'b0;
+      end
+    end
+  end
+
+  assign retag_valid = evict_now;
+  assign retag_queue = fill_queue;
+
+  always_comb begin
+    for (int e = 0; e < HEAD_ENTRIES; e++) begin
+      retag_entry[e] = evict_now && victim == INDEX'(e);
+      retag_mine[e] = retag_entry[e];
+      head_load[e] = fill_state == FILL_HEAD && head_state_read_valid && victim == INDEX'(e);
+      count_load[e] = count_answer && victim == INDEX'(e);
+    end
+  end
+
+  always_comb begin
+    head_state_read = '0;
+    head_state_read.valid = fill_state == FILL_READ;
+    head_state_read.head = 1'b1;
+    head_state_read.queue = fill_queue;
+
+    head_state_write = '0;
+    head_state_write.valid = fill_state == FILL_EVICT && !go && writeback_valid[victim];
+    head_state_write.head = 1'b1;
+    head_state_write.queue = entry_queue[victim];
+    head_state_write.data = writeback_word[victim];
+  end
+
+  // requests, the count of a fill ahead of early closes
+  logic close_pick_valid;
+  logic [INDEX-1:0] close_pick;
+  logic request_free;
+
+  always_comb begin
+    close_pick_valid = 1'b0;
+    close_pick = '0;
+    for (int e = HEAD_ENTRIES - 1; e >= 0; e--) begin
+      if (close_want[e]) begin
+        close_pick_valid = 1'b1;
+        close_pick = INDEX'(e);
+      end
+    end
+    request_free = !request.valid || request_ready;
+    for (int e = 0; e < HEAD_ENTRIES; e++) begin
+      close_taken[e] = request_free && !count_request && close_pick_valid && close_pick == INDEX'(e);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      request <= '0;
+    end else if (request_free) begin
+      if (count_request) begin
+        request.valid <= 1'b1;
+        request.kind <= REQUEST_COUNT;
+        request.queue <= fill_queue;
+        request.block <= '0;
+      end else if (close_pick_valid) begin
+        request.valid <= 1'b1;
+        request.kind <= REQUEST_CLOSE;
+        request.queue <= entry_queue[close_pick];
+        request.block <= close_block[close_pick];
+      end else begin
+        request.valid <= 1'b0;
+      end
+    end
+  end
+
+  // releases, one lane per port
+  always_comb begin
+    for (int p = 0; p < 2; p++) begin
+      port_shift[p] = 1'b0;
+      port_release[p] = '0;
+    end
+    for (int e = 0; e < HEAD_ENTRIES; e++) begin
+      if (update_hit[0][e] && shift[e]) begin
+        port_shift[0] = 1'b1;
+        port_release[0] = port_release[0] | release_block[e][0];
+      end
+      if (update_hit[1][e] && !update_hit[0][e] && shift[e]) begin
+        port_shift[1] = 1'b1;
+        port_release[1] = port_release[1] | release_block[e][0];
+      end
+      if (update_hit[1][e] && update_hit[0][e] && shift_twice[e]) begin
+        port_shift[1] = 1'b1;
+        port_release[1] = port_release[1] | release_block[e][1];
+      end
+    end
+  end
+
+  // a block is released with the response of its last cell, because the tail side may hand it out again at once
+  logic release_valid [3][2];
+  block_t release_delayed [3][2];
+
+  always_ff @(posedge clk) begin
+    for (int p = 0; p < 2; p++) begin
+      if (reset) begin
+        release_valid[0][p] <= 1'b0;
+        release_valid[1][p] <= 1'b0;
+        release_valid[2][p] <= 1'b0;
+        rel_valid[p] <= 1'b0;
+      end else begin
+        release_valid[0][p] <= port_shift[p];
+        release_valid[1][p] <= release_valid[0][p];
+        release_valid[2][p] <= release_valid[1][p];
+        rel_valid[p] <= release_valid[2][p];
+      end
+      release_delayed[0][p] <= port_release[p];
+      release_delayed[1][p] <= release_delayed[0][p];
+      release_delayed[2][p] <= release_delayed[1][p];
+      rel_block[p] <= release_delayed[2][p];
+    end
+  end
+
+endmodule
