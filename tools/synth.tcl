@@ -1,0 +1,39 @@
+lassign $argv build sdc banned_list
+set rtl [lrange $argv 3 end]
+set cells $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
+
+set_thread_count 8
+
+# slow corner, LVT only
+foreach group {AO INVBUF OA SIMPLE} {
+  read_liberty [glob $cells/asap7sc7p5t_${group}_LVT_SS_nldm_*.lib.gz]
+}
+read_liberty $cells/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib
+
+# memories stay black boxes timed by their own views
+foreach macro {fakeram_256x128 fakeram7_256x32 fakeregfile_128x64} {
+  read_liberty $cells/$macro.lib
+}
+
+# DFFHQx4 has no scan twin, and SDF* are left for the scan swap after the floorplan.
+# The kit's fractional drives are barred as the platform does, for routability.
+set handle [open $banned_list]
+set banned [split [string trim [read $handle]] \n]
+close $handle
+set_dont_use {DFFHQx4_* SDF* *x1p*_ASAP7* *xp*_ASAP7*}
+set_dont_use -quiet $banned
+
+# registers as written
+set_register_policy keep
+set_keep_registers
+set_design_rules -same_polarity
+
+read_rtl -top qm $rtl
+read_sdc -read_dir /opt/signoff $sdc
+
+synthesize -stages $build/synth_stages
+write_netlist $build/synth.v
+
+report_results > $build/synth_results.txt
+report_cell_usage > $build/synth_cells.txt
+report_checks -path_count 5 > $build/synth_timing.txt

@@ -1,0 +1,13 @@
+THREADS ?= 8
+
+# synthesis
+synthesize = gatesyn tools/synth.tcl
+
+# place and route, OpenROAD's commands
+layout = laypnr -threads $(THREADS) -no_init -exit
+
+# pictures, since the router draws none
+picture = QT_QPA_PLATFORM=offscreen openroad -threads $(THREADS) -no_init -no_splash -exit
+
+# equivalence of the placed netlist and the RTL, held to fifteen minutes
+prove_equal = $(PYTHON) tools/equiv.py --threads $(THREADS) --budget 900
