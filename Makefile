@@ -1,0 +1,109 @@
+include tools/tools.mk
+
+BUILD := build/flow
+RTL := rtl/qm_pkg.sv $(filter-out rtl/qm_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+SDC := constraints/qm_func.sdc
+PYTHON ?= python3
+
+export FLOW_HOME ?= /opt/orfs/flow
+export BUILD_DIR := $(BUILD)
+export SDC_FILE := $(SDC)
+
+.PHONY: synth floorplan pdn place picture check check-floorplan check-cells equiv early test test-checks ci FORCE
+.DELETE_ON_ERROR:
+
+place: $(BUILD)/place.def
+synth: $(BUILD)/synth.v
+floorplan: $(BUILD)/floorplan.odb
+pdn: $(BUILD)/pdn.odb
+picture: $(BUILD)/place.png
+check: check-floorplan check-cells
+equiv: $(BUILD)/equiv/proved
+
+$(BUILD):
+	mkdir -p $@
+
+# stage inputs by content
+# Each stage depends on a list of its inputs' hashes, rewritten only when a hash changes,
+# so a stage reruns when the content of an input changes and never for its date alone.
+inputs_banned := scripts/check_cell_mix.py
+inputs_synth := $(RTL) $(SDC) tools/synth.tcl tools/tools.mk $(BUILD)/banned_cells.txt
+inputs_setup := flow/setup.tcl $(SDC) tools/tools.mk $(BUILD)/banned_cells.txt
+inputs_floorplan := $(inputs_setup) flow/floorplan.tcl flow/scan_swap.tcl $(BUILD)/synth.v
+inputs_pdn := $(inputs_setup) flow/pdn.tcl $(BUILD)/floorplan.odb
+inputs_place := $(inputs_setup) flow/place.tcl $(BUILD)/pdn.odb
+inputs_picture := flow/picture.tcl $(BUILD)/place.def
+inputs_equiv := $(RTL) tools/equiv.py tools/tools.mk $(BUILD)/place.v
+
+$(BUILD)/synth.inputs: $(BUILD)/banned_cells.txt
+$(BUILD)/floorplan.inputs $(BUILD)/pdn.inputs $(BUILD)/place.inputs: $(BUILD)/banned_cells.txt
+$(BUILD)/floorplan.inputs: $(BUILD)/synth.v
+$(BUILD)/pdn.inputs: $(BUILD)/floorplan.odb
+$(BUILD)/place.inputs: $(BUILD)/pdn.odb
+$(BUILD)/picture.inputs: $(BUILD)/place.def
+$(BUILD)/equiv.inputs: $(BUILD)/place.v
+
+$(BUILD)/%.inputs: FORCE | $(BUILD)
+	@sha256sum $(inputs_$*) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+# run a step into its log, and show the log's end if it fails
+logged = ( $(2) ) > $(BUILD)/$(1).log 2>&1 || { tail -40 $(BUILD)/$(1).log; exit 1; }
+
+# cells that the later kit update bans, derived from the installed kit
+$(BUILD)/banned_cells.txt: $(BUILD)/banned.inputs
+	$(PYTHON) scripts/check_cell_mix.py --list-banned > $@
+
+$(BUILD)/synth.v: $(BUILD)/synth.inputs
+	$(call logged,synth,$(synthesize) $(BUILD) $(SDC) $(BUILD)/banned_cells.txt $(RTL))
+
+$(BUILD)/floorplan.odb: $(BUILD)/floorplan.inputs
+	$(call logged,floorplan,$(layout) flow/floorplan.tcl)
+
+$(BUILD)/pdn.odb: $(BUILD)/pdn.inputs
+	$(call logged,pdn,START_DB=$(BUILD)/floorplan.odb $(layout) flow/pdn.tcl)
+
+$(BUILD)/place.def: $(BUILD)/place.inputs
+	$(call logged,place,START_DB=$(BUILD)/pdn.odb $(layout) flow/place.tcl)
+
+$(BUILD)/place.v: $(BUILD)/place.def ;
+
+$(BUILD)/place.png: $(BUILD)/picture.inputs
+	$(call logged,picture,$(picture) flow/picture.tcl)
+
+check-floorplan: $(BUILD)/place.def
+	$(PYTHON) scripts/check_floorplan.py $(BUILD)/place.def
+
+check-cells: $(BUILD)/synth.v $(BUILD)/place.def
+	$(PYTHON) scripts/check_cell_mix.py --banned $(BUILD)/banned_cells.txt $(BUILD)/synth.v
+	$(PYTHON) scripts/check_cell_mix.py --banned $(BUILD)/banned_cells.txt $(BUILD)/place.def
+
+# the placed netlist against the RTL, with scan held off
+# The scan outputs are tied off until the chains are stitched, so they are left out of both.
+$(BUILD)/equiv/proved: $(BUILD)/equiv.inputs
+	$(call logged,equiv,$(prove_equal) --folder $(BUILD)/equiv --netlist $(BUILD)/place.v \
+	  --stages $(BUILD)/synth_stages --top qm --clock core_clk --clock reg_clk \
+	  --hold scan_en=0 --added-output scan_out $(RTL))
+	tail -1 $(BUILD)/equiv.log
+	touch $@
+
+# constraints and taps of the placed design at every corner and mode
+early: $(BUILD)/place.def
+	signoff run signoff/qm.toml -j $(THREADS) --early $(BUILD)/place.def
+
+test-checks:
+	$(PYTHON) -m unittest -v tests/test_check_scripts.py
+
+test:
+	$(PYTHON) -m pytest -q tests
+
+# continuous integration, stopping at the first failure
+ci:
+	mkdir -p $(BUILD)
+	$(MAKE) test-checks
+	$(MAKE) test
+	signoff run signoff/qm.toml -j $(THREADS) --only lock,design,bench,mutants
+	$(MAKE) place
+	$(MAKE) check
+	$(MAKE) equiv
+	$(MAKE) early

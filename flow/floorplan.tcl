@@ -1,0 +1,173 @@
+source flow/setup.tcl
+
+# outline
+# A 2:1 rectangle whose north-east quarter is left to the egress scheduler, sized for 52% of
+# the L from the first synthesis (15,958 um2 of cells, 15,168 um2 of memories). The height is
+# a multiple of two rows, so the notch's corner falls on a row boundary and a site.
+set height 199.8
+set width [expr {2 * $height}]
+set margin 1.08
+initialize_floorplan -site asap7sc7p5t \
+  -die_area [list 0 0 $width $height] \
+  -core_area [list $margin $margin [expr {$width - $margin}] [expr {$height - $margin}]]
+source $platform/openRoad/make_tracks.tcl
+
+# signals on M2 to M7 (M1 is left to cell pins), supplies on M8 and M9
+set_routing_layers -signal M2-M7 -clock M4-M7
+
+# notch
+# The die stays a rectangle and the notch is taken out of it: no rows, a hard placement
+# blockage, and routing obstructions on every layer. Pins on a polygon die's inner edges are
+# marked by the router's checker, which sign-off allows no marker of. The row just below the
+# notch goes too, since its upper rail would lie half in the obstruction and get no vias.
+set block [ord::get_db_block]
+set tech [ord::get_db_tech]
+set dbu [$tech getDbUnitsPerMicron]
+set notch_x [expr {$width / 2}]
+set notch_y [expr {$height / 2}]
+foreach row [$block getRows] {
+  lassign [$row getOrigin] row_x row_y
+  set site [$row getSite]
+  if {$row_y + [$site getHeight] < round($notch_y * $dbu)} continue
+  set sites [expr {(round($notch_x * $dbu) - $row_x) / [$site getWidth]}]
+  set name [$row getName]
+  set orient [$row getOrient]
+  odb::dbRow_destroy $row
+  odb::dbRow_create $block $name $site $row_x $row_y $orient HORIZONTAL $sites [$site getWidth]
+}
+create_blockage -region [list $notch_x $notch_y $width $height]
+foreach level {1 2 3 4 5 6 7 8 9} {
+  odb::dbObstruction_create $block [$tech findLayer M$level] \
+    [expr {round($notch_x * $dbu)}] [expr {round($notch_y * $dbu)}] \
+    [expr {round($width * $dbu)}] [expr {round($height * $dbu)}]
+}
+
+# memories
+proc place_memory {instance x y orientation} {
+  place_macro -macro_name [$instance getName] -location [list $x $y] -orientation $orientation
+  $instance setPlacementStatus FIRM
+}
+
+proc size_of {instance} {
+  set master [$instance getMaster]
+  list [ord::dbu_to_microns [$master getWidth]] [ord::dbu_to_microns [$master getHeight]]
+}
+
+proc find_memories {master pattern} {
+  set found {}
+  foreach instance [[ord::get_db_block] getInsts] {
+    if {[[$instance getMaster] getName] ne $master} continue
+    if {![regexp $pattern [$instance getName] -> index]} {
+      error "memory [$instance getName] carries no index"
+    }
+    dict set found $index $instance
+  }
+  return $found
+}
+
+set slots [find_memories fakeram_256x128 {bank\\?\[(\d+)\\?\]}]
+set descriptors [find_memories fakeram7_256x32 {bank\\?\[(\d+)\\?\]}]
+set states [find_memories fakeregfile_128x64 {state\\?\[(\d+)\\?\]}]
+if {[dict size $slots] != 8 || [dict size $descriptors] != 8 || [dict size $states] != 4} {
+  error "expected 8 slot, 8 descriptor and 4 state memories"
+}
+
+# Every memory has its pins on its west edge, so MY turns them east. A bank pair is a slot
+# memory facing east, a logic channel, the pair's two descriptor memories stacked one above
+# the other and each facing its own bank's channel, a second channel and a slot memory
+# facing west.
+lassign [size_of [dict get $slots 0]] slot_width slot_height
+lassign [size_of [dict get $descriptors 0]] descriptor_width descriptor_height
+set channel 10.0
+set pair_gap 4.0
+set pair_width [expr {2 * $slot_width + $descriptor_width + 2 * $channel}]
+
+proc place_bank_group {first x top} {
+  global slots descriptors slot_width slot_height descriptor_width descriptor_height channel pair_width pair_gap
+  foreach pair {0 1} {
+    set east_bank [expr {$first + 2 * $pair}]
+    set west_bank [expr {$east_bank + 1}]
+    set column [expr {$x + $slot_width + $channel}]
+    place_memory [dict get $slots $east_bank] $x [expr {$top - $slot_height}] MY
+    place_memory [dict get $descriptors $east_bank] $column [expr {$top - $descriptor_height}] R0
+    place_memory [dict get $descriptors $west_bank] $column [expr {$top - 2 * $descriptor_height}] MY
+    place_memory [dict get $slots $west_bank] [expr {$column + $descriptor_width + $channel}] [expr {$top - $slot_height}] R0
+    set x [expr {$x + $pair_width + $pair_gap}]
+  }
+}
+
+# queue state, a column near the west edge facing the tail cache
+lassign [size_of [dict get $states 0]] state_width state_height
+set state_x 8.0
+set state_gap [expr {($height - 2 * $margin - 4 * $state_height) / 5}]
+foreach index {0 1 2 3} {
+  set y [expr {$margin + $state_gap + $index * ($state_height + $state_gap)}]
+  place_memory [dict get $states $index] $state_x $y MY
+}
+
+# banks 0-3 flush with the north edge, banks 4-7 the full height of the south leg
+place_bank_group 0 [expr {$state_x + $state_width + 12.0}] [expr {$height - $margin}]
+place_bank_group 4 [expr {$notch_x + 14.0}] [expr {$margin + $slot_height}]
+
+# keep-outs
+# The global placer reads neither halos nor missing rows, so each halo is also a hard
+# placement blockage.
+set halo 2.0
+set halo_dbu [expr {round($halo * $dbu)}]
+foreach instance [$block getInsts] {
+  if {![[$instance getMaster] isBlock]} continue
+  odb::dbBox_create $instance $halo_dbu $halo_dbu $halo_dbu $halo_dbu
+  set box [$instance getBBox]
+  create_blockage -region [list \
+    [expr {max(0, [ord::dbu_to_microns [$box xMin]] - $halo)}] \
+    [expr {max(0, [ord::dbu_to_microns [$box yMin]] - $halo)}] \
+    [expr {min($width, [ord::dbu_to_microns [$box xMax]] + $halo)}] \
+    [expr {min($height, [ord::dbu_to_microns [$box yMax]] + $halo)}]]
+}
+
+# pins on the notch's inner edges, next to its corner
+# They stand 0.2 um off the notch, because a pin within spacing of its obstruction is a
+# routing violation.
+proc place_edge_pins {names layer x y step_x step_y} {
+  foreach name $names {
+    place_pin -pin_name $name -layer $layer -location [list $x $y]
+    set x [expr {$x + $step_x}]
+    set y [expr {$y + $step_y}]
+  }
+}
+
+proc port_names {patterns} {
+  set names {}
+  foreach pattern $patterns {
+    foreach port [get_ports $pattern] {
+      lappend names [get_name $port]
+    }
+  }
+  return $names
+}
+
+set pin_step 0.48
+set dequeue_pins [port_names {deq0_* deq1_*}]
+set event_pins [port_names {evt0_* evt1_*}]
+place_edge_pins $dequeue_pins M4 [expr {$notch_x - 0.2}] [expr {$notch_y + 2.028}] 0 $pin_step
+place_edge_pins $event_pins M5 [expr {$notch_x + 2.028}] [expr {$notch_y - 0.2}] $pin_step 0
+
+# the clock enters below the corner
+place_pin -pin_name core_clk -layer M5 -location [list $notch_x 0] -force_to_die_boundary
+
+# other pins by edge
+set_io_pin_constraint -pin_names [port_names {enq*}] -region left:*
+set_io_pin_constraint -pin_names [port_names {rsp*}] -region right:0-[expr {$notch_y - 2}]
+set_io_pin_constraint -pin_names [port_names {csr* reg_clk core_rst_n reg_rst_n scan*}] -region bottom:*
+place_pins -hor_layers M4 -ver_layers M5 -corner_avoidance 2 \
+  -exclude top:$notch_x-$width -exclude right:$notch_y-$height
+
+# scan flops
+source flow/scan_swap.tcl
+
+# taps
+cut_rows -endcap_master TAPCELL_ASAP7_75t_L -halo_width_x $halo -halo_width_y $halo
+tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_L -endcap_master TAPCELL_ASAP7_75t_L \
+  -halo_width_x $halo -halo_width_y $halo
+
+write_db $build/floorplan.odb

@@ -1,0 +1,16 @@
+set platform $::env(FLOW_HOME)/platforms/asap7
+set build $::env(BUILD_DIR)
+
+read_lef $platform/lef/asap7_tech_1x_201209.lef
+read_lef $platform/lef/asap7sc7p5t_28_L_1x_220121a.lef
+read_lef $platform/lef/asap7sc7p5t_28_SL_1x_220121a.lef
+foreach macro {fakeram_256x128 fakeram7_256x32 fakeregfile_128x64} {
+  read_lef $platform/lef/$macro.lef
+}
+read_def $build/place.def
+
+# cells, memories and pins without the supply wiring
+save_image -resolution 0.25 \
+  -display_option {{Nets/Power} false} -display_option {{Nets/Ground} false} \
+  -display_option {{Instances/Physical/*} false} \
+  $build/place.png
