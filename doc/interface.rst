@@ -424,21 +424,24 @@ With every queue used and each open block holding seven cells the figure is
 dequeue had closed early keeps its unfilled slots, and a block is released
 only when its last cell is dequeued.
 
-The reserve is R = 8 blocks. This value is provisional and will be replaced
-by the one the RTL fixes, together with the figures below.
+The reserve is R = 20 blocks. It covers every enqueue that can still need a
+block once the free count has reached R: the rows waiting to be applied
+(six), the rows in the lookup and skid registers, and two rows that apply
+while the registered free count and ready catch up, two enqueues a row. The
+last free block is kept for one early close.
 
 .. list-table::
    :header-rows: 1
    :widths: 60 40
 
-   * - Case (R = 8)
+   * - Case (R = 20)
      - Cells accepted at least
    * - worst case, 256 queues used, open blocks empty
-     - 14,272
+     - 14,176
    * - 256 queues used, seven cells in each open block
-     - 16,064
+     - 15,968
    * - best case, one queue used, seven cells in its open block
-     - 16,319
+     - 16,223
 
 Register port
 -------------

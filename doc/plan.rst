@@ -203,8 +203,10 @@ two blocks are allocated for enqueues per cycle, one per port, because two
 cells of one queue in a cycle close at most one block. If D cycles pass
 between the free count reaching R and the last enqueue that was let in
 taking its block, the reserve must hold 2D blocks for them and one for an
-early close. The RTL fixes D and R. The provisional value is R = 8, which
-allows D = 3 with one block to spare. The capacity that follows from R is
+early close. Six rows wait to be applied, one sits in the lookup register
+and one in the skid register, and two more apply while the registered free
+count and ready catch up, so D = 10 rows of two enqueues and R = 20, with the
+last free block kept for the early close. The capacity that follows from R is
 derived in the Jobfish-QM interface, section Full buffer.
 
 Pipelines and latency

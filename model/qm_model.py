@@ -8,8 +8,7 @@ SLOTS = 8
 BLOCKS = BANKS * ROWS
 CELLS = BLOCKS * SLOTS
 
-# provisional until the RTL fixes the reserve
-RESERVE_BLOCKS = 8
+RESERVE_BLOCKS = 20
 
 STATUS_CELL = 0
 STATUS_EMPTY = 1

@@ -5,7 +5,7 @@ module qm_tb;
   localparam int QUEUES = 256;
   localparam int BLOCKS = 2048;
   localparam int HEAD_ENTRIES = 16;
-  localparam int RESERVE = 8;
+  localparam int RESERVE = 20;
   localparam int HIT_ENQUEUE_EDGES = 3;
   localparam int HIT_DEQUEUE_EDGES = 6;
   localparam int CSR_ACK_LIMIT = 16;

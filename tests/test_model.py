@@ -208,16 +208,16 @@ def test_core_reset_empties_queues():
 
 
 def test_capacity_figures():
-    assert qm.guaranteed_cells(256, 0, reserve=8) == 14272
-    assert qm.guaranteed_cells(256, 7 * 256, reserve=8) == 16064
-    assert qm.guaranteed_cells(1, 7, reserve=8) == 16319
+    assert qm.guaranteed_cells(256, 0, reserve=20) == 14176
+    assert qm.guaranteed_cells(256, 7 * 256, reserve=20) == 15968
+    assert qm.guaranteed_cells(1, 7, reserve=20) == 16223
 
 
 def test_full_stop_worst_case():
     model = ready_model()
     free = list(range(qm.BLOCKS))
     edge = 0
-    full_blocks = [7] * 248 + [6] * 8
+    full_blocks = [7] * 236 + [6] * 20
     for queue, blocks in enumerate(full_blocks):
         for index in range(blocks * qm.SLOTS):
             if index % qm.SLOTS == 0:
