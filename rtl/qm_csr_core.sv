@@ -48,7 +48,7 @@ module qm_csr_core (
     10'h00D
   };
   localparam logic [31:0] ID_VALUE = 32'h514D_0001;
-  localparam logic [10:0] RESERVE_DEFAULT = 11'd8;
+  localparam logic [10:0] RESERVE_DEFAULT = 11'd20;
 
   logic request_sync;
   logic pending;

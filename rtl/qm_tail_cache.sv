@@ -1,0 +1,1064 @@
+module qm_tail_cache
+  import qm_pkg::*;
+#(
+  parameter int TAIL_ENTRIES = 16,
+  parameter int PENDING_ROWS = 6,
+  parameter int WORD_ENTRIES = 6,
+  parameter int ROW_ENTRIES = 4
+) (
+  input  logic clk,
+  input  logic reset,
+  input  logic init_done,
+  input  logic [11:0] free_blocks,
+
+  // enqueue lanes, already in the port registers
+  input  logic enq_valid [2],
+  input  queue_t enq_queue [2],
+  input  slot_t enq_slot [2],
+  output logic enq_advance,
+  output logic result_valid [2],
+  output cell_t result_cell [2],
+
+  // requests from the head side
+  input  request_t request,
+  output logic request_ready,
+
+  // blocks offered by the allocator
+  input  logic offer_valid [2],
+  input  block_t offer_block [2],
+  output logic offer_take [2],
+
+  // ordered stream
+  output close_t close [2],
+  output answer_t answer,
+  output notice_t notice [2],
+
+  // banks
+  output bank_write_t tail_write [2],
+  input  logic tail_write_grant [2],
+  output bank_read_t tail_read [2],
+  input  logic tail_read_grant [2],
+  input  logic tail_read_valid [2],
+  input  row_t tail_read_row [2],
+
+  // queue state
+  output state_read_t tail_state_read [2],
+  input  logic tail_state_read_grant [2],
+  input  logic tail_state_read_valid [2],
+  input  logic [63:0] tail_state_read_data [2],
+  output state_write_t tail_state_write [2],
+  input  logic tail_state_write_grant [2]
+);
+
+  localparam int ENTRY_BITS = $clog2(TAIL_ENTRIES);
+  localparam int ROW_BITS = $clog2(PENDING_ROWS);
+  localparam int WORD_BITS = $clog2(WORD_ENTRIES);
+  localparam int PIN_BITS = $clog2(2 * PENDING_ROWS + 2);
+
+
+  typedef logic [TAIL_ENTRIES-1:0] entry_vector_t;
+  typedef logic [ENTRY_BITS-1:0] entry_index_t;
+  typedef logic [WORD_ENTRIES-1:0] word_vector_t;
+  typedef logic [WORD_BITS-1:0] word_index_t;
+  typedef logic [ROW_BITS-1:0] row_index_t;
+
+  typedef struct packed {
+    logic word_valid;
+    block_t block;
+    logic [2:0] fill;
+    logic [2:0] base;
+    count_t count;
+  } state_t;
+
+  typedef struct packed {
+    logic valid;
+    entry_index_t entry;
+    queue_t queue;
+    slot_t slot;
+  } lane_t;
+
+  function automatic entry_vector_t lowest_entry(entry_vector_t vector);
+    lowest_entry = vector & (~vector + entry_vector_t'(1));
+  endfunction
+
+  function automatic entry_vector_t highest_entry(entry_vector_t vector);
+    entry_vector_t reversed;
+    entry_vector_t picked;
+    for (int i = 0; i < TAIL_ENTRIES; i++) begin
+      reversed[i] = vector[TAIL_ENTRIES - 1 - i];
+    end
+    picked = reversed & (~reversed + entry_vector_t'(1));
+    for (int i = 0; i < TAIL_ENTRIES; i++) begin
+      highest_entry[i] = picked[TAIL_ENTRIES - 1 - i];
+    end
+  endfunction
+
+  function automatic entry_index_t encode_entry(entry_vector_t onehot);
+    encode_entry = '0;
+    for (int i = 0; i < TAIL_ENTRIES; i++) begin
+      if (onehot[i]) begin
+        encode_entry = encode_entry | entry_index_t'(i);
+      end
+    end
+  endfunction
+
+  function automatic word_vector_t lowest_word(word_vector_t vector);
+    lowest_word = vector & (~vector + word_vector_t'(1));
+  endfunction
+
+  function automatic word_index_t encode_word(word_vector_t onehot);
+    encode_word = '0;
+    for (int i = 0; i < WORD_ENTRIES; i++) begin
+      if (onehot[i]) begin
+        encode_word = encode_word | word_index_t'(i);
+      end
+    end
+  endfunction
+
+  function automatic slot_t with_parity(logic [13:0] content);
+    slot_t slot;
+    slot = {content, 2'd0};
+    slot.parity = slot_parity(slot);
+    with_parity = slot;
+  endfunction
+
+  // cache entries
+  entry_vector_t entry_valid;
+  entry_vector_t entry_loading;
+  entry_vector_t entry_requested;
+  entry_vector_t entry_blocked;
+  entry_vector_t entry_dirty;
+  entry_vector_t entry_pinned;
+  queue_t [TAIL_ENTRIES-1:0] entry_queue;
+  state_t [TAIL_ENTRIES-1:0] entry_state;
+  word_index_t [TAIL_ENTRIES-1:0] entry_wait;
+  logic [TAIL_ENTRIES-1:0][1:0][13:0] entry_stash;
+  row_t [TAIL_ENTRIES-1:0] entry_row;
+  logic [TAIL_ENTRIES-1:0][PIN_BITS-1:0] entry_pins;
+
+  // pending rows
+  lane_t [PENDING_ROWS-1:0][1:0] pending;
+  row_index_t pending_head;
+  row_index_t pending_tail;
+  logic [ROW_BITS:0] pending_count;
+  logic [1:0] head_done;
+
+  // request held at the port, then in its own slot with an entry
+  request_t request_held;
+  logic slot_valid;
+  logic slot_kind;
+  queue_t slot_queue;
+  block_t slot_block;
+  entry_index_t slot_entry;
+
+  // word write-back pool and first block register
+  word_vector_t word_used;
+  word_vector_t word_issued;
+  queue_t [WORD_ENTRIES-1:0] word_queue;
+  logic [WORD_ENTRIES-1:0][63:0] word_data;
+  logic first_valid;
+  logic first_issued;
+  logic first_written;
+  queue_t first_queue;
+  block_t first_block;
+
+  // state write channels
+  state_write_t write_channel [2];
+  logic write_first [2];
+  word_index_t write_tag [2];
+  logic write_done [2];
+
+  // row write-back
+  logic row_insert_valid;
+  logic row_insert_close;
+  block_t row_insert_block;
+  row_t row_insert_row;
+  logic [2:0] row_insert_base;
+  queue_t row_insert_queue;
+  fill_t row_insert_fill;
+  block_t row_insert_next;
+  logic row_room;
+  logic row_spare_room;
+  logic close_pending;
+
+  qm_tail_writeback #(
+    .ENTRIES(ROW_ENTRIES)
+  ) u_writeback (
+    .clk,
+    .reset,
+    .insert_valid(row_insert_valid),
+    .insert_close(row_insert_close),
+    .insert_block(row_insert_block),
+    .insert_row(row_insert_row),
+    .insert_base(row_insert_base),
+    .insert_queue(row_insert_queue),
+    .insert_fill(row_insert_fill),
+    .insert_next(row_insert_next),
+    .room(row_room),
+    .spare_room(row_spare_room),
+    .query_queue(slot_queue),
+    .close_pending,
+    .first_busy(first_valid),
+    .first_queue,
+    .tail_write,
+    .tail_write_grant,
+    .tail_read,
+    .tail_read_grant,
+    .tail_read_valid,
+    .tail_read_row,
+    .close
+  );
+
+  // lookup
+  entry_vector_t lookup_hit [3];
+  logic lookup_valid [3];
+  queue_t lookup_queue [3];
+  word_vector_t lookup_word [3];
+
+  always_comb begin
+    for (int lane = 0; lane < 2; lane++) begin
+      lookup_valid[lane] = enq_valid[lane];
+      lookup_queue[lane] = enq_queue[lane];
+    end
+    lookup_valid[2] = request_held.valid && !slot_valid;
+    lookup_queue[2] = request_held.queue;
+    for (int lane = 0; lane < 3; lane++) begin
+      for (int i = 0; i < TAIL_ENTRIES; i++) begin
+        lookup_hit[lane][i] = entry_valid[i] && entry_queue[i] == lookup_queue[lane];
+      end
+      for (int w = 0; w < WORD_ENTRIES; w++) begin
+        lookup_word[lane][w] = word_used[w] && word_queue[w] == lookup_queue[lane];
+      end
+    end
+  end
+
+  // victims are clean enough to leave as a word alone
+  entry_vector_t candidates;
+  entry_vector_t victim_low;
+  entry_vector_t victim_high;
+  logic victim_two;
+  logic victims_short;
+
+  always_comb begin
+    entry_vector_t matched;
+    int count;
+    matched = '0;
+    for (int lane = 0; lane < 3; lane++) begin
+      if (lookup_valid[lane]) begin
+        matched = matched | lookup_hit[lane];
+      end
+    end
+    for (int i = 0; i < TAIL_ENTRIES; i++) begin
+      candidates[i] = !entry_valid[i]
+                      || (!entry_pinned[i] && !entry_loading[i] && !matched[i]
+                          && entry_state[i].fill - entry_state[i].base <= 3'd2);
+    end
+    victim_low = lowest_entry(candidates);
+    victim_high = highest_entry(candidates);
+    victim_two = victim_low != victim_high;
+    count = 0;
+    for (int i = 0; i < TAIL_ENTRIES; i++) begin
+      count = count + (candidates[i] ? 1 : 0);
+    end
+    victims_short = count < 4;
+  end
+
+  // lookup decisions, the request first
+  logic request_same [2];
+  logic request_go;
+  logic request_miss;
+  logic lanes_go;
+  logic lane_miss [2];
+  logic lane1_chained;
+  entry_index_t lookup_entry [3];
+  logic allocate [3];
+  logic allocate_high [3];
+  entry_index_t allocate_entry [3];
+  logic word_room;
+
+  always_comb begin
+    int free_words;
+    int victims;
+    int wanted;
+    free_words = 0;
+    for (int w = 0; w < WORD_ENTRIES; w++) begin
+      if (!word_used[w]) begin
+        free_words++;
+      end
+    end
+    word_room = free_words >= 2;
+
+    lane1_chained = enq_valid[0] && enq_valid[1] && enq_queue[0] == enq_queue[1];
+    for (int lane = 0; lane < 2; lane++) begin
+      request_same[lane] = enq_valid[lane] && enq_queue[lane] == request_held.queue;
+    end
+    lane_miss[0] = enq_valid[0] && lookup_hit[0] == '0;
+    lane_miss[1] = enq_valid[1] && !lane1_chained && lookup_hit[1] == '0;
+    request_miss = lookup_hit[2] == '0;
+
+    // a request meeting a missing lane of its queue waits a cycle and then hits
+    request_go = lookup_valid[2] && init_done
+                 && !(request_miss && (request_same[0] || request_same[1]))
+                 && (!request_miss || (candidates != '0 && word_room));
+    victims = (request_go && request_miss) ? 1 : 0;
+
+    wanted = (lane_miss[0] ? 1 : 0) + (lane_miss[1] ? 1 : 0);
+    lanes_go = (enq_valid[0] || enq_valid[1]) && init_done && int'(pending_count) < PENDING_ROWS;
+    if (wanted != 0) begin
+      if (!word_room || victims + wanted > (candidates == '0 ? 0 : (victim_two ? 2 : 1))) begin
+        lanes_go = 1'b0;
+      end
+    end
+
+    for (int lane = 0; lane < 3; lane++) begin
+      allocate[lane] = 1'b0;
+      allocate_high[lane] = 1'b0;
+      allocate_entry[lane] = '0;
+      lookup_entry[lane] = encode_entry(lookup_hit[lane]);
+    end
+    if (request_go && request_miss) begin
+      allocate[2] = 1'b1;
+      allocate_entry[2] = encode_entry(victim_low);
+      lookup_entry[2] = allocate_entry[2];
+    end
+    if (lanes_go) begin
+      for (int lane = 0; lane < 2; lane++) begin
+        if (lane_miss[lane]) begin
+          allocate[lane] = 1'b1;
+          allocate_high[lane] = victims != 0;
+          allocate_entry[lane] = encode_entry(allocate_high[lane] ? victim_high : victim_low);
+          lookup_entry[lane] = allocate_entry[lane];
+          victims++;
+        end
+      end
+      if (lane1_chained) begin
+        lookup_entry[1] = lookup_entry[0];
+      end
+    end
+  end
+
+    // both lanes move together, so a row never mixes requests of different edges
+  assign enq_advance = lanes_go || (!enq_valid[0] && !enq_valid[1]);
+
+  // head row
+  lane_t head_lane [2];
+  logic head_active [2];
+
+  always_comb begin
+    for (int lane = 0; lane < 2; lane++) begin
+      head_lane[lane] = pending[pending_head][lane];
+      head_active[lane] = pending_count != '0 && head_lane[lane].valid && !head_done[lane];
+    end
+  end
+
+  // closes ahead of the apply decisions
+  logic close_intent [2];
+
+  always_comb begin
+    state_t first_state;
+    state_t second_state;
+    first_state = entry_state[head_lane[0].entry];
+    second_state = entry_state[head_lane[1].entry];
+    close_intent[0] = head_active[0] && first_state.word_valid && first_state.fill == 3'd7;
+    if (head_active[0] && head_lane[1].entry == head_lane[0].entry) begin
+      close_intent[1] = head_active[1] && first_state.word_valid && first_state.fill == 3'd6;
+    end else begin
+      close_intent[1] = head_active[1] && second_state.word_valid && second_state.fill == 3'd7;
+    end
+  end
+
+  // apply
+  logic [1:0] close_source;
+  logic free_one;
+  logic free_two;
+  state_t lane_in [2];
+  state_t lane_out [2];
+  logic lane_first [2];
+  logic lane_close [2];
+  logic lane_apply [2];
+  logic [2:0] lane_position [2];
+  block_t lane_cell_block [2];
+  logic lane_take [2];
+  logic lane_choice [2];
+  logic chained_apply;
+
+  // enqueues already taken may use the reserve down to the last block, which is kept for an early close
+  always_comb begin
+    free_one = free_blocks > 12'd1;
+    free_two = free_blocks > 12'd2;
+  end
+
+  always_comb begin
+    logic taken;
+    logic taken_choice;
+    logic first_taken;
+    logic close_taken;
+    taken = 1'b0;
+    taken_choice = 1'b0;
+    first_taken = first_valid;
+    close_taken = !row_room;
+    chained_apply = 1'b0;
+    for (int lane = 0; lane < 2; lane++) begin
+      logic ready;
+      logic need;
+      logic prefer;
+      entry_index_t entry;
+      entry = head_lane[lane].entry;
+      ready = head_active[lane] && !entry_loading[entry];
+      if (lane == 1 && head_active[0] && head_lane[1].entry == head_lane[0].entry) begin
+        chained_apply = 1'b1;
+        lane_in[lane] = lane_out[0];
+        ready = ready && lane_apply[0];
+      end else begin
+        lane_in[lane] = entry_state[entry];
+      end
+      if (lane == 1 && head_active[0] && !lane_apply[0]) begin
+        ready = 1'b0;
+      end
+
+      lane_first[lane] = !lane_in[lane].word_valid;
+      lane_close[lane] = lane_in[lane].word_valid && lane_in[lane].fill == 3'd7;
+      need = lane_first[lane] || lane_close[lane];
+
+      // successor in another bank than the block it follows where one is offered
+      prefer = !offer_valid[0]
+               || (lane_close[lane] && offer_valid[1]
+                   && offer_block[0][10:8] == lane_in[lane].block[10:8]
+                   && offer_block[1][10:8] != lane_in[lane].block[10:8]);
+      lane_choice[lane] = taken ? !taken_choice : prefer;
+      if (need) begin
+        if (!offer_valid[lane_choice[lane]] || !(taken ? free_two : free_one)) begin
+          ready = 1'b0;
+        end
+        if (lane_first[lane] && first_taken) begin
+          ready = 1'b0;
+        end
+        if (lane_close[lane] && (close_taken || close_source != 2'(lane))) begin
+          ready = 1'b0;
+        end
+      end
+
+      lane_position[lane] = lane_first[lane] ? 3'd0 : lane_in[lane].fill;
+      lane_cell_block[lane] = lane_first[lane] ? offer_block[lane_choice[lane]] : lane_in[lane].block;
+      lane_out[lane] = lane_in[lane];
+      lane_out[lane].word_valid = 1'b1;
+      lane_out[lane].count = lane_in[lane].count + 1'b1;
+      if (lane_first[lane]) begin
+        lane_out[lane].block = offer_block[lane_choice[lane]];
+        lane_out[lane].fill = 3'd1;
+        lane_out[lane].base = 3'd0;
+      end else if (lane_close[lane]) begin
+        lane_out[lane].block = offer_block[lane_choice[lane]];
+        lane_out[lane].fill = 3'd0;
+        lane_out[lane].base = 3'd0;
+      end else begin
+        lane_out[lane].fill = lane_in[lane].fill + 1'b1;
+      end
+
+      lane_apply[lane] = ready;
+      lane_take[lane] = ready && need;
+      if (lane_take[lane]) begin
+        taken = 1'b1;
+        taken_choice = lane_choice[lane];
+      end
+      if (ready && lane_first[lane]) begin
+        first_taken = 1'b1;
+      end
+      if (lane_close[lane] && head_active[lane]) begin
+        close_taken = 1'b1;
+      end
+    end
+  end
+
+  // request in its slot
+  state_t slot_in;
+  logic slot_ready;
+  logic slot_match;
+  logic slot_early;
+  logic slot_apply;
+  logic slot_answer;
+  logic [1:0] slot_answer_kind;
+  logic slot_choice;
+  logic first_answering;
+
+  assign first_answering = first_valid && first_written;
+
+  always_comb begin
+    slot_in = entry_state[slot_entry];
+    slot_match = slot_in.word_valid && slot_in.block == slot_block;
+    slot_early = slot_kind == REQUEST_CLOSE && slot_match && slot_in.fill != '0;
+    slot_answer = slot_kind == REQUEST_COUNT || (slot_match && slot_in.fill == '0);
+    slot_answer_kind = (slot_kind == REQUEST_COUNT) ? ANSWER_COUNT : ANSWER_NO_CELL;
+    slot_choice = !offer_valid[0]
+                  || (offer_valid[1] && offer_block[0][10:8] == slot_in.block[10:8]
+                      && offer_block[1][10:8] != slot_in.block[10:8]);
+  end
+
+  always_comb begin
+    logic lanes_take;
+    logic close_busy;
+    lanes_take = lane_take[0] || lane_take[1];
+    close_busy = !row_room || close_source != 2'd2;
+    slot_ready = slot_valid && !entry_loading[slot_entry];
+    for (int lane = 0; lane < 2; lane++) begin
+      if (lane_apply[lane] && head_lane[lane].entry == slot_entry) begin
+        slot_ready = 1'b0;
+      end
+    end
+
+    // answers stay behind the closes and the first block of their queue
+    if (slot_answer && (first_answering || (first_valid && first_queue == slot_queue) || close_pending)) begin
+      slot_ready = 1'b0;
+    end
+    if (slot_early && (lanes_take || close_busy || !offer_valid[slot_choice])) begin
+      slot_ready = 1'b0;
+    end
+    slot_apply = slot_ready;
+  end
+
+  always_comb begin
+    for (int o = 0; o < 2; o++) begin
+      offer_take[o] = 1'b0;
+      for (int lane = 0; lane < 2; lane++) begin
+        if (lane_take[lane] && lane_choice[lane] == 1'(o)) begin
+          offer_take[o] = 1'b1;
+        end
+      end
+      if (slot_apply && slot_early && slot_choice == 1'(o)) begin
+        offer_take[o] = 1'b1;
+      end
+    end
+  end
+
+  // rows that leave through the write-back, a close or else a flush of an idle entry
+  entry_vector_t flush_candidates;
+  logic flush;
+  entry_index_t flush_entry;
+  entry_index_t close_entry;
+  state_t close_state;
+  row_t close_row;
+
+  always_comb begin
+    for (int i = 0; i < TAIL_ENTRIES; i++) begin
+      flush_candidates[i] = entry_valid[i] && !entry_pinned[i] && !entry_loading[i]
+                            && entry_state[i].fill - entry_state[i].base > 3'd2;
+    end
+    flush_entry = encode_entry(lowest_entry(flush_candidates));
+
+    // the multiplexer follows what would close, so it does not wait for the apply decisions.
+    // a lane held at the reserve leaves it to flushes, which the early closes can need for a victim
+    if (close_intent[0] && free_one && (offer_valid[0] || offer_valid[1])) begin
+      close_source = 2'd0;
+    end else if (close_intent[1] && free_one && (offer_valid[0] || offer_valid[1])) begin
+      close_source = 2'd1;
+    end else if (slot_valid && slot_early) begin
+      close_source = 2'd2;
+    end else begin
+      close_source = 2'd3;
+    end
+    case (close_source)
+      2'd0: close_entry = head_lane[0].entry;
+      2'd1: close_entry = head_lane[1].entry;
+      2'd2: close_entry = slot_entry;
+      default: close_entry = flush_entry;
+    endcase
+    close_state = entry_state[close_entry];
+
+    close_row = entry_row[close_entry];
+    for (int position = 0; position < SLOTS; position++) begin
+      if (3'(position) == close_state.base) begin
+        close_row[16*position +: 16] = with_parity(entry_stash[close_entry][0]);
+      end
+      if (3'(position) == close_state.base + 3'd1 && close_state.base != 3'd7) begin
+        close_row[16*position +: 16] = with_parity(entry_stash[close_entry][1]);
+      end
+      if (close_source == 2'd1 && chained_apply && 3'(position) == lane_position[0]) begin
+        close_row[16*position +: 16] = head_lane[0].slot;
+      end
+    end
+    if (close_source[1] == 1'b0) begin
+      close_row[16*7 +: 16] = head_lane[close_source[0]].slot;
+    end
+
+    // flushes start once victims run short, and never take the last write-back entry from a close
+    flush = close_source == 2'd3 && flush_candidates != '0 && row_spare_room && victims_short;
+    row_insert_close = close_source != 2'd3;
+    row_insert_block = close_state.block;
+    row_insert_row = close_row;
+    row_insert_base = close_state.base;
+    row_insert_queue = entry_queue[close_entry];
+    row_insert_fill = (close_source == 2'd2) ? {1'b0, close_state.fill} : 4'd8;
+    if (close_source == 2'd2) begin
+      row_insert_next = offer_block[slot_choice];
+    end else begin
+      row_insert_next = offer_block[lane_choice[close_source[0]]];
+    end
+  end
+
+  always_comb begin
+    row_insert_valid = (close_source[1] == 1'b0 && lane_apply[close_source[0]])
+                       || (close_source == 2'd2 && slot_apply) || flush;
+  end
+
+  // state reads for loading entries, each channel on a different state memory
+  state_read_t read_channel [2];
+  entry_index_t read_tag [2];
+  logic read_granted [2];
+  entry_index_t granted_tag [2];
+  entry_vector_t read_pick [2];
+  logic read_free [2];
+
+  always_comb begin
+    entry_vector_t remaining;
+    logic [1:0] taken_macro;
+    for (int c = 0; c < 2; c++) begin
+      read_free[c] = !read_channel[c].valid || tail_state_read_grant[c];
+    end
+    remaining = entry_loading & ~entry_requested & ~entry_blocked;
+    read_pick[0] = read_free[0] ? lowest_entry(remaining) : '0;
+    taken_macro = read_free[0] ? entry_queue[encode_entry(read_pick[0])][1:0] : read_channel[0].queue[1:0];
+    for (int i = 0; i < TAIL_ENTRIES; i++) begin
+      if (entry_queue[i][1:0] == taken_macro && (read_pick[0] != '0 || !read_free[0])) begin
+        remaining[i] = 1'b0;
+      end
+    end
+    remaining = remaining & ~read_pick[0];
+    read_pick[1] = read_free[1] ? lowest_entry(remaining) : '0;
+  end
+
+  always_ff @(posedge clk) begin
+    for (int c = 0; c < 2; c++) begin
+      if (reset) begin
+        read_channel[c] <= '0;
+        read_tag[c] <= '0;
+        read_granted[c] <= 1'b0;
+        granted_tag[c] <= '0;
+      end else begin
+        if (read_free[c]) begin
+          read_channel[c].valid <= read_pick[c] != '0;
+          read_channel[c].head <= 1'b0;
+          read_channel[c].queue <= entry_queue[encode_entry(read_pick[c])];
+          read_tag[c] <= encode_entry(read_pick[c]);
+        end
+        read_granted[c] <= read_channel[c].valid && tail_state_read_grant[c];
+        granted_tag[c] <= read_tag[c];
+      end
+    end
+  end
+
+  assign tail_state_read = read_channel;
+
+  // words of the two victims
+  logic [63:0] victim_word [2];
+
+  always_comb begin
+    for (int v = 0; v < 2; v++) begin
+      entry_index_t victim;
+      state_t state;
+      logic [1:0] stashed;
+      victim = encode_entry(v == 0 ? victim_low : victim_high);
+      state = entry_state[victim];
+      stashed = 2'(state.fill - state.base);
+      victim_word[v] = 64'(tail_word_t'({state.word_valid, state.block, {1'b0, state.fill}, state.count,
+                                         stashed, entry_stash[victim][0], entry_stash[victim][1], 2'd0}));
+    end
+  end
+
+  // state write channels, the first block ahead of the pool
+  word_vector_t write_pick [2];
+  logic write_free [2];
+  logic first_pick;
+
+  always_comb begin
+    word_vector_t remaining;
+    logic [1:0] taken_macro;
+    logic taken;
+    for (int c = 0; c < 2; c++) begin
+      write_free[c] = !write_channel[c].valid || tail_state_write_grant[c];
+    end
+    remaining = word_used & ~word_issued;
+    first_pick = write_free[0] && first_valid && !first_issued;
+    write_pick[0] = (write_free[0] && !first_pick) ? lowest_word(remaining) : '0;
+    taken = first_pick || write_pick[0] != '0 || !write_free[0];
+    if (first_pick) begin
+      taken_macro = first_queue[1:0];
+    end else if (write_free[0]) begin
+      taken_macro = word_queue[encode_word(write_pick[0])][1:0];
+    end else begin
+      taken_macro = write_channel[0].queue[1:0];
+    end
+    for (int w = 0; w < WORD_ENTRIES; w++) begin
+      if (taken && word_queue[w][1:0] == taken_macro) begin
+        remaining[w] = 1'b0;
+      end
+    end
+    remaining = remaining & ~write_pick[0];
+    write_pick[1] = write_free[1] ? lowest_word(remaining) : '0;
+  end
+
+  always_ff @(posedge clk) begin
+    for (int c = 0; c < 2; c++) begin
+      if (reset) begin
+        write_channel[c] <= '0;
+        write_first[c] <= 1'b0;
+        write_tag[c] <= '0;
+      end else if (write_free[c]) begin
+        word_index_t picked;
+        picked = encode_word(write_pick[c]);
+        if (c == 0 && first_pick) begin
+          write_channel[c].valid <= 1'b1;
+          write_channel[c].head <= 1'b1;
+          write_channel[c].queue <= first_queue;
+          write_channel[c].data <= 64'(head_word_t'({1'b1, first_block, 3'd0, 16'd0, 33'd0}));
+          write_first[c] <= 1'b1;
+        end else begin
+          write_channel[c].valid <= write_pick[c] != '0;
+          write_channel[c].head <= 1'b0;
+          write_channel[c].queue <= word_queue[picked];
+          write_channel[c].data <= word_data[picked];
+          write_first[c] <= 1'b0;
+        end
+        write_tag[c] <= picked;
+      end
+    end
+  end
+
+  assign tail_state_write = write_channel;
+
+  always_comb begin
+    for (int c = 0; c < 2; c++) begin
+      write_done[c] = write_channel[c].valid && tail_state_write_grant[c] && !write_first[c];
+    end
+  end
+
+  // word pool
+  word_vector_t word_insert [3];
+
+  always_comb begin
+    word_vector_t available;
+    available = ~word_used;
+    for (int lane = 0; lane < 3; lane++) begin
+      word_insert[lane] = '0;
+      if (allocate[lane] && entry_valid[allocate_entry[lane]] && entry_dirty[allocate_entry[lane]]) begin
+        word_insert[lane] = lowest_word(available);
+        available = available & ~word_insert[lane];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      word_used <= '0;
+      word_issued <= '0;
+    end else begin
+      for (int w = 0; w < WORD_ENTRIES; w++) begin
+        for (int c = 0; c < 2; c++) begin
+          if (write_free[c] && write_pick[c][w]) begin
+            word_issued[w] <= 1'b1;
+          end
+          if (write_done[c] && write_tag[c] == word_index_t'(w)) begin
+            word_used[w] <= 1'b0;
+            word_issued[w] <= 1'b0;
+          end
+        end
+        for (int lane = 0; lane < 3; lane++) begin
+          if (word_insert[lane][w]) begin
+            word_used[w] <= 1'b1;
+            word_issued[w] <= 1'b0;
+          end
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int w = 0; w < WORD_ENTRIES; w++) begin
+      for (int lane = 0; lane < 3; lane++) begin
+        if (word_insert[lane][w]) begin
+          word_queue[w] <= entry_queue[allocate_entry[lane]];
+          word_data[w] <= victim_word[allocate_high[lane]];
+        end
+      end
+    end
+  end
+
+  // first block: head word, then the answer
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      first_valid <= 1'b0;
+      first_issued <= 1'b0;
+      first_written <= 1'b0;
+      first_queue <= '0;
+      first_block <= '0;
+    end else begin
+      if (first_pick) begin
+        first_issued <= 1'b1;
+      end
+      if (write_channel[0].valid && tail_state_write_grant[0] && write_first[0]) begin
+        first_written <= 1'b1;
+      end
+      if (first_answering) begin
+        first_valid <= 1'b0;
+        first_issued <= 1'b0;
+        first_written <= 1'b0;
+      end
+      for (int lane = 0; lane < 2; lane++) begin
+        if (lane_apply[lane] && lane_first[lane]) begin
+          first_valid <= 1'b1;
+          first_issued <= 1'b0;
+          first_written <= 1'b0;
+          first_queue <= head_lane[lane].queue;
+          first_block <= lane_out[lane].block;
+        end
+      end
+    end
+  end
+
+  // the first two open slots above the base live in the stash, the rest in the row
+  logic [1:0] stash_write [2];
+  logic [SLOTS-1:0] row_write [2];
+
+  always_comb begin
+    for (int lane = 0; lane < 2; lane++) begin
+      logic [2:0] offset;
+      offset = lane_position[lane] - lane_out[lane].base;
+      stash_write[lane][0] = !lane_close[lane] && offset == 3'd0;
+      stash_write[lane][1] = !lane_close[lane] && offset == 3'd1;
+      for (int position = 0; position < SLOTS; position++) begin
+        row_write[lane][position] = !lane_close[lane] && offset[2:1] != 2'd0 && lane_position[lane] == 3'(position);
+      end
+    end
+  end
+
+  // entries
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < TAIL_ENTRIES; i++) begin
+      if (reset) begin
+        entry_valid[i] <= 1'b0;
+        entry_loading[i] <= 1'b0;
+        entry_requested[i] <= 1'b0;
+        entry_blocked[i] <= 1'b0;
+        entry_dirty[i] <= 1'b0;
+        entry_pinned[i] <= 1'b0;
+        entry_pins[i] <= '0;
+        entry_state[i] <= '0;
+      end else begin
+        logic [PIN_BITS-1:0] pins;
+
+        // reads and their return
+        for (int c = 0; c < 2; c++) begin
+          if (read_pick[c][i]) begin
+            entry_requested[i] <= 1'b1;
+          end
+          if (read_granted[c] && tail_state_read_valid[c] && granted_tag[c] == entry_index_t'(i)) begin
+            tail_word_t word;
+            word = tail_word_t'(tail_state_read_data[c]);
+            entry_loading[i] <= 1'b0;
+            entry_requested[i] <= 1'b0;
+            entry_state[i].word_valid <= word.valid;
+            entry_state[i].block <= word.valid ? word.block : '0;
+            entry_state[i].fill <= word.valid ? word.fill[2:0] : '0;
+            entry_state[i].base <= word.valid ? word.fill[2:0] - 3'(word.spare[31:30]) : '0;
+            entry_state[i].count <= word.valid ? word.count : '0;
+          end
+        end
+        for (int c = 0; c < 2; c++) begin
+          if (write_done[c] && entry_wait[i] == write_tag[c]) begin
+            entry_blocked[i] <= 1'b0;
+          end
+        end
+
+        // a flush leaves the open slots in the bank
+        if (flush && flush_entry == entry_index_t'(i)) begin
+          entry_state[i].base <= entry_state[i].fill;
+        end
+
+        // apply
+        for (int lane = 0; lane < 2; lane++) begin
+          if (lane_apply[lane] && head_lane[lane].entry == entry_index_t'(i)) begin
+            entry_state[i] <= lane_out[lane];
+            entry_dirty[i] <= 1'b1;
+          end
+        end
+        if (slot_apply && slot_early && slot_entry == entry_index_t'(i)) begin
+          entry_state[i].block <= offer_block[slot_choice];
+          entry_state[i].fill <= 3'd0;
+          entry_state[i].base <= 3'd0;
+          entry_dirty[i] <= 1'b1;
+        end
+
+        // new queue in the entry
+        for (int lane = 0; lane < 3; lane++) begin
+          if (allocate[lane] && allocate_entry[lane] == entry_index_t'(i)) begin
+            entry_valid[i] <= 1'b1;
+            entry_loading[i] <= 1'b1;
+            entry_requested[i] <= 1'b0;
+            entry_dirty[i] <= 1'b0;
+            entry_state[i] <= '0;
+            entry_blocked[i] <= 1'b0;
+            for (int w = 0; w < WORD_ENTRIES; w++) begin
+              if (lookup_word[lane][w]) begin
+                // the word still waits for its write, unless that write is granted now
+                entry_blocked[i] <= !((write_done[0] && write_tag[0] == word_index_t'(w))
+                                      || (write_done[1] && write_tag[1] == word_index_t'(w)));
+              end
+            end
+          end
+        end
+
+        // pins
+        pins = entry_pins[i];
+        for (int lane = 0; lane < 2; lane++) begin
+          if (lanes_go && enq_valid[lane] && lookup_entry[lane] == entry_index_t'(i)) begin
+            pins = pins + 1'b1;
+          end
+          if (lane_apply[lane] && head_lane[lane].entry == entry_index_t'(i)) begin
+            pins = pins - 1'b1;
+          end
+        end
+        if (request_go && lookup_entry[2] == entry_index_t'(i)) begin
+          pins = pins + 1'b1;
+        end
+        if (slot_apply && slot_entry == entry_index_t'(i)) begin
+          pins = pins - 1'b1;
+        end
+        entry_pins[i] <= pins;
+        entry_pinned[i] <= pins != '0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < TAIL_ENTRIES; i++) begin
+      for (int lane = 0; lane < 3; lane++) begin
+        if (allocate[lane] && allocate_entry[lane] == entry_index_t'(i)) begin
+          entry_queue[i] <= lookup_queue[lane];
+          entry_wait[i] <= encode_word(lookup_word[lane]);
+        end
+      end
+      for (int c = 0; c < 2; c++) begin
+        if (read_granted[c] && tail_state_read_valid[c] && granted_tag[c] == entry_index_t'(i)) begin
+          entry_stash[i][0] <= tail_state_read_data[c][29:16];
+          entry_stash[i][1] <= tail_state_read_data[c][15:2];
+        end
+      end
+
+      for (int lane = 0; lane < 2; lane++) begin
+        if (lane_apply[lane] && head_lane[lane].entry == entry_index_t'(i)) begin
+          if (stash_write[lane][0]) begin
+            entry_stash[i][0] <= head_lane[lane].slot[15:2];
+          end
+          if (stash_write[lane][1]) begin
+            entry_stash[i][1] <= head_lane[lane].slot[15:2];
+          end
+          for (int position = 0; position < SLOTS; position++) begin
+            if (row_write[lane][position]) begin
+              entry_row[i][16*position +: 16] <= head_lane[lane].slot;
+            end
+          end
+        end
+      end
+    end
+  end
+
+  // pending rows
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      pending_head <= '0;
+      pending_tail <= '0;
+      pending_count <= '0;
+      head_done <= '0;
+    end else begin
+      logic pop;
+      logic push;
+      push = lanes_go;
+      pop = pending_count != '0 && (!head_active[0] || lane_apply[0]) && (!head_active[1] || lane_apply[1]);
+      if (push) begin
+        for (int lane = 0; lane < 2; lane++) begin
+          pending[pending_tail][lane] <= '{valid: enq_valid[lane], entry: lookup_entry[lane],
+                                           queue: enq_queue[lane], slot: enq_slot[lane]};
+        end
+        pending_tail <= (int'(pending_tail) == PENDING_ROWS - 1) ? '0 : pending_tail + 1'b1;
+      end
+      if (pop) begin
+        pending_head <= (int'(pending_head) == PENDING_ROWS - 1) ? '0 : pending_head + 1'b1;
+        head_done <= '0;
+      end else begin
+        head_done <= head_done | {lane_apply[1], lane_apply[0]};
+      end
+      pending_count <= pending_count + (ROW_BITS + 1)'(push) - (ROW_BITS + 1)'(pop);
+    end
+  end
+
+  // request register and slot
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      request_held <= '0;
+      request_ready <= 1'b0;
+      slot_valid <= 1'b0;
+      slot_kind <= 1'b0;
+      slot_queue <= '0;
+      slot_block <= '0;
+      slot_entry <= '0;
+    end else begin
+      logic held;
+      held = request_held.valid && !request_go;
+      if (request_go) begin
+        request_held.valid <= 1'b0;
+      end
+      if (request.valid && request_ready) begin
+        request_held <= request;
+        held = 1'b1;
+      end
+      request_ready <= init_done && !held;
+      if (slot_apply) begin
+        slot_valid <= 1'b0;
+      end
+      if (request_go) begin
+        slot_valid <= 1'b1;
+        slot_kind <= request_held.kind;
+        slot_queue <= request_held.queue;
+        slot_block <= request_held.block;
+        slot_entry <= lookup_entry[2];
+      end
+    end
+  end
+
+  // the port register in the enqueue pipeline takes the result straight from the apply stage
+  always_comb begin
+    for (int lane = 0; lane < 2; lane++) begin
+      result_valid[lane] = lane_apply[lane];
+      result_cell[lane] = {lane_cell_block[lane], lane_position[lane]};
+    end
+  end
+
+  // notices and answers
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      for (int lane = 0; lane < 2; lane++) begin
+        notice[lane] <= '0;
+      end
+      answer <= '0;
+    end else begin
+      for (int lane = 0; lane < 2; lane++) begin
+        notice[lane].valid <= lane_apply[lane];
+        notice[lane].queue <= head_lane[lane].queue;
+        notice[lane].cells <= 2'd1;
+      end
+      if (first_answering) begin
+        answer.valid <= 1'b1;
+        answer.kind <= ANSWER_FIRST;
+        answer.queue <= first_queue;
+        answer.block <= first_block;
+        answer.count <= '0;
+      end else begin
+        answer.valid <= slot_apply && slot_answer;
+        answer.kind <= slot_answer_kind;
+        answer.queue <= slot_queue;
+        answer.block <= slot_in.word_valid ? slot_in.block : '0;
+        answer.count <= slot_in.word_valid ? slot_in.count : '0;
+      end
+    end
+  end
+
+endmodule

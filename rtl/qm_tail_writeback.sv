@@ -1,0 +1,203 @@
+module qm_tail_writeback
+  import qm_pkg::*;
+#(
+  parameter int ENTRIES = 4
+) (
+  input  logic clk,
+  input  logic reset,
+
+  // rows from the tail cache, closes carry a descriptor
+  input  logic insert_valid,
+  input  logic insert_close,
+  input  block_t insert_block,
+  input  row_t insert_row,
+  input  logic [2:0] insert_base,
+  input  queue_t insert_queue,
+  input  fill_t insert_fill,
+  input  block_t insert_next,
+  output logic room,
+  output logic spare_room,
+
+  // ordering with answers and first blocks
+  input  queue_t query_queue,
+  output logic close_pending,
+  input  logic first_busy,
+  input  queue_t first_queue,
+
+  // banks
+  output bank_write_t tail_write [2],
+  input  logic tail_write_grant [2],
+  output bank_read_t tail_read [2],
+  input  logic tail_read_grant [2],
+  input  logic tail_read_valid [2],
+  input  row_t tail_read_row [2],
+
+  output close_t close [2]
+);
+
+  localparam int INDEX_BITS = $clog2(ENTRIES);
+
+  typedef logic [INDEX_BITS-1:0] index_t;
+
+  logic [ENTRIES-1:0] used;
+  logic [ENTRIES-1:0] is_close;
+  logic [ENTRIES-1:0] read_done;
+  block_t [ENTRIES-1:0] block;
+  row_t [ENTRIES-1:0] rows;
+  logic [ENTRIES-1:0][2:0] base;
+  queue_t [ENTRIES-1:0] entry_queue;
+  fill_t [ENTRIES-1:0] fill;
+  block_t [ENTRIES-1:0] next;
+  index_t head;
+  index_t tail;
+  logic [INDEX_BITS:0] count;
+
+  function automatic index_t step(index_t index);
+    step = (int'(index) == ENTRIES - 1) ? '0 : index + 1'b1;
+  endfunction
+
+  assign room = int'(count) < ENTRIES;
+  assign spare_room = int'(count) < ENTRIES - 1;
+
+  always_comb begin
+    close_pending = 1'b0;
+    for (int i = 0; i < ENTRIES; i++) begin
+      if (used[i] && is_close[i] && entry_queue[i] == query_queue) begin
+        close_pending = 1'b1;
+      end
+    end
+  end
+
+  // head write, once its older slots are merged in
+  logic write_ready;
+
+  always_comb begin
+    write_ready = used[head] && (base[head] == '0 || read_done[head])
+                  && !(is_close[head] && first_busy && first_queue == entry_queue[head]);
+    tail_write[0].valid = write_ready;
+    tail_write[0].block = block[head];
+    tail_write[0].write_row = 1'b1;
+    tail_write[0].row = rows[head];
+    tail_write[0].write_desc = is_close[head];
+    tail_write[0].desc = '{next: next[head], fill: fill[head], queue: entry_queue[head], closed: 1'b1, spare: 2'd0};
+    tail_write[1] = '0;
+  end
+
+  // a close is announced in the cycle its write is granted
+  always_comb begin
+    close[0].valid = write_ready && tail_write_grant[0] && is_close[head];
+    close[0].queue = entry_queue[head];
+    close[0].block = block[head];
+    close[0].fill = fill[head];
+    close[0].next = next[head];
+    close[1] = '0;
+  end
+
+  // row reads oldest first, each held behind an older write of the same block
+  bank_read_t read_channel;
+  index_t read_tag;
+  logic read_granted;
+  index_t granted_tag;
+  logic read_free;
+  logic read_pick;
+  index_t read_index;
+  logic [ENTRIES-1:0] read_issued;
+
+  always_comb begin
+    logic found;
+    found = 1'b0;
+    read_pick = 1'b0;
+    read_index = head;
+    read_free = !read_channel.valid || tail_read_grant[0];
+    for (int k = 0; k < ENTRIES; k++) begin
+      index_t index;
+      logic older_same;
+      index = index_t'((int'(head) + k) % ENTRIES);
+      older_same = 1'b0;
+      for (int j = 0; j < k; j++) begin
+        index_t older;
+        older = index_t'((int'(head) + j) % ENTRIES);
+        if (used[older] && block[older] == block[index]) begin
+          older_same = 1'b1;
+        end
+      end
+      if (!found && used[index] && base[index] != '0 && !read_issued[index]) begin
+        found = 1'b1;
+        read_index = index;
+        read_pick = read_free && !older_same;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      read_channel <= '0;
+      read_tag <= '0;
+      read_granted <= 1'b0;
+      granted_tag <= '0;
+    end else begin
+      if (read_free) begin
+        read_channel.valid <= read_pick;
+        read_channel.block <= block[read_index];
+        read_tag <= read_index;
+      end
+      read_granted <= read_channel.valid && tail_read_grant[0];
+      granted_tag <= read_tag;
+    end
+  end
+
+  assign tail_read[0] = read_channel;
+  assign tail_read[1] = '0;
+
+  // entries
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      used <= '0;
+      read_done <= '0;
+      read_issued <= '0;
+      head <= '0;
+      tail <= '0;
+      count <= '0;
+    end else begin
+      if (write_ready && tail_write_grant[0]) begin
+        used[head] <= 1'b0;
+        head <= step(head);
+      end
+      if (read_pick) begin
+        read_issued[read_index] <= 1'b1;
+      end
+      if (insert_valid) begin
+        used[tail] <= 1'b1;
+        read_done[tail] <= 1'b0;
+        read_issued[tail] <= 1'b0;
+        tail <= step(tail);
+      end
+      if (read_granted && tail_read_valid[0]) begin
+        read_done[granted_tag] <= 1'b1;
+      end
+      count <= count + (INDEX_BITS + 1)'(insert_valid) - (INDEX_BITS + 1)'(write_ready && tail_write_grant[0]);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (insert_valid) begin
+      is_close[tail] <= insert_close;
+      block[tail] <= insert_block;
+      rows[tail] <= insert_row;
+      base[tail] <= insert_base;
+      entry_queue[tail] <= insert_queue;
+      fill[tail] <= insert_fill;
+      next[tail] <= insert_next;
+    end
+
+    // slots below the base come from the bank
+    if (read_granted && tail_read_valid[0]) begin
+      for (int s = 0; s < SLOTS; s++) begin
+        if (s < int'(base[granted_tag])) begin
+          rows[granted_tag][16*s +: 16] <= tail_read_row[0][16*s +: 16];
+        end
+      end
+    end
+  end
+
+endmodule
