@@ -33,6 +33,7 @@ module qm_dequeue
   output logic update_miss,
   output queue_t update_queue,
   output logic [HEAD_ENTRIES-1:0] update_hit,
+  output logic [HEAD_ENTRIES-1:0] stall_hit,
   input  logic go,
   input  logic [1:0] update_status,
   input  cell_t update_cell,
@@ -76,8 +77,6 @@ module qm_dequeue
   logic [1:0] skid_after_pop;
   logic [1:0] skid_next;
 
-  assign head_valid = skid_count != 2'd0 ? skid_valid[0] : port_valid;
-  assign head_queue = skid_count != 2'd0 ? skid_queue[0] : port_queue;
   assign pop = go && skid_count != 2'd0;
   assign push = (port_valid || partner_accepted) && (skid_count != 2'd0 || !go);
   assign skid_after_pop = skid_count - {1'b0, pop};
@@ -102,6 +101,44 @@ module qm_dequeue
     end
   end
 
+  // next lookup, chosen a cycle ahead so that the tag match starts from a register
+  // both outcomes of the stall are formed from registers, and the late go only picks one
+  logic next_valid [2];
+  queue_t next_queue [2];
+
+  always_comb begin
+    for (int moving = 0; moving < 2; moving++) begin
+      logic moving_pop;
+      logic moving_push;
+      logic [1:0] moving_after_pop;
+      moving_pop = moving == 1 && skid_count != 2'd0;
+      moving_push = (port_valid || partner_accepted) && (skid_count != 2'd0 || moving == 0);
+      moving_after_pop = skid_count - {1'b0, moving_pop};
+      if (moving_after_pop + {1'b0, moving_push} == 2'd0) begin
+        next_valid[moving] = deq_valid && deq_ready;
+        next_queue[moving] = deq_queue;
+      end else if (moving_push && !moving_after_pop[0]) begin
+        next_valid[moving] = port_valid;
+        next_queue[moving] = port_queue;
+      end else if (moving_pop) begin
+        next_valid[moving] = skid_valid[1];
+        next_queue[moving] = skid_queue[1];
+      end else begin
+        next_valid[moving] = skid_valid[0];
+        next_queue[moving] = skid_queue[0];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      head_valid <= 1'b0;
+    end else begin
+      head_valid <= next_valid[go];
+    end
+    head_queue <= next_queue[go];
+  end
+
   // lookup
   always_comb begin
     for (int e = 0; e < HEAD_ENTRIES; e++) begin
@@ -110,6 +147,7 @@ module qm_dequeue
   end
 
   // update stage register, held while the head cache stalls
+  // the hits are kept twice, and one copy feeds only the stall, which has the longest loop in the head cache
   logic [HEAD_ENTRIES-1:0] hit_q;
 
   always_ff @(posedge clk) begin
@@ -117,20 +155,24 @@ module qm_dequeue
       update_valid <= 1'b0;
       update_miss <= 1'b0;
       hit_q <= '0;
+      stall_hit <= '0;
     end else if (go) begin
       update_valid <= head_valid;
       update_miss <= head_valid && lookup_hit == '0;
       hit_q <= lookup_hit;
+      stall_hit <= lookup_hit;
     end else if (retag_valid && update_valid && update_miss && update_queue == retag_queue) begin
       update_miss <= 1'b0;
       hit_q <= retag_entry;
+      stall_hit <= retag_entry;
     end
     if (go) begin
       update_queue <= head_queue;
     end
   end
 
-  assign update_hit = update_valid ? hit_q : '0;
+  // hits are only ever loaded beside a valid, so they need no gate
+  assign update_hit = hit_q;
 
   // head index taken
   logic s2_valid;

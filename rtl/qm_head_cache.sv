@@ -13,6 +13,7 @@ module qm_head_cache
   input  logic update_miss [2],
   input  queue_t update_queue [2],
   input  logic [HEAD_ENTRIES-1:0] update_hit [2],
+  input  logic [HEAD_ENTRIES-1:0] stall_hit [2],
   output logic go,
   output logic [1:0] update_status [2],
   output cell_t update_cell [2],
@@ -84,16 +85,21 @@ module qm_head_cache
   // entry outputs
   logic used [HEAD_ENTRIES];
   logic busy [HEAD_ENTRIES];
-  logic entry_stall [HEAD_ENTRIES][2];
+  logic entry_hold [HEAD_ENTRIES][2];
   logic [1:0] entry_status [HEAD_ENTRIES][2];
-  cell_t entry_cell [HEAD_ENTRIES][2];
-  logic entry_buffer [HEAD_ENTRIES][2];
+  block_t cur_block [HEAD_ENTRIES];
+  block_t cur_next [HEAD_ENTRIES];
+  logic [3:0] slot [HEAD_ENTRIES];
+  logic pointer [HEAD_ENTRIES];
+  logic beyond [HEAD_ENTRIES][2];
+  logic beyond_offset [HEAD_ENTRIES];
   logic entry_last [HEAD_ENTRIES][2];
   logic shift [HEAD_ENTRIES];
   logic shift_twice [HEAD_ENTRIES];
-  block_t release_block [HEAD_ENTRIES][2];
   logic read_want [HEAD_ENTRIES];
+  logic read_near [HEAD_ENTRIES];
   block_t read_block [HEAD_ENTRIES];
+  logic [1:0] read_tag [HEAD_ENTRIES];
   logic read_early [HEAD_ENTRIES];
   logic chain_want [HEAD_ENTRIES];
   logic close_want [HEAD_ENTRIES];
@@ -106,7 +112,7 @@ module qm_head_cache
   logic retag_mine [HEAD_ENTRIES];
   logic head_load [HEAD_ENTRIES];
   logic count_load [HEAD_ENTRIES];
-  count_t count_available;
+  logic [14:0] count_available;
   logic read_taken [HEAD_ENTRIES];
   logic close_taken [HEAD_ENTRIES];
   logic used_clear;
@@ -114,7 +120,7 @@ module qm_head_cache
   // read return, one register per channel
   logic return_valid [2];
   logic [INDEX-1:0] return_entry [2];
-  block_t return_block [2];
+  logic [1:0] return_tag [2];
   logic return_early [2];
   row_t return_row [2];
   desc_word_t return_desc [2];
@@ -128,25 +134,58 @@ module qm_head_cache
   logic port_stall [2];
   logic port_shift [2];
   block_t port_release [2];
+  block_t port_block [2];
+  block_t port_next [2];
+  logic [2:0] port_slot [2];
+  logic port_pointer [2];
+  logic port_beyond [2];
+  logic port_offset;
+  logic shared;
 
   always_comb begin
     for (int p = 0; p < 2; p++) begin
       port_stall[p] = update_miss[p];
       update_status[p] = '0;
-      update_cell[p] = '0;
-      update_buffer[p] = 1'b0;
       update_last[p] = 1'b0;
+      port_block[p] = '0;
+      port_next[p] = '0;
+      port_slot[p] = '0;
+      port_pointer[p] = 1'b0;
+      port_beyond[p] = 1'b0;
       for (int e = 0; e < HEAD_ENTRIES; e++) begin
         if (update_hit[p][e]) begin
-          port_stall[p] = port_stall[p] | entry_stall[e][p];
           update_status[p] = update_status[p] | entry_status[e][p];
-          update_cell[p] = update_cell[p] | entry_cell[e][p];
-          update_buffer[p] = update_buffer[p] | entry_buffer[e][p];
           update_last[p] = update_last[p] | entry_last[e][p];
+          port_block[p] = port_block[p] | cur_block[e];
+          port_next[p] = port_next[p] | cur_next[e];
+          port_slot[p] = port_slot[p] | slot[e][2:0];
+          port_pointer[p] = port_pointer[p] | pointer[e];
+          port_beyond[p] = port_beyond[p] | beyond[e][p];
         end
       end
     end
-    go = !(update_valid[0] && port_stall[0]) && !(update_valid[1] && port_stall[1]);
+    port_offset = 1'b0;
+    for (int e = 0; e < HEAD_ENTRIES; e++) begin
+      if (stall_hit[0][e]) begin
+        port_stall[0] = port_stall[0] | entry_hold[e][0];
+      end
+      if (stall_hit[1][e]) begin
+        port_stall[1] = port_stall[1] | (stall_hit[0][e] ? entry_hold[e][1] : entry_hold[e][0]);
+      end
+      if (update_hit[1][e]) begin
+        port_offset = port_offset | beyond_offset[e];
+      end
+    end
+    shared = (update_hit[0] & update_hit[1]) != '0;
+    go = !port_stall[0] && !port_stall[1];
+  end
+
+  // cell addresses, port 1 one cell further on a shared entry
+  always_comb begin
+    update_buffer[0] = port_pointer[0] ^ port_beyond[0];
+    update_buffer[1] = port_pointer[1] ^ port_beyond[1];
+    update_cell[0] = port_beyond[0] ? {port_next[0], 3'd0} : {port_block[0], port_slot[0]};
+    update_cell[1] = port_beyond[1] ? {port_next[1], 2'd0, port_offset} : {port_block[1], port_slot[1] + {2'd0, shared}};
   end
 
   logic frozen;
@@ -179,7 +218,7 @@ module qm_head_cache
       .answer(answer_q),
       .notice(notice_q),
       .return_valid(return_mine[e]),
-      .return_block(return_block[CHANNEL]),
+      .return_tag(return_tag[CHANNEL]),
       .return_early(return_early[CHANNEL]),
       .return_closed(decoded[CHANNEL].desc.closed),
       .return_fill(decoded[CHANNEL].desc.fill),
@@ -192,7 +231,7 @@ module qm_head_cache
       .head_valid_word(head_word.valid),
       .head_block(head_word.block),
       .head_slot(head_word.slot),
-      .head_count(head_word.count),
+      .head_count(head_word.count[14:0]),
       .count_load(count_load[e]),
       .count_available(count_available),
       .read_taken(read_taken[e]),
@@ -202,16 +241,21 @@ module qm_head_cache
       .queue(entry_queue[e]),
       .used(used[e]),
       .busy(busy[e]),
-      .stall(entry_stall[e]),
+      .hold(entry_hold[e]),
       .status(entry_status[e]),
-      .cell_address(entry_cell[e]),
-      .buffer_select(entry_buffer[e]),
+      .cur_block(cur_block[e]),
+      .cur_next(cur_next[e]),
+      .slot(slot[e]),
+      .pointer(pointer[e]),
+      .beyond(beyond[e]),
+      .beyond_offset(beyond_offset[e]),
       .last(entry_last[e]),
       .shift(shift[e]),
       .shift_twice(shift_twice[e]),
-      .release_block(release_block[e]),
       .read_want(read_want[e]),
+      .read_near(read_near[e]),
       .read_block(read_block[e]),
+      .read_tag(read_tag[e]),
       .read_early(read_early[e]),
       .chain_want(chain_want[e]),
       .close_want(close_want[e]),
@@ -236,36 +280,100 @@ module qm_head_cache
   logic issue_valid [2];
   logic [INDEX-1:0] issue_entry [2];
   block_t issue_block [2];
+  logic [1:0] issue_tag [2];
   logic issue_early [2];
+  logic [HEAD_ENTRIES-1:0] wants;
+  logic [HEAD_ENTRIES-1:0] picked;
+  logic settled_valid [2];
+  logic [INDEX-1:0] settled_entry [2];
+  block_t settled_block [2];
+  logic [1:0] settled_tag [2];
+  logic settled_early [2];
+  logic [HEAD_ENTRIES-1:0] nears;
+  logic [HEAD_ENTRIES-1:0] crowded;
+  logic near_valid [2];
+  logic near_many [2];
+  logic [INDEX-1:0] near_entry [2];
+  block_t near_block [2];
+  logic [1:0] near_tag [2];
   logic pick_valid [2];
   logic [INDEX-1:0] pick_entry [2];
+  block_t pick_block [2];
+  logic [1:0] pick_tag [2];
+  logic pick_early [2];
   logic sent_valid [2];
   logic [INDEX-1:0] sent_entry [2];
-  block_t sent_block [2];
+  logic [1:0] sent_tag [2];
   logic sent_early [2];
 
   logic chain_valid [2];
 
+  // reads wanted before this lookup go first, lowest entry first and one-hot so that their fields are an and-or
+  // a read for this lookup follows only while it is alone on its channel, because a priority among the late wants
+  // would not fit the cycle, and a read left over is taken in a later cycle
   always_comb begin
+    for (int e = 0; e < HEAD_ENTRIES; e++) begin
+      wants[e] = read_want[e];
+      nears[e] = read_near[e];
+    end
+    for (int e = 0; e < HEAD_ENTRIES; e++) begin
+      logic [HEAD_ENTRIES-1:0] below;
+      below = '0;
+      for (int other = e % 2; other < e; other += 2) begin
+        below[other] = 1'b1;
+      end
+      picked[e] = wants[e] && (wants & below) == '0;
+      crowded[e] = nears[e] && (nears & below) != '0;
+    end
     for (int c = 0; c < 2; c++) begin
-      pick_valid[c] = 1'b0;
-      pick_entry[c] = '0;
+      settled_valid[c] = 1'b0;
+      settled_entry[c] = '0;
+      settled_block[c] = '0;
+      settled_tag[c] = '0;
+      settled_early[c] = 1'b0;
       chain_valid[c] = 1'b0;
-      for (int e = HEAD_ENTRIES - 1; e >= 0; e--) begin
-        if (e % 2 == c && read_want[e]) begin
-          pick_valid[c] = 1'b1;
-          pick_entry[c] = INDEX'(e);
+      near_valid[c] = 1'b0;
+      near_many[c] = 1'b0;
+      near_entry[c] = '0;
+      near_block[c] = '0;
+      near_tag[c] = '0;
+      for (int e = c; e < HEAD_ENTRIES; e += 2) begin
+        if (picked[e]) begin
+          settled_valid[c] = 1'b1;
+          settled_entry[c] = settled_entry[c] | INDEX'(e);
+          settled_block[c] = settled_block[c] | read_block[e];
+          settled_tag[c] = settled_tag[c] | read_tag[e];
+          settled_early[c] = settled_early[c] | read_early[e];
         end
-        if (e % 2 == c && chain_want[e]) begin
-          chain_valid[c] = 1'b1;
+        near_valid[c] = near_valid[c] | nears[e];
+        near_many[c] = near_many[c] | crowded[e];
+        if (nears[e]) begin
+          near_entry[c] = near_entry[c] | INDEX'(e);
+          near_block[c] = near_block[c] | read_block[e];
+          near_tag[c] = near_tag[c] | read_tag[e];
         end
+        chain_valid[c] = chain_valid[c] | chain_want[e];
+      end
+      pick_valid[c] = settled_valid[c] || (near_valid[c] && !near_many[c]);
+      if (settled_valid[c]) begin
+        pick_entry[c] = settled_entry[c];
+        pick_block[c] = settled_block[c];
+        pick_tag[c] = settled_tag[c];
+        pick_early[c] = settled_early[c];
+      end else begin
+        pick_entry[c] = near_entry[c];
+        pick_block[c] = near_block[c];
+        pick_tag[c] = near_tag[c];
+        pick_early[c] = 1'b1;
       end
     end
     for (int e = 0; e < HEAD_ENTRIES; e++) begin
       if (chain_valid[e % 2]) begin
         read_taken[e] = !issue_valid[e % 2] && chain_want[e];
+      end else if (settled_valid[e % 2]) begin
+        read_taken[e] = !issue_valid[e % 2] && picked[e];
       end else begin
-        read_taken[e] = !issue_valid[e % 2] && pick_valid[e % 2] && pick_entry[e % 2] == INDEX'(e);
+        read_taken[e] = !issue_valid[e % 2] && nears[e] && !near_many[e % 2];
       end
     end
   end
@@ -289,17 +397,19 @@ module qm_head_cache
       if (!issue_valid[c] && chain_valid[c]) begin
         issue_entry[c] <= return_entry[c];
         issue_block[c] <= decoded[c].desc.next;
+        issue_tag[c] <= return_tag[c] + 2'd1;
         issue_early[c] <= 1'b1;
       end else if (!issue_valid[c]) begin
         issue_entry[c] <= pick_entry[c];
-        issue_block[c] <= read_block[pick_entry[c]];
-        issue_early[c] <= read_early[pick_entry[c]];
+        issue_block[c] <= pick_block[c];
+        issue_tag[c] <= pick_tag[c];
+        issue_early[c] <= pick_early[c];
       end
       sent_entry[c] <= issue_entry[c];
-      sent_block[c] <= issue_block[c];
+      sent_tag[c] <= issue_tag[c];
       sent_early[c] <= issue_early[c];
       return_entry[c] <= sent_entry[c];
-      return_block[c] <= sent_block[c];
+      return_tag[c] <= sent_tag[c];
       return_early[c] <= sent_early[c];
       return_row[c] <= head_read_row[c];
       return_desc[c] <= head_read_desc[c];
@@ -351,7 +461,9 @@ module qm_head_cache
     victim_pick = found_free ? free_pick : found_old ? old_pick : any_pick;
   end
 
-  // miss handling, the count is asked for once the head word is in
+  // miss handling
+  // the count is asked for at the grant of the head-word read, which returns in the next cycle and so always ahead of
+  // the answer
   typedef enum logic [2:0] {
     FILL_IDLE,
     FILL_EVICT,
@@ -363,7 +475,7 @@ module qm_head_cache
   fill_state_t fill_state;
   logic [INDEX-1:0] victim;
   queue_t fill_queue;
-  count_t fill_dequeued;
+  logic [14:0] fill_dequeued;
   logic count_request;
   logic miss_present;
   queue_t miss_queue;
@@ -375,7 +487,7 @@ module qm_head_cache
   assign evict_now = fill_state == FILL_EVICT && !go && (!writeback_valid[victim] || head_state_write_grant);
   assign count_answer = fill_state == FILL_COUNT && !count_request && answer_q.valid && answer_q.kind == ANSWER_COUNT
                         && answer_q.queue == fill_queue;
-  assign count_available = answer_q.count - fill_dequeued;
+  assign count_available = answer_q.count[14:0] - fill_dequeued;
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -400,13 +512,13 @@ module qm_head_cache
         end
         FILL_READ: begin
           if (head_state_read_grant) begin
+            count_request <= 1'b1;
             fill_state <= FILL_HEAD;
           end
         end
         FILL_HEAD: begin
           if (head_state_read_valid) begin
-            fill_dequeued <= head_word.valid ? head_word.count : '0;
-            count_request <= 1'b1;
+            fill_dequeued <= head_word.valid ? head_word.count[14:0] : '0;
             fill_state <= FILL_COUNT;
           end
         end
@@ -493,22 +605,20 @@ module qm_head_cache
 
   // releases, one lane per port
   always_comb begin
-    for (int p = 0; p < 2; p++) begin
-      port_shift[p] = 1'b0;
-      port_release[p] = '0;
-    end
+    // the blocks follow the hits alone, and only the valids wait for the head index
+    port_release[0] = port_block[0];
+    port_release[1] = shared ? port_next[1] : port_block[1];
+    port_shift[0] = 1'b0;
+    port_shift[1] = 1'b0;
     for (int e = 0; e < HEAD_ENTRIES; e++) begin
-      if (update_hit[0][e] && shift[e]) begin
-        port_shift[0] = 1'b1;
-        port_release[0] = port_release[0] | release_block[e][0];
+      if (update_hit[0][e]) begin
+        port_shift[0] = port_shift[0] | shift[e];
       end
-      if (update_hit[1][e] && !update_hit[0][e] && shift[e]) begin
-        port_shift[1] = 1'b1;
-        port_release[1] = port_release[1] | release_block[e][0];
+      if (update_hit[1][e] && !update_hit[0][e]) begin
+        port_shift[1] = port_shift[1] | shift[e];
       end
-      if (update_hit[1][e] && update_hit[0][e] && shift_twice[e]) begin
-        port_shift[1] = 1'b1;
-        port_release[1] = port_release[1] | release_block[e][1];
+      if (update_hit[1][e] && update_hit[0][e]) begin
+        port_shift[1] = port_shift[1] | shift_twice[e];
       end
     end
   end

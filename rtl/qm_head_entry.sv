@@ -20,7 +20,7 @@ module qm_head_entry
 
   // block read return
   input  logic return_valid,
-  input  block_t return_block,
+  input  logic [1:0] return_tag,
   input  logic return_early,
   input  logic return_closed,
   input  fill_t return_fill,
@@ -35,9 +35,9 @@ module qm_head_entry
   input  logic head_valid_word,
   input  block_t head_block,
   input  logic [2:0] head_slot,
-  input  count_t head_count,
+  input  logic [14:0] head_count,
   input  logic count_load,
-  input  count_t count_available,
+  input  logic [14:0] count_available,
 
   // grants from the shared registers
   input  logic read_taken,
@@ -51,18 +51,23 @@ module qm_head_entry
   output logic busy,
 
   // outcome for each port, meaningful when hit
-  output logic stall [2],
+  output logic hold [2],
   output logic [1:0] status [2],
-  output cell_t cell_address [2],
-  output logic buffer_select [2],
+  output block_t cur_block,
+  output block_t cur_next,
+  output logic [3:0] slot,
+  output logic pointer,
+  output logic beyond [2],
+  output logic beyond_offset,
   output logic last [2],
   output logic shift,
   output logic shift_twice,
-  output block_t release_block [2],
 
   // block read wanted
   output logic read_want,
+  output logic read_near,
   output block_t read_block,
+  output logic [1:0] read_tag,
   output logic read_early,
   output logic chain_want,
 
@@ -80,18 +85,16 @@ module qm_head_entry
   logic filling;
   logic head_valid;
   logic error;
-  logic pointer;
-  logic [3:0] slot;
-  count_t available;
-  count_t dequeued;
+  logic [3:0] left;
+  logic [1:0] entered;
+  logic [14:0] available;
+  logic [14:0] dequeued;
   logic read_pending;
   logic close_pending;
   logic needy;
 
-  block_t cur_block;
   logic cur_closed;
   fill_t cur_fill;
-  block_t cur_next;
   logic cur_row;
   logic cur_tried;
 
@@ -102,24 +105,21 @@ module qm_head_entry
   logic nxt_tried;
 
   // cells ready in the rows
-  logic [3:0] cur_left;
   logic ready_one;
   logic ready_two;
 
-  assign cur_left = cur_row ? cur_fill - slot : 4'd0;
-  assign ready_one = error || (cur_row && (cur_left != 4'd0 || nxt_row));
-  assign ready_two = error || (cur_row && (cur_left > 4'd1 || (cur_left != 4'd0 && nxt_row) || (nxt_row && nxt_fill > 4'd1)));
+  assign ready_one = error || (cur_row && (left != 4'd0 || nxt_row));
+  assign ready_two = error || (cur_row && (left > 4'd1 || (left != 4'd0 && nxt_row) || (nxt_row && nxt_fill > 4'd1)));
 
   // cells known
   logic avail_one;
   logic avail_two;
   logic avail_is_one;
   logic avail_is_two;
+  logic [4:0] count_at_least;
 
-  assign avail_one = available != '0;
-  assign avail_two = available > count_t'(1);
-  assign avail_is_one = available == count_t'(1);
-  assign avail_is_two = available == count_t'(2);
+  assign avail_is_one = avail_one && !avail_two;
+  assign avail_is_two = count_at_least[2] && !count_at_least[3];
 
   // port outcomes, port 1 behind port 0 on a shared entry
   logic take0;
@@ -137,46 +137,66 @@ module qm_head_entry
   assign empty1 = !filling && (hit0 ? !avail_two : !avail_one);
   assign short1 = !filling && (hit0 ? avail_two && !ready_two : avail_one && !ready_one);
 
-  assign stall[0] = hit0 && (filling || short0);
-  assign stall[1] = hit1 && (filling || short1);
+  assign hold[0] = filling || (avail_one && !ready_one);
+  assign hold[1] = filling || (avail_two && !ready_two);
   assign last[0] = take0 && avail_is_one;
   assign last[1] = take1 && (hit0 ? avail_is_two : avail_is_one);
 
-  // cell addresses
-  logic [3:0] position [2];
-  logic [3:0] offset [2];
-  logic beyond [2];
+  // cells past the current block, port 1 one further on a shared entry
+  assign beyond[0] = !error && left == 4'd0;
+  assign beyond[1] = !error && (hit0 ? left < 4'd2 : left == 4'd0);
+  assign beyond_offset = hit0 && left == 4'd0;
 
-  assign position[0] = slot;
-  assign position[1] = slot + {3'd0, hit0};
-
-  always_comb begin
-    for (int p = 0; p < 2; p++) begin
-      beyond[p] = !error && position[p] >= cur_fill;
-      offset[p] = position[p] - cur_fill;
-      buffer_select[p] = pointer ^ beyond[p];
-      if (beyond[p]) begin
-        cell_address[p] = {cur_next, offset[p][2:0]};
-      end else begin
-        cell_address[p] = {cur_block, position[p][2:0]};
-      end
-    end
-    status[0] = empty0 ? STATUS_EMPTY : error ? STATUS_DESC : STATUS_CELL;
-    status[1] = empty1 ? STATUS_EMPTY : error ? STATUS_DESC : STATUS_CELL;
-  end
+  assign status[0] = empty0 ? STATUS_EMPTY : error ? STATUS_DESC : STATUS_CELL;
+  assign status[1] = empty1 ? STATUS_EMPTY : error ? STATUS_DESC : STATUS_CELL;
 
   // head index loop
   logic [1:0] taken;
-  logic [4:0] advanced;
+  logic [3:0] advanced;
+  logic [3:0] overflow;
+  logic took_one;
+  logic took_two;
+  logic shift_ready;
+  logic [2:0] shift_needs;
+  logic [2:1] twice_needs;
+  logic shift_idle;
+  logic shift_taking;
+  logic twice_taking;
 
-  assign taken = go ? {1'b0, take0} + {1'b0, take1} : 2'd0;
-  assign advanced = {1'b0, slot} + {3'd0, taken};
+  // the takes come late through the stall, so each use below is a choice among values formed ahead
+  assign took_two = go && take0 && take1;
+  assign took_one = go && (take0 != take1);
+  assign taken = {took_two, took_one};
+
+  always_comb begin
+    case (taken)
+      2'd0: begin
+        advanced = slot;
+        overflow = 4'd0;
+      end
+      2'd1: begin
+        advanced = slot + 4'd1;
+        overflow = 4'd1 - left;
+      end
+      default: begin
+        advanced = slot + 4'd2;
+        overflow = 4'd2 - left;
+      end
+    endcase
+  end
 
   // leave a consumed block in the cycle of its last take, for an open successor too, so that the block is released at once
-  assign shift = (hit0 || hit1) && !error && cur_row && advanced >= {1'b0, cur_fill};
-  assign shift_twice = shift && nxt_row && advanced >= {1'b0, cur_fill} + {1'b0, nxt_fill};
-  assign release_block[0] = cur_block;
-  assign release_block[1] = cur_next;
+  assign shift_ready = (hit0 || hit1) && !error && cur_row;
+  assign shift_needs[0] = left == 4'd0;
+  assign shift_needs[1] = left == 4'd1;
+  assign shift_needs[2] = left == 4'd2;
+  assign twice_needs[1] = nxt_row && left == 4'd0 && nxt_fill == 4'd1;
+  assign twice_needs[2] = nxt_row && ((left == 4'd0 && nxt_fill == 4'd2) || (left == 4'd1 && nxt_fill == 4'd1));
+  assign shift_idle = shift_ready && shift_needs[0];
+  assign shift_taking = shift_ready && ((shift_needs[1] && (take0 || take1)) || (shift_needs[2] && take0 && take1));
+  assign twice_taking = shift_ready && ((twice_needs[1] && (take0 || take1)) || (twice_needs[2] && take0 && take1));
+  assign shift = shift_idle || (go && shift_taking);
+  assign shift_twice = go && twice_taking;
 
   // announcements for the awaited block
   block_t awaited;
@@ -226,14 +246,14 @@ module qm_head_entry
     end
   end
 
-  // read return, dropped when it no longer fits a position
+  // read return, matched by the blocks entered since the issue and dropped when it no longer fits a position
   logic return_cur;
   logic return_nxt;
   logic return_good;
   logic awaited_closing;
 
-  assign return_cur = return_valid && head_valid && !cur_row && return_block == cur_block;
-  assign return_nxt = return_valid && cur_closed && !nxt_row && return_block == cur_next;
+  assign return_cur = return_valid && head_valid && !cur_row && return_tag == entered;
+  assign return_nxt = return_valid && cur_closed && !nxt_row && return_tag == entered + 2'd1;
   assign return_good = return_closed || return_uncorrectable;
   assign awaited_closing = announced || (return_cur && return_good && !cur_closed) || (return_nxt && return_good && !nxt_closed);
 
@@ -298,19 +318,66 @@ module qm_head_entry
   end
 
   // counts, loaded once the head word is in, then moved by notices and takes
+  // the takes come late through the stall, so the count lags by one registered change and the stall reads two flags,
+  // which compare the count against small thresholds formed ahead
+  logic signed [3:0] pending;
   logic signed [3:0] count_delta;
+  logic [14:0] count;
+  logic [6:0] available_at_least;
+  logic [4:1] noticed_at_least;
+  logic [14:0] loaded;
+  logic [3:0] dequeued_low;
+  logic [11:0] dequeued_high;
 
+  assign count = available + {{11{pending[3]}}, pending};
+  assign available_at_least[0] = 1'b1;
   assign count_delta = $signed({1'b0, notice_cells}) - $signed({2'b00, taken});
+  assign loaded = count_load ? count_available : 15'(closed_cells);
+  assign dequeued_low = {1'b0, dequeued[2:0]} + {2'd0, taken};
+  assign dequeued_high = dequeued_low[3] ? dequeued[14:3] + 12'd1 : dequeued[14:3];
+
+  always_comb begin
+    for (int k = 1; k <= 6; k++) begin
+      available_at_least[k] = available >= 15'(k);
+    end
+    for (int k = 0; k <= 4; k++) begin
+      logic signed [4:0] need;
+      need = 5'(k) - {pending[3], pending};
+      count_at_least[k] = need <= 0 || available_at_least[need[2:0]];
+    end
+    for (int k = 1; k <= 4; k++) begin
+      noticed_at_least[k] = notice_cells >= 3'(k) || count_at_least[3'(k) - notice_cells];
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (reset) begin
       available <= '0;
-    end else if (count_load) begin
-      available <= count_available;
-    end else if (no_cell) begin
-      available <= count_t'(closed_cells);
+      pending <= '0;
+      avail_one <= 1'b0;
+      avail_two <= 1'b0;
+    end else if (count_load || no_cell) begin
+      available <= loaded;
+      pending <= '0;
+      avail_one <= loaded != 15'd0;
+      avail_two <= loaded > 15'd1;
     end else begin
-      available <= available + {{12{count_delta[3]}}, count_delta};
+      available <= count;
+      pending <= count_delta;
+      case (taken)
+        2'd0: begin
+          avail_one <= noticed_at_least[1];
+          avail_two <= noticed_at_least[2];
+        end
+        2'd1: begin
+          avail_one <= noticed_at_least[2];
+          avail_two <= noticed_at_least[3];
+        end
+        default: begin
+          avail_one <= noticed_at_least[3];
+          avail_two <= noticed_at_least[4];
+        end
+      endcase
     end
 
     if (first) begin
@@ -318,7 +385,7 @@ module qm_head_entry
     end else if (head_take) begin
       dequeued <= head_valid_word ? head_count : '0;
     end else begin
-      dequeued <= dequeued + count_t'(taken);
+      dequeued <= {dequeued_high, dequeued_low[2:0]};
     end
   end
 
@@ -353,18 +420,12 @@ module qm_head_entry
   end
 
   // current and next block, fields guarded by their flags
+  // the late shifts are tested first, which is safe because a fill only ever meets an entry without a head block
   always_ff @(posedge clk) begin
     if (reset || retag) begin
       pointer <= 1'b0;
-      cur_closed <= 1'b0;
-      cur_row <= 1'b0;
-      cur_tried <= 1'b0;
-      nxt_closed <= 1'b0;
-      nxt_row <= 1'b0;
-      nxt_tried <= 1'b0;
-    end else if (first || head_take) begin
-      slot <= first ? 4'd0 : {1'b0, head_slot};
-      cur_block <= first ? answer.block : head_block;
+      left <= 4'd0;
+      entered <= 2'd0;
       cur_closed <= 1'b0;
       cur_row <= 1'b0;
       cur_tried <= 1'b0;
@@ -373,8 +434,9 @@ module qm_head_entry
       nxt_tried <= 1'b0;
     end else if (shift_twice) begin
       slot <= 4'd0;
+      left <= 4'd0;
+      entered <= entered + 2'd2;
       pointer <= !pointer;
-      cur_block <= nxt_next;
       cur_closed <= 1'b0;
       cur_row <= 1'b0;
       cur_tried <= 1'b0;
@@ -382,41 +444,75 @@ module qm_head_entry
       nxt_row <= 1'b0;
       nxt_tried <= 1'b0;
     end else if (shift) begin
-      slot <= advanced[3:0] - cur_fill;
+      slot <= overflow;
+      left <= successor_row ? successor_fill - overflow : 4'd0;
+      entered <= entered + 2'd1;
       pointer <= !pointer;
-      cur_block <= cur_next;
       cur_closed <= successor_closed;
-      cur_fill <= successor_fill;
-      cur_next <= successor_next;
       cur_row <= successor_row;
       cur_tried <= successor_tried;
       nxt_closed <= 1'b0;
       nxt_row <= 1'b0;
       nxt_tried <= 1'b0;
+    end else if (first || head_take) begin
+      slot <= first ? 4'd0 : {1'b0, head_slot};
+      left <= 4'd0;
+      cur_closed <= 1'b0;
+      cur_row <= 1'b0;
+      cur_tried <= 1'b0;
+      nxt_closed <= 1'b0;
+      nxt_row <= 1'b0;
+      nxt_tried <= 1'b0;
     end else begin
-      slot <= error ? {1'b0, advanced[2:0]} : advanced[3:0];
+      slot <= error ? {1'b0, advanced[2:0]} : advanced;
+      case (taken)
+        2'd0: left <= left;
+        2'd1: left <= left - 4'd1;
+        default: left <= left - 4'd2;
+      endcase
 
       if (return_cur && return_good) begin
+        left <= return_fill - slot;
         cur_closed <= 1'b1;
-        cur_fill <= return_fill;
-        cur_next <= return_next;
         cur_row <= 1'b1;
         cur_tried <= 1'b0;
       end else if (announce_cur) begin
         cur_closed <= 1'b1;
-        cur_fill <= announce_fill;
-        cur_next <= announce_next;
         cur_tried <= 1'b0;
       end else if (return_cur && !return_early && !cur_closed) begin
         cur_tried <= 1'b1;
       end
 
       nxt_closed <= successor_closed;
-      nxt_fill <= successor_fill;
-      nxt_next <= successor_next;
       nxt_row <= successor_row;
       nxt_tried <= successor_tried;
     end
+  end
+
+  // block numbers and fills, with the late shifts as the last choice
+  // a fill or a next block is read only while its closed flag is set, so those fields skip the clears above
+  always_ff @(posedge clk) begin
+    if (shift_twice) begin
+      cur_block <= nxt_next;
+    end else if (shift) begin
+      cur_block <= cur_next;
+    end else if (first || head_take) begin
+      cur_block <= first ? answer.block : head_block;
+    end
+
+    if (shift) begin
+      cur_fill <= successor_fill;
+      cur_next <= successor_next;
+    end else if (return_cur && return_good) begin
+      cur_fill <= return_fill;
+      cur_next <= return_next;
+    end else if (announce_cur) begin
+      cur_fill <= announce_fill;
+      cur_next <= announce_next;
+    end
+
+    nxt_fill <= successor_fill;
+    nxt_next <= successor_next;
   end
 
   // row buffers, one clock gate each
@@ -442,14 +538,21 @@ module qm_head_entry
     assign rows[b] = data;
   end
 
-  // successor prefetch predicted from the lookup stage
-  logic [2:0] ahead;
+  // successor prefetch predicted from the lookup stage, with the block ends formed from registers ahead of the hits
+  logic [3:0] ahead;
+  logic near_one;
+  logic near_two;
+  logic near [2];
   logic crossing;
   logic cross_seen;
   logic cross_wanted;
 
-  assign ahead = {2'd0, hit0} + {2'd0, hit1} + 3'd1;
-  assign crossing = (lookup_hit0 && {1'b0, ahead} >= cur_left) || (lookup_hit1 && {1'b0, ahead} + {3'd0, lookup_hit0} >= cur_left);
+  assign ahead = {3'd0, hit0} + {3'd0, hit1} + 4'd1;
+  assign near_one = ahead >= left;
+  assign near_two = ahead + 4'd1 >= left;
+  assign near[0] = lookup_hit0 && (lookup_hit1 ? near_two : near_one);
+  assign near[1] = lookup_hit1 && near_one;
+  assign crossing = near[0] || near[1];
 
   // take no prefetch from a held lookup, because it would return before the shift and be dropped
   assign cross_wanted = !frozen && (crossing || cross_seen);
@@ -462,24 +565,30 @@ module qm_head_entry
     end
   end
 
-  // block reads
+  // block reads, those wanted for a lookup of this cycle apart
+  logic read_idle;
   logic want_cur;
   logic want_nxt;
   logic want_early;
 
+  assign read_idle = valid && head_valid && !error && !read_pending;
   assign want_cur = !cur_row && !cur_tried;
   assign want_nxt = cur_row && !nxt_row && !nxt_tried;
-  assign want_early = cur_row && nxt_row && cross_wanted;
-  assign read_want = valid && head_valid && !error && !read_pending && (want_cur || want_nxt || want_early);
+  assign want_early = cur_row && nxt_row && !frozen;
+  assign read_want = read_idle && (want_cur || want_nxt || (want_early && cross_seen));
+  assign read_near = read_idle && want_early && crossing;
   assign read_early = cur_row && nxt_row;
 
   always_comb begin
     if (!cur_row) begin
       read_block = cur_block;
+      read_tag = entered;
     end else if (!nxt_row) begin
       read_block = cur_next;
+      read_tag = entered + 2'd1;
     end else begin
       read_block = nxt_next;
+      read_tag = entered + 2'd2;
     end
   end
 
@@ -499,7 +608,7 @@ module qm_head_entry
     writeback_word.valid = 1'b1;
     writeback_word.block = cur_block;
     writeback_word.slot = slot[2:0];
-    writeback_word.count = dequeued;
+    writeback_word.count = {1'b0, dequeued};
   end
 
 endmodule

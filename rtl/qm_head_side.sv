@@ -69,6 +69,7 @@ module qm_head_side
   logic update_miss [2];
   queue_t update_queue [2];
   logic [HEAD_ENTRIES-1:0] update_hit [2];
+  logic [HEAD_ENTRIES-1:0] stall_hit [2];
   logic go;
   logic [1:0] update_status [2];
   cell_t update_cell [2];
@@ -111,6 +112,7 @@ module qm_head_side
       .update_miss(update_miss[p]),
       .update_queue(update_queue[p]),
       .update_hit(update_hit[p]),
+      .stall_hit(stall_hit[p]),
       .go(go),
       .update_status(update_status[p]),
       .update_cell(update_cell[p]),
@@ -135,6 +137,7 @@ module qm_head_side
     .update_miss(update_miss),
     .update_queue(update_queue),
     .update_hit(update_hit),
+    .stall_hit(stall_hit),
     .go(go),
     .update_status(update_status),
     .update_cell(update_cell),
