@@ -1,10 +1,20 @@
 source flow/setup.tcl
 
 # outline
-# A 2:1 rectangle whose north-east quarter is left to the egress scheduler, sized for 52% of
-# the L from the first synthesis (15,958 um2 of cells, 15,168 um2 of memories). The height is
-# a multiple of two rows, so the notch's corner falls on a row boundary and a site.
-set height 199.8
+# A 2:1 rectangle whose north-east quarter is left to the egress scheduler, sized so that the
+# synthesized cells and the memories fill 52% of the L (three quarters of the bounding box).
+# The height is rounded up to four rows, so the notch's corner falls on a row boundary and a
+# site, and never goes below what a slot memory needs in the south leg.
+set cell_area 0.0
+foreach instance [[ord::get_db_block] getInsts] {
+  set master [$instance getMaster]
+  set cell_area [expr {$cell_area + [ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
+}
+set utilisation 0.52
+set quantum [expr {4 * 0.27}]
+set height [expr {sqrt($cell_area / $utilisation / 1.5)}]
+set height [expr {max(ceil($height / $quantum), ceil(180.0 / $quantum)) * $quantum}]
+puts "outline: [format %.1f $cell_area] um2 of cells and memories, height [format %.2f $height] um"
 set width [expr {2 * $height}]
 set margin 1.08
 initialize_floorplan -site asap7sc7p5t \
@@ -106,7 +116,9 @@ foreach index {0 1 2 3} {
 }
 
 # banks 0-3 flush with the north edge, banks 4-7 the full height of the south leg
-place_bank_group 0 [expr {$state_x + $state_width + 12.0}] [expr {$height - $margin}]
+# The placer snaps a memory's origin up to the 48 nm pin grid, so the north group starts one
+# grid step lower to keep its top edge inside the core.
+place_bank_group 0 [expr {$state_x + $state_width + 12.0}] [expr {$height - $margin - 0.048}]
 place_bank_group 4 [expr {$notch_x + 14.0}] [expr {$margin + $slot_height}]
 
 # keep-outs
