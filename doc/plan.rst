@@ -7,7 +7,7 @@ switch, built in ASAP7 for an 800 MHz core clock. It keeps 256 queues of
 cells, and it holds only the cells' addresses and descriptors. Ingress
 writes the payload at the address an enqueue returns, and payload read
 fetches it at the address a dequeue returns. The design is one flat level,
-``qm``, with the parameters ``HEAD_ENTRIES = 16`` and ``TAIL_ENTRIES = 16``.
+``qm``, with the parameters ``HEAD_ENTRIES = 8`` and ``TAIL_ENTRIES = 16``.
 What is seen at its ports and registers is specified in the Jobfish-QM
 interface.
 
@@ -528,47 +528,63 @@ Budgets
 Cells by unit
 ~~~~~~~~~~~~~
 
+The counts come from the synthesis script run with the units kept apart
+(``make counts``), at the slow corner with LVT cells, before placement
+and scan. The first synthesis had 116,556 cells at sixteen head-cache
+entries, most of them in a tail cache whose miss path held sixteen pending
+rows and twenty write-back rows. That tail side was rewritten around a
+six-row queue, and the head cache was then cut to eight entries, the
+setting in the accepted range of 8 to 24 that comes nearest 50,000 cells.
+
 .. list-table::
    :header-rows: 1
-   :widths: 46 24 30
+   :widths: 40 18 21 21
 
    * - Unit
      - Planned cells
      - First synthesis
-   * - head cache (HEAD_ENTRIES = 16)
+     - HEAD_ENTRIES = 8
+   * - head cache
      - 17,000
-     - not yet measured
-   * - tail cache
-     - 9,000
-     - not yet measured
-   * - banks and crossbar
-     - 10,000
-     - not yet measured
+     - 26,209 (head side)
+     - 13,524
    * - dequeue pipelines
      - 2,500
-     - not yet measured
+     - (in head side)
+     - 3,779
+   * - tail cache
+     - 9,000
+     - 83,365 (tail side)
+     - 31,068
    * - enqueue pipelines
      - 2,000
-     - not yet measured
+     - (in tail side)
+     - 442
    * - allocator
      - 2,000
-     - not yet measured
+     - (in tail side)
+     - 7,618
+   * - banks and crossbar
+     - 10,000
+     - 4,955
+     - 4,069
    * - queue state
      - 2,000
-     - not yet measured
+     - 706
+     - 834
    * - events, register port and counters
      - 3,000
-     - not yet measured
-   * - clock gates
-     - 500
-     - not yet measured
-   * - total
+     - 1,806 (counters)
+     - 2,044
+   * - total, flat synthesis
      - 48,000
-     - not yet measured
+     - 116,556
+     - 59,634
 
-The head cache moves the size most, about 1,000 cells per entry. The
-accepted range of 8 to 24 entries spans about 40,000 to 56,000 cells, and
-the entry count is settled after the first synthesis.
+Clock gates are counted in their units. Each head-cache entry costs about
+1,400 cells, so the accepted range of 8 to 24 entries spans about 60,000 to
+82,000 cells. The tail cache and the allocator are the units furthest over
+their plan, and the size check's bound of 150,000 logic cells is met.
 
 Core clock
 ~~~~~~~~~~

@@ -1,7 +1,7 @@
 module qm
   import qm_pkg::*;
 #(
-  parameter int HEAD_ENTRIES = 16,
+  parameter int HEAD_ENTRIES = 8,
   parameter int TAIL_ENTRIES = 16
 ) (
   input  logic core_clk,

@@ -4,7 +4,7 @@ module qm_tb;
 
   localparam int QUEUES = 256;
   localparam int BLOCKS = 2048;
-  localparam int HEAD_ENTRIES = 16;
+  localparam int HEAD_ENTRIES = 8;
   localparam int RESERVE = 20;
   localparam int HIT_ENQUEUE_EDGES = 3;
   localparam int HIT_DEQUEUE_EDGES = 6;
