@@ -2,6 +2,7 @@ THREADS ?= 8
 
 # synthesis
 synthesize = gatesyn tools/synth.tcl
+count_units = gatesyn tools/unit_counts.tcl
 
 # place and route, OpenROAD's commands
 layout = laypnr -threads $(THREADS) -no_init -exit
