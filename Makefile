@@ -9,7 +9,7 @@ export FLOW_HOME ?= /opt/orfs/flow
 export BUILD_DIR := $(BUILD)
 export SDC_FILE := $(SDC)
 
-.PHONY: synth floorplan pdn place picture check check-floorplan check-cells equiv early test test-checks ci FORCE
+.PHONY: counts model synth floorplan pdn place picture check check-floorplan check-cells equiv early test test-checks ci FORCE
 .DELETE_ON_ERROR:
 
 place: $(BUILD)/place.def
@@ -71,6 +71,11 @@ $(BUILD)/place.v: $(BUILD)/place.def ;
 $(BUILD)/place.png: $(BUILD)/picture.inputs
 	$(call logged,picture,$(picture) flow/picture.tcl)
 
+# cells by unit, with the units kept apart for the count alone
+counts: $(BUILD)/banned_cells.txt
+	$(call logged,counts,$(count_units) $(BUILD) $(SDC) $(BUILD)/banned_cells.txt $(RTL))
+	@grep -E '^=== |cells$$' $(BUILD)/unit_counts.txt | paste - - | awk '{print $$2, $$4}'
+
 check-floorplan: $(BUILD)/place.def
 	$(PYTHON) scripts/check_floorplan.py $(BUILD)/place.def
 
@@ -90,6 +95,11 @@ $(BUILD)/equiv/proved: $(BUILD)/equiv.inputs
 # constraints and taps of the placed design at every corner and mode
 early: $(BUILD)/place.def
 	signoff run signoff/qm.toml -j $(THREADS) --early $(BUILD)/place.def
+
+# protocol models, outside CI
+model:
+	@command -v rumur > /dev/null || { apt-get update -qq && apt-get install -y -qq rumur; }
+	bash model/run_models.sh
 
 test-checks:
 	$(PYTHON) -m unittest -v tests/test_check_scripts.py
