@@ -46,10 +46,18 @@ module qm_alloc_bank
   logic push_busy;
   desc_word_t return_desc;
   desc_decoded_t decoded;
+  logic access_valid;
+  logic access_write;
+  logic [7:0] access_row;
+  logic [7:0] access_next;
 
   assign init_complete = init_row[8];
   assign ready_row = ready_rows[0];
   assign decoded = desc_decode(return_desc);
+
+  // only the successor row is held in a register, so the bank's check bits see constants elsewhere
+  assign access = '{valid: access_valid, write: access_write, row: access_row,
+                    desc: '{next: {BANK, access_next}, fill: '0, queue: '0, closed: 1'b0, spare: '0}};
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -62,7 +70,10 @@ module qm_alloc_bank
       release_count <= '0;
       pop_state <= POP_IDLE;
       push_busy <= 1'b0;
-      access <= '0;
+      access_valid <= 1'b0;
+      access_write <= 1'b0;
+      access_row <= '0;
+      access_next <= '0;
       corrected <= 1'b0;
       uncorrectable <= 1'b0;
       dropped <= '0;
@@ -103,28 +114,30 @@ module qm_alloc_bank
 
       // descriptor channel
       if (!init_complete) begin
-        if (!access.valid || access_grant) begin
+        if (!access_valid || access_grant) begin
           logic [8:0] row;
-          row = access.valid ? init_row + 1'b1 : init_row;
-          if (access.valid) begin
+          row = access_valid ? init_row + 1'b1 : init_row;
+          if (access_valid) begin
             init_row <= row;
           end
           if (!row[8]) begin
-            access.valid <= 1'b1;
-            access.write <= 1'b1;
-            access.row <= row[7:0];
-            access.desc <= '{next: {BANK, row[7:0] + 8'd1}, fill: '0, queue: '0, closed: 1'b0, spare: '0};
+            access_valid <= 1'b1;
+            access_write <= 1'b1;
+            access_row <= row[7:0];
+            access_next <= row[7:0] + 8'd1;
           end else begin
-            access <= '0;
+            access_valid <= 1'b0;
+            access_write <= 1'b0;
+            access_row <= '0;
             list_head <= '0;
             list_length <= 9'd256;
           end
         end
       end else begin
-        if (access.valid && access_grant) begin
-          access.valid <= 1'b0;
-          if (access.write) begin
-            list_head <= access.row;
+        if (access_valid && access_grant) begin
+          access_valid <= 1'b0;
+          if (access_write) begin
+            list_head <= access_row;
             list_length <= list_length + 1'b1;
             push_busy <= 1'b0;
           end else begin
@@ -156,11 +169,11 @@ module qm_alloc_bank
         // every release goes onto the list through a descriptor write with closed clear, so that a reused
         // block never reads as the closed block it was
         move = 1'b0;
-        if (queue_count != '0 && pop_state == POP_IDLE && !push_busy && !access.valid) begin
-          access.valid <= 1'b1;
-          access.write <= 1'b1;
-          access.row <= queue_rows[0];
-          access.desc <= '{next: {BANK, list_head}, fill: '0, queue: '0, closed: 1'b0, spare: '0};
+        if (queue_count != '0 && pop_state == POP_IDLE && !push_busy && !access_valid) begin
+          access_valid <= 1'b1;
+          access_write <= 1'b1;
+          access_row <= queue_rows[0];
+          access_next <= list_head;
           push_busy <= 1'b1;
           move = 1'b1;
         end
@@ -172,12 +185,11 @@ module qm_alloc_bank
         end
 
         // refill from the list
-        if (queue_count == '0 && !move && pop_state == POP_IDLE && !push_busy && !access.valid
+        if (queue_count == '0 && !move && pop_state == POP_IDLE && !push_busy && !access_valid
             && 2'(stack_count) < 2'd2 && list_length != '0) begin
-          access.valid <= 1'b1;
-          access.write <= 1'b0;
-          access.row <= list_head;
-          access.desc <= '0;
+          access_valid <= 1'b1;
+          access_write <= 1'b0;
+          access_row <= list_head;
           pop_state <= POP_REQUEST;
         end
       end

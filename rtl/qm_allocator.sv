@@ -127,15 +127,19 @@ module qm_allocator
     end
   end
 
-  // free count
+  // free count, a bank's blocks join once its list is chained
+  logic [BANKS-1:0] init_counted;
+
   always_ff @(posedge clk) begin
     if (reset) begin
       free_blocks <= '0;
+      init_counted <= '0;
     end else begin
       logic [11:0] count;
       count = free_blocks;
+      init_counted <= init_complete;
       for (int b = 0; b < BANKS; b++) begin
-        if (init_complete[b] == 1'b0 && alloc_access[b].valid && alloc_access_grant[b] && alloc_access[b].row == 8'hFF) begin
+        if (init_complete[b] && !init_counted[b]) begin
           count = count + 12'd256;
         end
         count = count - 12'(dropped[b]);

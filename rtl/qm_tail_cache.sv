@@ -102,6 +102,19 @@ module qm_tail_cache
     end
   endfunction
 
+  function automatic entry_vector_t decode_entry(entry_index_t index);
+    decode_entry = entry_vector_t'(1) << index;
+  endfunction
+
+  function automatic state_t select_state(state_t [TAIL_ENTRIES-1:0] states, entry_vector_t select);
+    select_state = '0;
+    for (int i = 0; i < TAIL_ENTRIES; i++) begin
+      if (select[i]) begin
+        select_state = select_state | states[i];
+      end
+    end
+  endfunction
+
   function automatic word_vector_t lowest_word(word_vector_t vector);
     lowest_word = vector & (~vector + word_vector_t'(1));
   endfunction
@@ -142,6 +155,13 @@ module qm_tail_cache
   row_index_t pending_tail;
   logic [ROW_BITS:0] pending_count;
   logic [1:0] head_done;
+  logic pending_push;
+  logic pending_pop;
+
+  // the oldest pending row again, with its entries one-hot
+  lane_t [1:0] head_row;
+  entry_vector_t head_select [2];
+  logic head_same;
 
   // request held at the port, then in its own slot with an entry
   request_t request_held;
@@ -346,10 +366,13 @@ module qm_tail_cache
 
   always_comb begin
     for (int lane = 0; lane < 2; lane++) begin
-      head_lane[lane] = pending[pending_head][lane];
+      head_lane[lane] = head_row[lane];
       head_active[lane] = pending_count != '0 && head_lane[lane].valid && !head_done[lane];
     end
   end
+
+  assign pending_push = lanes_go;
+  assign pending_pop = pending_count != '0 && (!head_active[0] || lane_apply[0]) && (!head_active[1] || lane_apply[1]);
 
   // closes ahead of the apply decisions
   logic close_intent [2];
@@ -357,10 +380,10 @@ module qm_tail_cache
   always_comb begin
     state_t first_state;
     state_t second_state;
-    first_state = entry_state[head_lane[0].entry];
-    second_state = entry_state[head_lane[1].entry];
+    first_state = select_state(entry_state, head_select[0]);
+    second_state = select_state(entry_state, head_select[1]);
     close_intent[0] = head_active[0] && first_state.word_valid && first_state.fill == 3'd7;
-    if (head_active[0] && head_lane[1].entry == head_lane[0].entry) begin
+    if (head_active[0] && head_same) begin
       close_intent[1] = head_active[1] && first_state.word_valid && first_state.fill == 3'd6;
     end else begin
       close_intent[1] = head_active[1] && second_state.word_valid && second_state.fill == 3'd7;
@@ -402,15 +425,13 @@ module qm_tail_cache
       logic ready;
       logic need;
       logic prefer;
-      entry_index_t entry;
-      entry = head_lane[lane].entry;
-      ready = head_active[lane] && !entry_loading[entry];
-      if (lane == 1 && head_active[0] && head_lane[1].entry == head_lane[0].entry) begin
+      ready = head_active[lane] && (entry_loading & head_select[lane]) == '0;
+      if (lane == 1 && head_active[0] && head_same) begin
         chained_apply = 1'b1;
         lane_in[lane] = lane_out[0];
         ready = ready && lane_apply[0];
       end else begin
-        lane_in[lane] = entry_state[entry];
+        lane_in[lane] = select_state(entry_state, head_select[lane]);
       end
       if (lane == 1 && head_active[0] && !lane_apply[0]) begin
         ready = 1'b0;
@@ -501,7 +522,7 @@ module qm_tail_cache
     close_busy = !row_room || close_source != 2'd2;
     slot_ready = slot_valid && !entry_loading[slot_entry];
     for (int lane = 0; lane < 2; lane++) begin
-      if (lane_apply[lane] && head_lane[lane].entry == slot_entry) begin
+      if (lane_apply[lane] && head_select[lane][slot_entry]) begin
         slot_ready = 1'b0;
       end
     end
@@ -875,7 +896,7 @@ module qm_tail_cache
 
         // apply
         for (int lane = 0; lane < 2; lane++) begin
-          if (lane_apply[lane] && head_lane[lane].entry == entry_index_t'(i)) begin
+          if (lane_apply[lane] && head_select[lane][i]) begin
             entry_state[i] <= lane_out[lane];
             entry_dirty[i] <= 1'b1;
           end
@@ -912,7 +933,7 @@ module qm_tail_cache
           if (lanes_go && enq_valid[lane] && lookup_entry[lane] == entry_index_t'(i)) begin
             pins = pins + 1'b1;
           end
-          if (lane_apply[lane] && head_lane[lane].entry == entry_index_t'(i)) begin
+          if (lane_apply[lane] && head_select[lane][i]) begin
             pins = pins - 1'b1;
           end
         end
@@ -944,7 +965,7 @@ module qm_tail_cache
       end
 
       for (int lane = 0; lane < 2; lane++) begin
-        if (lane_apply[lane] && head_lane[lane].entry == entry_index_t'(i)) begin
+        if (lane_apply[lane] && head_select[lane][i]) begin
           if (stash_write[lane][0]) begin
             entry_stash[i][0] <= head_lane[lane].slot[15:2];
           end
@@ -969,24 +990,45 @@ module qm_tail_cache
       pending_count <= '0;
       head_done <= '0;
     end else begin
-      logic pop;
-      logic push;
-      push = lanes_go;
-      pop = pending_count != '0 && (!head_active[0] || lane_apply[0]) && (!head_active[1] || lane_apply[1]);
-      if (push) begin
+      if (pending_push) begin
         for (int lane = 0; lane < 2; lane++) begin
           pending[pending_tail][lane] <= '{valid: enq_valid[lane], entry: lookup_entry[lane],
                                            queue: enq_queue[lane], slot: enq_slot[lane]};
         end
         pending_tail <= (int'(pending_tail) == PENDING_ROWS - 1) ? '0 : pending_tail + 1'b1;
       end
-      if (pop) begin
+      if (pending_pop) begin
         pending_head <= (int'(pending_head) == PENDING_ROWS - 1) ? '0 : pending_head + 1'b1;
         head_done <= '0;
       end else begin
         head_done <= head_done | {lane_apply[1], lane_apply[0]};
       end
-      pending_count <= pending_count + (ROW_BITS + 1)'(push) - (ROW_BITS + 1)'(pop);
+      pending_count <= pending_count + (ROW_BITS + 1)'(pending_push) - (ROW_BITS + 1)'(pending_pop);
+    end
+  end
+
+  // head row copy, from the row behind the head or else from the row pushed now
+  always_ff @(posedge clk) begin
+    row_index_t following;
+    lane_t [1:0] row;
+    logic load;
+    following = (int'(pending_head) == PENDING_ROWS - 1) ? '0 : pending_head + 1'b1;
+    load = 1'b0;
+    row = pending[following];
+    if (pending_pop && pending_count > (ROW_BITS + 1)'(1)) begin
+      load = 1'b1;
+    end else if (pending_push && (pending_count == '0 || pending_pop)) begin
+      load = 1'b1;
+      for (int lane = 0; lane < 2; lane++) begin
+        row[lane] = '{valid: enq_valid[lane], entry: lookup_entry[lane], queue: enq_queue[lane], slot: enq_slot[lane]};
+      end
+    end
+    if (load) begin
+      head_row <= row;
+      for (int lane = 0; lane < 2; lane++) begin
+        head_select[lane] <= decode_entry(row[lane].entry);
+      end
+      head_same <= row[1].entry == row[0].entry;
     end
   end
 

@@ -49,6 +49,7 @@ module qm_tail_writeback
   fill_t [ENTRIES-1:0] fill;
   block_t [ENTRIES-1:0] next;
   index_t head;
+  logic [ENTRIES-1:0] head_select;
   index_t tail;
   logic [INDEX_BITS:0] count;
 
@@ -68,28 +69,57 @@ module qm_tail_writeback
     end
   end
 
-  // head write, once its older slots are merged in
+  // head write, once its older slots are merged in.
+  // every entry is judged at once and the one-hot head picks, to keep the bank request short
+  logic [ENTRIES-1:0] entry_ready;
   logic write_ready;
+  logic head_close;
+  block_t head_block;
+  row_t head_row;
+  queue_t head_queue;
+  fill_t head_fill;
+  block_t head_next;
 
   always_comb begin
-    write_ready = used[head] && (base[head] == '0 || read_done[head])
-                  && !(is_close[head] && first_busy && first_queue == entry_queue[head]);
+    write_ready = 1'b0;
+    head_close = 1'b0;
+    head_block = '0;
+    head_row = '0;
+    head_queue = '0;
+    head_fill = '0;
+    head_next = '0;
+    for (int i = 0; i < ENTRIES; i++) begin
+      entry_ready[i] = used[i] && (base[i] == '0 || read_done[i])
+                       && !(is_close[i] && first_busy && first_queue == entry_queue[i]);
+      if (head_select[i]) begin
+        write_ready = write_ready | entry_ready[i];
+        head_close = head_close | is_close[i];
+        head_block = head_block | block[i];
+        head_row = head_row | rows[i];
+        head_queue = head_queue | entry_queue[i];
+        head_fill = head_fill | fill[i];
+        head_next = head_next | next[i];
+      end
+    end
+  end
+
+  always_comb begin
     tail_write[0].valid = write_ready;
-    tail_write[0].block = block[head];
+    tail_write[0].block = head_block;
     tail_write[0].write_row = 1'b1;
-    tail_write[0].row = rows[head];
-    tail_write[0].write_desc = is_close[head];
-    tail_write[0].desc = '{next: next[head], fill: fill[head], queue: entry_queue[head], closed: 1'b1, spare: 2'd0};
+    tail_write[0].row = head_row;
+    tail_write[0].write_desc = head_close;
+    tail_write[0].desc = '{next: head_next, fill: head_fill, queue: head_queue, closed: 1'b1, spare: 2'd0};
     tail_write[1] = '0;
   end
 
   // a close is announced in the cycle its write is granted
   always_comb begin
-    close[0].valid = write_ready && tail_write_grant[0] && is_close[head];
-    close[0].queue = entry_queue[head];
-    close[0].block = block[head];
-    close[0].fill = fill[head];
-    close[0].next = next[head];
+    close[0].valid = write_ready && tail_write_grant[0] && head_close;
+    close[0].queue = head_queue;
+    close[0].block = head_block;
+    close[0].fill = head_fill;
+    close[0].next = head_next;
     close[1] = '0;
   end
 
@@ -156,12 +186,14 @@ module qm_tail_writeback
       read_done <= '0;
       read_issued <= '0;
       head <= '0;
+      head_select <= ENTRIES'(1);
       tail <= '0;
       count <= '0;
     end else begin
       if (write_ready && tail_write_grant[0]) begin
         used[head] <= 1'b0;
         head <= step(head);
+        head_select <= {head_select[ENTRIES-2:0], head_select[ENTRIES-1]};
       end
       if (read_pick) begin
         read_issued[read_index] <= 1'b1;
