@@ -4,8 +4,7 @@ Design review
 The plan was reviewed against the requirements before any design work. Each
 finding was shown with a concrete failing case, and the plan was fixed
 before the RTL was written. Bench runs are named by their ``test=`` plusarg.
-None of the covering runs has been run yet, and the last column is updated as
-they are.
+The last column gives the state at the commit that the README names.
 
 .. list-table::
    :header-rows: 1
@@ -27,7 +26,7 @@ they are.
        predecessor, so it lands one cycle early.
      - cycle-level Murphi model, ``test=drain`` (no stall, prefetch within
        four cycles)
-     - not yet run
+     - model passes, and ``test=drain`` passes at 2.000 cells per cycle with no stall
    * - DR-2
      - An early close that named only the queue overtook a close in flight,
        so a queue holding 8 cells was reported empty.
@@ -35,7 +34,7 @@ they are.
      - The request names the awaited block, and closes, notices and answers
        travel in one ordered stream.
      - message model, ``test=chase``
-     - not yet run
+     - model passes, and fails when the request names only the queue, and ``test=chase`` passes
    * - DR-3
      - A head-cache entry filled on a miss had no enqueue count, so a queue
        holding 5 cells looked empty.
@@ -43,7 +42,7 @@ they are.
      - The fill asks the tail side for the enqueue count through the
        ordered stream.
      - message model, ``test=outside``
-     - not yet run
+     - model passes, and fails when the fill takes no count, and ``test=outside`` passes
    * - DR-4
      - Round-robin ingress over 17 queues against 16 entries closed a
        one-cell block on every miss, filling the buffer at about 2,000
@@ -55,7 +54,7 @@ they are.
        four ways behind a miss queue.
      - the workload's two rate figures, ``test=onestate`` (rate printed),
        ``test=full`` (capacity)
-     - not yet run
+     - ``test=onestate`` and ``test=full`` pass, and the workload gives 1.499 and 0.918 per cycle, below 2.0 (open)
    * - DR-5
      - With the buffer at its reserve and every free block in the bank of a
        queue's open block, the different-bank rule left an early close with
@@ -65,7 +64,7 @@ they are.
        tail's own bank has a free block.
      - message model with the bank rule, ``test=full`` with free blocks left
        in one bank
-     - not yet run
+     - model passes, but a strict rule is not caught at the model's size, and ``test=full`` passes, though the bench can confine the free blocks to one bank only in part (open)
    * - DR-6
      - Evictions and enqueues admitted behind a registered ready drew the
        reserve down before the early close that the next dequeue needed.
@@ -74,7 +73,7 @@ they are.
        reserve, the reserve covers the enqueues in flight plus one early
        close, and only early closes draw on it.
      - message model with one enqueue in flight, ``test=full``
-     - not yet run
+     - model passes, and ``test=full`` passes
    * - DR-7
      - Queue state powered up with any content, so a stale tail word named
        a block that the free list also held, and a queue's first block
@@ -83,9 +82,9 @@ they are.
      - Initialisation clears every queue-state word within its 256 cycles,
        and a queue's first block is written into its head state before any
        announcement.
-     - gate simulation from all-ones memories in sign-off, ``test=first``,
-       ``test=core_reset``
-     - not yet run
+     - gate simulation from all-ones memories in sign-off, ``test=outside``
+       (first use of a queue), ``test=core_reset``
+     - ``test=outside`` and ``test=core_reset`` pass, and gate simulation not yet run
    * - DR-8
      - A ready that stayed high in the cycle a core reset arrived let
        ingress count a dropped cell, and a core reset could clear read data
@@ -96,7 +95,7 @@ they are.
        data, and the register side answers with ``csr_error`` while the core
        is in reset or initialising.
      - ``test=core_reset``, ``test=reg_reset``
-     - not yet run
+     - ``test=core_reset`` and ``test=reg_reset`` pass
    * - DR-9
      - Up to 3% banned cells at two changed instances each would spend the
        ECO's whole 6% before any timing repair.
@@ -105,7 +104,7 @@ they are.
        fewer in the frozen design, with no x1 SLVT flop, measured at every
        synthesis.
      - the cell-mix script in CI, the ECO run's change count
-     - not yet run
+     - cell-mix script passes in CI (no three-stack cell, no x1 SLVT flop), and ECO not yet run
    * - DR-10
      - Sign-off added the macro power to the kit's own macro power, giving
        113 to 131 mW against the plan's 77 mW.

@@ -1,0 +1,79 @@
+Runs
+====
+
+Every run below is the flow through global placement at the slow corner
+(SS, ideal clocks, 35 ps setup uncertainty, 5% derates and 10% on the
+memories), with scan flops swapped in. Routing has not been reached, so
+overflow and DRC columns are empty. Cells are those of the synthesized
+netlist; utilisation is cells and memories over the L after placement.
+The memory views are typical-only, so every slack that passes through a
+memory is an estimate.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 18 12 9 9 10 8 8 6 12
+
+   * - Run
+     - Source
+     - Stage
+     - Cells
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Utilisation
+   * - r01
+     - working tree before the first RTL commit
+     - placement
+     - 116,556
+     - -584
+     - -2,396,000
+     - +12
+     - not run
+     - not run
+     - 57.8%
+   * - r02
+     - working tree, tail cache grown
+     - placement
+     - 152,647
+     - -1,537
+     - -8,755,000
+     - +12
+     - not run
+     - not run
+     - 67.0%
+   * - r03
+     - commit 8422e31 with the head side of 41929a3
+     - placement
+     - 72,408
+     - -148
+     - -2,556
+     - -4.7
+     - not run
+     - not run
+     - 55.9%
+   * - r04
+     - commit 75ed052
+     - placement
+     - 59,634
+     - -46.7
+     - -88
+     - +7.7
+     - not run
+     - not run
+     - 51.9%
+   * - r05
+     - commit f69570b
+     - placement
+     - 59,560
+     - 0 (+121 on core_clk)
+     - 0
+     - +0.5
+     - not run
+     - not run
+     - 51.8%
+
+Each run that decided something has a record of its own: First placements
+(r01 and r02), Rewritten tail side (r03), Eight head-cache entries (r04) and Tail
+selection paths (r05).
