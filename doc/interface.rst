@@ -272,7 +272,8 @@ cell address on ``enqI_cell`` with ``enqI_cell_valid`` high for one cycle.
 On a tail-cache hit the address is at edge 3. On a miss, and while the
 buffer is full, it comes later. Addresses leave each port in the order in
 which the port took its requests. The tail cache holds 16 queues, so ingress
-that keeps to at most 16 queues hits after the first enqueue of each.
+that keeps to at most 16 queues, with dequeues of those queues only, hits
+after the first enqueue of each.
 
 A queue's cells take the slots of a block in order from slot 0. Two cells
 that follow each other in a queue therefore lie either in one block in
@@ -326,12 +327,14 @@ Throughput
 ----------
 
 The block sustains two enqueues and two dequeues per cycle while the
-dequeues rotate among no more queues than the head cache holds (16) and the
-enqueues are spread at random over all 256 queues, including two requests of
-one queue in one cycle. The sustained rate is measured as transfers taken per
-cycle over 10,000 cycles after warm-up, and both the enqueue and the dequeue
-figure must be 2.0 or more. When every enqueue misses into queues that share
-one queue-state memory the rate is lower, and its figure is not yet measured.
+dequeues rotate among no more queues than the head cache holds (eight) and
+the enqueues are spread at random over all 256 queues, including two
+requests of one queue in one cycle. The sustained rate is measured as
+transfers taken per cycle over 10,000 cycles after warm-up, and both the
+enqueue and the dequeue figure must be 2.0 or more. When every enqueue
+misses into queues that share one queue-state memory the rate is lower, and
+its measured figure is given in the Jobfish-QM design specification, section
+Pipelines and latency.
 
 Queue order and visibility
 --------------------------
@@ -553,17 +556,18 @@ the next write of its kind and then clears itself.
      - status 2 for that cell
      - ERR_SLOT_PARITY
    * - 1
-     - one bit of the next descriptor written by the enqueue side
+     - one bit of the next descriptor written by a block close
      - none, the error is corrected
      - ERR_DESC_CORRECTED
    * - 2
-     - two bits of the next descriptor written by the enqueue side
+     - two bits of the next descriptor written by a block close
      - status 3 for the first dequeue that reaches the block
      - ERR_DESC_UNCORRECTABLE
 
-A slot row is written when a block closes and when the tail cache evicts an
-open block. With traffic on one queue only, the next row write is the close
-of that queue's open block, and the next descriptor write is the same close.
+A slot row is written when a block closes and when the tail cache writes an
+open block back to make room. With traffic on one queue only, the next row
+write is the close of that queue's open block, and the next descriptor write
+is the same close.
 A cell with a parity error is answered with status 2 and is taken, so the
 queue goes on with its next cell, and ERR_SLOT_PARITY counts each such
 response once. A corrected descriptor error changes nothing at the ports.

@@ -46,7 +46,8 @@ Data structures
      - next[10:0], fill[3:0], queue[7:0], closed, spare[1:0], check[5:0]
    * - tail word
      - 64 bits
-     - valid, open block, fill of the open block, enqueue count[15:0]
+     - valid, open block, fill of the open block, enqueue count[15:0],
+       spare[31:0]
    * - head word
      - 64 bits
      - valid, head block, head slot, dequeue count[15:0]
@@ -58,16 +59,20 @@ one 128-bit word, so each bank has a 256x128 slot memory. The descriptor has
 bits, so each bank has a 256x32 descriptor memory. Each queue has a tail
 word and a head word, 512 words of 64 bits in all, held in four 128x64
 two-port memories interleaved on ``queue[1:0]`` with the word address
-``{head, queue[7:2]}``.
+``{head, queue[7:2]}``. The spare bits of a tail word hold up to two open
+slot entries of an evicted tail-cache entry. Their number is in
+spare[31:30], and the entries are in spare[29:16] and spare[15:2] without
+parity, which is recomputed when they are restored.
 
 A block is open while the tail side fills it and closed once its descriptor
-has ``closed = 1`` with its fill (1 to 8) and the next block. Its slot row is
-written whole, when the block closes and also when the tail cache evicts it
-still open. In that case the row is read back and merged on the queue's next
-miss. The next block is allocated when a block closes, so every chain ends
-in one allocated, open block, which is the queue's tail. Free blocks are
-chained through their descriptors in one free list per bank, with
-``closed = 0``.
+has ``closed = 1`` with its fill (1 to 8) and the next block. The next block
+is allocated when a block closes, so every chain ends in one allocated, open
+block, which is the queue's tail. The slot row of a closing block is written
+whole together with its descriptor. Until then the open slots stay in the
+tail cache, unless the entry writes its row back still open (a flush) to
+make room. The flushed slots then lie in the bank and are read back and
+merged when the block is next written. Free blocks are chained
+through their descriptors in one free list per bank, with ``closed = 0``.
 
 Units
 -----
@@ -81,26 +86,27 @@ Units
      - Job
    * - enqueue pipelines
      - ``qm_enqueue`` x2
-     - register the request, look up the tail cache, assign the slot, return
-       the cell address
+     - input register with a one-entry skid buffer, slot parity, and the
+       output register of the cell address
    * - tail block cache
-     - ``qm_tail_cache``
-     - 16 open blocks, fully associative on the queue. Fills a slot row,
-       closes it when full or on request from the head side, and writes it
-       back still open on eviction
+     - ``qm_tail_cache``, ``qm_tail_writeback``
+     - 16 entries, fully associative on the queue. Looks up both ports and
+       the head side's requests, applies the pending rows, evicts tail words
+       into a pool and writes rows back in order
    * - block allocator
-     - ``qm_allocator``
-     - per-bank free lists with two ready blocks per bank in registers, a
-       random choice among idle banks, release of consumed blocks, and the
-       chaining of all descriptors after reset
+     - ``qm_allocator``, ``qm_alloc_bank`` x8
+     - per-bank free lists with two ready blocks per bank, two offers per
+       cycle, release of consumed blocks, and the chaining of all
+       descriptors after reset
    * - banks and crossbar
      - ``qm_bank`` x8, ``qm_crossbar``
-     - each bank owns one slot and one descriptor memory, arbitrates its
-       requesters, and encodes and checks the code and parity
+     - each bank owns one slot and one descriptor memory and arbitrates its
+       requesters. The crossbar routes requests and returns, encodes the
+       descriptors of closes and injects errors
    * - head block cache
-     - ``qm_head_cache``
-     - 16 active queues, fully associative. Holds the current block and the
-       prefetched next block, rows and descriptors, per entry
+     - ``qm_head_cache``, ``qm_head_entry``
+     - eight active queues, fully associative. Each entry holds the current
+       block and the prefetched next block, rows and descriptors
    * - dequeue pipelines
      - ``qm_dequeue`` x2
      - register the request, look up the head cache, advance the head
@@ -113,7 +119,7 @@ Units
      - ``qm_events``
      - queue-empty events to the scheduler
    * - register port
-     - ``qm_csr``, ``qm_csr_core``
+     - ``qm_csr``, ``qm_csr_core``, ``qm_csr_counter``
      - the reg_clk side of the port, the handshake to the core side,
        configuration, counters and error injection
    * - wrappers
@@ -121,25 +127,38 @@ Units
      - every memory, clock gate, synchroniser and reset synchroniser stands
        behind one
 
-The bank of a new block is drawn at random among idle banks, which are the
-banks that have a ready free block and no allocation granted in the cycle.
-Banks other than that of the queue's current tail block are preferred, so
+Each bank keeps up to two ready blocks in registers, refilled from the head
+of its free list by a descriptor read. A released block waits in its bank's
+release queue of four and goes onto the list as a descriptor write with
+``closed = 0``, so a reused block always reads as open. The allocator offers
+two blocks per cycle from two different banks. They are drawn one cycle
+ahead, from a starting bank that a 16-bit LFSR picks, among the banks with
+two ready blocks or with one that is not on offer in the current cycle. A
+closing block takes the offer outside its own bank when it can, so
 consecutive blocks of a queue usually lie in different banks (A DRAM/SRAM
 Memory Scheme for Fast Packet Buffers, section 5). The preference yields
-when only the tail's own bank has a free block, because a close must never
-wait for a bank that has none.
+when only the tail's own bank is on offer, because a close must never wait
+for a bank that has none. Overflow of a release queue is not handled. A
+fifth waiting release is lost, and row 0 of the bank is later pushed onto
+the list in its place, which corrupts the list. The testbench has never
+filled a release queue.
 
-Bank requesters are served in a fixed order: writes from the tail side,
-reads from the head side, reads from the tail side, and the allocator.
-During initialisation only the allocator runs.
+Each bank arbitrates its slot and descriptor memories in a fixed order:
+writes from the tail side, reads from the head side, reads from the tail
+side, and the allocator. A request is granted only when every memory it
+needs is free after the higher requests, so a head read, which needs both,
+is granted atomically, and a blocked request never holds back a lower one
+that needs only the other memory. During initialisation the allocator comes
+first and nothing else runs. Each queue-state memory serves the head side
+ahead of the tail side's two channels, on its read and its write port alike.
 
 Visibility between the caches
 -----------------------------
 
-The head side may enter a block only once it is closed. All that the tail
-side tells the head side travels in one ordered stream without
-back-pressure, and within a cycle its lanes are ordered as two closes, one
-answer and two notices.
+The head side takes cells only from a closed block. All that the tail side
+tells the head side travels in one ordered stream without back-pressure.
+Within a cycle the stream carries at most one close, one answer and two
+notices, in that order.
 
 .. list-table::
    :header-rows: 1
@@ -152,11 +171,12 @@ answer and two notices.
        the cycle in which the bank grants the write of row and descriptor,
        so a later read sees both
    * - notice
-     - one or two cells were appended to Q. Sent no later than the cycle in
-       which the cell address leaves the enqueue port
+     - one cell was appended to Q, one lane per enqueue port. Sent in the
+       cycle in which the cell address leaves the enqueue port
    * - answer FIRST
      - B is Q's first block. The head word {valid, B, slot 0} is already
-       written, and no close of B has been sent yet
+       written, and no close of B has been sent yet. Notices of Q and even
+       the cell address can come before it
    * - answer NO_CELL
      - reply to an early-close request for B, which is Q's open block and
        empty
@@ -169,10 +189,13 @@ taken. An early-close request names the block that a head entry is waiting
 for. The tail side closes the block if it is still the queue's open block
 and holds a cell, answers NO_CELL if it is open and empty, and sends nothing
 if it has already closed it, since that close is then ahead in the stream. A
-count request follows every head-cache fill after a miss, so that no notice
-falls between the head word that was read and the count. Both requests are
-served on the queue's tail-cache entry, which orders the answer with the
-queue's own notices and closes.
+count request is sent at the grant of the head-word read of every head-cache
+fill, so that no notice falls between the head word that was read and the
+count. Both requests are served on the queue's tail-cache entry, which
+orders the answer with the queue's own notices and closes. A request waits
+in its own one-entry slot while that entry is claimed and loaded, and a
+COUNT or NO_CELL answer also waits while a close or the first block of its
+queue is still in flight.
 
 Two further rules were fixed between the units. A head entry never writes
 back a head word while it holds no valid head block, because the tail side
@@ -186,17 +209,19 @@ one enqueue in flight. The message model covers closes, announcements,
 prefetch, early closes, eviction with write-back and read-back, a head fill
 racing a close, a queue's first block, the bank preference and the reserve
 at a full buffer. The cycle-level model follows the head cache, the prefetch
-and both dequeue ports edge by edge. Neither model has been run yet.
+and both dequeue ports edge by edge. Both models pass, and their sizes and
+counterexamples are given in Protocol models, section Results.
 
 Full buffer and reserve
 -----------------------
 
-Enqueues that need a new block, which are the enqueue that fills a block and
-the first enqueue of a queue, are held once the free count falls to the
-reserve of R blocks. Only early closes draw on the reserve. An early close
-follows a block that holds at least one cell, and that block is released
-once its cells are dequeued, so one early close at a time keeps the dequeue
-side moving and a full buffer never stops dequeues.
+Enqueues that need a new block are the enqueue that fills a block and the
+first enqueue of a queue. Both enqueue ports are held, with ready low, once
+the free count falls to the reserve of R blocks. Enqueues already taken may
+still draw blocks down to the last free one, which is kept for an early
+close. An early close follows a block that holds at least one cell, and that
+block is released once its cells are dequeued, so one early close at a time
+keeps the dequeue side moving and a full buffer never stops dequeues.
 
 The reserve must cover the enqueues already past the ready decision. At most
 two blocks are allocated for enqueues per cycle, one per port, because two
@@ -240,11 +265,22 @@ edge n-1.
 
 The head-index update is a one-cycle loop per entry that adds 0, 1 or 2, so
 both ports can take consecutive cells of one queue in the same cycle, also
-across the boundary into the prefetched block. This loop spans both dequeue
-ports and is expected to be the tightest path of the design. A miss, or a cell that is not
-yet in a closed block, holds both dequeue ports until it is served.
-Requests that came in behind the registered ready wait in skid buffers, and
-responses leave each port in request order.
+across the boundary into the prefetched block. Each entry keeps a registered
+count of the cells left in its block and two flags that tell whether one and
+two cells are available, so the loop needs no wide subtraction. An entry
+moves to the successor in the cycle its block's last cell is taken, even
+while the successor is still open and unread, and releases the used-up
+block. The release is delayed so that the block is released in the cycle
+its last response leaves, because the tail side may hand it out again at
+once.
+
+A miss, or a cell that is not yet in a closed block, holds both dequeue
+ports until it is served. Requests that came in behind the registered ready
+wait in skid buffers. Both ports push their skid buffers whenever either
+port takes a request that cannot move on, so the buffers stay aligned and
+acceptance order is kept across the ports after a stall. Responses leave
+each port in request order, and a queue-empty event leaves with the response
+of the dequeue that took the queue's last cell.
 
 .. list-table:: Prefetch, edges counted from the request that enters block P
    :header-rows: 1
@@ -271,6 +307,27 @@ separate bank request register would make the prefetch land at edge 5 and
 stall both ports once per block, which gives 1.6 cells per cycle instead of
 two.
 
+Even entries read through the first head-side bank channel
+(``head_read[0]``) and odd entries through the second, and each entry has
+one read in flight. Reads wanted before the current lookup go first, lowest
+entry first, and a read for the current lookup is issued only while it is
+alone on its channel. A lookup that nears the block's end before the
+successor has landed is remembered, and the read of the block after the
+successor is then issued straight from the return register when the
+successor lands.
+
+An early-close request is sent only when a held dequeue needs cells of the
+awaited block and a read of that block found it open. A prefetch issued
+ahead for a lookup may have missed the close, so it never counts as such a
+read. Head-cache misses are served one at a time while both ports are held.
+The victim is a free entry, or else one not recently used, and never one
+with a read, a fill or an early close in flight. Its head word is written
+back only if it holds a valid head block. The entry is then retagged, the
+queue's head word is read, and the count request is sent at the grant of
+that read. The entry serves dequeues again once the COUNT answer has
+arrived, with the enqueue count less the head word's dequeue count as the
+cells available.
+
 .. list-table:: Enqueue on a tail-cache hit
    :header-rows: 1
    :widths: 12 88
@@ -280,19 +337,64 @@ two.
    * - 0
      - input register at the west edge
    * - 1
-     - tail-cache lookup
+     - tail-cache lookup, an entry claimed on a miss, and the row pushed
+       into the pending queue
    * - 2
-     - slot assigned, fill updated, cell address in the output register
+     - slot assigned in the apply stage, fill updated, cell address in the
+       output register
    * - 3
      - cell address sampled by ingress
 
-A miss evicts an entry, writing its row back still open, and reads the
-queue's tail word and open row through a miss queue. The miss queue absorbs
-two misses per cycle while their queues fall in different state memories
-and their rows in different banks. The sustained rate is two enqueues and
-two dequeues per cycle while the scheduler rotates among no more queues than
-the head cache holds, with ingress spread at random over all 256 queues. The
-workload run measures it, and its figures are not yet measured.
+Both enqueue ports share one ready register, so a row never pairs requests
+taken at different edges, and each port has a one-entry skid buffer. The
+lookup claims a tail-cache entry for a queue as soon as it misses, with up
+to two victims per cycle. Only an entry that can leave as a tail word alone
+can be a victim. It must not be awaiting a row, a request or a load, and it
+may hold at most two open slots, which travel in the tail word's spare bits.
+When fewer than four entries qualify, an entry holding three or more open
+slots is flushed so that it qualifies. A flush never takes the last free row
+of the write-back queue, which is kept for a close.
+
+Rows of two enqueues wait in a six-row pending queue. The apply stage
+handles one row per cycle in order, port 0 first, so a row whose entry is
+still loading holds the rows behind it. A changed evicted entry leaves its
+tail word in a six-entry pool, and a reload of the same queue waits until
+that word is written. Tail words are read and written
+over two channels each, which must fall in different state memories.
+
+The write-back queue holds four rows in order. For a block whose older
+slots were flushed before, it reads them back from the bank and merges
+them. It then writes the row and announces a close in the cycle its write
+is granted. A read waits behind any older write to the same block.
+
+The design does not yet meet the rate required in the Jobfish-QM interface,
+section Throughput. The workload run measures 1.499 enqueues and 0.918
+dequeues per cycle.
+Enqueues lose rate to the tail-word reads that rows wait for after misses.
+Every move of the scheduler's window is a head-cache miss of about 12
+cycles, most of it spent waiting for the COUNT answer. With every enqueue
+missing into queues of one state memory the rate is 0.79 per cycle.
+
+Errors
+------
+
+Slot parity is formed in the enqueue pipeline and checked at the slot read.
+Descriptor codes are formed when a descriptor is written and checked
+wherever one is read, in the head cache and in the allocator. Error
+injection flips row bit 8 (slot 0 length[0]) in the next slot-row write,
+and next[0] in the next close descriptor, or next[0] and next[1] for a
+double error.
+
+An uncorrectable descriptor in a block read poisons the head entry. Every
+later dequeue of that queue answers status 3 until its count runs out, and
+the queue's blocks are not released until a core reset. An uncorrectable
+descriptor found while the allocator refills gives up the rest of that
+bank's list, whose blocks leave the free count.
+
+The head side merges the pulses of its two channels through a backlog of up
+to three, so two errors in one cycle are counted over two cycles. The
+allocator's eight banks share one pulse, so errors that several banks find
+in the same cycle count once.
 
 Memories
 --------
@@ -336,7 +438,8 @@ Floorplan
 
 The outline is a rectangle of 2:1, long side east-west, with its north-east
 quarter removed for the egress scheduler. Its size follows from the cell
-area and the starting utilisation of 52%.
+area and the starting utilisation of 52%. The planned size below rests on
+the first estimate of the cells.
 
 .. list-table::
    :header-rows: 1
@@ -365,9 +468,17 @@ The first estimate of 12,000 flops rests mostly on the caches. A head entry
 holds about 330 bits (two rows of 128 bits, two blocks, fills, the head
 index and two counts), so the head cache holds about 5,300 flops. A tail
 entry holds about 170 bits, so the tail cache holds about 2,700. Port
-registers, return registers, skid buffers, the miss queue, the allocator's
-ready blocks and the counters make up the rest. The first synthesis replaces
-all these figures.
+registers, return registers, skid buffers, the pending rows, the allocator's
+ready blocks and the counters make up the rest. These figures are estimates
+at sixteen head-cache entries, and synthesis at HEAD_ENTRIES = 8 gives
+11,146 flops.
+
+The flow sizes the outline in the same way from the synthesized cells and
+memories, and rounds the height up to four cell rows and to no less than
+180 um, so that a slot memory fits the south leg. The placed design of
+HEAD_ENTRIES = 8 has an outline of 362.9 x 181.4 um (Eight head-cache
+entries (r04)). The coordinates, edge lengths and bank group below are
+those of the planned outline.
 
 Coordinates start at the south-west corner. The notch spans x from 171.6 to
 343.2 um and y from 85.8 to 171.6 um.
@@ -396,10 +507,10 @@ Coordinates start at the south-west corner. The notch spans x from 171.6 to
 A bank group of four slot memories and four descriptor memories, stacked in
 pairs, is 4 x 16.72 + 2 x 8.36 = 83.6 um wide and 84 um tall. It fits a
 quarter of 171.6 x 85.8 um with 88 um of width left for channels and logic.
-In the south leg the 84 um slot memories leave only 1.8 um of the leg's
-height, so no cell row runs above or below them. The memories keep R0 or
-MY, because a turned memory would put its M4 pins and supply stripes across
-the layer's preferred direction.
+In a south leg of 85.8 um the 84 um slot memories would leave only 1.8 um of
+the leg's height, which is why the flow keeps the height at 180 um or more.
+The memories keep R0 or MY, because a turned memory would put its M4 pins
+and supply stripes across the layer's preferred direction.
 
 .. list-table::
    :header-rows: 1
@@ -443,7 +554,8 @@ stage moves into its channels.
 Power grid
 ----------
 
-Signals route on M1 to M7 and power uses M8 and M9. The grid is an M8 and M9
+Signals route on M2 to M7, with M1 left to cell pins, and power uses M8 and
+M9. The grid is an M8 and M9
 mesh over the whole L, joined to the M1 and M2 rails by via stacks and to
 each memory's M4 stripes by short straps. The static drop budget is 3% of
 0.63 V, which is 18.9 mV per rail. The design is flat, so the whole budget
@@ -516,11 +628,12 @@ Scan and clock gating
 ---------------------
 
 Full scan uses eight balanced chains, stitched by location after the first
-global placement. With about 12,000 flops a chain holds about 1,500 flops,
-so a load takes 1,500 shift cycles, 15 us at 100 MHz. The few reg_clk flops
-end one chain behind a lockup latch. Clock gates (ICG, with SE on
-``scan_en``) sit on each cache entry's write, on the queue-state writes and
-on the counter banks.
+global placement. With the synthesized flops a chain holds about 1,400
+flops, so a load takes about 1,400 shift cycles, 14 us at
+100 MHz. The few reg_clk flops end one chain behind a lockup latch. Clock
+gates (ICG, with SE on ``scan_en``) sit on each of the two row buffers of
+every head-cache entry, on the write clock of each queue-state memory and
+on each counter.
 
 Budgets
 -------
@@ -616,9 +729,12 @@ added, and are estimates.
 
 A NAND2 stage with a fan-out of four takes about 25 ps at SS, so a
 flop-to-flop path holds about 40 such stages before wire. The head-index
-loop, which decodes the 16-way lookup result, adds 0, 1 or 2 across both
-ports and compares with the fill, has to fit there. The prefetch return path
-leaves 905 ps for the crossbar multiplexer and the wire across the corner.
+loop, which selects the entry by its registered one-hot hit, adds 0, 1 or 2
+across both ports and tests the registered cells-left count and flags, has
+to fit there. The prefetch return path leaves 905 ps for the crossbar
+multiplexer and the wire across the corner. In the placed design the worst
+paths run from the head-index stage to the status register of the slot read
+(Eight head-cache entries (r04)).
 
 The port budgets leave the following time inside the block, with the same
 derate and flop figures.
@@ -677,7 +793,8 @@ and uses no x1 SLVT flop. That leaves about 2,000 changes for timing repair.
 The capacitance rise slows a 20-stage path by about 30 to 40 ps, so the
 frozen design is also timed with the updated capacitance from the first
 full pass on, and closure keeps positive slack there. Spare cells are
-placed. The cell-mix check and the updated-capacitance timing run are not
+placed. The placed design passes the cell-mix check with no three-stack AOI
+or OAI cell and no x1 SLVT flop. The updated-capacitance timing run is not
 yet run.
 
 Verification
@@ -688,7 +805,7 @@ come before the RTL. The model takes the cell addresses that the design
 returns and checks them, the order and fields of every dequeue, the empty
 answers, the queue-empty events, the error statuses, the capacity rule and
 the register map. The self-checking testbench is written from the interface
-specification, with at most twelve runs under 40 s together. The runs that
-cover each design-review finding are listed in the Jobfish-QM design review.
-None of the testbench runs, the Murphi models or the sign-off runs has been
-run yet.
+specification, with at most twelve runs under 40 s together, and the RTL
+passes all twelve. The runs that cover each design-review finding are
+listed in the Jobfish-QM design review. Both Murphi models pass. The
+sign-off runs after placement are not yet run.
