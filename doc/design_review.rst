@@ -84,7 +84,9 @@ The last column gives the state at the commit that the README names.
        announcement.
      - gate simulation from all-ones memories in sign-off, ``test=outside``
        (first use of a queue), ``test=core_reset``
-     - ``test=outside`` and ``test=core_reset`` pass, and gate simulation not yet run
+     - ``test=outside`` and ``test=core_reset`` pass, and every run passes on the
+       synthesized netlist from three random starts and from all ones (the
+       routed netlist is not yet run)
    * - DR-8
      - A ready that stayed high in the cycle a core reset arrived let
        ingress count a dropped cell, and a core reset could clear read data
