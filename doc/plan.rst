@@ -129,7 +129,7 @@ Units
 
 Each bank keeps up to two ready blocks in registers, refilled from the head
 of its free list by a descriptor read. A released block waits in its bank's
-release queue of four and goes onto the list as a descriptor write with
+release queue and goes onto the list as a descriptor write with
 ``closed = 0``, so a reused block always reads as open. The allocator offers
 two blocks per cycle from two different banks. They are drawn one cycle
 ahead, from a starting bank that a 16-bit LFSR picks, among the banks with
@@ -138,10 +138,21 @@ closing block takes the offer outside its own bank when it can, so
 consecutive blocks of a queue usually lie in different banks (A DRAM/SRAM
 Memory Scheme for Fast Packet Buffers, section 5). The preference yields
 when only the tail's own bank is on offer, because a close must never wait
-for a bank that has none. Overflow of a release queue is not handled. A
-fifth waiting release is lost, and row 0 of the bank is later pushed onto
-the list in its place, which corrupts the list. The testbench has never
-filled a release queue.
+for a bank that has none.
+
+Releases come from the head side with no handshake, up to two a cycle, and
+a push onto a free list takes at most one descriptor write in two cycles,
+so a burst into one bank is held in its release queue. Once a queue holds
+three rows, the bank raises a hold that the allocator registers and the
+dequeue ports take into their ready register, so no new dequeue is
+accepted until the queue drains. Dequeues accepted up to the edge at which
+ready falls still release blocks: a dequeue accepted at edge e releases at
+the bank no earlier than cycle e + 5, and ready falls three edges after the
+count reaches three, so dequeues accepted at nine consecutive edges, with
+their two releases each, can still arrive. The queue holds 3 - 1 + 18 = 20
+rows. Pushes keep draining under the hold, because only close writes and
+the reads of dequeues already accepted take the descriptor memory ahead of
+them.
 
 Each bank arbitrates its slot and descriptor memories in a fixed order:
 writes from the tail side, reads from the head side, reads from the tail

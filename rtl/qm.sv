@@ -107,6 +107,7 @@ module qm
   logic request_ready;
   logic rel_valid [2];
   block_t rel_block [2];
+  logic release_hold;
 
   bank_write_t tail_write [2];
   logic tail_write_grant [2];
@@ -256,6 +257,7 @@ module qm
     .request_ready(request_ready),
     .rel_valid(rel_valid),
     .rel_block(rel_block),
+    .release_hold(release_hold),
     .head_read(head_read),
     .head_read_grant(head_read_grant),
     .head_read_valid(head_read_valid),
@@ -297,6 +299,7 @@ module qm
     .request_ready(request_ready),
     .rel_valid(rel_valid),
     .rel_block(rel_block),
+    .release_hold(release_hold),
     .tail_write(tail_write),
     .tail_write_grant(tail_write_grant),
     .tail_read(tail_read),

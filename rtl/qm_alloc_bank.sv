@@ -15,6 +15,7 @@ module qm_alloc_bank
   // released blocks of this bank
   input  logic release_valid [2],
   input  logic [7:0] release_row [2],
+  output logic release_hold,
 
   // descriptor channel
   output alloc_access_t access,
@@ -27,7 +28,12 @@ module qm_alloc_bank
   output logic [8:0] dropped
 );
 
-  localparam int RELEASE_DEPTH = 4;
+  // from a count below the threshold, up to eighteen releases still arrive before the hold has stopped
+  // every dequeue that can release a block, even with no push between, so the queue holds the threshold
+  // plus seventeen
+  localparam int RELEASE_THRESHOLD = 3;
+  localparam int RELEASE_DEPTH = RELEASE_THRESHOLD + 17;
+  localparam int COUNT_BITS = $clog2(RELEASE_DEPTH + 1);
 
   typedef enum logic [1:0] {
     POP_IDLE,
@@ -41,7 +47,7 @@ module qm_alloc_bank
   logic [8:0] list_length;
   logic [7:0] ready_rows [2];
   logic [7:0] release_rows [RELEASE_DEPTH];
-  logic [2:0] release_count;
+  logic [COUNT_BITS-1:0] release_count;
   pop_state_t pop_state;
   logic push_busy;
   desc_word_t return_desc;
@@ -68,6 +74,7 @@ module qm_alloc_bank
       ready_rows[1] <= '0;
       ready_count <= '0;
       release_count <= '0;
+      release_hold <= 1'b0;
       pop_state <= POP_IDLE;
       push_busy <= 1'b0;
       access_valid <= 1'b0;
@@ -78,8 +85,8 @@ module qm_alloc_bank
       uncorrectable <= 1'b0;
       dropped <= '0;
     end else begin
-      logic [7:0] queue_rows [RELEASE_DEPTH + 2];
-      logic [3:0] queue_count;
+      logic [7:0] queue_rows [RELEASE_DEPTH + 1];
+      logic [COUNT_BITS-1:0] queue_count;
       logic [7:0] stack [3];
       logic [1:0] stack_count;
       logic move;
@@ -103,11 +110,14 @@ module qm_alloc_bank
         queue_rows[i] = release_rows[i];
       end
       queue_rows[RELEASE_DEPTH] = '0;
-      queue_rows[RELEASE_DEPTH + 1] = '0;
-      queue_count = 4'(release_count);
+      queue_count = release_count;
       for (int r = 0; r < 2; r++) begin
         if (release_valid[r]) begin
-          queue_rows[3'(queue_count)] = release_row[r];
+          for (int i = 0; i < RELEASE_DEPTH; i++) begin
+            if (queue_count == COUNT_BITS'(i)) begin
+              queue_rows[i] = release_row[r];
+            end
+          end
           queue_count = queue_count + 1'b1;
         end
       end
@@ -178,7 +188,7 @@ module qm_alloc_bank
           move = 1'b1;
         end
         if (move) begin
-          for (int i = 0; i < RELEASE_DEPTH + 1; i++) begin
+          for (int i = 0; i < RELEASE_DEPTH; i++) begin
             queue_rows[i] = queue_rows[i + 1];
           end
           queue_count = queue_count - 1'b1;
@@ -200,7 +210,8 @@ module qm_alloc_bank
       for (int i = 0; i < RELEASE_DEPTH; i++) begin
         release_rows[i] <= queue_rows[i];
       end
-      release_count <= 3'(queue_count);
+      release_count <= queue_count;
+      release_hold <= queue_count >= COUNT_BITS'(RELEASE_THRESHOLD);
     end
   end
 

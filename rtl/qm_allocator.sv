@@ -15,6 +15,7 @@ module qm_allocator
   // releases from the head side
   input  logic rel_valid [2],
   input  block_t rel_block [2],
+  output logic release_hold,
 
   // descriptor channels, one per bank
   output alloc_access_t alloc_access [8],
@@ -35,6 +36,7 @@ module qm_allocator
   logic corrected [BANKS];
   logic uncorrectable [BANKS];
   logic [8:0] dropped [BANKS];
+  logic [BANKS-1:0] bank_hold;
   logic offer_present [2];
   logic [2:0] offer_bank [2];
 
@@ -61,6 +63,7 @@ module qm_allocator
       .take(take[b]),
       .release_valid(release_valid[b]),
       .release_row(release_row[b]),
+      .release_hold(bank_hold[b]),
       .access(alloc_access[b]),
       .access_grant(alloc_access_grant[b]),
       .read_valid(alloc_read_valid[b]),
@@ -153,6 +156,15 @@ module qm_allocator
         end
       end
       free_blocks <= count;
+    end
+  end
+
+  // release hold for the head side
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      release_hold <= 1'b0;
+    end else begin
+      release_hold <= bank_hold != '0;
     end
   end
 

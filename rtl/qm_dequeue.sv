@@ -11,6 +11,7 @@ module qm_dequeue
   input  logic deq_valid,
   input  queue_t deq_queue,
   output logic deq_ready,
+  input  logic release_hold,
   output logic accepted,
   input  logic partner_accepted,
   output logic rsp_valid,
@@ -88,7 +89,7 @@ module qm_dequeue
       deq_ready <= 1'b0;
     end else begin
       skid_count <= skid_next;
-      deq_ready <= init_done && go && skid_next == 2'd0;
+      deq_ready <= init_done && go && skid_next == 2'd0 && !release_hold;
     end
 
     if (pop) begin

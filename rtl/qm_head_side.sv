@@ -33,6 +33,7 @@ module qm_head_side
   // releases
   output logic rel_valid [2],
   output block_t rel_block [2],
+  input  logic release_hold,
 
   // banks
   output bank_read_t head_read [2],
@@ -94,6 +95,7 @@ module qm_head_side
       .deq_valid(deq_valid[p]),
       .deq_queue(deq_queue[p]),
       .deq_ready(deq_ready[p]),
+      .release_hold(release_hold),
       .accepted(accepted[p]),
       .partner_accepted(accepted[1 - p]),
       .rsp_valid(rsp_valid[p]),
