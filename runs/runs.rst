@@ -73,7 +73,17 @@ memory is an estimate.
      - not run
      - not run
      - 51.8%
+   * - r06
+     - commit f95b52f
+     - placement
+     - 64,642
+     - 0 (+80 on core_clk)
+     - 0
+     - +4.1
+     - not run
+     - not run
+     - 53.6%
 
 Each run that decided something has a record of its own: First placements
-(r01 and r02), Rewritten tail side (r03), Eight head-cache entries (r04) and Tail
-selection paths (r05).
+(r01 and r02), Rewritten tail side (r03), Eight head-cache entries (r04), Tail
+selection paths (r05) and Lossless release (r06).
