@@ -221,6 +221,9 @@ module qm_tb;
   int last_cell [QUEUES];
   int block_live [BLOCKS];
   int next_record = 0;
+  int bank_blocks [8];
+  int bank_moves = 0;
+  int bank_repeats = 0;
   int enq_nonhit_outstanding = 0;
   int deq_nonhit_outstanding = 0;
 
@@ -318,6 +321,9 @@ module qm_tb;
     end
     for (int b = 0; b < BLOCKS; b++) begin
       block_live[b] = 0;
+    end
+    for (int b = 0; b < 8; b++) begin
+      bank_blocks[b] = 0;
     end
     for (int k = 0; k < HEAD_ENTRIES; k++) begin
       window[k] = -1;
@@ -466,6 +472,13 @@ module qm_tb;
         check_block_reuse(id, block_of(address));
       end
       block_full_cycle.delete(block_of(address));
+      bank_blocks[address >> 11]++;
+      if (record.order > 0 && order_cell.exists(order_key(record.queue, record.order - 1))) begin
+        bank_moves++;
+        if ((order_cell[order_key(record.queue, record.order - 1)] >> 11) == (address >> 11)) begin
+          bank_repeats++;
+        end
+      end
     end
     if (slot_of(address) == 7) begin
       block_full_cycle[block_of(address)] = cycle;
@@ -1425,12 +1438,31 @@ module qm_tb;
     return count;
   endfunction
 
+  // a new block goes to a bank other than the tail's where one is on offer, and every bank has free blocks here
+  task automatic check_bank_spread();
+    int total;
+    total = 0;
+    for (int b = 0; b < 8; b++) begin
+      total += bank_blocks[b];
+    end
+    $display("bank spread: %0d of %0d successive blocks in the same bank, blocks per bank %p",
+             bank_repeats, bank_moves, bank_blocks);
+    if (bank_moves < 400 || 4 * bank_repeats >= bank_moves) begin
+      fail($sformatf("%0d of %0d successive blocks of a queue lie in the same bank", bank_repeats, bank_moves));
+    end
+    for (int b = 0; b < 8; b++) begin
+      if (16 * bank_blocks[b] < total) begin
+        fail($sformatf("bank %0d received %0d of %0d new blocks", b, bank_blocks[b], total));
+      end
+    end
+  endtask
+
   // tests
   task automatic test_workload();
     int start;
     longint enq_start;
     longint deq_start;
-    watchdog_cycles = 40000;
+    watchdog_cycles = 100000;
     set_random_enqueue(QUEUES, 100);
     enq_on = 1'b1;
     cycles(3000);
@@ -1453,6 +1485,10 @@ module qm_tb;
     cycles(10000);
     print_rate("enqueue_cells_per_cycle", enq_accepts - enq_start, cycle - start);
     print_rate("dequeue_cells_per_cycle", deq_accepts - deq_start, cycle - start);
+    check_bank_spread();
+
+    // soak past the window, since a block handed out twice shows only now and then
+    cycles(50000);
 
     enq_on = 1'b0;
     deq_on = 1'b0;
@@ -1460,22 +1496,34 @@ module qm_tb;
   endtask
 
   task automatic test_pairs();
-    int queues [4];
+    int queues [HEAD_ENTRIES + 4];
     watchdog_cycles = 20000;
     enq_hit_check = 1'b1;
-    for (int k = 0; k < 4; k++) begin
-      queues[k] = 4 * k + $urandom_range(3, 0) + 16 * $urandom_range(15, 0);
+
+    // more queues than head entries, so that pairs cross block ends in every entry and after replacement
+    for (int k = 0; k < HEAD_ENTRIES + 4; k++) begin
+      bit seen;
+      do begin
+        queues[k] = $urandom_range(QUEUES - 1, 0);
+        seen = 1'b0;
+        for (int j = 0; j < k; j++) begin
+          if (queues[j] == queues[k]) begin
+            seen = 1'b1;
+          end
+        end
+      end while (seen);
     end
 
-    // odd start on two queues, so that pairs straddle block ends
-    enqueue_cells(queues[0], 1, 1'b0);
-    enqueue_cells(queues[1], 1, 1'b0);
+    // odd start on half the queues, so that enqueue pairs straddle block ends
+    for (int k = 0; k < HEAD_ENTRIES + 4; k += 2) begin
+      enqueue_cells(queues[k], 1, 1'b0);
+    end
     enq_set.delete();
     foreach (queues[k]) begin
       enq_set.push_back(queues[k]);
     end
     enq_pick = PICK_PAIR;
-    enq_budget = 4 * 64;
+    enq_budget = (HEAD_ENTRIES + 4) * 64;
     enq_on = 1'b1;
     wait_enqueue_done(4000);
     wait_quiet(1000);
@@ -1486,8 +1534,7 @@ module qm_tb;
     deq_need_closed = 1'b1;
     foreach (queues[k]) begin
       dequeue_cells(queues[k], 1, 1'b0);
-    end
-    foreach (queues[k]) begin
+      cycles(20);
       dequeue_cells(queues[k], closed_cells(queues[k]) & ~1, 1'b1);
     end
     deq_hit_check = 1'b0;
@@ -1584,6 +1631,20 @@ module qm_tb;
       deq_on = 1'b1;
       cycles(1500);
     end
+
+    // pairs that chase the tail over more queues than head entries, so that early closes leave short blocks everywhere
+    enq_set.delete();
+    for (int k = 0; k < HEAD_ENTRIES + 2; k++) begin
+      enq_set.push_back((queues[0] + 16 * k + 5) % QUEUES);
+    end
+    dequeue_from_enqueue_set();
+    enq_percent = 40;
+    deq_mode = DEQ_PAIR;
+    deq_any_percent = 40;
+    enq_pick = PICK_PAIR;
+    cycles(1500);
+    enq_pick = PICK_RANDOM;
+    cycles(1500);
     deq_any_percent = 0;
     drain_all(3000);
   endtask
