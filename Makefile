@@ -9,7 +9,7 @@ export FLOW_HOME ?= /opt/orfs/flow
 export BUILD_DIR := $(BUILD)
 export SDC_FILE := $(SDC)
 
-.PHONY: counts model synth floorplan pdn place picture check check-floorplan check-cells equiv early test test-checks ci FORCE
+.PHONY: ci-steps sign-off-sources counts model synth floorplan pdn place picture check check-floorplan check-cells equiv early test test-checks ci FORCE
 .DELETE_ON_ERROR:
 
 place: $(BUILD)/place.def
@@ -113,12 +113,15 @@ test:
 	$(PYTHON) -m pytest -q tests
 
 # continuous integration, stopping at the first failure
+ci_steps := test-checks test sign-off-sources place check equiv early
+
+ci-steps:
+	@printf '%s\n' $(ci_steps)
+
+# the sign-off command on the sources alone
+sign-off-sources:
+	signoff run signoff/qm.toml -j $(THREADS) --only lock,design,bench,mutants
+
 ci:
 	mkdir -p $(BUILD)
-	$(MAKE) test-checks
-	$(MAKE) test
-	signoff run signoff/qm.toml -j $(THREADS) --only lock,design,bench,mutants
-	$(MAKE) place
-	$(MAKE) check
-	$(MAKE) equiv
-	$(MAKE) early
+	for step in $(ci_steps); do $(MAKE) $$step || exit 1; done

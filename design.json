@@ -87,8 +87,7 @@
   "flow": {
     "config": "Makefile",
     "sdc": [
-      "constraints/qm_func.sdc",
-      "constraints/qm_shift.sdc"
+      "constraints/qm_func.sdc"
     ]
   },
   "goal": {
