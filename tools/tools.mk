@@ -12,3 +12,9 @@ picture = QT_QPA_PLATFORM=offscreen openroad -threads $(THREADS) -no_init -no_sp
 
 # equivalence of the placed netlist and the RTL, held to fifteen minutes
 prove_equal = $(PYTHON) tools/equiv.py --threads $(THREADS) --budget 900
+
+# the tree's skew bound, an option of laypnr's own tree builder
+export CLOCK_TREE_OPTIONS := -max_skew 50
+
+# commands that the flow's scripts take from OpenSTA, where laypnr names them otherwise
+export PNR_HOOKS := tools/pnr_hooks.tcl
