@@ -9,10 +9,13 @@ export FLOW_HOME ?= /opt/orfs/flow
 export BUILD_DIR := $(BUILD)
 export SDC_FILE := $(SDC)
 
-.PHONY: ci-steps sign-off-sources counts model synth floorplan pdn place picture check check-floorplan check-cells equiv early test test-checks ci FORCE
+.PHONY: ci-steps sign-off-sources counts model synth floorplan pdn place stitch cts groute hold-fast picture check check-floorplan check-cells equiv early test test-checks ci FORCE
 .DELETE_ON_ERROR:
 
 place: $(BUILD)/place.def
+stitch: $(BUILD)/stitch.def
+cts: $(BUILD)/cts.def
+groute: $(BUILD)/groute.def
 synth: $(BUILD)/synth.v
 floorplan: $(BUILD)/floorplan.odb
 pdn: $(BUILD)/pdn.odb
@@ -32,6 +35,9 @@ inputs_setup := flow/setup.tcl $(SDC) tools/tools.mk $(BUILD)/banned_cells.txt
 inputs_floorplan := $(inputs_setup) flow/floorplan.tcl flow/scan_swap.tcl $(BUILD)/synth.v
 inputs_pdn := $(inputs_setup) flow/pdn.tcl $(BUILD)/floorplan.odb
 inputs_place := $(inputs_setup) flow/place.tcl $(BUILD)/pdn.odb
+inputs_stitch := $(inputs_setup) flow/scan_timing.tcl flow/stitch.tcl $(BUILD)/place.odb
+inputs_cts := $(inputs_setup) flow/scan_timing.tcl flow/clock_report.tcl tools/pnr_hooks.tcl flow/cts.tcl $(BUILD)/stitch.odb
+inputs_groute := $(inputs_setup) flow/scan_timing.tcl flow/clock_report.tcl tools/pnr_hooks.tcl flow/groute.tcl $(BUILD)/cts.odb
 inputs_picture := flow/picture.tcl $(BUILD)/place.def
 inputs_equiv := $(RTL) tools/equiv.py tools/tools.mk $(BUILD)/place.v
 
@@ -40,6 +46,9 @@ $(BUILD)/floorplan.inputs $(BUILD)/pdn.inputs $(BUILD)/place.inputs: $(BUILD)/ba
 $(BUILD)/floorplan.inputs: $(BUILD)/synth.v
 $(BUILD)/pdn.inputs: $(BUILD)/floorplan.odb
 $(BUILD)/place.inputs: $(BUILD)/pdn.odb
+$(BUILD)/stitch.inputs: $(BUILD)/place.odb
+$(BUILD)/cts.inputs: $(BUILD)/stitch.odb
+$(BUILD)/groute.inputs: $(BUILD)/cts.odb
 $(BUILD)/picture.inputs: $(BUILD)/place.def
 $(BUILD)/equiv.inputs: $(BUILD)/place.v
 
@@ -66,7 +75,28 @@ $(BUILD)/pdn.odb: $(BUILD)/pdn.inputs
 $(BUILD)/place.def: $(BUILD)/place.inputs
 	$(call logged,place,START_DB=$(BUILD)/pdn.odb $(layout) flow/place.tcl)
 
-$(BUILD)/place.v: $(BUILD)/place.def ;
+$(BUILD)/place.v $(BUILD)/place.odb: $(BUILD)/place.def ;
+
+# scan chains by location, into the port buffers that were tied low
+$(BUILD)/stitch.def: $(BUILD)/stitch.inputs
+	$(call logged,stitch,START_DB=$(BUILD)/place.odb $(layout) flow/stitch.tcl)
+
+$(BUILD)/stitch.odb: $(BUILD)/stitch.def ;
+
+$(BUILD)/cts.def: $(BUILD)/cts.inputs
+	$(call logged,cts,START_DB=$(BUILD)/stitch.odb $(layout) flow/cts.tcl)
+
+$(BUILD)/cts.odb: $(BUILD)/cts.def ;
+
+$(BUILD)/groute.def: $(BUILD)/groute.inputs
+	$(call logged,groute,START_DB=$(BUILD)/cts.odb $(layout) flow/groute.tcl)
+
+$(BUILD)/groute.odb: $(BUILD)/groute.def ;
+
+# hold at the fast corner, in a session of its own
+hold-fast: $(BUILD)/groute.def
+	$(call logged,hold_fast,START_DB=$(BUILD)/groute.odb $(layout) flow/hold_fast.tcl)
+	tail -4 $(BUILD)/hold_fast.log
 
 $(BUILD)/place.png: $(BUILD)/picture.inputs
 	$(call logged,picture,$(picture) flow/picture.tcl)
