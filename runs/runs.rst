@@ -1,10 +1,11 @@
 Runs
 ====
 
-Every run below is the flow through global placement at the slow corner
+Runs r01 to r06 are the flow through global placement at the slow corner
 (SS, ideal clocks, 35 ps setup uncertainty, 5% derates and 10% on the
-memories), with scan flops swapped in. Routing has not been reached, so
-overflow and DRC columns are empty. Cells are those of the synthesized
+memories), with scan flops swapped in. Run r07 goes on through the clock
+tree to global route, which overflows. Detailed routing has not been
+reached, so the DRC column is empty. Cells are those of the synthesized
 netlist; utilisation is cells and memories over the L after placement.
 The memory views are typical-only, so every slack that passes through a
 memory is an estimate.
@@ -83,7 +84,18 @@ memory is an estimate.
      - not run
      - not run
      - 53.6%
+   * - r07
+     - f6ff4b1, stages of 4af0bf3
+     - global route (fails)
+     - 64,642
+     - -41.7
+     - -41.7
+     - -10.0 (FF)
+     - 18 edges
+     - not run
+     - not measured
 
 Each run that decided something has a record of its own: First placements
 (r01 and r02), Rewritten tail side (r03), Eight head-cache entries (r04), Tail
-selection paths (r05) and Lossless release (r06).
+selection paths (r05), Lossless release (r06) and First clock tree and global
+route (r07).
