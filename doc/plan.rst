@@ -511,9 +511,12 @@ Coordinates start at the south-west corner. The notch spans x from 171.6 to
      - allocator, crossbar centre, head cache and dequeue pipelines against
        the notch corner, register port at the south edge
    * - south leg, east of the corner
-     - banks 4 to 7 in the same arrangement, standing the leg's full height
+     - banks 4 to 7 against the east end, each a descriptor memory at the
+       foot of the leg facing its slot memory across a channel, every slot
+       memory facing west and standing the leg's full height
    * - east end
-     - response transport and output registers at the east edge
+     - response transport and output registers in a channel at the east
+       edge
 
 A bank group of four slot memories and four descriptor memories, stacked in
 pairs, is 4 x 16.72 + 2 x 8.36 = 83.6 um wide and 84 um tall. It fits a
@@ -558,9 +561,18 @@ corner. A prefetch crosses the corner to either bank group and back, which
 is why it has its own four-cycle pipeline. Logic between the bank groups
 crosses over the memories on M5 to M7, which the memories leave free, or
 runs through the channels, which hold the repeaters. The clock enters at the
-south edge below the corner. If the first placement shows the east bank
-group cutting the south leg too hard, the group moves east and the response
-stage moves into its channels.
+south edge below the corner.
+
+The south leg was first built like the north-west quarter, in mirrored
+pairs. Global route then overflowed at the westmost slot memory, which
+carried the traffic of all four banks over its full height where only M6
+crosses it: 1,417 nets against 1,431 tracks (First clock tree and global
+route (r07)). The group therefore moved to the east end of the leg, with
+every slot memory facing west and its descriptor memory at the foot of the
+channel in front of it, so that a slot memory carries only the traffic of
+the banks east of it (1,073 nets at the westmost one) and the upper half of
+each channel is a clear corridor. The response stage sits in the channel
+left at the east edge (South-leg channel (r08)).
 
 Power grid
 ----------

@@ -90,21 +90,6 @@ lassign [size_of [dict get $slots 0]] slot_width slot_height
 lassign [size_of [dict get $descriptors 0]] descriptor_width descriptor_height
 set channel 10.0
 set pair_gap 4.0
-set pair_width [expr {2 * $slot_width + $descriptor_width + 2 * $channel}]
-
-proc place_bank_group {first x top} {
-  global slots descriptors slot_width slot_height descriptor_width descriptor_height channel pair_width pair_gap
-  foreach pair {0 1} {
-    set east_bank [expr {$first + 2 * $pair}]
-    set west_bank [expr {$east_bank + 1}]
-    set column [expr {$x + $slot_width + $channel}]
-    place_memory [dict get $slots $east_bank] $x [expr {$top - $slot_height}] MY
-    place_memory [dict get $descriptors $east_bank] $column [expr {$top - $descriptor_height}] R0
-    place_memory [dict get $descriptors $west_bank] $column [expr {$top - 2 * $descriptor_height}] MY
-    place_memory [dict get $slots $west_bank] [expr {$column + $descriptor_width + $channel}] [expr {$top - $slot_height}] R0
-    set x [expr {$x + $pair_width + $pair_gap}]
-  }
-}
 
 # queue state, a column near the west edge facing the tail cache
 lassign [size_of [dict get $states 0]] state_width state_height
@@ -115,11 +100,34 @@ foreach index {0 1 2 3} {
   place_memory [dict get $states $index] $state_x $y MY
 }
 
-# banks 0-3 flush with the north edge, banks 4-7 the full height of the south leg
-# The placer snaps a memory's origin up to the 48 nm pin grid, so the north group starts one
-# grid step lower to keep its top edge inside the core.
-place_bank_group 0 [expr {$state_x + $state_width + 12.0}] [expr {$height - $margin - 0.048}]
-place_bank_group 4 [expr {$notch_x + 14.0}] [expr {$margin + $slot_height}]
+# banks 0-3 flush with the north edge
+# The placer snaps a memory's origin up to the 48 nm pin grid, so the group starts one grid
+# step lower to keep its top edge inside the core.
+set x [expr {$state_x + $state_width + 12.0}]
+set top [expr {$height - $margin - 0.048}]
+foreach east_bank {0 2} {
+  set west_bank [expr {$east_bank + 1}]
+  set column [expr {$x + $slot_width + $channel}]
+  place_memory [dict get $slots $east_bank] $x [expr {$top - $slot_height}] MY
+  place_memory [dict get $descriptors $east_bank] $column [expr {$top - $descriptor_height}] R0
+  place_memory [dict get $descriptors $west_bank] $column [expr {$top - 2 * $descriptor_height}] MY
+  place_memory [dict get $slots $west_bank] [expr {$column + $descriptor_width + $channel}] [expr {$top - $slot_height}] R0
+  set x [expr {$column + $descriptor_width + $channel + $slot_width + $pair_gap}]
+}
+
+# banks 4-7 against the east end of the south leg
+# Only M6 crosses a slot memory standing the leg's full height, so every slot memory here
+# faces west and its bank's descriptor memory faces it across the channel, at the foot of
+# the leg. A slot memory then carries only the traffic of the banks east of it, and mirrored
+# pairs would have put all four banks' traffic over the first one. The channel left at the
+# east edge holds the response stage.
+set bank_width [expr {$descriptor_width + $channel + $slot_width}]
+set x [expr {$width - $margin - $channel - 4 * $bank_width - 3 * $pair_gap}]
+foreach bank {4 5 6 7} {
+  place_memory [dict get $descriptors $bank] $x $margin MY
+  place_memory [dict get $slots $bank] [expr {$x + $descriptor_width + $channel}] $margin R0
+  set x [expr {$x + $bank_width + $pair_gap}]
+}
 
 # keep-outs
 # The global placer reads neither halos nor missing rows, so each halo is also a hard
