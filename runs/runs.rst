@@ -3,10 +3,11 @@ Runs
 
 Runs r01 to r06 are the flow through global placement at the slow corner
 (SS, ideal clocks, 35 ps setup uncertainty, 5% derates and 10% on the
-memories), with scan flops swapped in. Run r07 goes on through the clock
-tree to global route, which overflows. Detailed routing has not been
-reached, so the DRC column is empty. Cells are those of the synthesized
-netlist; utilisation is cells and memories over the L after placement.
+memories), with scan flops swapped in. Runs r07 and r08 go on through the
+clock tree to global route, which overflows in r07 and is clean in r08.
+Detailed routing has not been reached, so the DRC column is empty. Cells
+are those of the synthesized netlist, and utilisation is cells and memories
+over the L after placement.
 The memory views are typical-only, so every slack that passes through a
 memory is an estimate.
 
@@ -94,8 +95,18 @@ memory is an estimate.
      - 18 edges
      - not run
      - not measured
+   * - r08
+     - commit d2e8dc7
+     - global route
+     - 64,642
+     - 0 (+71 on core_clk)
+     - 0
+     - +18.5 (SS)
+     - 0
+     - not run
+     - 53.5%
 
 Each run that decided something has a record of its own: First placements
 (r01 and r02), Rewritten tail side (r03), Eight head-cache entries (r04), Tail
-selection paths (r05), Lossless release (r06) and First clock tree and global
-route (r07).
+selection paths (r05), Lossless release (r06), First clock tree and global
+route (r07) and South-leg channel (r08).
