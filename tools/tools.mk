@@ -18,3 +18,7 @@ export CLOCK_TREE_OPTIONS := -max_skew 50
 
 # commands that the flow's scripts take from OpenSTA, where laypnr names them otherwise
 export PNR_HOOKS := tools/pnr_hooks.tcl
+
+# netlist and four-state simulation, with {top} and {files} filled in by the scripts
+SIM_THREADS ?= 4
+simulate = poppy sim -nospecify --threads $(SIM_THREADS) --top {top} -f {files}
