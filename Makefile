@@ -9,13 +9,15 @@ export FLOW_HOME ?= /opt/orfs/flow
 export BUILD_DIR := $(BUILD)
 export SDC_FILE := $(SDC)
 
-.PHONY: ci-steps sign-off-sources counts model synth floorplan pdn place stitch cts groute hold-fast picture check check-floorplan check-cells equiv early test test-checks ci FORCE
+.PHONY: ci-steps sign-off-sources counts model synth floorplan pdn place stitch cts groute route final hold-fast picture check check-floorplan check-cells equiv early test test-checks ci FORCE
 .DELETE_ON_ERROR:
 
 place: $(BUILD)/place.def
 stitch: $(BUILD)/stitch.def
 cts: $(BUILD)/cts.def
 groute: $(BUILD)/groute.def
+route: $(BUILD)/route.def
+final: $(BUILD)/final.gds
 synth: $(BUILD)/synth.v
 floorplan: $(BUILD)/floorplan.odb
 pdn: $(BUILD)/pdn.odb
@@ -38,6 +40,10 @@ inputs_place := $(inputs_setup) flow/place.tcl $(BUILD)/pdn.odb
 inputs_stitch := $(inputs_setup) flow/scan_timing.tcl flow/stitch.tcl $(BUILD)/place.odb
 inputs_cts := $(inputs_setup) flow/scan_timing.tcl flow/clock_report.tcl tools/pnr_hooks.tcl flow/cts.tcl $(BUILD)/stitch.odb
 inputs_groute := $(inputs_setup) flow/scan_timing.tcl flow/clock_report.tcl tools/pnr_hooks.tcl flow/groute.tcl $(BUILD)/cts.odb
+inputs_route := $(inputs_setup) flow/scan_timing.tcl flow/clock_report.tcl tools/pnr_hooks.tcl flow/route.tcl $(BUILD)/groute.odb
+inputs_final := $(BUILD)/route.def
+inputs_gds := scripts/gds_merge.py $(BUILD)/final.def
+inputs_picture_final := flow/picture.tcl $(BUILD)/final.def
 inputs_picture := flow/picture.tcl $(BUILD)/place.def
 inputs_equiv := $(RTL) tools/equiv.py tools/tools.mk $(BUILD)/place.v
 
@@ -49,6 +55,9 @@ $(BUILD)/place.inputs: $(BUILD)/pdn.odb
 $(BUILD)/stitch.inputs: $(BUILD)/place.odb
 $(BUILD)/cts.inputs: $(BUILD)/stitch.odb
 $(BUILD)/groute.inputs: $(BUILD)/cts.odb
+$(BUILD)/route.inputs: $(BUILD)/groute.odb
+$(BUILD)/final.inputs: $(BUILD)/route.def
+$(BUILD)/gds.inputs $(BUILD)/picture_final.inputs: $(BUILD)/final.def
 $(BUILD)/picture.inputs: $(BUILD)/place.def
 $(BUILD)/equiv.inputs: $(BUILD)/place.v
 
@@ -92,6 +101,39 @@ $(BUILD)/groute.def: $(BUILD)/groute.inputs
 	$(call logged,groute,START_DB=$(BUILD)/cts.odb $(layout) flow/groute.tcl)
 
 $(BUILD)/groute.odb: $(BUILD)/groute.def ;
+
+# hold repair at both corners, fill and detailed routing
+$(BUILD)/route.def: $(BUILD)/route.inputs
+	$(call logged,route,CORNERS="SS FF" START_DB=$(BUILD)/groute.odb $(layout) flow/route.tcl)
+
+$(BUILD)/route.odb $(BUILD)/route.v: $(BUILD)/route.def ;
+
+# the routed design as handed off, and its stream
+$(BUILD)/final.def: $(BUILD)/final.inputs
+	cp $(BUILD)/route.def $@
+	cp $(BUILD)/route.odb $(BUILD)/final.odb
+	cp $(BUILD)/route.v $(BUILD)/final.v
+
+$(BUILD)/final.odb $(BUILD)/final.v: $(BUILD)/final.def ;
+
+platform := $(FLOW_HOME)/platforms/asap7
+KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
+
+$(BUILD)/final.gds: $(BUILD)/gds.inputs
+	$(call logged,gds,$(KLAYOUT_PYTHON) scripts/gds_merge.py --def $(BUILD)/final.def --top qm --out $@ \
+	  --tech $(platform)/KLayout/asap7.lyt --lef $(platform)/lef/asap7_tech_1x_201209.lef \
+	  $(foreach lef,asap7sc7p5t_28_L_1x_220121a asap7sc7p5t_28_SL_1x_220121a fakeram_256x128 fakeram7_256x32 fakeregfile_128x64,--lef $(platform)/lef/$(lef).lef) \
+	  --gds $(platform)/gds/asap7sc7p5t_28_L_220121a.gds --gds $(platform)/gds/asap7sc7p5t_28_SL_220121a.gds \
+	  --black-box 'fake(ram|regfile).*')
+	tail -1 $(BUILD)/gds.log
+
+$(BUILD)/final.png: $(BUILD)/picture_final.inputs
+	$(call logged,picture_final,PICTURE_STAGE=final $(picture) flow/picture.tcl)
+
+# the README's picture of the routed layout, half size
+doc/layout.png: $(BUILD)/final.png
+	@command -v convert > /dev/null || { apt-get update -qq && apt-get install -y -qq imagemagick; }
+	convert $< -resize 50% $@
 
 # hold at the fast corner, in a session of its own
 hold-fast: $(BUILD)/groute.def

@@ -91,6 +91,10 @@ lassign [size_of [dict get $descriptors 0]] descriptor_width descriptor_height
 set channel 10.0
 set pair_gap 4.0
 
+# Stacked descriptor memories stand apart, because a wire on the upper one's lowest pin is
+# within wide-metal spacing of the lower one's top supply stripe.
+set stack_gap 1.0
+
 # queue state, a column near the west edge facing the tail cache
 lassign [size_of [dict get $states 0]] state_width state_height
 set state_x 8.0
@@ -110,7 +114,7 @@ foreach east_bank {0 2} {
   set column [expr {$x + $slot_width + $channel}]
   place_memory [dict get $slots $east_bank] $x [expr {$top - $slot_height}] MY
   place_memory [dict get $descriptors $east_bank] $column [expr {$top - $descriptor_height}] R0
-  place_memory [dict get $descriptors $west_bank] $column [expr {$top - 2 * $descriptor_height}] MY
+  place_memory [dict get $descriptors $west_bank] $column [expr {$top - 2 * $descriptor_height - $stack_gap}] MY
   place_memory [dict get $slots $west_bank] [expr {$column + $descriptor_width + $channel}] [expr {$top - $slot_height}] R0
   set x [expr {$column + $descriptor_width + $channel + $slot_width + $pair_gap}]
 }
@@ -145,9 +149,39 @@ foreach instance [$block getInsts] {
     [expr {min($height, [ord::dbu_to_microns [$box yMax]] + $halo)}]]
 }
 
+# via-free strip at the state memories' pins
+# Their pins stand three tracks apart, next to the ends of the memory's wide M4 supply
+# stripes, so a via on such a pin breaks the wide-metal spacing. Blocking M3 and M5 just
+# past the pin edge leaves each pin a straight M4 exit.
+set strip_dbu [expr {round(0.3 * $dbu)}]
+set inside_dbu [expr {round(0.1 * $dbu)}]
+dict for {index instance} $states {
+  set box [$instance getBBox]
+  foreach layer {M3 M5} {
+    odb::dbObstruction_create $block [$tech findLayer $layer] \
+      [expr {[$box xMax] - $inside_dbu}] [$box yMin] [expr {[$box xMax] + $strip_dbu}] [$box yMax]
+  }
+}
+
 # pins on the notch's inner edges, next to its corner
 # They stand 0.2 um off the notch, because a pin within spacing of its obstruction is a
-# routing violation.
+# routing violation, and each lies on a track of its layer, since the router's checker marks
+# a pin that is not. The step of ten tracks keeps the rest on the grid.
+proc nearest_track {layer_name value} {
+  set block [ord::get_db_block]
+  set layer [[ord::get_db_tech] findLayer $layer_name]
+  set grid [$block findTrackGrid $layer]
+  set tracks [expr {[$layer getDirection] eq "HORIZONTAL" ? [$grid getGridY] : [$grid getGridX]}]
+  set target [expr {round($value * [$block getDbUnitsPerMicron])}]
+  set best [lindex $tracks 0]
+  foreach track $tracks {
+    if {abs($track - $target) < abs($best - $target)} {
+      set best $track
+    }
+  }
+  return [expr {double($best) / [$block getDbUnitsPerMicron]}]
+}
+
 proc place_edge_pins {names layer x y step_x step_y} {
   foreach name $names {
     place_pin -pin_name $name -layer $layer -location [list $x $y]
@@ -169,11 +203,11 @@ proc port_names {patterns} {
 set pin_step 0.48
 set dequeue_pins [port_names {deq0_* deq1_*}]
 set event_pins [port_names {evt0_* evt1_*}]
-place_edge_pins $dequeue_pins M4 [expr {$notch_x - 0.2}] [expr {$notch_y + 2.028}] 0 $pin_step
-place_edge_pins $event_pins M5 [expr {$notch_x + 2.028}] [expr {$notch_y - 0.2}] $pin_step 0
+place_edge_pins $dequeue_pins M4 [expr {$notch_x - 0.2}] [nearest_track M4 [expr {$notch_y + 2.0}]] 0 $pin_step
+place_edge_pins $event_pins M5 [nearest_track M5 [expr {$notch_x + 2.0}]] [expr {$notch_y - 0.2}] $pin_step 0
 
 # the clock enters below the corner
-place_pin -pin_name core_clk -layer M5 -location [list $notch_x 0] -force_to_die_boundary
+place_pin -pin_name core_clk -layer M5 -location [list [nearest_track M5 $notch_x] 0] -force_to_die_boundary
 
 # other pins by edge
 set_io_pin_constraint -pin_names [port_names {enq*}] -region left:*

@@ -7,10 +7,11 @@ read_lef $platform/lef/asap7sc7p5t_28_SL_1x_220121a.lef
 foreach macro {fakeram_256x128 fakeram7_256x32 fakeregfile_128x64} {
   read_lef $platform/lef/$macro.lef
 }
-read_def $build/place.def
+set stage [expr {[info exists ::env(PICTURE_STAGE)] ? $::env(PICTURE_STAGE) : "place"}]
+read_def $build/$stage.def
 
 # cells, memories and pins without the supply wiring
 save_image -resolution 0.25 \
   -display_option {{Nets/Power} false} -display_option {{Nets/Ground} false} \
   -display_option {{Instances/Physical/*} false} \
-  $build/place.png
+  $build/$stage.png

@@ -2,15 +2,24 @@ set platform $::env(FLOW_HOME)/platforms/asap7
 set build $::env(BUILD_DIR)
 set macros {fakeram_256x128 fakeram7_256x32 fakeregfile_128x64}
 
-# slow corner, LVT and SLVT
-foreach vt {LVT SLVT} {
-  foreach group {AO INVBUF OA SIMPLE} {
-    read_liberty [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_SS_nldm_*.lib.gz]
-  }
-  read_liberty $platform/lib/NLDM/asap7sc7p5t_SEQ_${vt}_SS_nldm_220123.lib
+# corners, the slow one alone unless a stage asks for both
+# Hold repair runs with the fast corner loaded too, since the slow corner alone hides the
+# fast memory inputs. The memories have a typical view only, read at every corner.
+set corners [expr {[info exists ::env(CORNERS)] ? $::env(CORNERS) : "SS"}]
+if {[llength $corners] > 1} {
+  define_corners {*}$corners
 }
-foreach macro $macros {
-  read_liberty $platform/lib/NLDM/$macro.lib
+foreach corner $corners {
+  set corner_option [expr {[llength $corners] > 1 ? [list -corner $corner] : {}}]
+  foreach vt {LVT SLVT} {
+    foreach group {AO INVBUF OA SIMPLE} {
+      read_liberty {*}$corner_option [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_${corner}_nldm_*.lib.gz]
+    }
+    read_liberty {*}$corner_option $platform/lib/NLDM/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_220123.lib
+  }
+  foreach macro $macros {
+    read_liberty {*}$corner_option $platform/lib/NLDM/$macro.lib
+  }
 }
 
 # design
