@@ -16,9 +16,11 @@ sdc = ["constraints/qm_shift.sdc"]
 
 [[macro]]
 name = "fakeram_256x128"
+model = ["model/fakeram_256x128.v"]
 
 [[macro]]
 name = "fakeram7_256x32"
+model = ["model/fakeram7_256x32.v"]
 
 [[macro]]
 name = "fakeregfile_128x64"
