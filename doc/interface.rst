@@ -269,11 +269,14 @@ An accepted enqueue stores one cell in the queue named by ``enqI_queue``,
 with the length, sop, eop and flags of the request. The design returns the
 cell address on ``enqI_cell`` with ``enqI_cell_valid`` high for one cycle.
 
-On a tail-cache hit the address is at edge 3. On a miss, and while the
-buffer is full, it comes later. Addresses leave each port in the order in
-which the port took its requests. The tail cache holds 16 queues, so ingress
-that keeps to at most 16 queues, with dequeues of those queues only, hits
-after the first enqueue of each.
+Addresses leave each port in the order in which the port took its
+requests. On a tail-cache hit the address is at edge 3, provided that no
+older enqueue on either port is still waiting for its address. Of two
+enqueues taken at the same edge, the one on port 0 is the older. A hit
+taken behind a miss waits for the miss's address and then follows it. On a
+miss, and while the buffer is full, the address comes later. The tail cache
+holds 16 queues, so ingress that keeps to at most 16 queues, with dequeues
+of those queues only, hits after the first enqueue of each.
 
 A queue's cells take the slots of a block in order from slot 0. Two cells
 that follow each other in a queue therefore lie either in one block in
@@ -410,7 +413,10 @@ is ever lost.
 A block is in use from its allocation until all its cells have been
 dequeued. The free count, which STATUS shows, is 2,048 less the blocks in
 use. Enqueues are never stopped for lack of blocks while more than R blocks
-are free, and once stopped the free count is R or fewer.
+are free, and once stopped the free count is R or fewer. No enqueue takes
+the free count below 256, because those blocks are kept for the closes that
+dequeues ask for. With no dequeue taken since the core reset, the free count
+at a stop therefore lies between 256 and R.
 
 When the buffer is filled from empty without dequeues, with U queues used,
 each closed block holds eight cells and each open block holds the queue's
@@ -427,24 +433,28 @@ With every queue used and each open block holding seven cells the figure is
 dequeue had closed early keeps its unfilled slots, and a block is released
 only when its last cell is dequeued.
 
-The reserve is R = 20 blocks. It covers every enqueue that can still need a
-block once the free count has reached R: the rows waiting to be applied
-(six), the rows in the lookup and skid registers, and two rows that apply
-while the registered free count and ready catch up, two enqueues a row. The
-last free block is kept for one early close.
+The reserve is R = 2 x 10 + 256 = 276 blocks. Twenty of them cover every
+enqueue that can still need a block once the free count has reached R: the
+rows waiting to be applied (six), the rows in the lookup and skid registers,
+and two rows that apply while the registered free count and ready catch up,
+at two enqueues a row. The other 256 are one block for each queue. A close
+that a dequeue asks for leaves cells in the closed block and gives the queue
+a new open block, which keeps one more block in use until the closed block
+is drained, and every queue can be in that state at once. A close that found
+no block would hold both dequeue ports for good.
 
 .. list-table::
    :header-rows: 1
    :widths: 60 40
 
-   * - Case (R = 20)
+   * - Case (R = 276)
      - Cells accepted at least
    * - worst case, 256 queues used, open blocks empty
-     - 14,176
+     - 12,128
    * - 256 queues used, seven cells in each open block
-     - 15,968
+     - 13,920
    * - best case, one queue used, seven cells in its open block
-     - 16,223
+     - 14,175
 
 Register port
 -------------

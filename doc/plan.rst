@@ -155,13 +155,26 @@ the reads of dequeues already accepted take the descriptor memory ahead of
 them.
 
 Each bank arbitrates its slot and descriptor memories in a fixed order:
-writes from the tail side, reads from the head side, reads from the tail
+reads from the head side, writes from the tail side, reads from the tail
 side, and the allocator. A request is granted only when every memory it
 needs is free after the higher requests, so a head read, which needs both,
 is granted atomically, and a blocked request never holds back a lower one
 that needs only the other memory. During initialisation the allocator comes
 first and nothing else runs. Each queue-state memory serves the head side
 ahead of the tail side's two channels, on its read and its write port alike.
+
+Head reads come first because a prefetch that waits for its bank can stall
+both dequeue ports, while a tail write that waits delays a close or a flush.
+The first head channel wins over the second. A channel is chosen by the
+parity of the entry, not by whether the entry is being dequeued, so no fixed
+order of the channels could favour that entry. The second channel loses at
+most one cycle to the first, because a channel presents no read in the cycle
+after a grant. A tail write that loses to head reads cannot hold back a
+close that the head side waits for. An entry whose awaited block was found
+open issues no read until the close is announced, and every other head read
+serves a block being entered or a head-cache fill. No block closes while the
+write-back queue waits behind that write, so those reads run out, apart from
+the fills, which come one at a time and leave the bank idle in most cycles.
 
 Visibility between the caches
 -----------------------------
@@ -227,23 +240,43 @@ Full buffer and reserve
 -----------------------
 
 Enqueues that need a new block are the enqueue that fills a block and the
-first enqueue of a queue. Both enqueue ports are held, with ready low, once
-the free count falls to the reserve of R blocks. Enqueues already taken may
-still draw blocks down to the last free one, which is kept for an early
-close. An early close follows a block that holds at least one cell, and that
-block is released once its cells are dequeued, so one early close at a time
-keeps the dequeue side moving and a full buffer never stops dequeues.
+first enqueue of a queue. Both enqueue ports are held, with ready low, while
+the free count is at or below the reserve of R blocks. Enqueues already
+taken may still draw blocks down to 256, one block for each queue, and only
+early closes take the free count below that.
 
 The reserve must cover the enqueues already past the ready decision. At most
 two blocks are allocated for enqueues per cycle, one per port, because two
 cells of one queue in a cycle close at most one block. If D cycles pass
 between the free count reaching R and the last enqueue that was let in
-taking its block, the reserve must hold 2D blocks for them and one for an
-early close. Six rows wait to be applied, one sits in the lookup register
-and one in the skid register, and two more apply while the registered free
-count and ready catch up, so D = 10 rows of two enqueues and R = 20, with the
-last free block kept for the early close. The capacity that follows from R is
-derived in the Jobfish-QM interface, section Full buffer.
+taking its block, the reserve must hold 2D blocks for them. Six rows wait to
+be applied, one sits in the lookup register and one in the skid register,
+and two more apply while the registered free count and ready catch up, so
+D = 10 rows of two enqueues and R = 2D + 256 = 276. The capacity that
+follows from R is derived in the Jobfish-QM interface, section Full buffer.
+
+The 256 blocks are needed because an early close releases nothing. The
+closed block keeps its cells and the queue takes a new open block. If the
+scheduler takes one cell from each of many queues that hold an open block
+of two cells, each request closes a block early and holds one more block,
+and with a single block kept the early close after the last one would wait
+with both dequeue ports held, so no dequeue could release a block.
+
+With one block per queue kept, every early close finds a block. After the
+last enqueue that took a block, at least 256 blocks were free, and from then
+on a queue gains blocks only by early closes. A queue asks for one only when
+its head entry has reached the block to be closed or the block before it, so
+it holds at most two blocks then. The block before it has at most one cell
+left, which the dequeues held for the close take once the close arrives. A
+queue can therefore gain at most one block, and only if it held a single
+block after that last enqueue. If fewer than 256 queues gain, at most 255
+blocks are taken and one stays free. If all 256 gain, each held a single
+block and 1,792 were free. A released block counts as free once the head
+side sends its release, four cycles after the last cell is taken and without
+a handshake. It becomes an offer after its descriptor write and a refill
+read in its bank, and with the dequeue ports held and enqueues stopped the
+bank's other requesters issue only a bounded number of accesses, so the
+early close waits for that and never for a dequeue.
 
 Pipelines and latency
 ---------------------
@@ -379,7 +412,7 @@ them. It then writes the row and announces a close in the cycle its write
 is granted. A read waits behind any older write to the same block.
 
 The design does not yet meet the rate required in the Jobfish-QM interface,
-section Throughput. The workload run measures 1.499 enqueues and 0.918
+section Throughput. The workload run measures 1.497 enqueues and 0.897
 dequeues per cycle.
 Enqueues lose rate to the tail-word reads that rows wait for after misses.
 Every move of the scheduler's window is a head-cache miss of about 12

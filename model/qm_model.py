@@ -8,7 +8,9 @@ SLOTS = 8
 BLOCKS = BANKS * ROWS
 CELLS = BLOCKS * SLOTS
 
-RESERVE_BLOCKS = 20
+# blocks of the enqueues in flight at the stop, two for each of ten rows, and one per queue for early closes
+IN_FLIGHT_ROWS = 10
+RESERVE_BLOCKS = 2 * IN_FLIGHT_ROWS + QUEUES
 
 STATUS_CELL = 0
 STATUS_EMPTY = 1

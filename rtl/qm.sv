@@ -78,7 +78,6 @@ module qm
   logic reg_reset;
   logic init_done;
   logic state_init_done;
-  logic [10:0] reserve_blocks;
   logic [11:0] free_blocks;
   logic event_enable;
 
@@ -284,7 +283,6 @@ module qm
     .scan_en(scan_en),
     .init_done(init_done),
     .state_init_done(state_init_done),
-    .reserve_blocks(reserve_blocks),
     .free_blocks(free_blocks),
     .enq_valid(enq_valid),
     .enq_queue(enq_queue),
@@ -464,7 +462,6 @@ module qm
     .init_done(init_done),
     .free_blocks(free_blocks),
     .event_enable(event_enable),
-    .reserve_blocks(reserve_blocks),
     .inject_slot_parity(inject_slot_parity),
     .inject_desc_single(inject_desc_single),
     .inject_desc_double(inject_desc_double),

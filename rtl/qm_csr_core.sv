@@ -15,7 +15,6 @@ module qm_csr_core (
   input  logic init_done,
   input  logic [11:0] free_blocks,
   output logic event_enable,
-  output logic [10:0] reserve_blocks,
 
   output logic inject_slot_parity,
   output logic inject_desc_single,
@@ -48,7 +47,6 @@ module qm_csr_core (
     10'h00D
   };
   localparam logic [31:0] ID_VALUE = 32'h514D_0001;
-  localparam logic [10:0] RESERVE_DEFAULT = 11'd20;
 
   logic request_sync;
   logic pending;
@@ -142,8 +140,6 @@ module qm_csr_core (
       event_enable <= data[0];
     end
   end
-
-  assign reserve_blocks = RESERVE_DEFAULT;
 
   // one-shot injection requests
   always_ff @(posedge clk) begin

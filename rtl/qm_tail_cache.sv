@@ -3,6 +3,7 @@ module qm_tail_cache
 #(
   parameter int TAIL_ENTRIES = 16,
   parameter int PENDING_ROWS = 6,
+  parameter int CLOSE_BLOCKS = QUEUES,
   parameter int WORD_ENTRIES = 6,
   parameter int ROW_ENTRIES = 4
 ) (
@@ -405,10 +406,10 @@ module qm_tail_cache
   logic lane_choice [2];
   logic chained_apply;
 
-  // enqueues already taken may use the reserve down to the last block, which is kept for an early close
+  // enqueues already taken may use the reserve down to the blocks kept for early closes
   always_comb begin
-    free_one = free_blocks > 12'd1;
-    free_two = free_blocks > 12'd2;
+    free_one = free_blocks > 12'(CLOSE_BLOCKS);
+    free_two = free_blocks > 12'(CLOSE_BLOCKS + 1);
   end
 
   always_comb begin

@@ -8,7 +8,6 @@ module qm_tail_side
   input  logic scan_en,
   output logic init_done,
   input  logic state_init_done,
-  input  logic [10:0] reserve_blocks,
   output logic [11:0] free_blocks,
   input  logic enq_valid [2],
   input  queue_t enq_queue [2],
@@ -80,20 +79,18 @@ module qm_tail_side
 
   // the reserve holds a block for every enqueue that can still need one once the free count falls to it:
   // two for each pending row, the lookup row, the skid row and the two rows that apply while the free
-  // count and the ready register catch up. the last block left stays for an early close
+  // count and the ready register catch up. below those, one block per queue stays for early closes,
+  // because an early close that finds no block holds both dequeue ports for good
   localparam int PENDING_ROWS = 6;
-  localparam int RESERVE = 2 * (PENDING_ROWS + 4);
-
-  logic [10:0] reserve;
-
-  assign reserve = (reserve_blocks > 11'(RESERVE)) ? reserve_blocks : 11'(RESERVE);
+  localparam int CLOSE_BLOCKS = QUEUES;
+  localparam int RESERVE = 2 * (PENDING_ROWS + 4) + CLOSE_BLOCKS;
 
   // one ready for both ports, so that a lookup row never pairs requests of different edges
   always_ff @(posedge clk) begin
     if (reset) begin
       ready <= 1'b0;
     end else begin
-      ready <= init_done && !skid_next[0] && !skid_next[1] && free_blocks > {1'b0, reserve};
+      ready <= init_done && !skid_next[0] && !skid_next[1] && free_blocks > 12'(RESERVE);
     end
   end
 
@@ -102,7 +99,8 @@ module qm_tail_side
 
   qm_tail_cache #(
     .TAIL_ENTRIES(TAIL_ENTRIES),
-    .PENDING_ROWS(PENDING_ROWS)
+    .PENDING_ROWS(PENDING_ROWS),
+    .CLOSE_BLOCKS(CLOSE_BLOCKS)
   ) u_tail_cache (
     .clk,
     .reset,

@@ -208,16 +208,20 @@ def test_core_reset_empties_queues():
 
 
 def test_capacity_figures():
-    assert qm.guaranteed_cells(256, 0, reserve=20) == 14176
-    assert qm.guaranteed_cells(256, 7 * 256, reserve=20) == 15968
-    assert qm.guaranteed_cells(1, 7, reserve=20) == 16223
+    assert qm.RESERVE_BLOCKS == 276
+    assert qm.guaranteed_cells(256, 0) == 12128
+    assert qm.guaranteed_cells(256, 7 * 256) == 13920
+    assert qm.guaranteed_cells(256, 7 * 256) == qm.CELLS - 8 * qm.RESERVE_BLOCKS - 256
+    assert qm.guaranteed_cells(1, 7) == 14175
 
 
 def test_full_stop_worst_case():
     model = ready_model()
     free = list(range(qm.BLOCKS))
     edge = 0
-    full_blocks = [7] * 236 + [6] * 20
+    closed = qm.BLOCKS - qm.RESERVE_BLOCKS - qm.QUEUES
+    share, extra = divmod(closed, qm.QUEUES)
+    full_blocks = [share + 1] * extra + [share] * (qm.QUEUES - extra)
     for queue, blocks in enumerate(full_blocks):
         for index in range(blocks * qm.SLOTS):
             if index % qm.SLOTS == 0:
