@@ -9,7 +9,7 @@ export FLOW_HOME ?= /opt/orfs/flow
 export BUILD_DIR := $(BUILD)
 export SDC_FILE := $(SDC)
 
-.PHONY: ci-steps sign-off-sources counts model synth floorplan pdn place stitch cts groute route final hold-fast picture check check-floorplan check-cells equiv early test test-checks ci FORCE
+.PHONY: ci-steps sign-off-sources counts model synth floorplan pdn place stitch cts groute route final scan-flush reset-xcheck hold-fast picture check check-floorplan check-cells equiv early test test-checks ci FORCE
 .DELETE_ON_ERROR:
 
 place: $(BUILD)/place.def
@@ -134,6 +134,17 @@ $(BUILD)/final.png: $(BUILD)/picture_final.inputs
 doc/layout.png: $(BUILD)/final.png
 	@command -v convert > /dev/null || { apt-get update -qq && apt-get install -y -qq imagemagick; }
 	convert $< -resize 50% $@
+
+# scan chains shifted end to end, and control outputs after reset, on the routed netlist
+scan-flush: $(BUILD)/final.def
+	$(PYTHON) scripts/scan_flush.py --simulator '$(simulate)' --netlist $(BUILD)/final.v \
+	  --chains $(BUILD)/scan_chains.txt --work $(BUILD)/scan_flush
+
+reset-xcheck: $(BUILD)/final.def
+	$(PYTHON) scripts/reset_xcheck.py --simulator '$(simulate)' --netlist $(BUILD)/final.v \
+	  --work $(BUILD)/reset_xcheck
+	$(PYTHON) scripts/reset_xcheck.py --simulator '$(simulate)' --rtl design.json \
+	  --work $(BUILD)/reset_xcheck_rtl
 
 # hold at the fast corner, in a session of its own
 hold-fast: $(BUILD)/groute.def
