@@ -9,6 +9,7 @@ module qm_tail_cache
 ) (
   input  logic clk,
   input  logic reset,
+  input  logic scan_en,
   input  logic init_done,
   input  logic [11:0] free_blocks,
 
@@ -973,14 +974,39 @@ module qm_tail_cache
           if (stash_write[lane][1]) begin
             entry_stash[i][1] <= head_lane[lane].slot[15:2];
           end
+        end
+      end
+    end
+  end
+
+  // entry rows, one clock gate each
+  for (genvar i = 0; i < TAIL_ENTRIES; i++) begin : g_row
+    logic enable;
+    logic row_clock;
+    row_t row;
+
+    assign enable = (lane_apply[0] && head_select[0][i]) || (lane_apply[1] && head_select[1][i]);
+
+    qm_clock_gate u_gate (
+      .clock(clk),
+      .enable(enable),
+      .scan_enable(scan_en),
+      .gated_clock(row_clock)
+    );
+
+    always_ff @(posedge row_clock) begin
+      for (int lane = 0; lane < 2; lane++) begin
+        if (lane_apply[lane] && head_select[lane][i]) begin
           for (int position = 0; position < SLOTS; position++) begin
             if (row_write[lane][position]) begin
-              entry_row[i][16*position +: 16] <= head_lane[lane].slot;
+              row[16*position +: 16] <= head_lane[lane].slot;
             end
           end
         end
       end
     end
+
+    assign entry_row[i] = row;
   end
 
   // pending rows

@@ -104,6 +104,7 @@ module qm_tail_side
   ) u_tail_cache (
     .clk,
     .reset,
+    .scan_en,
     .init_done,
     .free_blocks,
     .enq_valid(lane_valid),
