@@ -9,7 +9,7 @@ export FLOW_HOME ?= /opt/orfs/flow
 export BUILD_DIR := $(BUILD)
 export SDC_FILE := $(SDC)
 
-.PHONY: ci-steps sign-off-sources counts model synth floorplan pdn place stitch cts groute route final scan-flush reset-xcheck hold-fast picture check check-floorplan check-cells equiv early test test-checks ci FORCE
+.PHONY: ci-steps sign-off-sources counts model synth floorplan pdn place stitch cts groute route final scan-flush reset-xcheck kit-update macro-views power-sources check-power-sources check-final-cells signoff hold-fast picture check check-floorplan check-cells equiv early test test-checks ci FORCE
 .DELETE_ON_ERROR:
 
 place: $(BUILD)/place.def
@@ -146,6 +146,43 @@ reset-xcheck: $(BUILD)/final.def
 	$(PYTHON) scripts/reset_xcheck.py --simulator '$(simulate)' --rtl design.json \
 	  --work $(BUILD)/reset_xcheck_rtl
 
+# timing and cells under the later kit update, beside the kit as installed
+kit_runs := installed_SS updated_SS installed_FF updated_FF
+
+$(BUILD)/kit_update/rcx_patterns.rules: scripts/kit_update.py scripts/check_cell_mix.py | $(BUILD)
+	$(PYTHON) scripts/kit_update.py prepare $(BUILD)/kit_update
+
+$(BUILD)/kit_update/%/timing.txt: $(BUILD)/kit_update/rcx_patterns.rules $(BUILD)/final.def flow/kit_update_timing.tcl $(SDC)
+	$(call logged,kit_update_$*,START_DB=$(BUILD)/final.odb KIT_RULES=$(word 1,$(subst _, ,$*)) \
+	  CORNERS=$(word 2,$(subst _, ,$*)) $(layout) flow/kit_update_timing.tcl)
+
+kit-update: $(foreach run,$(kit_runs),$(BUILD)/kit_update/$(run)/timing.txt)
+	$(PYTHON) scripts/kit_update.py report $(BUILD)/kit_update
+
+# memory views without their power, which the sign-off's macro power states instead
+macro_views := $(foreach macro,fakeram_256x128 fakeram7_256x32 fakeregfile_128x64,$(BUILD)/macro_views/$(macro).lib)
+
+$(macro_views) &: scripts/macro_views.py | $(BUILD)
+	$(PYTHON) scripts/macro_views.py $(BUILD)/macro_views
+
+macro-views: $(macro_views)
+
+# supply feed points at the bump pitch, written from the final layout and held to it
+power-sources: $(BUILD)/final.def
+	$(PYTHON) scripts/power_sources.py $< --write signoff/qm.sources.toml
+
+check-power-sources: $(BUILD)/final.def
+	$(PYTHON) scripts/power_sources.py $< --check signoff/qm.sources.toml
+
+# cell mix of the routed layout
+check-final-cells: $(BUILD)/final.def
+	$(PYTHON) scripts/check_cell_mix.py --banned $(BUILD)/banned_cells.txt $(BUILD)/final.def
+
+# the whole sign-off of the routed layout, and the project's own checks of it
+signoff: $(BUILD)/final.gds macro-views check-power-sources
+	signoff run signoff/qm.toml -j $(THREADS)
+	$(MAKE) scan-flush reset-xcheck kit-update check-floorplan check-final-cells
+
 # hold at the fast corner, in a session of its own
 hold-fast: $(BUILD)/groute.def
 	$(call logged,hold_fast,START_DB=$(BUILD)/groute.odb $(layout) flow/hold_fast.tcl)
@@ -181,7 +218,7 @@ $(BUILD)/equiv/proved: $(BUILD)/equiv.inputs
 	touch $@
 
 # constraints and taps of the placed design at every corner and mode
-early: $(BUILD)/place.def
+early: $(BUILD)/place.def macro-views
 	signoff run signoff/qm.toml -j $(THREADS) --early $(BUILD)/place.def
 
 # protocol models, outside CI
@@ -202,7 +239,7 @@ ci-steps:
 	@printf '%s\n' $(ci_steps)
 
 # the sign-off command on the sources alone
-sign-off-sources:
+sign-off-sources: macro-views
 	signoff run signoff/qm.toml -j $(THREADS) --only lock,design,bench,mutants
 
 ci:
