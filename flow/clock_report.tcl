@@ -31,3 +31,36 @@ proc report_port_registers {clock} {
   puts [format "port registers %s: %d, latency %.1f to %.1f, mean %.1f, spread from the mean %.1f" \
     $clock [llength $latencies] $low $high $mean [expr {max($high - $mean, $mean - $low)}]]
 }
+
+# registers behind clock gates
+# Each gate's output is followed through the tree's buffers and inverters to the registers.
+proc report_gated_registers {} {
+  set registers 0
+  set gated 0
+  set gates 0
+  foreach instance [[ord::get_db_block] getInsts] {
+    set name [[$instance getMaster] getName]
+    if {[regexp {^(DFF|SDF|DHL|DLL)} $name]} {
+      incr registers
+    }
+    if {![string match ICG* $name]} continue
+    incr gates
+    set nets [list [[$instance findITerm GCLK] getNet]]
+    while {[llength $nets] > 0} {
+      set net [lindex $nets 0]
+      set nets [lrange $nets 1 end]
+      foreach pin [$net getITerms] {
+        if {![$pin isInputSignal]} continue
+        set load [$pin getInst]
+        set load_name [[$load getMaster] getName]
+        if {[regexp {^(BUF|HB|INV|CKINV)} $load_name]} {
+          lappend nets [[$load findITerm Y] getNet]
+        } elseif {[regexp {^(DFF|SDF|DHL|DLL)} $load_name]} {
+          incr gated
+        }
+      }
+    }
+  }
+  puts [format "gated registers: %d of %d (%.1f%%), behind %d clock gates" \
+    $gated $registers [expr {100.0 * $gated / max(1, $registers)}] $gates]
+}

@@ -32,6 +32,7 @@ report_design_area
 report_clock_skew
 report_port_registers core_clk
 report_port_registers reg_clk
+report_gated_registers
 report_checks -path_delay max -group_path_count 5 > $build/cts_timing.txt
 report_checks -path_delay min -group_path_count 5 > $build/cts_hold.txt
 report_wns

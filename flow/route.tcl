@@ -49,4 +49,5 @@ foreach corner $corners {
 report_clock_skew
 report_port_registers core_clk
 report_port_registers reg_clk
+report_gated_registers
 write_spef $build/route.spef
