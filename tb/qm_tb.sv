@@ -5,7 +5,7 @@ module qm_tb;
   localparam int QUEUES = 256;
   localparam int BLOCKS = 2048;
   localparam int HEAD_ENTRIES = 8;
-  localparam int RESERVE = 20;
+  localparam int RESERVE = 2 * 10 + QUEUES;
   localparam int HIT_ENQUEUE_EDGES = 3;
   localparam int HIT_DEQUEUE_EDGES = 6;
   localparam int CSR_ACK_LIMIT = 16;
@@ -30,11 +30,13 @@ module qm_tb;
   localparam int PICK_RANDOM = 0;
   localparam int PICK_PAIR = 1;
   localparam int PICK_FRESH = 2;
+  localparam int PICK_LIST = 3;
 
   // dequeue queue choice
   localparam int DEQ_RANDOM = 0;
   localparam int DEQ_PAIR = 1;
   localparam int DEQ_WINDOW = 2;
+  localparam int DEQ_LIST = 3;
 
   // clocks and resets
   real core_period = 1.25;
@@ -220,12 +222,17 @@ module qm_tb;
   bit dequeue_warm [QUEUES];
   int last_cell [QUEUES];
   int block_live [BLOCKS];
+  int block_queue [int];
   int next_record = 0;
   int bank_blocks [8];
   int bank_moves = 0;
   int bank_repeats = 0;
   int enq_nonhit_outstanding = 0;
   int deq_nonhit_outstanding = 0;
+  int enq_hit_latency_max = -1;
+  int deq_hit_latency_max = -1;
+  bit latency_reported = 1'b0;
+  bit dequeued_since_reset = 1'b0;
 
   // run state
   string test_name = "workload";
@@ -272,6 +279,8 @@ module qm_tb;
   int burst_last_response = -1;
   int burst_responses = 0;
   bit burst_ready_low = 1'b0;
+  int burst_accept_count [int];
+  int burst_response_count [int];
 
   // stimulus settings
   bit enq_on = 1'b0;
@@ -281,12 +290,14 @@ module qm_tb;
   int enq_budget = -1;
   int fresh_depth = 32;
   int fresh_recent [$];
+  int enq_list [$];
   bit enq_hit_check = 1'b0;
 
   bit deq_on = 1'b0;
   int deq_percent = 100;
   int deq_mode = DEQ_RANDOM;
   int deq_set [$];
+  int deq_list [$];
   int deq_budget = -1;
   int deq_any_percent = 0;
   bit deq_need_closed = 1'b0;
@@ -365,6 +376,9 @@ module qm_tb;
     cell_owner.delete();
     order_cell.delete();
     block_full_cycle.delete();
+    block_queue.delete();
+    enq_list.delete();
+    deq_list.delete();
     for (int q = 0; q < QUEUES; q++) begin
       queue_cells[q].delete();
       queue_requests[q].delete();
@@ -383,6 +397,7 @@ module qm_tb;
     end
     enq_nonhit_outstanding = 0;
     deq_nonhit_outstanding = 0;
+    dequeued_since_reset = 1'b0;
     outstanding_cells = 0;
     events_enabled = 1'b1;
     chaos = 1'b0;
@@ -460,6 +475,9 @@ module qm_tb;
       fail($sformatf("enq%0d queue %0d tail-cache hit answered at edge %0d, expected %0d",
                      port, record.queue, latency, HIT_ENQUEUE_EDGES));
     end
+    if (record.hit && latency > enq_hit_latency_max) begin
+      enq_hit_latency_max = latency;
+    end
     if (!record.hit) begin
       enq_nonhit_outstanding--;
     end
@@ -482,6 +500,14 @@ module qm_tb;
     end
     if (slot_of(address) == 7) begin
       block_full_cycle[block_of(address)] = cycle;
+    end
+
+    // an answer that went to the wrong request of its port shows as a cell in another queue's block
+    if (block_live[block_of(address)] == 0) begin
+      block_queue[block_of(address)] = record.queue;
+    end else if (!chaos && block_queue.exists(block_of(address)) && block_queue[block_of(address)] != record.queue) begin
+      fail($sformatf("enq%0d cell %h for queue %0d lies in a block that holds cells of queue %0d",
+                     port, address, record.queue, block_queue[block_of(address)]));
     end
     record.answered = 1'b1;
     record.address = address;
@@ -573,7 +599,7 @@ module qm_tb;
       end
       forbidden = 1'b0;
       required = events_enabled;
-      for (int k = 0; k < queue_cells[queue].size(); k++) begin
+      for (int k = 0; k < queue_cells[queue].size() && !(forbidden && !required); k++) begin
         cell_record_t later;
         later = cell_records[queue_cells[queue][k]];
         if (later.answered && later.answer_cycle < request.accept_cycle) begin
@@ -646,6 +672,9 @@ module qm_tb;
       fail($sformatf("rsp%0d queue %0d head-cache hit answered at edge %0d, limit %0d",
                      port, request.queue, latency, HIT_DEQUEUE_EDGES));
     end
+    if (request.hit && latency > deq_hit_latency_max) begin
+      deq_hit_latency_max = latency;
+    end
     if (!request.hit) begin
       deq_nonhit_outstanding--;
     end
@@ -676,6 +705,7 @@ module qm_tb;
       end
       burst_last_response = cycle;
       burst_responses++;
+      burst_response_count[cycle] = burst_response_count.exists(cycle) ? burst_response_count[cycle] + 1 : 1;
     end
     resolve_queue(request.queue);
   endfunction
@@ -716,6 +746,7 @@ module qm_tb;
     request_records[id] = request;
     queue_requests[request.queue].push_back(id);
     deq_pending[port].push_back(id);
+    dequeued_since_reset = 1'b1;
     if (!request.hit) begin
       deq_nonhit_outstanding++;
     end
@@ -726,6 +757,7 @@ module qm_tb;
       end
       burst_last_accept = cycle;
       burst_accepts++;
+      burst_accept_count[cycle] = burst_accept_count.exists(cycle) ? burst_accept_count[cycle] + 1 : 1;
     end
   endfunction
 
@@ -956,6 +988,17 @@ module qm_tb;
         enq_valid[port] = 1'b0;
       end
     end
+    if (enq_on && enq_pick == PICK_LIST) begin
+      for (int port = 0; port < 2; port++) begin
+        if (free[port] && enq_list.size() > 0) begin
+          queue = enq_list.pop_front();
+          if (queue >= 0) begin
+            drive_enqueue(port, queue);
+          end
+        end
+      end
+      return;
+    end
     if (!enq_on || enq_set.size() == 0) begin
       return;
     end
@@ -1077,6 +1120,17 @@ module qm_tb;
         deq_valid[port] = 1'b0;
         deq_live[port] = 1'b0;
       end
+    end
+    if (deq_on && deq_mode == DEQ_LIST) begin
+      for (int port = 0; port < 2; port++) begin
+        if (free[port] && deq_list.size() > 0) begin
+          queue = deq_list.pop_front();
+          if (queue >= 0) begin
+            drive_dequeue(port, queue, 1'b0);
+          end
+        end
+      end
+      return;
     end
     if (!deq_on || deq_set.size() == 0) begin
       return;
@@ -1230,6 +1284,30 @@ module qm_tb;
       waited++;
       if (waited > limit) begin
         fail($sformatf("dequeues not finished within %0d cycles", limit));
+      end
+    end
+    deq_on = 1'b0;
+  endtask
+
+  // a hang fails here with the free count, rather than at the watchdog
+  task automatic wait_dequeue_progress(string what, int stall_limit);
+    int last_progress;
+    longint answered;
+    logic [31:0] status;
+    last_progress = cycle;
+    answered = deq_port_cells[0] + deq_port_cells[1] + deq_port_empties[0] + deq_port_empties[1];
+    while (deq_budget != 0 || deq_valid[0] || deq_valid[1] ||
+           deq_pending[0].size() > 0 || deq_pending[1].size() > 0) begin
+      @(monitor_done);
+      if (deq_port_cells[0] + deq_port_cells[1] + deq_port_empties[0] + deq_port_empties[1] != answered) begin
+        answered = deq_port_cells[0] + deq_port_cells[1] + deq_port_empties[0] + deq_port_empties[1];
+        last_progress = cycle;
+      end
+      if (cycle - last_progress > stall_limit) begin
+        csr_read(ADDR_STATUS, status);
+        fail($sformatf("%s: no dequeue answered for %0d cycles, %0d dequeues waiting, %0d not yet taken, ready %b%b, %0d blocks free",
+                       what, cycle - last_progress, deq_pending[0].size() + deq_pending[1].size(),
+                       deq_list.size() + deq_valid[0] + deq_valid[1], deq_ready[0], deq_ready[1], status[27:16]));
       end
     end
     deq_on = 1'b0;
@@ -1457,26 +1535,45 @@ module qm_tb;
     end
   endtask
 
+  function automatic void report_hit_latency();
+    if (enq_hit_latency_max >= 0 && !latency_reported) begin
+      $display("FIGURE enqueue_hit_latency_edges %0d", enq_hit_latency_max);
+      if (enq_hit_latency_max > HIT_ENQUEUE_EDGES) begin
+        fail($sformatf("enqueue hit latency %0d edges, limit %0d", enq_hit_latency_max, HIT_ENQUEUE_EDGES));
+      end
+    end
+    if (deq_hit_latency_max >= 0 && !latency_reported) begin
+      $display("FIGURE dequeue_hit_latency_edges %0d", deq_hit_latency_max);
+      if (deq_hit_latency_max > HIT_DEQUEUE_EDGES) begin
+        fail($sformatf("dequeue hit latency %0d edges, limit %0d", deq_hit_latency_max, HIT_DEQUEUE_EDGES));
+      end
+    end
+    latency_reported = 1'b1;
+  endfunction
+
   // tests
   task automatic test_workload();
     int start;
     longint enq_start;
     longint deq_start;
     watchdog_cycles = 100000;
-    set_random_enqueue(QUEUES, 100);
-    enq_on = 1'b1;
-    cycles(3000);
 
-    deq_set.delete();
-    for (int q = 0; q < QUEUES; q++) begin
-      deq_set.push_back(q);
-    end
+    // backlog in the served queues
+    set_random_enqueue(HEAD_ENTRIES, 100);
+    enq_budget = HEAD_ENTRIES * 96;
+    enq_on = 1'b1;
+    wait_enqueue_done(4000);
+
+    // ingress to the served queues at the rate the scheduler takes them
+    dequeue_from_enqueue_set();
     clear_window();
     deq_mode = DEQ_WINDOW;
-    window_min_backlog = 16;
+    window_min_backlog = 1;
     deq_percent = 100;
     deq_budget = -1;
     deq_on = 1'b1;
+    enq_budget = -1;
+    enq_on = 1'b1;
     cycles(2000);
 
     start = cycle;
@@ -1485,14 +1582,46 @@ module qm_tb;
     cycles(10000);
     print_rate("enqueue_cells_per_cycle", enq_accepts - enq_start, cycle - start);
     print_rate("dequeue_cells_per_cycle", deq_accepts - deq_start, cycle - start);
-    check_bank_spread();
-
-    // soak past the window, since a block handed out twice shows only now and then
-    cycles(50000);
-
     enq_on = 1'b0;
-    deq_on = 1'b0;
-    wait_quiet(3000);
+    drain_all(20000);
+
+    // random ingress over all queues, kept short so that the buffer never fills
+    set_random_enqueue(QUEUES, 100);
+    enq_on = 1'b1;
+    cycles(1500);
+    deq_set.delete();
+    for (int q = 0; q < QUEUES; q++) begin
+      deq_set.push_back(q);
+    end
+    clear_window();
+    deq_mode = DEQ_WINDOW;
+    window_min_backlog = 8;
+    deq_on = 1'b1;
+    cycles(500);
+    start = cycle;
+    enq_start = enq_accepts;
+    deq_start = deq_accepts;
+    cycles(2000);
+    print_rate("spread_enqueue_cells_per_cycle", enq_accepts - enq_start, cycle - start);
+    print_rate("spread_dequeue_cells_per_cycle", deq_accepts - deq_start, cycle - start);
+    enq_on = 1'b0;
+    drain_all(20000);
+
+    // served queues that move on every 2,500 cycles, so that every block is handed out again
+    for (int round = 0; round < 8; round++) begin
+      set_random_enqueue(HEAD_ENTRIES, 60);
+      enq_on = 1'b1;
+      deq_set.delete();
+      for (int q = 0; q < QUEUES; q++) begin
+        deq_set.push_back(q);
+      end
+      deq_mode = DEQ_WINDOW;
+      window_min_backlog = 16;
+      deq_on = 1'b1;
+      cycles(2500);
+    end
+    check_bank_spread();
+    drain_all(20000);
   endtask
 
   task automatic test_pairs();
@@ -1561,10 +1690,16 @@ module qm_tb;
 
   task automatic test_drain();
     int queue;
-    watchdog_cycles = 10000;
+    int stalls;
+    int first_stall;
+    int stall_round;
+    watchdog_cycles = 20000;
     queue = $urandom_range(QUEUES - 1, 0);
+
+    // the first pair claims the tail-cache entry, so the stream behind it starts clear of the miss
     enq_hit_check = 1'b1;
-    enqueue_cells(queue, 512, 1'b1);
+    enqueue_cells(queue, 2, 1'b1);
+    enqueue_cells(queue, 510, 1'b1);
     enq_hit_check = 1'b0;
     wait_quiet(500);
     cycles(20);
@@ -1603,6 +1738,62 @@ module qm_tb;
     dequeue_at_once(1'b1, 1'b1, queue);
     deq_hit_check = 1'b0;
     check_free_blocks("after the drain");
+    report_hit_latency();
+
+    // the same drain while ingress over other queues keeps the banks busy
+    stalls = 0;
+    first_stall = -1;
+    for (int round = 0; round < 6; round++) begin
+      queue = (queue + 1 + $urandom_range(QUEUES - 2, 0)) % QUEUES;
+      enqueue_cells(queue, 512, 1'b1);
+      wait_quiet(500);
+      cycles(20);
+      deq_need_closed = 1'b1;
+      dequeue_cells(queue, 1, 1'b0);
+      set_random_enqueue(20, 100);
+      enq_set = enq_set.find(item) with (item != queue);
+      enq_on = 1'b1;
+      cycles(100);
+
+      burst_on = 1'b1;
+      burst_target = 510;
+      burst_first_accept = -1;
+      burst_first_response = -1;
+      burst_accepts = 0;
+      burst_responses = 0;
+      burst_accept_count.delete();
+      burst_response_count.delete();
+      dequeue_cells(queue, 510, 1'b1);
+      burst_on = 1'b0;
+      deq_need_closed = 1'b0;
+      enq_on = 1'b0;
+
+      // two dequeues taken and two responses given in every cycle
+      for (int c = burst_first_accept; c <= burst_last_accept; c++) begin
+        if (!burst_accept_count.exists(c) || burst_accept_count[c] < 2) begin
+          stalls++;
+          if (c - burst_first_accept >= 4 && first_stall < 0) begin
+            first_stall = c - burst_first_accept;
+            stall_round = round;
+          end
+        end
+      end
+      for (int c = burst_first_response; c <= burst_last_response; c++) begin
+        if (!burst_response_count.exists(c) || burst_response_count[c] < 2) begin
+          stalls++;
+          if (c - burst_first_response >= 4 && first_stall < 0) begin
+            first_stall = c - burst_first_response;
+            stall_round = round;
+          end
+        end
+      end
+      drain_all(4000);
+    end
+    $display("FIGURE contended_drain_stall_cycles %0d", stalls);
+    if (first_stall >= 0) begin
+      fail($sformatf("drains beside random ingress stalled %0d cycles, the first at cycle %0d of drain %0d",
+                     stalls, first_stall, stall_round));
+    end
   endtask
 
   task automatic test_chase();
@@ -1650,7 +1841,11 @@ module qm_tb;
   endtask
 
   task automatic test_evict();
-    watchdog_cycles = 30000;
+    int hot [$];
+    int cold [$];
+    int start;
+    watchdog_cycles = 40000;
+    start = $urandom_range(QUEUES - 1, 0);
     set_random_enqueue(48, 100);
     dequeue_from_enqueue_set();
     enq_on = 1'b1;
@@ -1663,12 +1858,122 @@ module qm_tb;
     cycles(5000);
     deq_any_percent = 0;
     drain_all(8000);
+
+    // on each port a tail-cache miss followed at the next edge by a hit
+    hot.delete();
+    cold.delete();
+    for (int k = 0; k < 4; k++) begin
+      hot.push_back((start + 64 + 7 * k) % QUEUES);
+    end
+    for (int k = 0; k < 64; k++) begin
+      cold.push_back((start + 96 + k) % QUEUES);
+    end
+    enq_list.delete();
+    for (int k = 0; k < 600; k++) begin
+      for (int port = 0; port < 2; port++) begin
+        if (k % 2 == 0 && $urandom_range(99, 0) < 85) begin
+          enq_list.push_back(cold[(k + port) % cold.size()]);
+        end else if ($urandom_range(99, 0) < 90) begin
+          enq_list.push_back(hot[$urandom_range(hot.size() - 1, 0)]);
+        end else begin
+          enq_list.push_back(-1);
+        end
+      end
+    end
+    enq_budget = enq_list.find(item) with (item >= 0).size();
+    enq_pick = PICK_LIST;
+    enq_on = 1'b1;
+    wait_enqueue_done(6000);
+    drain_all(8000);
   endtask
+
+  // an enqueue and a dequeue of an unused queue, the dequeue placed offset edges after the enqueue
+  task automatic race_first_enqueue(int queue, int offset, int port);
+    bit enqueue_done;
+    bit dequeue_done;
+    int edge_index;
+    enqueue_done = 1'b0;
+    dequeue_done = 1'b0;
+    edge_index = offset < 0 ? offset : 0;
+    @(negedge core_clk);
+    stimulus_on = 1'b0;
+    while (!enqueue_done || !dequeue_done) begin
+      if (edge_index == 0 && !enqueue_done) begin
+        enq_valid[0] = 1'b1;
+        enq_queue[0] = queue;
+        enq_length[0] = $urandom_range(255, 0);
+        enq_sop[0] = 1'b1;
+        enq_eop[0] = 1'b0;
+        enq_flags[0] = $urandom_range(15, 0);
+        enq_hit_flag[0] = 1'b0;
+      end
+      if (edge_index == offset && !dequeue_done) begin
+        deq_valid[port] = 1'b1;
+        deq_queue[port] = queue;
+        deq_hit_flag[port] = 1'b0;
+      end
+      @(monitor_done);
+      @(negedge core_clk);
+      if (enq_took[0]) begin
+        enq_valid[0] = 1'b0;
+        enqueue_done = 1'b1;
+      end
+      if (deq_took[port]) begin
+        deq_valid[port] = 1'b0;
+        dequeue_done = 1'b1;
+      end
+      if (enq_valid[0] || deq_valid[port]) begin
+        continue;
+      end
+      edge_index++;
+    end
+    stimulus_on = 1'b1;
+    wait_quiet(2000);
+  endtask
+
+  function automatic int unused_queue();
+    int queue;
+    do begin
+      queue = $urandom_range(QUEUES - 1, 0);
+    end while (queue_order[queue] != 0 || dequeue_warm[queue]);
+    return queue;
+  endfunction
 
   task automatic test_outside();
     int target;
     int fresh;
+    int other;
     watchdog_cycles = 20000;
+
+    // the first block of a queue that the head cache already holds as unused
+    dequeue_once(0, 5);
+    enqueue_cells(5, 11, 1'b0);
+    cycles(10);
+    dequeue_cells(5, 11, 1'b1);
+    dequeue_once(1, 5);
+
+    // the same, with the entry evicted between the enqueues and the dequeues
+    fresh = unused_queue();
+    dequeue_once(1, fresh);
+    enqueue_cells(fresh, 11, 1'b1);
+    for (int k = 0; k < 2 * HEAD_ENTRIES; k++) begin
+      other = unused_queue();
+      dequeue_once(k % 2, other);
+    end
+    dequeue_cells(fresh, 11, 1'b0);
+    dequeue_once(0, fresh);
+
+    // a head-cache fill racing the first enqueue
+    for (int offset = -3; offset <= 3; offset++) begin
+      for (int port = 0; port < 2; port++) begin
+        fresh = unused_queue();
+        race_first_enqueue(fresh, offset, port);
+        enqueue_cells(fresh, 9, 1'b1);
+        dequeue_cells(fresh, queue_cells[fresh].size(), port == 1);
+        dequeue_once(port, fresh);
+      end
+    end
+
     target = $urandom_range(QUEUES - 1, 0);
 
     // crowd both caches with other queues
@@ -1758,6 +2063,10 @@ module qm_tb;
     if (status[27:16] > RESERVE) begin
       fail($sformatf("%s: enqueues stopped with %0d blocks free", what, status[27:16]));
     end
+    if (!dequeued_since_reset && status[27:16] < QUEUES) begin
+      fail($sformatf("%s: enqueues took the free count to %0d, below the %0d blocks kept for early closes",
+                     what, status[27:16], QUEUES));
+    end
     if (enq_pending[0].size() == 0 && enq_pending[1].size() == 0) begin
       expected_free = BLOCKS - blocks_in_use() - empty_open_blocks();
       if (status[27:16] != expected_free) begin
@@ -1781,7 +2090,7 @@ module qm_tb;
     int bank_heads [8];
     int best_bank;
     int outside;
-    watchdog_cycles = 90000;
+    watchdog_cycles = 150000;
     pending_age_limit = 30000;
 
     // fill from empty until enqueues stop
@@ -1861,6 +2170,39 @@ module qm_tb;
     wait_quiet(2000);
     deq_blocked_limit = 0;
     check_free_blocks("after draining the full buffer");
+
+    // two cells in the open block of every queue but queue 0
+    enq_list.delete();
+    for (int q = 1; q < QUEUES; q++) begin
+      enq_list.push_back(q);
+      enq_list.push_back(q);
+    end
+    enq_budget = enq_list.size();
+    enq_pick = PICK_LIST;
+    enq_on = 1'b1;
+    wait_enqueue_done(4000);
+
+    // queue 0 takes the rest of the buffer
+    enq_set.delete();
+    enq_set.push_back(0);
+    enq_pick = PICK_RANDOM;
+    enq_percent = 100;
+    enq_budget = -1;
+    fill_until_stop();
+    wait_quiet(2000);
+    check_full_stop("early_close");
+
+    // one cell from each of the other queues, so that every one of them closes its open block early
+    deq_list.delete();
+    for (int q = 1; q < QUEUES; q++) begin
+      deq_list.push_back(q);
+    end
+    deq_budget = deq_list.size();
+    deq_mode = DEQ_LIST;
+    deq_on = 1'b1;
+    wait_dequeue_progress("early closes at a full buffer", 2000);
+    wait_quiet(2000);
+    drain_all(40000);
   endtask
 
   task automatic test_empty();
@@ -2061,8 +2403,17 @@ module qm_tb;
   task automatic test_core_reset();
     int queues_before [$];
     logic [31:0] data;
+    logic [31:0] expected;
+    logic [9:0] address;
     bit error;
-    watchdog_cycles = 20000;
+    realtime request_time;
+    realtime ack_window;
+    realtime reset_offset;
+    int sweep_steps;
+    int waited;
+    int refused;
+    watchdog_cycles = 60000;
+    refused = 0;
     set_random_enqueue(24, 90);
     dequeue_from_enqueue_set();
     deq_mode = DEQ_RANDOM;
@@ -2133,6 +2484,85 @@ module qm_tb;
     deq_on = 1'b1;
     cycles(800);
     drain_all(4000);
+
+    // a core reset between csr_req rising and csr_ack rising, swept in steps shorter than a core_clk period
+    enq_on = 1'b0;
+    deq_on = 1'b0;
+    wait_quiet(500);
+    @(negedge reg_clk);
+    csr_req = 1'b1;
+    csr_write = 1'b0;
+    csr_addr = ADDR_ID;
+    request_time = $realtime;
+    @(posedge csr_ack);
+    ack_window = $realtime - request_time;
+    @(negedge reg_clk);
+    csr_req = 1'b0;
+    @(negedge csr_ack);
+    sweep_steps = $rtoi(ack_window / (0.8 * core_period)) + 1;
+    if (sweep_steps < 40) begin
+      sweep_steps = 40;
+    end
+    $display("register read: csr_ack rose %.2f ns after csr_req, %0d reset offsets", ack_window, sweep_steps);
+    for (int step = 0; step < sweep_steps; step++) begin
+      reset_offset = ack_window * step / sweep_steps;
+
+      // ID alternates with INJECT, which a core reset clears
+      if (step % 2 == 0) begin
+        csr_expect(ADDR_ID, 32'h514D_0001, "ID before a core reset");
+        expected = 32'h514D_0001;
+        address = ADDR_ID;
+      end else begin
+        csr_write_word(ADDR_INJECT, 32'h6);
+        csr_read(ADDR_INJECT, expected);
+        if (expected != 32'h6) begin
+          fail($sformatf("INJECT reads %h after a write of 6", expected));
+        end
+        address = ADDR_INJECT;
+      end
+
+      @(negedge reg_clk);
+      csr_req = 1'b1;
+      csr_write = 1'b0;
+      csr_addr = address;
+      fork
+        begin
+          #(reset_offset);
+          core_rst_n = 1'b0;
+          #(core_period * 6.0 + 0.21);
+          core_rst_n = 1'b1;
+        end
+        begin
+          waited = 0;
+          do begin
+            @(negedge reg_clk);
+            waited++;
+            if (waited > CSR_ACK_LIMIT && !csr_ack) begin
+              fail($sformatf("register read with a core reset %.2f ns after csr_req not acknowledged", reset_offset));
+            end
+          end while (!csr_ack);
+          data = csr_rdata;
+          error = csr_error;
+          csr_req = 1'b0;
+        end
+      join
+      if (!error && data != expected) begin
+        fail($sformatf("register %h read with a core reset %.2f ns after csr_req answered %h without csr_error, expected %h",
+                       address, reset_offset, data, expected));
+      end
+      if (error && data != 0) begin
+        fail($sformatf("register %h read with a core reset %.2f ns after csr_req refused with data %h",
+                       address, reset_offset, data));
+      end
+      refused += error;
+      while (csr_ack) begin
+        @(negedge reg_clk);
+      end
+      wait_init(1'b1);
+      wait_register_side();
+    end
+    $display("register reads across a core reset: %0d answered, %0d refused", sweep_steps - refused, refused);
+    csr_expect(ADDR_INJECT, 32'h0, "INJECT after the core resets");
   endtask
 
   task automatic test_reg_reset();
@@ -2264,6 +2694,7 @@ module qm_tb;
     if (outstanding_cells != 0 && test_name != "workload") begin
       fail($sformatf("%0d cells left at the end", outstanding_cells));
     end
+    report_hit_latency();
     $display("FIGURE cycles %0d", cycle);
     if (!failed) begin
       $display("BENCH PASS");

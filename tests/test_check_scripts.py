@@ -63,5 +63,29 @@ class CellMixCheck(unittest.TestCase):
                 self.assertIn(f"FAIL  {item}", result.stdout)
 
 
+class BenchLatencyCheck(unittest.TestCase):
+    def test_good_log_passes(self):
+        result = run("bench_latency.py", CASES / "bench_latency_good.log")
+        self.assertEqual(result.returncode, 0, result.stdout + result.stderr)
+        self.assertIn("pass  dequeue_hit_latency_edges", result.stdout)
+
+    def test_faults_fail(self):
+        for case, line in [("bench_latency_missing.log", "FAIL  enqueue_hit_latency_edges"),
+                           ("bench_latency_over.log", "FAIL  dequeue_hit_latency_edges")]:
+            with self.subTest(case=case):
+                result = run("bench_latency.py", CASES / case)
+                self.assertEqual(result.returncode, 1, result.stdout + result.stderr)
+                self.assertIn(line, result.stdout)
+
+    def test_worst_run_counts(self):
+        result = run("bench_latency.py", CASES / "bench_latency_good.log", CASES / "bench_latency_over.log")
+        self.assertEqual(result.returncode, 1, result.stdout + result.stderr)
+        self.assertRegex(result.stdout, r"FAIL  dequeue_hit_latency_edges +at most 6 +7 ")
+
+    def test_missing_log_fails(self):
+        result = run("bench_latency.py", CASES / "no_such_run.log")
+        self.assertNotEqual(result.returncode, 0)
+
+
 if __name__ == "__main__":
     unittest.main()
