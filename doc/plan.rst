@@ -353,12 +353,18 @@ two.
 
 Even entries read through the first head-side bank channel
 (``head_read[0]``) and odd entries through the second, and each entry has
-one read in flight. Reads wanted before the current lookup go first, lowest
-entry first, and a read for the current lookup is issued only while it is
-alone on its channel. A lookup that nears the block's end before the
-successor has landed is remembered, and the read of the block after the
-successor is then issued straight from the return register when the
-successor lands.
+one read in flight. An issue register takes a new read every second cycle at
+most, so another entry's read taken ahead of a prefetch makes the prefetch
+land up to two cycles late. On each channel the read for the current lookup
+therefore goes first, though only while it is alone on its channel. Reads of
+entries being dequeued come next, and reads of other entries, such as the
+fill of a block that ingress has just closed for an idle queue, come last,
+lowest entry first within each group. An entry counts as being dequeued
+while a port's update stage holds it or while one of its lookups has neared
+the block's end and its read has not yet gone. A lookup that nears the
+block's end before the successor has landed is remembered, and the read of
+the block after the successor is then issued straight from the return
+register when the successor lands.
 
 An early-close request is sent only when a held dequeue needs cells of the
 awaited block and a read of that block found it open. A prefetch issued
@@ -412,12 +418,17 @@ them. It then writes the row and announces a close in the cycle its write
 is granted. A read waits behind any older write to the same block.
 
 The design does not yet meet the rate required in the Jobfish-QM interface,
-section Throughput. The workload run measures 1.497 enqueues and 0.897
-dequeues per cycle.
-Enqueues lose rate to the tail-word reads that rows wait for after misses.
-Every move of the scheduler's window is a head-cache miss of about 12
-cycles, most of it spent waiting for the COUNT answer. With every enqueue
-missing into queues of one state memory the rate is 0.79 per cycle.
+section Throughput. With matched ingress on eight queues the workload run
+measures 1.973 enqueues and 1.959 dequeues per cycle. The apply stage hands
+the write-back queue one close per cycle, so a row in which both enqueues
+close a block takes two cycles, and at full ingress each such row costs both
+enqueue ports a cycle. A dequeue that reaches a queue's open block holds
+both ports for about ten cycles while the block is closed early. With
+ingress spread over all queues, enqueues lose rate to the tail-word reads
+that rows wait for after misses. Every move of the scheduler's window is a
+head-cache miss of about 12 cycles, most of it spent waiting for the COUNT
+answer. With every enqueue missing into queues of one state memory the rate
+is 0.79 per cycle.
 
 Errors
 ------

@@ -97,6 +97,7 @@ module qm_head_cache
   logic shift [HEAD_ENTRIES];
   logic shift_twice [HEAD_ENTRIES];
   logic read_want [HEAD_ENTRIES];
+  logic read_due [HEAD_ENTRIES];
   logic read_near [HEAD_ENTRIES];
   block_t read_block [HEAD_ENTRIES];
   logic [1:0] read_tag [HEAD_ENTRIES];
@@ -253,6 +254,7 @@ module qm_head_cache
       .shift(shift[e]),
       .shift_twice(shift_twice[e]),
       .read_want(read_want[e]),
+      .read_due(read_due[e]),
       .read_near(read_near[e]),
       .read_block(read_block[e]),
       .read_tag(read_tag[e]),
@@ -283,6 +285,9 @@ module qm_head_cache
   logic [1:0] issue_tag [2];
   logic issue_early [2];
   logic [HEAD_ENTRIES-1:0] wants;
+  logic [HEAD_ENTRIES-1:0] dues;
+  logic due_valid [2];
+  logic [HEAD_ENTRIES-1:0] candidates;
   logic [HEAD_ENTRIES-1:0] picked;
   logic settled_valid [2];
   logic [INDEX-1:0] settled_entry [2];
@@ -293,6 +298,7 @@ module qm_head_cache
   logic [HEAD_ENTRIES-1:0] crowded;
   logic near_valid [2];
   logic near_many [2];
+  logic near_alone [2];
   logic [INDEX-1:0] near_entry [2];
   block_t near_block [2];
   logic [1:0] near_tag [2];
@@ -308,13 +314,24 @@ module qm_head_cache
 
   logic chain_valid [2];
 
-  // reads wanted before this lookup go first, lowest entry first and one-hot so that their fields are an and-or
-  // a read for this lookup follows only while it is alone on its channel, because a priority among the late wants
-  // would not fit the cycle, and a read left over is taken in a later cycle
+  // the read for this lookup goes first, then reads of entries being dequeued, then the rest, because another
+  // entry's read ahead of a prefetch holds the channel for two cycles and the prefetch then lands late.
+  // the read for this lookup goes only while it is alone on its channel, because a priority among the late wants
+  // would not fit the cycle. the others go lowest entry first and one-hot, so that their fields are an and-or
   always_comb begin
     for (int e = 0; e < HEAD_ENTRIES; e++) begin
       wants[e] = read_want[e];
+      dues[e] = read_due[e];
       nears[e] = read_near[e];
+    end
+    for (int c = 0; c < 2; c++) begin
+      due_valid[c] = 1'b0;
+      for (int e = c; e < HEAD_ENTRIES; e += 2) begin
+        due_valid[c] = due_valid[c] | dues[e];
+      end
+    end
+    for (int e = 0; e < HEAD_ENTRIES; e++) begin
+      candidates[e] = due_valid[e % 2] ? dues[e] : wants[e];
     end
     for (int e = 0; e < HEAD_ENTRIES; e++) begin
       logic [HEAD_ENTRIES-1:0] below;
@@ -322,7 +339,7 @@ module qm_head_cache
       for (int other = e % 2; other < e; other += 2) begin
         below[other] = 1'b1;
       end
-      picked[e] = wants[e] && (wants & below) == '0;
+      picked[e] = candidates[e] && (candidates & below) == '0;
       crowded[e] = nears[e] && (nears & below) != '0;
     end
     for (int c = 0; c < 2; c++) begin
@@ -354,26 +371,27 @@ module qm_head_cache
         end
         chain_valid[c] = chain_valid[c] | chain_want[e];
       end
-      pick_valid[c] = settled_valid[c] || (near_valid[c] && !near_many[c]);
-      if (settled_valid[c]) begin
-        pick_entry[c] = settled_entry[c];
-        pick_block[c] = settled_block[c];
-        pick_tag[c] = settled_tag[c];
-        pick_early[c] = settled_early[c];
-      end else begin
+      near_alone[c] = near_valid[c] && !near_many[c];
+      pick_valid[c] = settled_valid[c] || near_alone[c];
+      if (near_alone[c]) begin
         pick_entry[c] = near_entry[c];
         pick_block[c] = near_block[c];
         pick_tag[c] = near_tag[c];
         pick_early[c] = 1'b1;
+      end else begin
+        pick_entry[c] = settled_entry[c];
+        pick_block[c] = settled_block[c];
+        pick_tag[c] = settled_tag[c];
+        pick_early[c] = settled_early[c];
       end
     end
     for (int e = 0; e < HEAD_ENTRIES; e++) begin
       if (chain_valid[e % 2]) begin
         read_taken[e] = !issue_valid[e % 2] && chain_want[e];
-      end else if (settled_valid[e % 2]) begin
-        read_taken[e] = !issue_valid[e % 2] && picked[e];
+      end else if (near_alone[e % 2]) begin
+        read_taken[e] = !issue_valid[e % 2] && nears[e];
       end else begin
-        read_taken[e] = !issue_valid[e % 2] && nears[e] && !near_many[e % 2];
+        read_taken[e] = !issue_valid[e % 2] && picked[e];
       end
     end
   end

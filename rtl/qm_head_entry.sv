@@ -65,6 +65,7 @@ module qm_head_entry
 
   // block read wanted
   output logic read_want,
+  output logic read_due,
   output logic read_near,
   output block_t read_block,
   output logic [1:0] read_tag,
@@ -576,6 +577,7 @@ module qm_head_entry
   assign want_nxt = cur_row && !nxt_row && !nxt_tried;
   assign want_early = cur_row && nxt_row && !frozen;
   assign read_want = read_idle && (want_cur || want_nxt || (want_early && cross_seen));
+  assign read_due = read_want && (cross_seen || hit0 || hit1);
   assign read_near = read_idle && want_early && crossing;
   assign read_early = cur_row && nxt_row;
 
