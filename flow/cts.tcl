@@ -12,6 +12,23 @@ set tree_options [expr {[info exists ::env(CLOCK_TREE_OPTIONS)] ? $::env(CLOCK_T
 clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L \
   -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} {*}$tree_options
 
+# register clock brought up to the core clock's latency
+# In shift mode both clocks come from one tester edge. The register tree was about 210 ps
+# shorter than the core tree, so the crossings into core_clk and the scan output behind the
+# reg_clk flops missed hold there. Buffers at its root add the difference.
+set ::clock_tree_built 1
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+set root_net [get_name [get_nets -of_objects [get_ports reg_clk]]]
+set delay_cells {}
+while {[mean_clock_arrival reg_clk] < [mean_clock_arrival core_clk] - 20.0 && [llength $delay_cells] < 30} {
+  lappend delay_cells [insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -net $root_net -buffer_name reg_clk_delay]
+  estimate_parasitics -placement
+}
+set_dont_touch $delay_cells
+puts [format "register clock: %d delay cells, mean latency %.1f against %.1f on core_clk" \
+  [llength $delay_cells] [mean_clock_arrival reg_clk] [mean_clock_arrival core_clk]]
+
 # constraints again, now against the built tree
 set ::clock_tree_built 1
 estimate_parasitics -placement

@@ -31,6 +31,9 @@ if {[file size $build/place_setup.txt] > 0} {
   error "constraint gaps, listed in $build/place_setup.txt"
 }
 
+# a buffer on every port, so that no port meets logic directly
+buffer_ports -inputs -outputs
+
 global_placement -timing_driven -density 0.60
 
 # legal places, so that keep-outs and taps are judged on real rows
