@@ -331,13 +331,19 @@ Throughput
 
 The block sustains two enqueues and two dequeues per cycle while the
 dequeues rotate among no more queues than the head cache holds (eight) and
-the enqueues are spread at random over all 256 queues, including two
-requests of one queue in one cycle. The sustained rate is measured as
-transfers taken per cycle over 10,000 cycles after warm-up, and both the
-enqueue and the dequeue figure must be 2.0 or more. When every enqueue
-misses into queues that share one queue-state memory the rate is lower, and
-its measured figure is given in the Jobfish-QM design specification, section
-Pipelines and latency.
+the enqueues go to those same queues at the rate at which they are served,
+including two requests of one queue in one cycle. The rate is measured as
+transfers taken per cycle over 10,000 cycles, after each served queue has
+been given a backlog of closed blocks, and both the enqueue and the dequeue
+figure must be 2.0 or more.
+
+Ingress spread at random over all 256 queues cannot be measured that way.
+Of 20,000 enqueues, about 18,750 go to queues that are not being served,
+and the buffer fills within about 8,000 cycles, so no design holds 2.0 for
+10,000 cycles. That case is measured over a 2,000-cycle window that ends
+before the buffer fills, and its rates are given in the Jobfish-QM design specification, section
+Pipelines and latency, as is the rate when every enqueue misses into queues
+that share one queue-state memory.
 
 Queue order and visibility
 --------------------------
