@@ -9,7 +9,7 @@ export FLOW_HOME ?= /opt/orfs/flow
 export BUILD_DIR := $(BUILD)
 export SDC_FILE := $(SDC)
 
-.PHONY: ci-steps sign-off-sources counts model synth floorplan pdn place stitch cts groute route final scan-flush reset-xcheck kit-update macro-views power-sources check-power-sources check-final-cells signoff hold-fast picture check check-floorplan check-cells equiv early test test-checks ci FORCE
+.PHONY: ci-steps sign-off-sources counts model synth floorplan pdn place stitch cts groute route final scan-flush reset-xcheck kit-update macro-views power-sources check-power-sources check-final-cells equiv-final signoff hold-fast picture check check-floorplan check-cells equiv early test test-checks ci FORCE
 .DELETE_ON_ERROR:
 
 place: $(BUILD)/place.def
@@ -180,8 +180,8 @@ check-final-cells: $(BUILD)/final.def
 
 # the whole sign-off of the routed layout, and the project's own checks of it
 signoff: $(BUILD)/final.gds macro-views check-power-sources
-	signoff run signoff/qm.toml -j $(THREADS)
-	$(MAKE) scan-flush reset-xcheck kit-update check-floorplan check-final-cells
+	signoff run signoff/qm.toml -j $(THREADS) --record
+	$(MAKE) equiv-final scan-flush reset-xcheck kit-update check-floorplan check-final-cells
 
 # hold at the fast corner, in a session of its own
 hold-fast: $(BUILD)/groute.def
@@ -217,6 +217,16 @@ $(BUILD)/equiv/proved: $(BUILD)/equiv.inputs
 	tail -1 $(BUILD)/equiv.log
 	touch $@
 
+# the routed netlist against the RTL, with the chains stitched and scan held off
+$(BUILD)/equiv_final/proved: $(BUILD)/final.def
+	$(call logged,equiv_final,$(prove_equal) --folder $(BUILD)/equiv_final --netlist $(BUILD)/final.v \
+	  --stages $(BUILD)/synth_stages --top qm --clock core_clk --clock reg_clk \
+	  --hold scan_en=0 --added-output scan_out $(RTL))
+	tail -1 $(BUILD)/equiv_final.log
+	touch $@
+
+equiv-final: $(BUILD)/equiv_final/proved
+
 # constraints and taps of the placed design at every corner and mode
 early: $(BUILD)/place.def macro-views
 	signoff run signoff/qm.toml -j $(THREADS) --early $(BUILD)/place.def
@@ -240,7 +250,7 @@ ci-steps:
 
 # the sign-off command on the sources alone
 sign-off-sources: macro-views
-	signoff run signoff/qm.toml -j $(THREADS) --only lock,design,bench,mutants
+	signoff run signoff/qm.toml -j $(THREADS) --only lock,design,bench,mutants,coverage
 
 ci:
 	mkdir -p $(BUILD)

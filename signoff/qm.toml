@@ -83,7 +83,11 @@ reason = "loaded by the core with the acknowledge and held until the next reques
 
 [[crossing]]
 scheme = "other"
-from = ["u_csr.u_ready_sync.data_out"]
+from = ["u_csr.*"]
 to = ["scan_out"]
 modes = ["func"]
-reason = "scan_out is read only in shift mode, where core_clk and reg_clk are one clock, and carries no data in the functional mode"
+reason = "the reg_clk flops of the register port end one scan chain, whose scan_out is read only in shift mode, where core_clk and reg_clk are one clock, and carries no data in the functional mode"
+
+[[retimed]]
+registers = ["u_tail_side.u_allocator.*", "u_head_side.u_head_cache.release_valid*"]
+reason = "synthesis simplifies the release queues and the ready-block stacks with their reachable counts (at most 20 queued releases and two ready blocks), so these next states differ only in states that reset never reaches; the equivalence checker proves the routed netlist equal to the RTL from reset (make equiv-final)"
