@@ -191,11 +191,6 @@ hold-fast: $(BUILD)/groute.def
 $(BUILD)/place.png: $(BUILD)/picture.inputs
 	$(call logged,picture,$(picture) flow/picture.tcl)
 
-# the README's picture, half size
-doc/place.png: $(BUILD)/place.png
-	@command -v convert > /dev/null || { apt-get update -qq && apt-get install -y -qq imagemagick; }
-	convert $< -resize 50% $@
-
 # cells by unit, with the units kept apart for the count alone
 counts: $(BUILD)/banned_cells.txt
 	$(call logged,counts,$(count_units) $(BUILD) $(SDC) $(BUILD)/banned_cells.txt $(RTL))

@@ -54,7 +54,7 @@ The last column gives the state at the commit that the README names.
        four ways behind a miss queue.
      - the workload's two rate figures, ``test=onestate`` (rate printed),
        ``test=full`` (capacity)
-     - ``test=onestate`` and ``test=full`` pass, and the workload gives 1.499 and 0.918 per cycle, below 2.0 (open)
+     - ``test=onestate`` and ``test=full`` pass, and the workload gives 1.973 and 1.959 per cycle with matched ingress, below 2.0 (open, DR-14)
    * - DR-5
      - With the buffer at its reserve and every free block in the bank of a
        queue's open block, the different-bank rule left an early close with
@@ -73,7 +73,7 @@ The last column gives the state at the commit that the README names.
        reserve, the reserve covers the enqueues in flight plus one early
        close, and only early closes draw on it.
      - message model with one enqueue in flight, ``test=full``
-     - model passes, and ``test=full`` passes
+     - model passes, and ``test=full`` passes (the reserve was later widened to one block per queue, DR-12)
    * - DR-7
      - Queue state powered up with any content, so a stale tail word named
        a block that the free list also held, and a queue's first block
@@ -85,8 +85,8 @@ The last column gives the state at the commit that the README names.
      - gate simulation from all-ones memories in sign-off, ``test=outside``
        (first use of a queue), ``test=core_reset``
      - ``test=outside`` and ``test=core_reset`` pass, and every run passes on the
-       synthesized netlist from three random starts and from all ones (the
-       routed netlist is not yet run)
+       synthesized and the routed netlist from three random starts and from
+       all ones (run r10)
    * - DR-8
      - A ready that stayed high in the cycle a core reset arrived let
        ingress count a dropped cell, and a core reset could clear read data
@@ -114,7 +114,8 @@ The last column gives the state at the commit that the README names.
      - Run-time macro views without power groups, so that 2.5 mW and 1.0 mW
        stand for each whole macro.
      - sign-off's power and IR figures
-     - not yet run
+     - 47.9 mW in all, 32.4 mW of it in the memories, and 1.59% static drop
+       at the bump-pitch feed points (run r10, estimates)
    * - DR-11
      - ECO margin was kept on two path groups, while the capacitance rise
        slows every path on M1 to M4 by about 30 to 40 ps.
@@ -122,4 +123,64 @@ The last column gives the state at the commit that the README names.
      - The frozen design is also timed with the updated capacitance from
        the first full pass on, and closure keeps positive slack there.
      - the updated-capacitance timing run
-     - not yet run
+     - setup +146.4 ps at SS against +159.2 ps with the installed kit, hold
+       positive at SS and FF, no banned instance (run r10)
+
+Second review
+-------------
+
+A second reading of the plan against the requirements raised six cases. The
+three below held and were fixed. The other three did not hold for this
+design: a queue's first block reaches a cached or filling head entry through
+the FIRST answer in the ordered stream, the enqueue ports answer in
+acceptance order by design, and the core's read-data register has no reset
+and is loaded only when a request is taken. Each of those three has a
+directed test in the bench all the same (``test=outside``, ``test=evict``
+and ``test=core_reset``), and each passes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 9 27 20 8
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - State
+   * - DR-12
+     - With the free count at the reserve, a scheduler that took one cell
+       from each of more queues than the reserve held, each queue with an
+       open block of two cells, closed a block early on every request and
+       released none, so the early close after the last reserved block
+       waited with both dequeue ports held.
+     - serious
+     - The reserve keeps one block for each queue below the enqueues in
+       flight (R = 2 x 10 + 256 = 276), and enqueues already taken stop at
+       256 free blocks. The capacity table follows from the new R.
+     - ``test=full``, which closes one block early in each of 255 queues
+       at the stop and then drains everything
+     - ``test=full`` passes, and hung with R = 20
+   * - DR-13
+     - A queue drained at two cells per cycle leaves the prefetch loop no
+       spare cycle, so a tail write at the bank or another entry's read on
+       the same head channel delayed the prefetch and stalled both ports.
+     - serious
+     - Head reads win over tail writes at both macros of a bank, and each
+       head channel issues the due prefetch first, then reads of entries
+       being dequeued, then the rest.
+     - ``test=drain`` with random ingress beside it, which fails on any
+       stall after the first block
+     - ``test=drain`` passes, on 48 seeds with no stall cycle, and failed
+       with 4 stall cycles before the fix; a read issued one cycle before
+       the prefetch is due still costs one cycle (open)
+   * - DR-14
+     - The workload spread ingress over 256 queues while the scheduler
+       served eight, so the buffer filled within about 8,000 cycles and no
+       design could hold 2.0 per cycle over the 10,000-cycle window.
+     - serious
+     - The rate is defined with ingress to the served queues at their
+       service rate after a backlog, and the spread case is measured over a
+       shorter window with its own figures.
+     - ``test=workload``
+     - 1.973 and 1.959 per cycle, below 2.0 (open)

@@ -359,7 +359,11 @@ land up to two cycles late. On each channel the read for the current lookup
 therefore goes first, though only while it is alone on its channel. Reads of
 entries being dequeued come next, and reads of other entries, such as the
 fill of a block that ingress has just closed for an idle queue, come last,
-lowest entry first within each group. An entry counts as being dequeued
+lowest entry first within each group. A read of another entry that enters
+the issue register one cycle before the prefetch is due still delays the
+prefetch by one cycle, and a bank conflict of one cycle on top of that
+stalls both ports. The contended drain did not show it in 48 seeds, and it
+is listed as open. An entry counts as being dequeued
 while a port's update stage holds it or while one of its lookups has neared
 the block's end and its read has not yet gone. A lookup that nears the
 block's end before the successor has landed is remembered, and the read of
@@ -423,12 +427,17 @@ measures 1.973 enqueues and 1.959 dequeues per cycle. The apply stage hands
 the write-back queue one close per cycle, so a row in which both enqueues
 close a block takes two cycles, and at full ingress each such row costs both
 enqueue ports a cycle. A dequeue that reaches a queue's open block holds
-both ports for about ten cycles while the block is closed early. With
-ingress spread over all queues, enqueues lose rate to the tail-word reads
-that rows wait for after misses. Every move of the scheduler's window is a
-head-cache miss of about 12 cycles, most of it spent waiting for the COUNT
-answer. With every enqueue missing into queues of one state memory the rate
-is 0.79 per cycle.
+both ports for about ten cycles while the block is closed early, which
+happens when random ingress among the eight queues lets one queue's
+backlog run out.
+
+With ingress spread at random over all 256 queues the run measures 1.472
+enqueues and 0.418 dequeues per cycle over a 2,000-cycle window that ends
+before the buffer fills. Enqueues there lose rate to the tail-word reads
+that rows wait for after misses, and every move of the scheduler's window
+is a head-cache miss of about 12 cycles, most of it spent waiting for the
+COUNT answer. With every enqueue missing into queues of one state memory
+the rate is 0.79 per cycle.
 
 Errors
 ------

@@ -5,11 +5,13 @@ Runs r01 to r06 are the flow through global placement at the slow corner
 (SS, ideal clocks, 35 ps setup uncertainty, 5% derates and 10% on the
 memories), with scan flops swapped in. Runs r07 and r08 go on through the
 clock tree to global route, which overflows in r07 and is clean in r08.
-Detailed routing has not been reached, so the DRC column is empty. Cells
-are those of the synthesized netlist, and utilisation is cells and memories
-over the L after placement.
-The memory views are typical-only, so every slack that passes through a
-memory is an estimate.
+Runs r09 and r10 are routed in detail, streamed to GDS and judged by the
+whole sign-off run, whose figures they give (WNS and TNS of the functional
+mode at SS, and the worst hold of either mode at any corner). Cells are
+those of the synthesized netlist, and utilisation is cells and memories
+over the L after placement. DRC counts the deck's rules that a stock block
+does not break. The memory views are typical-only, so every slack that
+passes through a memory is an estimate.
 
 .. list-table::
    :header-rows: 1
@@ -105,8 +107,30 @@ memory is an estimate.
      - 0
      - not run
      - 53.5%
+   * - r09
+     - working tree between 25f285f and 03aefc2
+     - whole sign-off (fails)
+     - 64,713
+     - 0 (+171.6 on core_clk)
+     - 0
+     - -170.2 (shift)
+     - 0
+     - 2 rules (1,279 markers in 141 of 703 windows), router 0
+     - not measured
+   * - r10
+     - commit db0a2b9
+     - whole sign-off (fails on configuration)
+     - 65,363
+     - 0 (+167.9 on core_clk)
+     - 0
+     - +3.2 (shift, FF)
+     - 0
+     - 0, router 0
+     - 53.6%
 
 Each run that decided something has a record of its own: First placements
 (r01 and r02), Rewritten tail side (r03), Eight head-cache entries (r04), Tail
 selection paths (r05), Lossless release (r06), First clock tree and global
-route (r07) and South-leg channel (r08).
+route (r07), South-leg channel (r08), First detailed route and whole
+sign-off (r09) and Second whole sign-off (r10). Each whole run's figures are
+also written to ``runs/signoff.csv`` by the sign-off command.
