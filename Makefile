@@ -9,7 +9,7 @@ export FLOW_HOME ?= /opt/orfs/flow
 export BUILD_DIR := $(BUILD)
 export SDC_FILE := $(SDC)
 
-.PHONY: ci-steps sign-off-sources counts model synth floorplan pdn place stitch cts groute route final scan-flush reset-xcheck kit-update macro-views power-sources check-power-sources check-final-cells equiv-final signoff hold-fast picture check check-floorplan check-cells equiv early test test-checks ci FORCE
+.PHONY: ci-steps sign-off-sources counts model synth floorplan pdn place stitch cts groute route final scan-flush reset-xcheck kit-update macro-views power-sources check-power-sources check-final-cells equiv-final latency signoff hold-fast picture check check-floorplan check-cells equiv early test test-checks ci FORCE
 .DELETE_ON_ERROR:
 
 place: $(BUILD)/place.def
@@ -178,10 +178,17 @@ check-power-sources: $(BUILD)/final.def
 check-final-cells: $(BUILD)/final.def
 	$(PYTHON) scripts/check_cell_mix.py --banned $(BUILD)/banned_cells.txt $(BUILD)/final.def
 
+# latency figures of the last sign-off run's bench logs
+latency:
+	$(PYTHON) scripts/bench_latency.py build/signoff/qm/bench/run.test=*.log
+
 # the whole sign-off of the routed layout, and the project's own checks of it
+# The checks run even when the sign-off run fails, and the target fails if either did.
 signoff: $(BUILD)/final.gds macro-views check-power-sources
-	signoff run signoff/qm.toml -j $(THREADS) --record
-	$(MAKE) equiv-final scan-flush reset-xcheck kit-update check-floorplan check-final-cells
+	status=0; \
+	signoff run signoff/qm.toml -j $(THREADS) --record || status=1; \
+	$(MAKE) -k equiv-final scan-flush reset-xcheck kit-update check-floorplan check-final-cells latency || status=1; \
+	exit $$status
 
 # hold at the fast corner, in a session of its own
 hold-fast: $(BUILD)/groute.def

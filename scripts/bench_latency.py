@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Tabulate the latency and rate figures of testbench logs against the interface's bounds."""
+"""Tabulate the latency and rate figures of testbench logs, holding the latencies to the interface's bounds."""
 
 import argparse
 import re
@@ -7,11 +7,10 @@ import sys
 from pathlib import Path
 
 # name, bound kind, bound
+# The rates are shown only, since the sign-off command judges them as goals.
 BOUNDS = [
     ("dequeue_hit_latency_edges", "at most", 6),
     ("enqueue_hit_latency_edges", "at most", 3),
-    ("enqueue_cells_per_cycle", "at least", 2.0),
-    ("dequeue_cells_per_cycle", "at least", 2.0),
 ]
 SHOWN = re.compile(r"(_latency_edges|_per_cycle)$")
 FIGURE = re.compile(r"^FIGURE\s+(\S+)\s+(-?\d+(?:\.\d+)?)\s*$")
