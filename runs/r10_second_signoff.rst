@@ -35,8 +35,14 @@ next states from any matching state cannot follow, so the configuration
 lists them as retimed with that reason. The crossing miss came from the
 stitch ending a chain on another reg_clk flop of the register port than in
 r09, and the scan-output entry now names all of them. Both changes are
-configuration only. A later run of those two checks is recorded in
-``runs/runs.rst``.
+configuration only. On this layout both checks then passed (run r11 in
+``runs/runs.rst``).
+
+::
+
+   PASS  crossings    8 of 8 items passed, 272 s
+   PASS  rtl          7 of 7 items passed, 2135 s
+           note: not a full proof: 18 of 38625 compare points rest on 20000 random cycles
 
 .. list-table::
    :header-rows: 1
