@@ -1,21 +1,20 @@
 source flow/setup.tcl
 
 # outline
-# A 2:1 rectangle whose north-east quarter is left to the egress scheduler, sized so that the
-# synthesized cells and the memories fill 52% of the L (three quarters of the bounding box).
-# The height is rounded up to four rows, so the notch's corner falls on a row boundary and a
-# site, and never goes below what a slot memory needs in the south leg.
+# A 2:1 rectangle whose north-east quarter is left to the egress scheduler. The outline is
+# fixed: 360.72 x 180.36 um, the bounding box at which the first synthesis's cells and the
+# memories filled 52% of the L (three quarters of the box). The height is a whole number of
+# four-row groups, so the notch's corner falls on a row boundary and a site. No later change
+# of the logic moves it; the utilisation that results is reported here and by the
+# floorplan check.
+set width 360.72
+set height 180.36
 set cell_area 0.0
 foreach instance [[ord::get_db_block] getInsts] {
   set master [$instance getMaster]
   set cell_area [expr {$cell_area + [ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
 }
-set utilisation 0.52
-set quantum [expr {4 * 0.27}]
-set height [expr {sqrt($cell_area / $utilisation / 1.5)}]
-set height [expr {max(ceil($height / $quantum), ceil(180.0 / $quantum)) * $quantum}]
-puts "outline: [format %.1f $cell_area] um2 of cells and memories, height [format %.2f $height] um"
-set width [expr {2 * $height}]
+puts "outline: [format %.2f $width] x [format %.2f $height] um, [format %.1f $cell_area] um2 of cells and memories, [format %.1f [expr {100.0 * $cell_area / (0.75 * $width * $height)}]]% of the L"
 set margin 1.08
 initialize_floorplan -site asap7sc7p5t \
   -die_area [list 0 0 $width $height] \

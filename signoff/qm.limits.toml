@@ -79,3 +79,8 @@ min = 2.0
 [[goal]]
 figure = "bench_dequeue_cells_per_cycle"
 min = 2.0
+
+# outline at the starting utilisation of 52%: 360.72 x 180.36 um bounding box of the L
+[[goal]]
+figure = "die_area_um2"
+max = 65060
