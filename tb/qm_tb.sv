@@ -10,6 +10,16 @@ module qm_tb;
   localparam int HIT_DEQUEUE_EDGES = 6;
   localparam int CSR_ACK_LIMIT = 16;
 
+  // an early close with no contention answers at edge 17, and one lost bank cycle each is allowed for the close
+  // write and the block read
+  localparam int OPEN_WAIT_LIMIT = 19;
+
+  // aim of the prefetch run: a block that ingress closes at edge 0 has its head entry's read in the issue register
+  // at edge 5, and a prefetch is due one edge after the pair that enters its predecessor. the aim is swept by one
+  // edge either way
+  localparam int PREFETCH_CLOSE_EDGES = 5;
+  localparam int PREFETCH_AIM_SPREAD = 1;
+
   localparam logic [1:0] STATUS_CELL = 2'd0;
   localparam logic [1:0] STATUS_EMPTY = 2'd1;
   localparam logic [1:0] STATUS_PARITY = 2'd2;
@@ -2655,6 +2665,416 @@ module qm_tb;
     drain_all(12000);
   endtask
 
+  function automatic int fresh_queue(const ref int taken [$]);
+    int queue;
+    bit seen;
+    do begin
+      queue = $urandom_range(QUEUES - 1, 0);
+      seen = 1'b0;
+      foreach (taken[k]) begin
+        if (taken[k] == queue) begin
+          seen = 1'b1;
+        end
+      end
+    end while (seen);
+    return queue;
+  endfunction
+
+  task automatic test_closes();
+    int queues [$];
+    int rounds;
+    int closes_together;
+    int expected_together;
+    int start;
+    longint enq_start;
+    int close_ports [int];
+    watchdog_cycles = 40000;
+    for (int k = 0; k < HEAD_ENTRIES; k++) begin
+      queues.push_back(fresh_queue(queues));
+    end
+
+    // runs of eight cells, port 0 on the first four queues and port 1 on the others, so that both close in one row
+    for (int phase = 0; phase < 2; phase++) begin
+      rounds = phase == 0 ? 4 : 64;
+      enq_list.delete();
+      for (int round = 0; round < rounds; round++) begin
+        for (int k = 0; k < 8; k++) begin
+          enq_list.push_back(queues[round % 4]);
+          enq_list.push_back(queues[4 + round % 4]);
+        end
+      end
+      enq_budget = enq_list.size();
+      enq_pick = PICK_LIST;
+      enq_on = 1'b1;
+
+      // the first run of each queue claims its tail-cache and head-cache entries and is not held to the rate
+      if (phase == 0) begin
+        wait_enqueue_done(2000);
+        drain_all(2000);
+        continue;
+      end
+
+      // the served queues are dequeued beside the closes, as the scheduler would
+      deq_set.delete();
+      foreach (queues[k]) begin
+        deq_set.push_back(queues[k]);
+      end
+      clear_window();
+      deq_mode = DEQ_WINDOW;
+      window_min_backlog = 1;
+      deq_need_closed = 1'b1;
+      deq_percent = 100;
+      deq_any_percent = 0;
+      deq_budget = -1;
+      deq_on = 1'b1;
+
+      close_ports.delete();
+      expected_together = rounds;
+      start = cycle;
+      enq_start = enq_accepts;
+      while (enq_budget != 0 || enq_valid[0] || enq_valid[1] ||
+             enq_pending[0].size() > 0 || enq_pending[1].size() > 0) begin
+        @(monitor_done);
+        if (cycle - start > 20 * rounds * 8) begin
+          fail("closing runs not finished");
+        end
+        if (enq_valid[0] && (!enq_ready[0] || !enq_ready[1])) begin
+          fail($sformatf("enq ready low at cycle %0d of runs that close a block on both ports at once, after %0d of %0d cells",
+                         cycle - start, enq_accepts - enq_start, 16 * rounds));
+        end
+        for (int port = 0; port < 2; port++) begin
+          if (enq_cell_valid[port] && slot_of(enq_cell[port]) == 7 && cell_owner.exists(enq_cell[port])) begin
+            int accepted;
+            accepted = cell_records[cell_owner[enq_cell[port]]].accept_cycle;
+            close_ports[accepted] = close_ports.exists(accepted) ? close_ports[accepted] + 1 : 1;
+          end
+        end
+      end
+      closes_together = close_ports.find(item) with (item == 2).size();
+      enq_on = 1'b0;
+      print_rate("closes_enqueue_cells_per_cycle", enq_accepts - enq_start, cycle - start - HIT_ENQUEUE_EDGES);
+      $display("FIGURE closes_together %0d", closes_together);
+      if (closes_together != expected_together) begin
+        fail($sformatf("%0d rows closed a block on both ports, expected %0d", closes_together, expected_together));
+      end
+    end
+    deq_need_closed = 1'b0;
+    drain_all(8000);
+  endtask
+
+  task automatic test_open_wait();
+    int served;
+    int waiting;
+    int wait_start;
+    int wait_cycles;
+    int wait_max;
+    int served_accepts [$];
+    int served_taken;
+    int latency;
+    bit waiting_sent;
+    bit waiting_answered;
+    int taken [$];
+    watchdog_cycles = 30000;
+    served = fresh_queue(taken);
+    taken.push_back(served);
+    waiting = fresh_queue(taken);
+    wait_max = 0;
+
+    // the served queue holds closed blocks and is in the head cache
+    enqueue_cells(served, 512, 1'b1);
+    wait_quiet(500);
+    dequeue_cells(served, 1, 1'b0);
+    dequeue_once(0, waiting);
+
+    for (int round = 0; round < 6; round++) begin
+      int port;
+      int other;
+      port = round % 2;
+      other = 1 - port;
+
+      // every cell of the waiting queue lies in its open block
+      dequeue_cells(waiting, queue_cells[waiting].size(), 1'b0);
+      enqueue_cells(waiting, round < 2 ? 1 : round < 4 ? 3 : 7, 1'b0);
+      wait_quiet(500);
+      cycles(20);
+
+      // one port serves the closed blocks at one cell per cycle while the other asks for the open block
+      @(negedge core_clk);
+      stimulus_on = 1'b0;
+      served_accepts.delete();
+      served_taken = 0;
+      waiting_sent = 1'b0;
+      waiting_answered = 1'b0;
+      wait_start = -1;
+      deq_valid[port] = 1'b1;
+      deq_queue[port] = served;
+      deq_hit_flag[port] = 1'b0;
+      while (served_taken < 48 || served_accepts.size() > 0 || !waiting_answered) begin
+        @(monitor_done);
+        if (deq_took[port]) begin
+          served_accepts.push_back(cycle);
+          served_taken++;
+        end
+        if (rsp_valid[port]) begin
+          latency = cycle - served_accepts.pop_front();
+          if (latency > HIT_DEQUEUE_EDGES) begin
+            fail($sformatf("rsp%0d of the served queue at edge %0d while deq%0d waits on an open block, limit %0d",
+                           port, latency, other, HIT_DEQUEUE_EDGES));
+          end
+        end
+        if (deq_took[other]) begin
+          wait_start = cycle;
+        end
+        if (rsp_valid[other] && wait_start >= 0) begin
+          waiting_answered = 1'b1;
+          wait_cycles = cycle - wait_start;
+          if (rsp_status[other] != STATUS_CELL) begin
+            fail($sformatf("rsp%0d status %0d for a queue whose open block holds cells", other, rsp_status[other]));
+          end
+        end
+        if (served_taken > 0 && served_taken < 48 && !deq_ready[port]) begin
+          fail($sformatf("deq%0d ready low after %0d cells of the served queue, while deq%0d waits on an open block",
+                         port, served_taken, other));
+        end
+        if (wait_start >= 0 && !waiting_answered && cycle - wait_start > OPEN_WAIT_LIMIT) begin
+          fail($sformatf("deq%0d waited over %0d cycles for a cell of an open block", other, OPEN_WAIT_LIMIT));
+        end
+        if (served_taken > 48 + 2 * OPEN_WAIT_LIMIT) begin
+          fail("served dequeues did not finish");
+        end
+        @(negedge core_clk);
+        if (served_taken >= 48) begin
+          deq_valid[port] = 1'b0;
+        end
+        if (deq_took[other]) begin
+          deq_valid[other] = 1'b0;
+        end else if (served_taken == 8 && !waiting_sent) begin
+          deq_valid[other] = 1'b1;
+          deq_queue[other] = waiting;
+          deq_hit_flag[other] = 1'b0;
+          waiting_sent = 1'b1;
+        end
+      end
+      stimulus_on = 1'b1;
+      wait_quiet(500);
+      if (wait_cycles > wait_max) begin
+        wait_max = wait_cycles;
+      end
+    end
+    $display("FIGURE open_wait_cycles %0d", wait_max);
+    drain_all(4000);
+  endtask
+
+  task automatic test_shallow();
+    int queues [$];
+    int depth;
+    int start;
+    longint enq_start;
+    longint deq_start;
+    watchdog_cycles = 30000;
+    for (int k = 0; k < HEAD_ENTRIES; k++) begin
+      queues.push_back(fresh_queue(queues));
+    end
+
+    // a few cells in each served queue
+    depth = 4;
+    enq_list.delete();
+    for (int k = 0; k < depth; k++) begin
+      foreach (queues[j]) begin
+        enq_list.push_back(queues[j]);
+      end
+    end
+    enq_budget = enq_list.size();
+    enq_pick = PICK_LIST;
+    enq_on = 1'b1;
+    wait_enqueue_done(1000);
+
+    // the scheduler asks only for cells whose address has left ingress, and ingress refills each queue it takes from
+    deq_set.delete();
+    foreach (queues[k]) begin
+      deq_set.push_back(queues[k]);
+    end
+    clear_window();
+    deq_mode = DEQ_WINDOW;
+    window_min_backlog = 1;
+    deq_need_closed = 1'b0;
+    deq_percent = 100;
+    deq_any_percent = 0;
+    deq_budget = -1;
+    enq_budget = -1;
+    enq_on = 1'b1;
+    deq_on = 1'b1;
+    for (int phase = 0; phase < 2; phase++) begin
+      start = cycle;
+      enq_start = enq_accepts;
+      deq_start = deq_accepts;
+      repeat (phase == 0 ? 500 : 4000) begin
+        @(monitor_done);
+        for (int port = 0; port < 2; port++) begin
+          if (deq_took[port]) begin
+            enq_list.push_back(deq_queue[port]);
+          end
+        end
+      end
+    end
+    print_rate("shallow_dequeue_cells_per_cycle", deq_accepts - deq_start, cycle - start);
+    print_rate("shallow_enqueue_cells_per_cycle", enq_accepts - enq_start, cycle - start);
+    enq_on = 1'b0;
+    enq_list.delete();
+    drain_all(4000);
+  endtask
+
+  // every cell of the queue taken, then seven cells into its open block, which its head entry has read and found open
+  task automatic arm_open_block(int queue);
+    dequeue_cells(queue, queue_cells[queue].size(), 1'b0);
+    enqueue_cells(queue, 7, 1'b0);
+    wait_quiet(500);
+    cycles(20);
+  endtask
+
+  function automatic int queue_block(int queue, int index);
+    return block_of(cell_records[queue_cells[queue][index]].address);
+  endfunction
+
+  task automatic test_prefetch();
+    int queues [$];
+    int drained;
+    int other;
+    int conflict;
+    int blocks [$];
+    int first_cell [$];
+    int target;
+    int entry_pair;
+    int pairs;
+    int close_edge [2];
+    int start;
+    int stalls;
+    int trials;
+    int responses [int];
+    int first_response;
+    int rearmed;
+    watchdog_cycles = 60000;
+    for (int k = 0; k < 4; k++) begin
+      queues.push_back(fresh_queue(queues));
+    end
+
+    // head-cache entries are claimed lowest first, and even entries read through the first channel, so the
+    // conflicting queue takes entry 0, the drained queue entry 1, a spare entry 2 and the other reader entry 3
+    conflict = queues[0];
+    drained = queues[1];
+    other = queues[3];
+    foreach (queues[k]) begin
+      dequeue_once(k % 2, queues[k]);
+    end
+    enqueue_cells(drained, 512, 1'b1);
+    wait_quiet(500);
+    dequeue_cells(drained, 1, 1'b0);
+    arm_open_block(other);
+    arm_open_block(conflict);
+
+    trials = 0;
+    rearmed = 0;
+    for (int offset_other = -PREFETCH_AIM_SPREAD; offset_other <= PREFETCH_AIM_SPREAD; offset_other++) begin
+      for (int offset_conflict = -PREFETCH_AIM_SPREAD; offset_conflict <= PREFETCH_AIM_SPREAD; offset_conflict++) begin
+
+        // refill the drained queue with closed blocks
+        if (closed_cells(drained) < 160) begin
+          enqueue_cells(drained, 256 - (queue_order[drained] % 8), 1'b1);
+          wait_quiet(500);
+          cycles(20);
+        end
+
+        // blocks ahead of the drained queue's head, and the cell that enters each
+        blocks.delete();
+        first_cell.delete();
+        for (int k = 0; k < closed_cells(drained); k++) begin
+          if (k == 0 || queue_block(drained, k) != blocks[$]) begin
+            blocks.push_back(queue_block(drained, k));
+            first_cell.push_back(k);
+          end
+        end
+
+        // a block whose successor lies in the conflicting queue's bank, far enough ahead to aim at
+        target = -1;
+        for (int j = 2; j + 2 < blocks.size() && target < 0; j++) begin
+          if ((blocks[j + 1] >> 8) == (block_of(last_cell[conflict]) >> 8) &&
+              first_cell[j] / 2 >= PREFETCH_CLOSE_EDGES + PREFETCH_AIM_SPREAD) begin
+            target = j;
+          end
+        end
+        if (target < 0) begin
+          rearmed++;
+          if (rearmed > 40) begin
+            fail("no block of the drained queue follows one in the conflicting queue's bank");
+          end
+          arm_open_block(conflict);
+          offset_conflict--;
+          continue;
+        end
+        entry_pair = first_cell[target] / 2;
+        pairs = (first_cell[target + 2] + 7) / 2;
+
+        // both ports drain at full rate, and ingress closes the other blocks around the prefetch of blocks[target + 1]
+        close_edge[0] = entry_pair - PREFETCH_CLOSE_EDGES + offset_other;
+        close_edge[1] = entry_pair - PREFETCH_CLOSE_EDGES + 2 + offset_conflict;
+        stalls = 0;
+        responses.delete();
+        @(negedge core_clk);
+        stimulus_on = 1'b0;
+        start = cycle + 1;
+        for (int k = 0; k < pairs + HIT_DEQUEUE_EDGES + 2; k++) begin
+          for (int port = 0; port < 2; port++) begin
+            deq_valid[port] = k < pairs;
+            deq_queue[port] = drained;
+            deq_hit_flag[port] = 1'b0;
+            enq_valid[port] = k == close_edge[port];
+            enq_queue[port] = port == 0 ? other : conflict;
+            enq_hit_flag[port] = 1'b0;
+          end
+          @(monitor_done);
+          if (k < pairs && !(deq_took[0] && deq_took[1])) begin
+            stalls++;
+          end
+          for (int port = 0; port < 2; port++) begin
+            if (k == close_edge[port] && !enq_took[port]) begin
+              fail($sformatf("enq%0d not taken at its aimed edge", port));
+            end
+            if (rsp_valid[port]) begin
+              responses[cycle] = responses.exists(cycle) ? responses[cycle] + 1 : 1;
+            end
+          end
+          @(negedge core_clk);
+        end
+        for (int port = 0; port < 2; port++) begin
+          deq_valid[port] = 1'b0;
+          enq_valid[port] = 1'b0;
+        end
+        stimulus_on = 1'b1;
+        wait_quiet(500);
+        trials++;
+
+        // two responses in every cycle from the first pair's to the last pair's
+        first_response = start;
+        while (!responses.exists(first_response) && first_response < start + HIT_DEQUEUE_EDGES) begin
+          first_response++;
+        end
+        for (int c = first_response; c < first_response + pairs; c++) begin
+          if (!responses.exists(c) || responses[c] != 2) begin
+            stalls++;
+          end
+        end
+        if (stalls > 0) begin
+          fail($sformatf("dequeue stall of %0d cycles draining at two cells per cycle, another entry's block closed %0d edges and a block in the prefetch's bank %0d edges before the pair that enters block %h",
+                         stalls, entry_pair - close_edge[0], entry_pair - close_edge[1], blocks[target]));
+        end
+        arm_open_block(other);
+        arm_open_block(conflict);
+      end
+    end
+    $display("FIGURE prefetch_trials %0d", trials);
+    drain_all(8000);
+  endtask
+
   // sequence
   initial begin
     void'($value$plusargs("test=%s", test_name));
@@ -2687,6 +3107,10 @@ module qm_tb;
       "core_reset": test_core_reset();
       "reg_reset": test_reg_reset();
       "onestate": test_onestate();
+      "closes": test_closes();
+      "open_wait": test_open_wait();
+      "shallow": test_shallow();
+      "prefetch": test_prefetch();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
 
