@@ -9,7 +9,7 @@ export FLOW_HOME ?= /opt/orfs/flow
 export BUILD_DIR := $(BUILD)
 export SDC_FILE := $(SDC)
 
-.PHONY: ci-steps sign-off-sources counts model synth floorplan pdn place stitch cts groute route final scan-flush reset-xcheck kit-update macro-views power-sources check-power-sources check-final-cells equiv-final latency signoff hold-fast picture check check-floorplan check-cells equiv early test test-checks ci FORCE
+.PHONY: ci-steps seed-sweep sign-off-sources counts model synth floorplan pdn place stitch cts groute route final scan-flush reset-xcheck kit-update macro-views power-sources check-power-sources check-final-cells equiv-final latency signoff hold-fast picture check check-floorplan check-cells equiv early test test-checks ci FORCE
 .DELETE_ON_ERROR:
 
 place: $(BUILD)/place.def
@@ -238,6 +238,16 @@ model:
 	@command -v rumur > /dev/null || { apt-get update -qq && apt-get install -y -qq rumur; }
 	bash model/run_models.sh
 
+# every bench run from twenty seeds, with the directed runs that sign-off's bench has no room for
+SWEEP_SEEDS := 1-20
+SWEEP_JOBS := 3
+SWEEP_RUNS := +test=closes +test=open_wait +test=prefetch +test=shallow
+
+seed-sweep: SIM_THREADS = 1
+seed-sweep:
+	$(PYTHON) scripts/seed_sweep.py --simulator '$(simulate)' --seeds $(SWEEP_SEEDS) --jobs $(SWEEP_JOBS) \
+	  --work $(BUILD)/seed_sweep $(foreach run,$(SWEEP_RUNS),--run '$(run)')
+
 test-checks:
 	$(PYTHON) -m unittest -v tests/test_check_scripts.py
 
@@ -245,7 +255,7 @@ test:
 	$(PYTHON) -m pytest -q tests
 
 # continuous integration, stopping at the first failure
-ci_steps := test-checks test sign-off-sources place check equiv early
+ci_steps := test-checks test sign-off-sources place check equiv early seed-sweep
 
 ci-steps:
 	@printf '%s\n' $(ci_steps)
