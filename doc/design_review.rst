@@ -170,10 +170,13 @@ and ``test=core_reset``), and each passes.
        head channel issues the due prefetch first, then reads of entries
        being dequeued, then the rest.
      - ``test=drain`` with random ingress beside it, which fails on any
-       stall after the first block
+       stall after the first block, and ``test=prefetch``, which aims
+       another entry's read one cycle ahead of the prefetch with a bank
+       conflict on top (outside sign-off's twelve runs)
      - ``test=drain`` passes, on 48 seeds with no stall cycle, and failed
        with 4 stall cycles before the fix; a read issued one cycle before
-       the prefetch is due still costs one cycle (open)
+       the prefetch is due still costs one cycle, and ``test=prefetch``
+       fails with a stall of 4 cycles (open)
    * - DR-14
      - The workload spread ingress over 256 queues while the scheduler
        served eight, so the buffer filled within about 8,000 cycles and no
