@@ -326,6 +326,30 @@ Every accepted dequeue is answered. Responses leave each port in the order in
 which the port took its requests, and of two dequeues taken at the same edge
 the one on port 0 is the older.
 
+Head cache
+----------
+
+The head cache holds up to eight queues in entries numbered 0 to 7, all of
+which a core reset leaves free. A dequeue of a queue that the cache does not
+hold is a miss, which loads the queue into an entry and, with every entry
+taken, replaces the queue held there. A miss is seen at the ports as a
+response later than edge 6, with both dequeue readies held low meanwhile.
+
+Each entry has a use flag, which is set when the entry is loaded and by every
+dequeue that hits it. When the flags of all occupied entries are set, they are
+cleared at the next edge, except those of entries hit at that edge. A miss
+takes the lowest-numbered free entry. With none free, it takes the
+lowest-numbered entry whose flag is clear, and with every flag set, the
+lowest-numbered entry. An entry is never replaced while it waits for a block
+read, an early close or its own load, nor when a dequeue hits it at the edge
+of the miss.
+
+For example, after a core reset, single dequeues of queues A to H load
+entries 0 to 7 in turn. A's flag was cleared while A was the only queue held,
+so a hit on A then sets the last flag and all eight are cleared. If A and C
+to H are dequeued again, a dequeue of a ninth queue replaces B, and the next
+dequeue of B misses while those of the other seven still hit.
+
 Throughput
 ----------
 
@@ -547,7 +571,10 @@ value then.
      - responses with status 1 on port 0, port 1, wrapping
 
 A write of any data to a counter clears it, and events of the same cycle are
-counted after the clear. Saturating counters stop at 0xFFFFFFFF. The traffic
+counted after the clear. Every counter is 32 bits wide. A wrapping counter
+counts modulo 2^32, so one event at 0xFFFFFFFF gives 0. A saturating counter
+stops at 0xFFFFFFFF, including when two events of one cycle would carry it
+past that value. The traffic
 counters are exact when read while no request is in flight. A write to
 INJECT replaces all three bits, so writing 0 withdraws an injection that has
 not yet been used.

@@ -5,6 +5,7 @@ QUEUES = 256
 BANKS = 8
 ROWS = 256
 SLOTS = 8
+HEAD_ENTRIES = 8
 BLOCKS = BANKS * ROWS
 CELLS = BLOCKS * SLOTS
 
@@ -197,6 +198,43 @@ class RegisterFile:
     def _expect(condition, message, address, data):
         if not condition:
             raise ModelMismatch(f"{message} (address 0x{address:03x}, data 0x{data:08x})")
+
+
+# which dequeues hit the head cache, for dequeues taken one at a time
+class HeadCache:
+
+    def __init__(self, entries=HEAD_ENTRIES):
+        self.queues = [None] * entries
+        self.used = [False] * entries
+
+    def core_reset(self):
+        self.__init__(len(self.queues))
+
+    def holds(self, queue):
+        return queue in self.queues
+
+    def victim(self):
+        for wanted in (lambda e: self.queues[e] is None, lambda e: not self.used[e], lambda e: True):
+            for entry in range(len(self.queues)):
+                if wanted(entry):
+                    return entry
+
+    # returns whether the dequeue hits, and the queue it replaced on a miss
+    def dequeue(self, queue):
+        replaced = None
+        if queue in self.queues:
+            entry = self.queues.index(queue)
+            hit = True
+        else:
+            entry = self.victim()
+            replaced = self.queues[entry]
+            self.queues[entry] = queue
+            hit = False
+        self.used[entry] = True
+        occupied = [e for e, held in enumerate(self.queues) if held is not None]
+        if all(self.used[e] for e in occupied):
+            self.used = [False] * len(self.queues)
+        return hit, replaced
 
 
 # the model takes the cell addresses that the design returns and checks them.

@@ -244,3 +244,23 @@ def test_cell_taken_before_its_address_left_the_port():
     model.dequeue_answered(1, 8, 0x40, 0x10, 1, 1, 0, qm.STATUS_CELL, 6, 8)
     with pytest.raises(ModelMismatch, match="before enqueue port"):
         model.enqueue_answered(0, 0x48, 7)
+
+
+def test_head_cache_replaces_the_first_entry_not_used_since_the_flags_cleared():
+    cache = qm.HeadCache()
+    queues = [10 + 3 * k for k in range(8)]
+    assert [cache.dequeue(queue)[0] for queue in queues] == [False] * 8
+    assert cache.dequeue(queues[0]) == (True, None)
+    for queue in queues[:1] + queues[2:]:
+        assert cache.dequeue(queue)[0]
+    assert cache.dequeue(99) == (False, queues[1])
+    assert all(cache.holds(queue) for queue in queues if queue != queues[1])
+    assert cache.dequeue(queues[1])[0] is False
+
+
+def test_head_cache_takes_free_entries_first_and_the_lowest_with_every_flag_set():
+    cache = qm.HeadCache(entries=2)
+    assert cache.dequeue(1) == (False, None)
+    assert cache.dequeue(2) == (False, None)
+    cache.used = [True, True]
+    assert cache.dequeue(3) == (False, 1)
