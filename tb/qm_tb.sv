@@ -233,6 +233,7 @@ module qm_tb;
   int deq_hit_latency_max = -1;
   bit latency_reported = 1'b0;
   bit dequeued_since_reset = 1'b0;
+  int last_latency [2];
 
   // run state
   string test_name = "workload";
@@ -668,6 +669,7 @@ module qm_tb;
                      port, rsp_queue[port], request.queue, request.accept_cycle));
     end
     latency = cycle - int'(request.accept_cycle);
+    last_latency[port] = latency;
     if (request.hit && latency > HIT_DEQUEUE_EDGES) begin
       fail($sformatf("rsp%0d queue %0d head-cache hit answered at edge %0d, limit %0d",
                      port, request.queue, latency, HIT_DEQUEUE_EDGES));
@@ -2655,6 +2657,108 @@ module qm_tb;
     drain_all(12000);
   endtask
 
+  // one dequeue on port 0, told apart as a head-cache hit or miss by its latency
+  task automatic dequeue_seen(int queue, bit expect_hit, string what);
+    dequeue_once(0, queue);
+    if (trace) begin
+      $display("%s: queue %0d answered at edge %0d", what, queue, last_latency[0]);
+    end
+    if (expect_hit && last_latency[0] > HIT_DEQUEUE_EDGES) begin
+      fail($sformatf("%s: queue %0d answered at edge %0d, a head-cache hit is due by edge %0d",
+                     what, queue, last_latency[0], HIT_DEQUEUE_EDGES));
+    end
+    if (!expect_hit && last_latency[0] <= HIT_DEQUEUE_EDGES) begin
+      fail($sformatf("%s: queue %0d answered at edge %0d, but it should have been replaced in the head cache",
+                     what, queue, last_latency[0]));
+    end
+  endtask
+
+  // the head cache replaces the first queue in fill order whose use flag is clear
+  task automatic test_victim();
+    int cached [HEAD_ENTRIES];
+    int newcomer;
+    int spared;
+    int base;
+    watchdog_cycles = 40000;
+    for (int round = 0; round < 4; round++) begin
+      if (round > 0) begin
+        core_reset_pulse(6);
+        wait_init(1'b0);
+        wait_register_side();
+      end
+      base = $urandom_range(QUEUES - 1, 0);
+      spared = round == 0 ? 1 : 1 + $urandom_range(HEAD_ENTRIES - 2, 0);
+      for (int k = 0; k < HEAD_ENTRIES; k++) begin
+        cached[k] = (base + 3 * k) % QUEUES;
+        enqueue_cells(cached[k], 12, 1'b1);
+      end
+      newcomer = (base + 3 * HEAD_ENTRIES) % QUEUES;
+      enqueue_cells(newcomer, 12, 1'b1);
+      cycles(40);
+
+      // fills in order, then a hit on the first queue, whose flag is the last to be set, so all are cleared
+      for (int k = 0; k < HEAD_ENTRIES; k++) begin
+        dequeue_seen(cached[k], 1'b0, "fill");
+      end
+      dequeue_seen(cached[0], 1'b1, "first hit");
+
+      // every queue but the spared one is used again, and the newcomer takes the spared queue's entry
+      for (int k = 0; k < HEAD_ENTRIES; k++) begin
+        if (k != spared) begin
+          dequeue_seen(cached[k], 1'b1, "reuse");
+        end
+      end
+      dequeue_seen(newcomer, 1'b0, "newcomer");
+      for (int k = 0; k < HEAD_ENTRIES; k++) begin
+        if (k != spared) begin
+          dequeue_seen(cached[k], 1'b1, "after the replacement");
+        end
+      end
+      dequeue_seen(newcomer, 1'b1, "newcomer again");
+      dequeue_seen(cached[spared], 1'b0, "replaced queue");
+      drain_all(8000);
+    end
+  endtask
+
+  // blocks of sixteen queues held in the tail cache closed at consecutive edges, both enqueues of a row
+  // filling a block, so that offers are taken in cycles that follow each other
+  task automatic test_offers();
+    int closing [$];
+    int base;
+    watchdog_cycles = 60000;
+    base = $urandom_range(QUEUES - 1, 0);
+    for (int k = 0; k < 16; k++) begin
+      closing.push_back((base + 5 * k) % QUEUES);
+    end
+    enq_pick = PICK_LIST;
+    for (int round = 0; round < 60; round++) begin
+      enq_list.delete();
+      foreach (closing[k]) begin
+        repeat (7) begin
+          enq_list.push_back(closing[k]);
+        end
+      end
+      enq_budget = enq_list.size();
+      enq_on = 1'b1;
+      wait_enqueue_done(4000);
+      cycles(8);
+      enq_list.delete();
+      foreach (closing[k]) begin
+        enq_list.push_back(closing[k]);
+      end
+      enq_list.shuffle();
+      enq_budget = enq_list.size();
+      enq_on = 1'b1;
+      wait_enqueue_done(4000);
+      if (round % 20 == 19) begin
+        drain_all(20000);
+        core_reset_pulse(6);
+        wait_init(1'b0);
+        wait_register_side();
+      end
+    end
+  endtask
+
   // sequence
   initial begin
     void'($value$plusargs("test=%s", test_name));
@@ -2687,6 +2791,8 @@ module qm_tb;
       "core_reset": test_core_reset();
       "reg_reset": test_reg_reset();
       "onestate": test_onestate();
+      "victim": test_victim();
+      "offers": test_offers();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
 
