@@ -63,8 +63,10 @@ The last column gives the state at the commit that the README names.
      - The different-bank rule is a preference that yields when only the
        tail's own bank has a free block.
      - message model with the bank rule, ``test=full`` with free blocks left
-       in one bank
-     - model passes, but a strict rule is not caught at the model's size, and ``test=full`` passes, though the bench can confine the free blocks to one bank only in part (open)
+       in one bank, and the allocator's unit test, which empties the other
+       seven banks and then closes early, one queue at a time, queues whose
+       open block lies in the remaining bank, down to the last free block
+     - model passes, but a strict rule is not caught at the model's size, and ``test=full`` passes, though the bench can confine the free blocks to one bank only in part. The unit test passes for banks 0, 3 and 7 (280 early closes each, 24 releases between), and fails when the bank's descriptor channel is withheld or when its requester applies a strict different-bank rule. Its requester applies the tail cache's choice rule itself, so the rule in the tail cache is covered by ``test=full`` alone
    * - DR-6
      - Evictions and enqueues admitted behind a registered ready drew the
        reserve down before the early close that the next dequeue needed.
