@@ -238,15 +238,14 @@ model:
 	@command -v rumur > /dev/null || { apt-get update -qq && apt-get install -y -qq rumur; }
 	bash model/run_models.sh
 
-# every bench run from twenty seeds, with the directed runs that sign-off's bench has no room for
+# every bench run from twenty seeds
 SWEEP_SEEDS := 1-20
 SWEEP_JOBS := 3
-SWEEP_RUNS := +test=closes +test=open_wait +test=prefetch +test=shallow
 
 seed-sweep: SIM_THREADS = 1
 seed-sweep:
 	$(PYTHON) scripts/seed_sweep.py --simulator '$(simulate)' --seeds $(SWEEP_SEEDS) --jobs $(SWEEP_JOBS) \
-	  --work $(BUILD)/seed_sweep $(foreach run,$(SWEEP_RUNS),--run '$(run)')
+	  --work $(BUILD)/seed_sweep
 
 test-checks:
 	$(PYTHON) -m unittest -v tests/test_check_scripts.py

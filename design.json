@@ -64,15 +64,15 @@
     "plusargs": [
       "+test=workload",
       "+test=pairs",
-      "+test=drain",
-      "+test=chase",
-      "+test=evict",
-      "+test=outside",
+      "+test=drain,prefetch",
+      "+test=chase,closes",
+      "+test=evict,victim",
+      "+test=outside,open_wait",
       "+test=full",
-      "+test=empty",
+      "+test=empty,shallow",
       "+test=errors",
       "+test=core_reset",
-      "+test=reg_reset",
+      "+test=reg_reset,offers",
       "+test=onestate"
     ]
   },
