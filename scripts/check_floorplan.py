@@ -122,6 +122,25 @@ def overlap(a, b):
     return max(width, 0.0) * max(height, 0.0)
 
 
+# pin sides of the interface
+def side_of(name):
+    return next((label for label, pattern in SIDES if pattern.match(name)), None)
+
+
+def on_side(side, point, die):
+    (die_x1, die_y1), (die_x2, die_y2) = die
+    corner = ((die_x1 + die_x2) / 2, (die_y1 + die_y2) / 2)
+    x, y = point
+    near = lambda a, b: abs(a - b) <= EDGE_TOLERANCE_UM
+    return {
+        "west edge": near(x, die_x1),
+        "east edge, south leg": near(x, die_x2) and y <= corner[1],
+        "south edge": near(y, die_y1),
+        "notch, west-facing": near(x, corner[0]) and corner[1] <= y <= corner[1] + CORNER_REACH_UM,
+        "notch, south-facing": near(y, corner[1]) and corner[0] <= x <= corner[0] + CORNER_REACH_UM,
+    }[side]
+
+
 # checks
 def check(design, sizes, flow):
     results = []
@@ -208,23 +227,14 @@ def check(design, sizes, flow):
             intruders += any(inside(centre, box) for box in keep_out_boxes)
     record("no cell in a keep-out", intruders == 0, f"{intruders} cells")
 
-    corner = notch_box[0]
     misplaced = []
     for pin in design["pins"]:
-        side = next((label for label, pattern in SIDES if pattern.match(pin["name"])), None)
+        side = side_of(pin["name"])
         if side is None or pin["centre"] is None:
             misplaced.append(f"{pin['name']} (no side)" if side is None else f"{pin['name']} (unplaced)")
             continue
         x, y = pin["centre"]
-        near = lambda a, b: abs(a - b) <= EDGE_TOLERANCE_UM
-        placed = {
-            "west edge": near(x, die_x1),
-            "east edge, south leg": near(x, die_x2) and y <= corner[1],
-            "south edge": near(y, die_y1),
-            "notch, west-facing": near(x, corner[0]) and corner[1] <= y <= corner[1] + CORNER_REACH_UM,
-            "notch, south-facing": near(y, corner[1]) and corner[0] <= x <= corner[0] + CORNER_REACH_UM,
-        }[side]
-        if not placed:
+        if not on_side(side, (x, y), die):
             misplaced.append(f"{pin['name']} at ({x:.2f}, {y:.2f}) not on the {side}")
     record("pins by edge", bool(design["pins"]) and not misplaced,
            "; ".join(misplaced[:4]) + (f" and {len(misplaced) - 4} more" if len(misplaced) > 4 else "")

@@ -1,3 +1,4 @@
+import os
 import subprocess
 import sys
 import tempfile
@@ -85,6 +86,44 @@ class BenchLatencyCheck(unittest.TestCase):
     def test_missing_log_fails(self):
         result = run("bench_latency.py", CASES / "no_such_run.log")
         self.assertNotEqual(result.returncode, 0)
+
+
+class ViewsCheck(unittest.TestCase):
+    views = {"--lef": "views_good.lef", "--liberty": "views_good.lib", "--netlist": "views_good.v",
+             "--power-netlist": "views_good_power.v", "--pins": "views_good_pins.csv"}
+
+    def check(self, **changed):
+        views = dict(self.views, **{f"--{key.replace('_', '-')}": value for key, value in changed.items()})
+        arguments = [part for option, name in views.items()
+                     for part in (option, name if Path(name).is_absolute() else CASES / name)]
+        return run("check_views.py", *arguments)
+
+    def test_good_views_pass(self):
+        result = self.check()
+        self.assertEqual(result.returncode, 0, result.stdout + result.stderr)
+
+    def test_faults_fail(self):
+        for option, case, item in [("lef", "views_notch_obstruction.lef", "notch free of the block"),
+                                   ("lef", "views_rectangle.lef", "outline is the L"),
+                                   ("lef", "views_enq_on_east.lef", "pins on their interface edge"),
+                                   ("liberty", "views_missing_port.lib", "same ports in every view"),
+                                   ("power_netlist", "views_good.v", "supply pins VDD and VSS on M9")]:
+            with self.subTest(case=case):
+                result = self.check(**{option: case})
+                self.assertEqual(result.returncode, 1, result.stdout + result.stderr)
+                self.assertIn(f"FAIL  {item}", result.stdout)
+
+    def test_router_abstract_is_cut_to_the_l(self):
+        raw = self.check(lef="views_raw.lef")
+        self.assertEqual(raw.returncode, 1, raw.stdout + raw.stderr)
+        self.assertIn("FAIL  notch free of the block", raw.stdout)
+        with tempfile.TemporaryDirectory() as folder:
+            cut = Path(folder) / "qm.lef"
+            tech = Path(os.environ.get("FLOW_HOME", "/opt/orfs/flow")) / "platforms/asap7/lef/asap7_tech_1x_201209.lef"
+            result = run("abstract_lef.py", CASES / "views_raw.lef", "--tech", tech, "--out", cut)
+            self.assertEqual(result.returncode, 0, result.stderr)
+            checked = self.check(lef=str(cut))
+            self.assertEqual(checked.returncode, 0, checked.stdout + checked.stderr)
 
 
 if __name__ == "__main__":
