@@ -1,4 +1,5 @@
 include tools/tools.mk
+include tools/handoff.mk
 
 BUILD := build/flow
 RTL := rtl/qm_pkg.sv $(filter-out rtl/qm_pkg.sv,$(sort $(wildcard rtl/*.sv)))
@@ -9,7 +10,7 @@ export FLOW_HOME ?= /opt/orfs/flow
 export BUILD_DIR := $(BUILD)
 export SDC_FILE := $(SDC)
 
-.PHONY: ci-steps sign-off-sources counts model synth floorplan pdn place stitch cts groute route final scan-flush reset-xcheck kit-update macro-views power-sources check-power-sources check-final-cells equiv-final latency signoff hold-fast picture check check-floorplan check-cells equiv early test test-checks ci FORCE
+.PHONY: handoff views check-views ci-steps sign-off-sources counts model synth floorplan pdn place stitch cts groute route final scan-flush reset-xcheck kit-update macro-views power-sources check-power-sources check-final-cells equiv-final latency signoff hold-fast picture check check-floorplan check-cells equiv early test test-checks ci FORCE
 .DELETE_ON_ERROR:
 
 place: $(BUILD)/place.def
@@ -119,12 +120,14 @@ $(BUILD)/final.odb $(BUILD)/final.v: $(BUILD)/final.def ;
 platform := $(FLOW_HOME)/platforms/asap7
 KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
 
+merge_gds = $(KLAYOUT_PYTHON) scripts/gds_merge.py --top qm \
+  --tech $(platform)/KLayout/asap7.lyt --lef $(platform)/lef/asap7_tech_1x_201209.lef \
+  $(foreach lef,asap7sc7p5t_28_L_1x_220121a asap7sc7p5t_28_SL_1x_220121a fakeram_256x128 fakeram7_256x32 fakeregfile_128x64,--lef $(platform)/lef/$(lef).lef) \
+  --gds $(platform)/gds/asap7sc7p5t_28_L_220121a.gds --gds $(platform)/gds/asap7sc7p5t_28_SL_220121a.gds \
+  --black-box 'fake(ram|regfile).*'
+
 $(BUILD)/final.gds: $(BUILD)/gds.inputs
-	$(call logged,gds,$(KLAYOUT_PYTHON) scripts/gds_merge.py --def $(BUILD)/final.def --top qm --out $@ \
-	  --tech $(platform)/KLayout/asap7.lyt --lef $(platform)/lef/asap7_tech_1x_201209.lef \
-	  $(foreach lef,asap7sc7p5t_28_L_1x_220121a asap7sc7p5t_28_SL_1x_220121a fakeram_256x128 fakeram7_256x32 fakeregfile_128x64,--lef $(platform)/lef/$(lef).lef) \
-	  --gds $(platform)/gds/asap7sc7p5t_28_L_220121a.gds --gds $(platform)/gds/asap7sc7p5t_28_SL_220121a.gds \
-	  --black-box 'fake(ram|regfile).*')
+	$(call logged,gds,$(merge_gds) --def $(BUILD)/final.def --out $@)
 	tail -1 $(BUILD)/gds.log
 
 $(BUILD)/final.png: $(BUILD)/picture_final.inputs
@@ -134,6 +137,73 @@ $(BUILD)/final.png: $(BUILD)/picture_final.inputs
 doc/layout.png: $(BUILD)/final.png
 	@command -v convert > /dev/null || { apt-get update -qq && apt-get install -y -qq imagemagick; }
 	convert $< -resize 50% $@
+
+# hand-off views of a routed database
+# The database is a parameter, so that a later layout gets the same views, for example
+# make handoff HANDOFF_DB=build/flow/eco/final.odb. The views are rebuilt whenever its content
+# changes, and only one layout session runs at a time.
+HANDOFF_DB ?= $(BUILD)/final.odb
+HANDOFF := $(BUILD)/handoff
+handoff_corners := SS TT FF
+handoff_modes := func shift
+committed_views := qm.lef $(foreach corner,$(handoff_corners),qm_$(corner).lib) \
+  $(foreach mode,$(handoff_modes),qm_$(mode).sdc) qm_pins.csv
+handoff_views := $(committed_views) qm.v qm_power.v qm.gds $(foreach corner,$(handoff_corners),qm_$(corner).spef)
+
+inputs_handoff := $(HANDOFF_DB) $(SDC) constraints/qm_shift.sdc flow/views_corner.tcl flow/views_mode.tcl \
+  flow/views_abstract.tcl tools/tools.mk tools/handoff.mk
+$(BUILD)/handoff.inputs: $(HANDOFF_DB)
+
+# functional constraints without the port driver
+# The timing model would count the driving cell of the clock ports into every arc.
+$(HANDOFF)/view.sdc: $(SDC) | $(BUILD)
+	mkdir -p $(HANDOFF)
+	grep -v '^set_driving_cell' $< > $@
+	! grep -n 'set_driving_cell' $@
+
+# timing model and parasitics, one corner a session
+$(HANDOFF)/qm_%.lib: $(BUILD)/handoff.inputs $(HANDOFF)/view.sdc
+	$(call logged,handoff/$*,CORNERS=$* START_DB=$(HANDOFF_DB) VIEWS_DIR=$(HANDOFF) \
+	  SDC_FILE=$(HANDOFF)/view.sdc $(layout) flow/views_corner.tcl)
+	$(strip_stamp) $@
+
+$(HANDOFF)/qm_%.spef: $(HANDOFF)/qm_%.lib ;
+
+$(HANDOFF)/qm_TT.lib: | $(HANDOFF)/qm_SS.lib
+$(HANDOFF)/qm_FF.lib: | $(HANDOFF)/qm_TT.lib
+
+# constraints of each mode as handed off, on the slow corner's parasitics
+$(HANDOFF)/qm_func.sdc $(HANDOFF)/qm_shift.sdc: $(HANDOFF)/qm_%.sdc: constraints/qm_%.sdc $(HANDOFF)/qm_SS.lib
+	$(call logged,handoff/$*,MODE=$* START_DB=$(HANDOFF_DB) VIEWS_DIR=$(HANDOFF) SDC_FILE=$< \
+	  $(layout) flow/views_mode.tcl)
+	$(strip_stamp) $@
+
+$(HANDOFF)/qm_func.sdc: | $(HANDOFF)/qm_FF.lib
+$(HANDOFF)/qm_shift.sdc: | $(HANDOFF)/qm_func.sdc
+
+# abstract, netlists, layout and pin order
+$(HANDOFF)/qm_abstract.lef $(HANDOFF)/qm.v $(HANDOFF)/qm_power.v $(HANDOFF)/layout/qm.def $(HANDOFF)/qm_pins.csv &: \
+  $(BUILD)/handoff.inputs | $(HANDOFF)/qm_shift.sdc
+	mkdir -p $(HANDOFF)
+	$(call logged,handoff/abstract,START_DB=$(HANDOFF_DB) VIEWS_DIR=$(HANDOFF) $(layout) flow/views_abstract.tcl)
+	$(strip_stamp) $(HANDOFF)/qm_abstract.lef
+
+$(HANDOFF)/qm.lef: $(HANDOFF)/qm_abstract.lef scripts/abstract_lef.py
+	$(PYTHON) scripts/abstract_lef.py $< --tech $(platform)/lef/asap7_tech_1x_201209.lef --out $@
+
+$(HANDOFF)/qm.gds: $(HANDOFF)/layout/qm.def scripts/gds_merge.py
+	$(call logged,handoff/gds,$(merge_gds) --def $< --out $@)
+
+check-views: $(foreach view,$(handoff_views),$(HANDOFF)/$(view)) scripts/check_views.py
+	$(PYTHON) scripts/check_views.py --lef $(HANDOFF)/qm.lef \
+	  $(foreach corner,$(handoff_corners),--liberty $(HANDOFF)/qm_$(corner).lib) \
+	  --netlist $(HANDOFF)/qm.v --power-netlist $(HANDOFF)/qm_power.v --pins $(HANDOFF)/qm_pins.csv
+
+handoff: check-views
+
+# the committed copies of the small views, written again from the database
+views: handoff
+	cp $(foreach view,$(committed_views),$(HANDOFF)/$(view)) views/
 
 # scan chains shifted end to end, and control outputs after reset, on the routed netlist
 scan-flush: $(BUILD)/final.def
@@ -183,11 +253,12 @@ latency:
 	$(PYTHON) scripts/bench_latency.py build/signoff/qm/bench/run.test=*.log
 
 # the whole sign-off of the routed layout, and the project's own checks of it
+# The hand-off views come first, since sign-off compares the committed ones with them.
 # The checks run even when the sign-off run fails, and the target fails if either did.
-signoff: $(BUILD)/final.gds macro-views check-power-sources
+signoff: $(BUILD)/final.gds macro-views check-power-sources $(foreach view,$(committed_views),$(HANDOFF)/$(view))
 	status=0; \
 	signoff run signoff/qm.toml -j $(THREADS) --record || status=1; \
-	$(MAKE) -k equiv-final scan-flush reset-xcheck kit-update check-floorplan check-final-cells latency || status=1; \
+	$(MAKE) -k equiv-final scan-flush reset-xcheck kit-update check-floorplan check-final-cells check-views latency || status=1; \
 	exit $$status
 
 # hold at the fast corner, in a session of its own
