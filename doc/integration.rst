@@ -1,0 +1,186 @@
+Jobfish-QM integration notes
+============================
+
+Jobfish-QM is delivered as one hard block, ``qm``, with its layout, netlists,
+timing models and constraints. Chip integration places it in one pipe of the
+switch, with the egress scheduler in its notch. The views are built by
+``make handoff`` for the frozen database and by ``make handoff-eco`` for the
+database that the kit-update ECO gives. What is seen at the ports and
+registers is specified in the Jobfish-QM interface.
+
+Outline
+-------
+
+The outline is a 360.72 x 180.36 um rectangle, long side east-west, whose
+north-east quarter (180.36 x 90.18 um, from x = 180.36 um and y = 90.18 um to
+the far corner) is the notch. The LEF abstract gives the L as OVERLAP
+rectangles, and the block's obstructions lie inside the L only, so a block
+can be placed in the notch. The die area, 65,060 um2, is that of the bounding
+box. The block's rows follow the kit's 0.27 um row and 0.054 um site,
+and the block is placed unmirrored (R0), with its origin on that grid.
+
+Pins
+----
+
+Signal pins sit on the block's edges as the requirements place them. The
+pin-order file gives the edge, order, layer and position of every port.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 20 12 42
+
+   * - Ports
+     - Edge
+     - Layer
+     - Order
+   * - ``enqI_*``
+     - west
+     - M4
+     - spread over the edge, as the pin-order file gives
+   * - ``deqI_valid``, ``deqI_queue``, ``deqI_ready``
+     - notch, west-facing inner edge
+     - M4
+     - from 2 um above the notch's corner upwards, 0.48 um apart
+   * - ``evtI_*``
+     - notch, south-facing inner edge
+     - M5
+     - from 2 um east of the notch's corner eastwards, 0.48 um apart
+   * - ``rspI_*``
+     - east, south leg
+     - M4
+     - spread over the south leg's east edge
+   * - ``csr_*``, ``reg_clk``, ``core_rst_n``, ``reg_rst_n``, ``scan_*``
+     - south
+     - M5
+     - spread over the edge
+   * - ``core_clk``
+     - south
+     - M5
+     - below the notch's corner (x = 180.36 um)
+
+The supply pins are the M9 straps, 1.6 um wide on a 10.8 um pitch, VDD and
+VSS alternating, over the whole L. M8 straps under them run east-west.
+Nothing of the block is on M8 or M9 beyond the supply mesh, so the top can
+route over the block on those layers only between the straps.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 20 64
+
+   * - Clock
+     - Period
+     - Source and use
+   * - ``core_clk``
+     - 1.25 ns (800 MHz)
+     - the pipe's core clock, every port but the register port
+   * - ``reg_clk``
+     - 10 ns (100 MHz)
+     - the register port, asynchronous to ``core_clk``
+
+``reg_clk`` is asynchronous to ``core_clk`` in functional mode, and the
+register port crosses into the core through its own synchronisers, so the
+top needs no timing between the two. In scan shift both clocks run at 10 ns
+from one source, timed as one clock, with their trees brought to the same
+latency inside the block. The timing models give each clock's insertion
+delay, which the top's tree must allow for at the port registers of the
+neighbouring blocks.
+
+Resets
+------
+
+``core_rst_n`` and ``reg_rst_n`` are asserted asynchronously and released
+synchronously inside the block, each in its own domain. A core reset alone
+empties every queue, clears the registers and counters, and starts the
+256-cycle initialisation, after which the readies rise. A register-port
+reset alone drops a request in flight and leaves the core untouched. Every
+``ready`` is low while the core is in reset or initialising. The Jobfish-QM
+interface, section Resets, gives the full table and the minimum pulse
+widths.
+
+Scan
+----
+
+Full scan has eight chains, ``scan_in[k]`` to ``scan_out[k]``, stitched by
+location after placement and of equal length to within one flop. In shift
+mode ``scan_en`` is held high and ``core_clk`` and ``reg_clk`` run at 10 ns
+from one source. The reg_clk flops of the register port end one chain behind
+a lockup latch. The chains' order and lengths are written by the layout
+(``build/flow/scan_chains.txt``) and are checked by ``make scan-flush``.
+
+Supplies and IR drop
+--------------------
+
+The block has one supply pair, VDD and VSS at 0.63 V at the slow corner,
+on the M9 straps. The static drop was judged with the supplies fed at bump
+points on M9 on a 50 um pitch (``signoff/qm.sources.toml`` lists them). The
+drop inside the block takes |ir-share| of the 3% that the requirements
+allow per rail, so the package, bumps and top-level grid can take the rest
+for this block's rails. The drops of the levels add, so a top-level grid
+that feeds the straps at fewer points than assumed must re-run the drop
+with its own points.
+
+Timing models
+-------------
+
+The Liberty models cover the functional mode at SS (0.63 V, 100 C), TT and
+FF, each written from the routed block's extracted parasitics in a session
+of its own, so the fast model carries the fast corner's delays. Port
+budgets inside the block are those of the interface (enqueue 500 ps,
+dequeue requests and events 440 ps, dequeue responses 680 ps, register port
+4 ns), measured from the mean arrival of the port's clock at its port
+registers. The memories have typical views only, and the block's timing
+through them carries a 10% derate, so every figure that rests on them is an
+estimate. The shift mode has no model, because scan is run from the
+tester, whose timing the shift SDC gives.
+
+Latency and rate at the ports
+-----------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 58 42
+
+   * - Figure
+     - Value
+   * - dequeue request to response, head-cache hit
+     - 6 core_clk edges
+   * - enqueue request to cell address, tail-cache hit, no older answer pending
+     - 3 edges
+   * - enqueues and dequeues per cycle, ingress to the served queues
+     - |rate-matched|
+   * - rate with ingress spread over all 256 queues, 2,000 cycles
+     - |rate-spread|
+   * - rate with every enqueue missing into one queue-state memory
+     - |rate-onestate|
+   * - dequeue rate over eight shallow queues
+     - |rate-shallow|
+
+Ingress that spreads over more queues than the tail cache holds misses in
+the tail cache and reads the queue state, so its rate is lower than the
+matched rate, as the table shows. The scheduler's rate is sustained only
+while it rotates among no more queues than the head cache holds (eight).
+
+Which database
+--------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 32 40
+
+   * - Kit
+     - Database
+     - Views
+   * - ASAP7 as installed
+     - frozen (``make final``)
+     - ``make handoff``
+   * - ASAP7 with the kit update
+     - ECO (``make eco``)
+     - ``make handoff-eco``
+
+The ECO database is the frozen one with the changes that the kit update
+needs, under the same outline, pins and memories. A chip built with the
+updated kit takes the ECO database and its views, and a chip built with the
+installed kit takes the frozen one.
