@@ -261,8 +261,22 @@ module qm_tail_cache
   logic victim_two;
   logic victims_short;
 
+  // empty entries go first, so that a queue is evicted only while every entry is in use
+  entry_vector_t vacant_low;
+  entry_vector_t vacant_high;
+  logic vacant_any;
+  logic vacant_two;
+
+  always_comb begin
+    vacant_low = lowest_entry(~entry_valid);
+    vacant_high = highest_entry(~entry_valid);
+    vacant_any = entry_valid != '1;
+    vacant_two = vacant_any && vacant_low != vacant_high;
+  end
+
   always_comb begin
     entry_vector_t matched;
+    entry_vector_t others;
     int count;
     matched = '0;
     for (int lane = 0; lane < 3; lane++) begin
@@ -275,9 +289,10 @@ module qm_tail_cache
                       || (!entry_pinned[i] && !entry_loading[i] && !matched[i]
                           && entry_state[i].fill - entry_state[i].base <= 3'd2);
     end
-    victim_low = lowest_entry(candidates);
-    victim_high = highest_entry(candidates);
-    victim_two = victim_low != victim_high;
+    victim_low = vacant_any ? vacant_low : lowest_entry(candidates);
+    others = candidates & ~victim_low;
+    victim_high = vacant_two ? vacant_high : highest_entry(others);
+    victim_two = vacant_two || others != '0;
     count = 0;
     for (int i = 0; i < TAIL_ENTRIES; i++) begin
       count = count + (candidates[i] ? 1 : 0);
