@@ -995,10 +995,15 @@ module qm_tail_cache
   end
 
   // entry rows, one clock gate each
+  // only slots 2 to 6 are stored: the first two open slots sit in the stash, and slot 7 closes the block
+  // and goes from the lane straight into the write-back row
+  localparam int ROW_FIRST = 2;
+  localparam int ROW_LAST = SLOTS - 2;
+
   for (genvar i = 0; i < TAIL_ENTRIES; i++) begin : g_row
     logic enable;
     logic row_clock;
-    row_t row;
+    logic [ROW_LAST:ROW_FIRST][15:0] row;
 
     assign enable = (lane_apply[0] && head_select[0][i]) || (lane_apply[1] && head_select[1][i]);
 
@@ -1012,16 +1017,16 @@ module qm_tail_cache
     always_ff @(posedge row_clock) begin
       for (int lane = 0; lane < 2; lane++) begin
         if (lane_apply[lane] && head_select[lane][i]) begin
-          for (int position = 0; position < SLOTS; position++) begin
+          for (int position = ROW_FIRST; position <= ROW_LAST; position++) begin
             if (row_write[lane][position]) begin
-              row[16*position +: 16] <= head_lane[lane].slot;
+              row[position] <= head_lane[lane].slot;
             end
           end
         end
       end
     end
 
-    assign entry_row[i] = row;
+    assign entry_row[i] = {16'd0, row, 32'd0};
   end
 
   // pending rows
