@@ -190,17 +190,16 @@ module qm_tail_cache
   word_index_t write_tag [2];
   logic write_done [2];
 
-  // row write-back
-  logic row_insert_valid;
-  logic row_insert_close;
-  block_t row_insert_block;
-  row_t row_insert_row;
-  logic [2:0] row_insert_base;
-  queue_t row_insert_queue;
-  fill_t row_insert_fill;
-  block_t row_insert_next;
-  logic row_room;
-  logic row_spare_room;
+  // row write-back, two inserts a cycle
+  logic row_insert_valid [2];
+  logic row_insert_close [2];
+  block_t row_insert_block [2];
+  row_t row_insert_row [2];
+  logic [2:0] row_insert_base [2];
+  queue_t row_insert_queue [2];
+  fill_t row_insert_fill [2];
+  block_t row_insert_next [2];
+  logic [2:0] row_room;
   logic close_pending;
 
   qm_tail_writeback #(
@@ -217,7 +216,6 @@ module qm_tail_cache
     .insert_fill(row_insert_fill),
     .insert_next(row_insert_next),
     .room(row_room),
-    .spare_room(row_spare_room),
     .query_queue(slot_queue),
     .close_pending,
     .first_busy(first_valid),
@@ -396,14 +394,14 @@ module qm_tail_cache
 
   always_comb begin
     state_t first_state;
-    state_t second_state;
+    state_t other_state;
     first_state = select_state(entry_state, head_select[0]);
-    second_state = select_state(entry_state, head_select[1]);
+    other_state = select_state(entry_state, head_select[1]);
     close_intent[0] = head_active[0] && first_state.word_valid && first_state.fill == 3'd7;
     if (head_active[0] && head_same) begin
       close_intent[1] = head_active[1] && first_state.word_valid && first_state.fill == 3'd6;
     end else begin
-      close_intent[1] = head_active[1] && second_state.word_valid && second_state.fill == 3'd7;
+      close_intent[1] = head_active[1] && other_state.word_valid && other_state.fill == 3'd7;
     end
   end
 
@@ -436,7 +434,7 @@ module qm_tail_cache
     taken = 1'b0;
     taken_choice = 1'b0;
     first_taken = first_valid;
-    close_taken = !row_room;
+    close_taken = 1'b0;
     chained_apply = 1'b0;
     for (int lane = 0; lane < 2; lane++) begin
       logic ready;
@@ -471,7 +469,8 @@ module qm_tail_cache
         if (lane_first[lane] && first_taken) begin
           ready = 1'b0;
         end
-        if (lane_close[lane] && (close_taken || close_source != 2'(lane))) begin
+        if (lane_close[lane] && (lane == 0 ? close_source != 2'd0 || !row_room[0]
+                                             : !close_second || !row_room[close_taken ? 1 : 0])) begin
           ready = 1'b0;
         end
       end
@@ -536,7 +535,7 @@ module qm_tail_cache
     logic lanes_take;
     logic close_busy;
     lanes_take = lane_take[0] || lane_take[1];
-    close_busy = !row_room || close_source != 2'd2;
+    close_busy = !row_room[0] || close_source != 2'd2;
     slot_ready = slot_valid && !entry_loading[slot_entry];
     for (int lane = 0; lane < 2; lane++) begin
       if (lane_apply[lane] && head_select[lane][slot_entry]) begin
@@ -568,13 +567,18 @@ module qm_tail_cache
     end
   end
 
-  // rows that leave through the write-back, a close or else a flush of an idle entry
+  // rows that leave through the write-back. the first insert takes lane 0's close, an early close or else
+  // a flush of an idle entry, and the second takes lane 1's close, so a row in which both lanes close
+  // applies in one cycle
   entry_vector_t flush_candidates;
   logic flush;
+  logic close_second;
   entry_index_t flush_entry;
   entry_index_t close_entry;
   state_t close_state;
   row_t close_row;
+  state_t second_state;
+  row_t second_row;
 
   always_comb begin
     for (int i = 0; i < TAIL_ENTRIES; i++) begin
@@ -583,12 +587,11 @@ module qm_tail_cache
     end
     flush_entry = encode_entry(lowest_entry(flush_candidates));
 
-    // the multiplexer follows what would close, so it does not wait for the apply decisions.
-    // a lane held at the reserve leaves it to flushes, which the early closes can need for a victim
+    // the multiplexers follow what would close, so they do not wait for the apply decisions.
+    // a lane held at the reserve leaves its insert to flushes, which the early closes can need for a victim
+    close_second = close_intent[1] && free_one && (offer_valid[0] || offer_valid[1]);
     if (close_intent[0] && free_one && (offer_valid[0] || offer_valid[1])) begin
       close_source = 2'd0;
-    end else if (close_intent[1] && free_one && (offer_valid[0] || offer_valid[1])) begin
-      close_source = 2'd1;
     end else if (slot_valid && slot_early) begin
       close_source = 2'd2;
     end else begin
@@ -596,7 +599,6 @@ module qm_tail_cache
     end
     case (close_source)
       2'd0: close_entry = head_lane[0].entry;
-      2'd1: close_entry = head_lane[1].entry;
       2'd2: close_entry = slot_entry;
       default: close_entry = flush_entry;
     endcase
@@ -610,32 +612,59 @@ module qm_tail_cache
       if (3'(position) == close_state.base + 3'd1 && close_state.base != 3'd7) begin
         close_row[16*position +: 16] = with_parity(entry_stash[close_entry][1]);
       end
-      if (close_source == 2'd1 && chained_apply && 3'(position) == lane_position[0]) begin
-        close_row[16*position +: 16] = head_lane[0].slot;
-      end
     end
-    if (close_source[1] == 1'b0) begin
-      close_row[16*7 +: 16] = head_lane[close_source[0]].slot;
+    if (close_source == 2'd0) begin
+      close_row[16*7 +: 16] = head_lane[0].slot;
     end
 
-    // flushes start once victims run short, and never take the last write-back entry from a close
-    flush = close_source == 2'd3 && flush_candidates != '0 && row_spare_room && victims_short;
-    row_insert_close = close_source != 2'd3;
-    row_insert_block = close_state.block;
-    row_insert_row = close_row;
-    row_insert_base = close_state.base;
-    row_insert_queue = entry_queue[close_entry];
-    row_insert_fill = (close_source == 2'd2) ? {1'b0, close_state.fill} : 4'd8;
-    if (close_source == 2'd2) begin
-      row_insert_next = offer_block[slot_choice];
-    end else begin
-      row_insert_next = offer_block[lane_choice[close_source[0]]];
+    // flushes start once victims run short, and never take the last write-back entries from the closes
+    flush = close_source == 2'd3 && flush_candidates != '0 && row_room[close_second ? 2 : 1] && victims_short;
+  end
+
+  // lane 1's close, selected by the registered one-hot entry of the head row
+  always_comb begin
+    logic [1:0][13:0] stash;
+    second_state = select_state(entry_state, head_select[1]);
+    second_row = '0;
+    stash = '0;
+    for (int i = 0; i < TAIL_ENTRIES; i++) begin
+      if (head_select[1][i]) begin
+        second_row = second_row | entry_row[i];
+        stash = stash | entry_stash[i];
+      end
     end
+    for (int position = 0; position < SLOTS; position++) begin
+      if (3'(position) == second_state.base) begin
+        second_row[16*position +: 16] = with_parity(stash[0]);
+      end
+      if (3'(position) == second_state.base + 3'd1 && second_state.base != 3'd7) begin
+        second_row[16*position +: 16] = with_parity(stash[1]);
+      end
+      if (chained_apply && 3'(position) == lane_position[0]) begin
+        second_row[16*position +: 16] = head_lane[0].slot;
+      end
+    end
+    second_row[16*7 +: 16] = head_lane[1].slot;
   end
 
   always_comb begin
-    row_insert_valid = (close_source[1] == 1'b0 && lane_apply[close_source[0]])
-                       || (close_source == 2'd2 && slot_apply) || flush;
+    row_insert_valid[0] = (close_source == 2'd0 && lane_apply[0]) || (close_source == 2'd2 && slot_apply) || flush;
+    row_insert_close[0] = close_source != 2'd3;
+    row_insert_block[0] = close_state.block;
+    row_insert_row[0] = close_row;
+    row_insert_base[0] = close_state.base;
+    row_insert_queue[0] = entry_queue[close_entry];
+    row_insert_fill[0] = (close_source == 2'd2) ? {1'b0, close_state.fill} : 4'd8;
+    row_insert_next[0] = (close_source == 2'd2) ? offer_block[slot_choice] : offer_block[lane_choice[0]];
+
+    row_insert_valid[1] = lane_apply[1] && lane_close[1];
+    row_insert_close[1] = 1'b1;
+    row_insert_block[1] = second_state.block;
+    row_insert_row[1] = second_row;
+    row_insert_base[1] = second_state.base;
+    row_insert_queue[1] = head_lane[1].queue;
+    row_insert_fill[1] = 4'd8;
+    row_insert_next[1] = offer_block[lane_choice[1]];
   end
 
   // state reads for loading entries, each channel on a different state memory

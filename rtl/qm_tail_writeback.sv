@@ -6,17 +6,16 @@ module qm_tail_writeback
   input  logic clk,
   input  logic reset,
 
-  // rows from the tail cache, closes carry a descriptor
-  input  logic insert_valid,
-  input  logic insert_close,
-  input  block_t insert_block,
-  input  row_t insert_row,
-  input  logic [2:0] insert_base,
-  input  queue_t insert_queue,
-  input  fill_t insert_fill,
-  input  block_t insert_next,
-  output logic room,
-  output logic spare_room,
+  // rows from the tail cache, up to two a cycle with the first one older. closes carry a descriptor
+  input  logic insert_valid [2],
+  input  logic insert_close [2],
+  input  block_t insert_block [2],
+  input  row_t insert_row [2],
+  input  logic [2:0] insert_base [2],
+  input  queue_t insert_queue [2],
+  input  fill_t insert_fill [2],
+  input  block_t insert_next [2],
+  output logic [2:0] room,
 
   // ordering with answers and first blocks
   input  queue_t query_queue,
@@ -57,8 +56,17 @@ module qm_tail_writeback
     step = (int'(index) == ENTRIES - 1) ? '0 : index + 1'b1;
   endfunction
 
-  assign room = int'(count) < ENTRIES;
-  assign spare_room = int'(count) < ENTRIES - 1;
+  // room[k] is set while at least k + 1 entries are free
+  always_comb begin
+    for (int k = 0; k < 3; k++) begin
+      room[k] = int'(count) < ENTRIES - k;
+    end
+  end
+
+  index_t place [2];
+
+  assign place[0] = tail;
+  assign place[1] = insert_valid[0] ? step(tail) : tail;
 
   always_comb begin
     close_pending = 1'b0;
@@ -198,28 +206,37 @@ module qm_tail_writeback
       if (read_pick) begin
         read_issued[read_index] <= 1'b1;
       end
-      if (insert_valid) begin
-        used[tail] <= 1'b1;
-        read_done[tail] <= 1'b0;
-        read_issued[tail] <= 1'b0;
+      for (int k = 0; k < 2; k++) begin
+        if (insert_valid[k]) begin
+          used[place[k]] <= 1'b1;
+          read_done[place[k]] <= 1'b0;
+          read_issued[place[k]] <= 1'b0;
+        end
+      end
+      if (insert_valid[1]) begin
+        tail <= step(place[1]);
+      end else if (insert_valid[0]) begin
         tail <= step(tail);
       end
       if (read_granted && tail_read_valid[0]) begin
         read_done[granted_tag] <= 1'b1;
       end
-      count <= count + (INDEX_BITS + 1)'(insert_valid) - (INDEX_BITS + 1)'(write_ready && tail_write_grant[0]);
+      count <= count + (INDEX_BITS + 1)'(insert_valid[0]) + (INDEX_BITS + 1)'(insert_valid[1])
+               - (INDEX_BITS + 1)'(write_ready && tail_write_grant[0]);
     end
   end
 
   always_ff @(posedge clk) begin
-    if (insert_valid) begin
-      is_close[tail] <= insert_close;
-      block[tail] <= insert_block;
-      rows[tail] <= insert_row;
-      base[tail] <= insert_base;
-      entry_queue[tail] <= insert_queue;
-      fill[tail] <= insert_fill;
-      next[tail] <= insert_next;
+    for (int k = 0; k < 2; k++) begin
+      if (insert_valid[k]) begin
+        is_close[place[k]] <= insert_close[k];
+        block[place[k]] <= insert_block[k];
+        rows[place[k]] <= insert_row[k];
+        base[place[k]] <= insert_base[k];
+        entry_queue[place[k]] <= insert_queue[k];
+        fill[place[k]] <= insert_fill[k];
+        next[place[k]] <= insert_next[k];
+      end
     end
 
     // slots below the base come from the bank
