@@ -274,8 +274,6 @@ module qm_tail_cache
 
   always_comb begin
     entry_vector_t matched;
-    entry_vector_t others;
-    int count;
     matched = '0;
     for (int lane = 0; lane < 3; lane++) begin
       if (lookup_valid[lane]) begin
@@ -288,14 +286,22 @@ module qm_tail_cache
                           && entry_state[i].fill - entry_state[i].base <= 3'd2);
     end
     victim_low = vacant_any ? vacant_low : lowest_entry(candidates);
-    others = candidates & ~victim_low;
-    victim_high = vacant_two ? vacant_high : highest_entry(others);
-    victim_two = vacant_two || others != '0;
+    victim_high = vacant_two ? vacant_high : highest_entry(candidates);
+    victim_two = victim_low != victim_high;
+  end
+
+  // flushes follow the victims of the previous cycle, which keeps the lookup off the write-back inserts
+  always_ff @(posedge clk) begin
+    int count;
     count = 0;
     for (int i = 0; i < TAIL_ENTRIES; i++) begin
       count = count + (candidates[i] ? 1 : 0);
     end
-    victims_short = count < 4;
+    if (reset) begin
+      victims_short <= 1'b0;
+    end else begin
+      victims_short <= count < 4;
+    end
   end
 
   // lookup decisions, the request first
@@ -715,19 +721,28 @@ module qm_tail_cache
 
   assign tail_state_read = read_channel;
 
-  // words of the two victims
+  // words of the two victims, selected one-hot
   logic [63:0] victim_word [2];
+  logic victim_dirty [2];
 
   always_comb begin
     for (int v = 0; v < 2; v++) begin
-      entry_index_t victim;
+      entry_vector_t victim;
       state_t state;
+      logic [1:0][13:0] stash;
       logic [1:0] stashed;
-      victim = encode_entry(v == 0 ? victim_low : victim_high);
-      state = entry_state[victim];
+      victim = v == 0 ? victim_low : victim_high;
+      state = select_state(entry_state, victim);
+      stash = '0;
+      for (int i = 0; i < TAIL_ENTRIES; i++) begin
+        if (victim[i]) begin
+          stash = stash | entry_stash[i];
+        end
+      end
       stashed = 2'(state.fill - state.base);
       victim_word[v] = 64'(tail_word_t'({state.word_valid, state.block, {1'b0, state.fill}, state.count,
-                                         stashed, entry_stash[victim][0], entry_stash[victim][1], 2'd0}));
+                                         stashed, stash[0], stash[1], 2'd0}));
+      victim_dirty[v] = (victim & entry_valid & entry_dirty) != '0;
     end
   end
 
@@ -806,7 +821,7 @@ module qm_tail_cache
     available = ~word_used;
     for (int lane = 0; lane < 3; lane++) begin
       word_insert[lane] = '0;
-      if (allocate[lane] && entry_valid[allocate_entry[lane]] && entry_dirty[allocate_entry[lane]]) begin
+      if (allocate[lane] && victim_dirty[allocate_high[lane]]) begin
         word_insert[lane] = lowest_word(available);
         available = available & ~word_insert[lane];
       end
