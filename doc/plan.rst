@@ -402,12 +402,15 @@ cells available.
 Both enqueue ports share one ready register, so a row never pairs requests
 taken at different edges, and each port has a one-entry skid buffer. The
 lookup claims a tail-cache entry for a queue as soon as it misses, with up
-to two victims per cycle. Only an entry that can leave as a tail word alone
-can be a victim. It must not be awaiting a row, a request or a load, and it
-may hold at most two open slots, which travel in the tail word's spare bits.
-When fewer than four entries qualify, an entry holding three or more open
-slots is flushed so that it qualifies. A flush never takes the last free row
-of the write-back queue, which is kept for a close.
+to two victims per cycle. Empty entries are claimed first, so a queue is
+evicted only while all 16 entries hold queues. Only an entry that can leave
+as a tail word alone can be a victim. It must not be awaiting a row, a
+request or a load, and it may hold at most two open slots, which travel in
+the tail word's spare bits. When fewer than four entries qualified in the
+previous cycle, an entry holding three or more open slots is flushed so that
+it qualifies. A flush never takes the last free row of the write-back queue,
+nor the last two while port 1's enqueue is about to close a block, because
+those rows are kept for the closes.
 
 Rows of two enqueues wait in a six-row pending queue. The apply stage
 handles one row per cycle in order, port 0 first, so a row whose entry is
@@ -416,28 +419,38 @@ tail word in a six-entry pool, and a reload of the same queue waits until
 that word is written. Tail words are read and written
 over two channels each, which must fall in different state memories.
 
-The write-back queue holds four rows in order. For a block whose older
-slots were flushed before, it reads them back from the bank and merges
-them. It then writes the row and announces a close in the cycle its write
-is granted. A read waits behind any older write to the same block.
+An entry keeps the two oldest open slots above its base apart from its row,
+ready for the tail word's spare bits. The row itself stores only slots 2 to
+6, because slots 0 and 1 are always among those two or already in the bank,
+and slot 7 goes from its lane straight into the closing row.
 
-The design does not yet meet the rate required in the Jobfish-QM interface,
-section Throughput. With matched ingress on eight queues the workload run
-measures 1.973 enqueues and 1.959 dequeues per cycle. The apply stage hands
-the write-back queue one close per cycle, so a row in which both enqueues
-close a block takes two cycles, and at full ingress each such row costs both
-enqueue ports a cycle. A dequeue that reaches a queue's open block holds
-both ports for about ten cycles while the block is closed early, which
-happens when random ingress among the eight queues lets one queue's
-backlog run out.
+The write-back queue holds four rows in order and takes up to two rows per
+cycle. The first comes from port 0's close, an early close or a flush, and
+the second from port 1's close, so a row in which both enqueues close a
+block applies in one cycle. The second row is selected by the registered
+one-hot entry of the head row, which keeps it off the lookup's paths. For a
+block whose older slots were flushed before, the queue reads them back from
+the bank and merges them. It then writes one row per cycle and announces a
+close in the cycle its write is granted, so the stream still carries at most
+one close per cycle. A read waits behind any older write to the same block.
 
-With ingress spread at random over all 256 queues the run measures 1.472
-enqueues and 0.418 dequeues per cycle over a 2,000-cycle window that ends
-before the buffer fills. Enqueues there lose rate to the tail-word reads
-that rows wait for after misses, and every move of the scheduler's window
-is a head-cache miss of about 12 cycles, most of it spent waiting for the
-COUNT answer. With every enqueue missing into queues of one state memory
-the rate is 0.79 per cycle.
+With matched ingress on eight queues the workload run measures 2.000
+enqueues and 1.998 dequeues per cycle. No enqueue ready falls in the
+measured window, and the write-back queue never holds more than three rows.
+The dequeue figure is still below the rate required in the Jobfish-QM
+interface, section Throughput. A dequeue that reaches a queue's open block
+holds both ports for about ten cycles while the block is closed early, which
+happens when random ingress among the eight queues lets one queue's backlog
+run out.
+
+With ingress spread at random over all 256 queues the run measures 1.466
+enqueues and 0.370 dequeues per cycle over a 2,000-cycle window that ends
+before the buffer fills. The dequeue figure moves between 0.35 and 0.42 from
+seed to seed. Enqueues there lose rate to the tail-word reads that rows wait
+for after misses, and every move of the scheduler's window is a head-cache
+miss of about 12 cycles, most of it spent waiting for the COUNT answer. With
+every enqueue missing into queues of one state memory the rate is 0.79 per
+cycle.
 
 Errors
 ------
@@ -736,15 +749,15 @@ setting in the accepted range of 8 to 24 that comes nearest 50,000 cells.
    * - head cache
      - 17,000
      - 26,209 (head side)
-     - 13,524
+     - 13,679
    * - dequeue pipelines
      - 2,500
      - (in head side)
-     - 3,779
+     - 3,603
    * - tail cache
      - 9,000
      - 83,365 (tail side)
-     - 31,068
+     - 30,246
    * - enqueue pipelines
      - 2,000
      - (in tail side)
@@ -752,28 +765,94 @@ setting in the accepted range of 8 to 24 that comes nearest 50,000 cells.
    * - allocator
      - 2,000
      - (in tail side)
-     - 7,618
+     - 12,320
    * - banks and crossbar
      - 10,000
      - 4,955
-     - 4,069
+     - 3,668
    * - queue state
      - 2,000
      - 706
-     - 834
+     - 839
    * - events, register port and counters
      - 3,000
      - 1,806 (counters)
-     - 2,044
+     - 2,026
+   * - total, units kept apart
+     - 48,000
+     -
+     - 66,960
    * - total, flat synthesis
      - 48,000
      - 116,556
-     - 59,634
+     - 62,853
 
-Clock gates are counted in their units. Each head-cache entry costs about
-1,400 cells, so the accepted range of 8 to 24 entries spans about 60,000 to
-82,000 cells. The tail cache and the allocator are the units furthest over
-their plan, and the size check's bound of 150,000 logic cells is met.
+Clock gates are counted in their units, and the top level's own 137 cells
+are in the totals. Each head-cache entry costs about 1,400 cells, so the
+accepted range of 8 to 24 entries spans about 67,000 to 89,000 cells kept
+apart. The tail cache and the allocator are the units furthest over their
+plan, and the size check's bound of 150,000 logic cells is met.
+
+Every flop is kept with its polarity, so each one costs a DFFHQN and an
+inverter, and storage costs two cells a bit. The allocator's largest
+structure is its release queues, 20 rows of eight bits in each bank (1,280
+flops), whose depth is derived in section Units.
+
+Tail cache
+~~~~~~~~~~
+
+The first estimate counted a tail entry as about 170 bits of storage
+(section Floorplan). The entry holds 163 bits, which cost about 330 cells,
+but it is read through six selections (one for each lane, the first
+write-back insert, the early-close slot and the two victims) and written
+from seven sources (two state-read returns, a flush, two lanes, an early
+close and a new queue). With these an entry costs about 1,170 cells, so the
+16 entries take about 18,800 of the unit's cells.
+
+The figures below were measured by synthesizing the unit with one structure
+removed or shrunk, with the write-back queue kept apart as its own unit. The
+unit's two parts then count 25,605 and 3,694 cells (29,299 in all, against
+30,246 as one unit). The removals overlap a little, so the remainder is
+approximate.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 14 34
+
+   * - Structure
+     - Cells
+     - Measured by
+   * - entry rows, slots 2 to 6 of 16 entries (1,280 flops), their clock
+       gates, both write ports and the rows' part of the closing rows
+     - 6,192
+     - rows removed
+   * - the write port of lane 1 alone, within the entry rows
+     - 942
+     - one write port
+   * - word pool, six tail words of 72 bits
+     - 4,058
+     - 676 a word, from a pool of two
+   * - write-back queue, four rows (704 flops), read-back merge and head
+       selection
+     - 3,694
+     - its own unit
+   * - second write-back insert, lane 1's closing row and its place in the
+       queue
+     - 1,587
+     - insert removed
+   * - pending rows, six
+     - 1,167
+     - 195 a row, from two rows
+   * - head-side requests, their lookup lane, slot, early close and answers
+     - 926
+     - requests removed
+   * - entry state, stash and tags (1,328 flops), lookup, victim choice,
+       apply stage, state channels and stream registers
+     - about 11,700
+     - remainder
+   * - one entry, all of its structures
+     - 1,173
+     - 8 entries against 16
 
 Core clock
 ~~~~~~~~~~
