@@ -199,6 +199,7 @@ module qm_tail_cache
   queue_t row_insert_queue [2];
   fill_t row_insert_fill [2];
   block_t row_insert_next [2];
+  logic row_insert_paired;
   logic [2:0] row_room;
   logic close_pending;
 
@@ -215,6 +216,7 @@ module qm_tail_cache
     .insert_queue(row_insert_queue),
     .insert_fill(row_insert_fill),
     .insert_next(row_insert_next),
+    .insert_paired(row_insert_paired),
     .room(row_room),
     .query_queue(slot_queue),
     .close_pending,
@@ -290,18 +292,16 @@ module qm_tail_cache
     victim_two = victim_low != victim_high;
   end
 
-  // flushes follow the victims of the previous cycle, which keeps the lookup off the write-back inserts
-  always_ff @(posedge clk) begin
+  // flushes count the entries that qualify before this cycle's lookups, which keeps the lookup off the
+  // write-back inserts
+  always_comb begin
     int count;
     count = 0;
     for (int i = 0; i < TAIL_ENTRIES; i++) begin
-      count = count + (candidates[i] ? 1 : 0);
+      count = count + ((!entry_valid[i] || (!entry_pinned[i] && !entry_loading[i]
+                                            && entry_state[i].fill - entry_state[i].base <= 3'd2)) ? 1 : 0);
     end
-    if (reset) begin
-      victims_short <= 1'b0;
-    end else begin
-      victims_short <= count < 4;
-    end
+    victims_short = count < 4;
   end
 
   // lookup decisions, the request first
@@ -663,6 +663,9 @@ module qm_tail_cache
     row_insert_fill[0] = (close_source == 2'd2) ? {1'b0, close_state.fill} : 4'd8;
     row_insert_next[0] = (close_source == 2'd2) ? offer_block[slot_choice] : offer_block[lane_choice[0]];
 
+    // lane 1 applies only behind lane 0 and never beside an early close, so when it closes, the first
+    // insert is taken exactly when lane 0 is set to close or a flush is due
+    row_insert_paired = close_source == 2'd0 || flush;
     row_insert_valid[1] = lane_apply[1] && lane_close[1];
     row_insert_close[1] = 1'b1;
     row_insert_block[1] = second_state.block;
@@ -926,6 +929,8 @@ module qm_tail_cache
         entry_state[i] <= '0;
       end else begin
         logic [PIN_BITS-1:0] pins;
+        logic [1:0] added;
+        logic [1:0] removed;
 
         // reads and their return
         for (int c = 0; c < 2; c++) begin
@@ -988,22 +993,13 @@ module qm_tail_cache
           end
         end
 
-        // pins
-        pins = entry_pins[i];
-        for (int lane = 0; lane < 2; lane++) begin
-          if (lanes_go && enq_valid[lane] && lookup_entry[lane] == entry_index_t'(i)) begin
-            pins = pins + 1'b1;
-          end
-          if (lane_apply[lane] && head_select[lane][i]) begin
-            pins = pins - 1'b1;
-          end
-        end
-        if (request_go && lookup_entry[2] == entry_index_t'(i)) begin
-          pins = pins + 1'b1;
-        end
-        if (slot_apply && slot_entry == entry_index_t'(i)) begin
-          pins = pins - 1'b1;
-        end
+        // pins, one sum, so that the late lane decisions meet a single adder
+        added = 2'(lanes_go && enq_valid[0] && lookup_entry[0] == entry_index_t'(i))
+                + 2'(lanes_go && enq_valid[1] && lookup_entry[1] == entry_index_t'(i))
+                + 2'(request_go && lookup_entry[2] == entry_index_t'(i));
+        removed = 2'(lane_apply[0] && head_select[0][i]) + 2'(lane_apply[1] && head_select[1][i])
+                  + 2'(slot_apply && slot_entry == entry_index_t'(i));
+        pins = entry_pins[i] + PIN_BITS'(added) - PIN_BITS'(removed);
         entry_pins[i] <= pins;
         entry_pinned[i] <= pins != '0;
       end

@@ -15,6 +15,7 @@ module qm_tail_writeback
   input  queue_t insert_queue [2],
   input  fill_t insert_fill [2],
   input  block_t insert_next [2],
+  input  logic insert_paired,
   output logic [2:0] room,
 
   // ordering with answers and first blocks
@@ -65,8 +66,10 @@ module qm_tail_writeback
 
   index_t place [2];
 
+  // the tail cache tells ahead whether a second row comes with a first, so that the late valids only
+  // enable the writes and never steer the row multiplexers
   assign place[0] = tail;
-  assign place[1] = insert_valid[0] ? step(tail) : tail;
+  assign place[1] = insert_paired ? step(tail) : tail;
 
   always_comb begin
     close_pending = 1'b0;
