@@ -406,11 +406,11 @@ to two victims per cycle. Empty entries are claimed first, so a queue is
 evicted only while all 16 entries hold queues. Only an entry that can leave
 as a tail word alone can be a victim. It must not be awaiting a row, a
 request or a load, and it may hold at most two open slots, which travel in
-the tail word's spare bits. When fewer than four entries qualified in the
-previous cycle, an entry holding three or more open slots is flushed so that
-it qualifies. A flush never takes the last free row of the write-back queue,
-nor the last two while port 1's enqueue is about to close a block, because
-those rows are kept for the closes.
+the tail word's spare bits. When fewer than four entries qualify, counted
+before the current lookups, an entry holding three or more open slots is
+flushed so that it qualifies. A flush never takes the last free row of the
+write-back queue, nor the last two while port 1's enqueue is about to close
+a block, because those rows are kept for the closes.
 
 Rows of two enqueues wait in a six-row pending queue. The apply stage
 handles one row per cycle in order, port 0 first, so a row whose entry is
@@ -443,8 +443,8 @@ holds both ports for about ten cycles while the block is closed early, which
 happens when random ingress among the eight queues lets one queue's backlog
 run out.
 
-With ingress spread at random over all 256 queues the run measures 1.466
-enqueues and 0.370 dequeues per cycle over a 2,000-cycle window that ends
+With ingress spread at random over all 256 queues the run measures 1.472
+enqueues and 0.375 dequeues per cycle over a 2,000-cycle window that ends
 before the buffer fills. The dequeue figure moves between 0.35 and 0.42 from
 seed to seed. Enqueues there lose rate to the tail-word reads that rows wait
 for after misses, and every move of the scheduler's window is a head-cache
@@ -749,47 +749,47 @@ setting in the accepted range of 8 to 24 that comes nearest 50,000 cells.
    * - head cache
      - 17,000
      - 26,209 (head side)
-     - 13,679
+     - 13,643
    * - dequeue pipelines
      - 2,500
      - (in head side)
-     - 3,603
+     - 3,583
    * - tail cache
      - 9,000
      - 83,365 (tail side)
-     - 30,246
+     - 29,783
    * - enqueue pipelines
      - 2,000
      - (in tail side)
-     - 442
+     - 444
    * - allocator
      - 2,000
      - (in tail side)
-     - 12,320
+     - 12,197
    * - banks and crossbar
      - 10,000
      - 4,955
-     - 3,668
+     - 3,656
    * - queue state
      - 2,000
      - 706
-     - 839
+     - 845
    * - events, register port and counters
      - 3,000
      - 1,806 (counters)
-     - 2,026
+     - 2,019
    * - total, units kept apart
      - 48,000
      -
-     - 66,960
+     - 66,306
    * - total, flat synthesis
      - 48,000
      - 116,556
-     - 62,853
+     - 62,948
 
-Clock gates are counted in their units, and the top level's own 137 cells
+Clock gates are counted in their units, and the top level's own 136 cells
 are in the totals. Each head-cache entry costs about 1,400 cells, so the
-accepted range of 8 to 24 entries spans about 67,000 to 89,000 cells kept
+accepted range of 8 to 24 entries spans about 66,000 to 89,000 cells kept
 apart. The tail cache and the allocator are the units furthest over their
 plan, and the size check's bound of 150,000 logic cells is met.
 
@@ -806,14 +806,16 @@ The first estimate counted a tail entry as about 170 bits of storage
 but it is read through six selections (one for each lane, the first
 write-back insert, the early-close slot and the two victims) and written
 from seven sources (two state-read returns, a flush, two lanes, an early
-close and a new queue). With these an entry costs about 1,170 cells, so the
-16 entries take about 18,800 of the unit's cells.
+close and a new queue). With these an entry costs about 1,200 cells, so the
+16 entries take about 19,300 of the unit's cells.
 
 The figures below were measured by synthesizing the unit with one structure
 removed or shrunk, with the write-back queue kept apart as its own unit. The
-unit's two parts then count 25,605 and 3,694 cells (29,299 in all, against
-30,246 as one unit). The removals overlap a little, so the remainder is
-approximate.
+unit's two parts then count 25,756 and 3,735 cells (29,491 in all, against
+29,783 as one unit). Parts that a change leaves alone move by up to about
+190 cells from run to run (the write-back queue counted 3,626 to 3,811), so
+a figure near 1,000 is good to a few hundred cells. The removals overlap a
+little, so the remainder is approximate.
 
 .. list-table::
    :header-rows: 1
@@ -824,34 +826,34 @@ approximate.
      - Measured by
    * - entry rows, slots 2 to 6 of 16 entries (1,280 flops), their clock
        gates, both write ports and the rows' part of the closing rows
-     - 6,192
+     - 6,341
      - rows removed
    * - the write port of lane 1 alone, within the entry rows
-     - 942
+     - 1,600
      - one write port
    * - word pool, six tail words of 72 bits
-     - 4,058
-     - 676 a word, from a pool of two
+     - 4,455
+     - 742 a word, from a pool of two
    * - write-back queue, four rows (704 flops), read-back merge and head
        selection
-     - 3,694
+     - 3,735
      - its own unit
+   * - pending rows, six
+     - 2,106
+     - 351 a row, from two rows
    * - second write-back insert, lane 1's closing row and its place in the
        queue
-     - 1,587
+     - 1,558
      - insert removed
-   * - pending rows, six
-     - 1,167
-     - 195 a row, from two rows
    * - head-side requests, their lookup lane, slot, early close and answers
-     - 926
+     - 1,258
      - requests removed
    * - entry state, stash and tags (1,328 flops), lookup, victim choice,
        apply stage, state channels and stream registers
-     - about 11,700
+     - about 10,000
      - remainder
    * - one entry, all of its structures
-     - 1,173
+     - 1,208
      - 8 entries against 16
 
 Core clock
