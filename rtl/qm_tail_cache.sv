@@ -1035,8 +1035,8 @@ module qm_tail_cache
   end
 
   // entry rows, one clock gate each
-  // only slots 2 to 6 are stored: the first two open slots sit in the stash, and slot 7 closes the block
-  // and goes from the lane straight into the write-back row
+  // only slots 2 to 6 are stored. slots 0 and 1 are always in the stash or already in the bank, and slot 7
+  // closes the block and goes from its lane straight into the write-back row
   localparam int ROW_FIRST = 2;
   localparam int ROW_LAST = SLOTS - 2;
 
