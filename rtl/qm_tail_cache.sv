@@ -190,17 +190,17 @@ module qm_tail_cache
   word_index_t write_tag [2];
   logic write_done [2];
 
-  // row write-back
-  logic row_insert_valid;
-  logic row_insert_close;
-  block_t row_insert_block;
-  row_t row_insert_row;
-  logic [2:0] row_insert_base;
-  queue_t row_insert_queue;
-  fill_t row_insert_fill;
-  block_t row_insert_next;
-  logic row_room;
-  logic row_spare_room;
+  // row write-back, two inserts a cycle
+  logic row_insert_valid [2];
+  logic row_insert_close [2];
+  block_t row_insert_block [2];
+  row_t row_insert_row [2];
+  logic [2:0] row_insert_base [2];
+  queue_t row_insert_queue [2];
+  fill_t row_insert_fill [2];
+  block_t row_insert_next [2];
+  logic row_insert_paired;
+  logic [2:0] row_room;
   logic close_pending;
 
   qm_tail_writeback #(
@@ -216,8 +216,8 @@ module qm_tail_cache
     .insert_queue(row_insert_queue),
     .insert_fill(row_insert_fill),
     .insert_next(row_insert_next),
+    .insert_paired(row_insert_paired),
     .room(row_room),
-    .spare_room(row_spare_room),
     .query_queue(slot_queue),
     .close_pending,
     .first_busy(first_valid),
@@ -261,9 +261,21 @@ module qm_tail_cache
   logic victim_two;
   logic victims_short;
 
+  // empty entries go first, so that a queue is evicted only while every entry is in use
+  entry_vector_t vacant_low;
+  entry_vector_t vacant_high;
+  logic vacant_any;
+  logic vacant_two;
+
+  always_comb begin
+    vacant_low = lowest_entry(~entry_valid);
+    vacant_high = highest_entry(~entry_valid);
+    vacant_any = entry_valid != '1;
+    vacant_two = vacant_any && vacant_low != vacant_high;
+  end
+
   always_comb begin
     entry_vector_t matched;
-    int count;
     matched = '0;
     for (int lane = 0; lane < 3; lane++) begin
       if (lookup_valid[lane]) begin
@@ -275,12 +287,19 @@ module qm_tail_cache
                       || (!entry_pinned[i] && !entry_loading[i] && !matched[i]
                           && entry_state[i].fill - entry_state[i].base <= 3'd2);
     end
-    victim_low = lowest_entry(candidates);
-    victim_high = highest_entry(candidates);
+    victim_low = vacant_any ? vacant_low : lowest_entry(candidates);
+    victim_high = vacant_two ? vacant_high : highest_entry(candidates);
     victim_two = victim_low != victim_high;
+  end
+
+  // flushes count the entries that qualify before this cycle's lookups, which keeps the lookup off the
+  // write-back inserts
+  always_comb begin
+    int count;
     count = 0;
     for (int i = 0; i < TAIL_ENTRIES; i++) begin
-      count = count + (candidates[i] ? 1 : 0);
+      count = count + ((!entry_valid[i] || (!entry_pinned[i] && !entry_loading[i]
+                                            && entry_state[i].fill - entry_state[i].base <= 3'd2)) ? 1 : 0);
     end
     victims_short = count < 4;
   end
@@ -381,14 +400,14 @@ module qm_tail_cache
 
   always_comb begin
     state_t first_state;
-    state_t second_state;
+    state_t other_state;
     first_state = select_state(entry_state, head_select[0]);
-    second_state = select_state(entry_state, head_select[1]);
+    other_state = select_state(entry_state, head_select[1]);
     close_intent[0] = head_active[0] && first_state.word_valid && first_state.fill == 3'd7;
     if (head_active[0] && head_same) begin
       close_intent[1] = head_active[1] && first_state.word_valid && first_state.fill == 3'd6;
     end else begin
-      close_intent[1] = head_active[1] && second_state.word_valid && second_state.fill == 3'd7;
+      close_intent[1] = head_active[1] && other_state.word_valid && other_state.fill == 3'd7;
     end
   end
 
@@ -421,7 +440,7 @@ module qm_tail_cache
     taken = 1'b0;
     taken_choice = 1'b0;
     first_taken = first_valid;
-    close_taken = !row_room;
+    close_taken = 1'b0;
     chained_apply = 1'b0;
     for (int lane = 0; lane < 2; lane++) begin
       logic ready;
@@ -456,7 +475,8 @@ module qm_tail_cache
         if (lane_first[lane] && first_taken) begin
           ready = 1'b0;
         end
-        if (lane_close[lane] && (close_taken || close_source != 2'(lane))) begin
+        if (lane_close[lane] && (lane == 0 ? close_source != 2'd0 || !row_room[0]
+                                             : !close_second || !row_room[close_taken ? 1 : 0])) begin
           ready = 1'b0;
         end
       end
@@ -521,7 +541,7 @@ module qm_tail_cache
     logic lanes_take;
     logic close_busy;
     lanes_take = lane_take[0] || lane_take[1];
-    close_busy = !row_room || close_source != 2'd2;
+    close_busy = !row_room[0] || close_source != 2'd2;
     slot_ready = slot_valid && !entry_loading[slot_entry];
     for (int lane = 0; lane < 2; lane++) begin
       if (lane_apply[lane] && head_select[lane][slot_entry]) begin
@@ -553,13 +573,18 @@ module qm_tail_cache
     end
   end
 
-  // rows that leave through the write-back, a close or else a flush of an idle entry
+  // rows that leave through the write-back. the first insert takes lane 0's close, an early close or else
+  // a flush of an idle entry, and the second takes lane 1's close, so a row in which both lanes close
+  // applies in one cycle
   entry_vector_t flush_candidates;
   logic flush;
+  logic close_second;
   entry_index_t flush_entry;
   entry_index_t close_entry;
   state_t close_state;
   row_t close_row;
+  state_t second_state;
+  row_t second_row;
 
   always_comb begin
     for (int i = 0; i < TAIL_ENTRIES; i++) begin
@@ -568,12 +593,11 @@ module qm_tail_cache
     end
     flush_entry = encode_entry(lowest_entry(flush_candidates));
 
-    // the multiplexer follows what would close, so it does not wait for the apply decisions.
-    // a lane held at the reserve leaves it to flushes, which the early closes can need for a victim
+    // the multiplexers follow what would close, so they do not wait for the apply decisions.
+    // a lane held at the reserve leaves its insert to flushes, which the early closes can need for a victim
+    close_second = close_intent[1] && free_one && (offer_valid[0] || offer_valid[1]);
     if (close_intent[0] && free_one && (offer_valid[0] || offer_valid[1])) begin
       close_source = 2'd0;
-    end else if (close_intent[1] && free_one && (offer_valid[0] || offer_valid[1])) begin
-      close_source = 2'd1;
     end else if (slot_valid && slot_early) begin
       close_source = 2'd2;
     end else begin
@@ -581,7 +605,6 @@ module qm_tail_cache
     end
     case (close_source)
       2'd0: close_entry = head_lane[0].entry;
-      2'd1: close_entry = head_lane[1].entry;
       2'd2: close_entry = slot_entry;
       default: close_entry = flush_entry;
     endcase
@@ -595,32 +618,62 @@ module qm_tail_cache
       if (3'(position) == close_state.base + 3'd1 && close_state.base != 3'd7) begin
         close_row[16*position +: 16] = with_parity(entry_stash[close_entry][1]);
       end
-      if (close_source == 2'd1 && chained_apply && 3'(position) == lane_position[0]) begin
-        close_row[16*position +: 16] = head_lane[0].slot;
-      end
     end
-    if (close_source[1] == 1'b0) begin
-      close_row[16*7 +: 16] = head_lane[close_source[0]].slot;
+    if (close_source == 2'd0) begin
+      close_row[16*7 +: 16] = head_lane[0].slot;
     end
 
-    // flushes start once victims run short, and never take the last write-back entry from a close
-    flush = close_source == 2'd3 && flush_candidates != '0 && row_spare_room && victims_short;
-    row_insert_close = close_source != 2'd3;
-    row_insert_block = close_state.block;
-    row_insert_row = close_row;
-    row_insert_base = close_state.base;
-    row_insert_queue = entry_queue[close_entry];
-    row_insert_fill = (close_source == 2'd2) ? {1'b0, close_state.fill} : 4'd8;
-    if (close_source == 2'd2) begin
-      row_insert_next = offer_block[slot_choice];
-    end else begin
-      row_insert_next = offer_block[lane_choice[close_source[0]]];
+    // flushes start once victims run short, and never take the last write-back entries from the closes
+    flush = close_source == 2'd3 && flush_candidates != '0 && row_room[close_second ? 2 : 1] && victims_short;
+  end
+
+  // lane 1's close, selected by the registered one-hot entry of the head row
+  always_comb begin
+    logic [1:0][13:0] stash;
+    second_state = select_state(entry_state, head_select[1]);
+    second_row = '0;
+    stash = '0;
+    for (int i = 0; i < TAIL_ENTRIES; i++) begin
+      if (head_select[1][i]) begin
+        second_row = second_row | entry_row[i];
+        stash = stash | entry_stash[i];
+      end
     end
+    for (int position = 0; position < SLOTS; position++) begin
+      if (3'(position) == second_state.base) begin
+        second_row[16*position +: 16] = with_parity(stash[0]);
+      end
+      if (3'(position) == second_state.base + 3'd1 && second_state.base != 3'd7) begin
+        second_row[16*position +: 16] = with_parity(stash[1]);
+      end
+      if (chained_apply && 3'(position) == lane_position[0]) begin
+        second_row[16*position +: 16] = head_lane[0].slot;
+      end
+    end
+    second_row[16*7 +: 16] = head_lane[1].slot;
   end
 
   always_comb begin
-    row_insert_valid = (close_source[1] == 1'b0 && lane_apply[close_source[0]])
-                       || (close_source == 2'd2 && slot_apply) || flush;
+    row_insert_valid[0] = (close_source == 2'd0 && lane_apply[0]) || (close_source == 2'd2 && slot_apply) || flush;
+    row_insert_close[0] = close_source != 2'd3;
+    row_insert_block[0] = close_state.block;
+    row_insert_row[0] = close_row;
+    row_insert_base[0] = close_state.base;
+    row_insert_queue[0] = entry_queue[close_entry];
+    row_insert_fill[0] = (close_source == 2'd2) ? {1'b0, close_state.fill} : 4'd8;
+    row_insert_next[0] = (close_source == 2'd2) ? offer_block[slot_choice] : offer_block[lane_choice[0]];
+
+    // lane 1 applies only behind lane 0 and never beside an early close, so when it closes, the first
+    // insert is taken exactly when lane 0 is set to close or a flush is due
+    row_insert_paired = close_source == 2'd0 || flush;
+    row_insert_valid[1] = lane_apply[1] && lane_close[1];
+    row_insert_close[1] = 1'b1;
+    row_insert_block[1] = second_state.block;
+    row_insert_row[1] = second_row;
+    row_insert_base[1] = second_state.base;
+    row_insert_queue[1] = head_lane[1].queue;
+    row_insert_fill[1] = 4'd8;
+    row_insert_next[1] = offer_block[lane_choice[1]];
   end
 
   // state reads for loading entries, each channel on a different state memory
@@ -671,19 +724,28 @@ module qm_tail_cache
 
   assign tail_state_read = read_channel;
 
-  // words of the two victims
+  // words of the two victims, selected one-hot
   logic [63:0] victim_word [2];
+  logic victim_dirty [2];
 
   always_comb begin
     for (int v = 0; v < 2; v++) begin
-      entry_index_t victim;
+      entry_vector_t victim;
       state_t state;
+      logic [1:0][13:0] stash;
       logic [1:0] stashed;
-      victim = encode_entry(v == 0 ? victim_low : victim_high);
-      state = entry_state[victim];
+      victim = v == 0 ? victim_low : victim_high;
+      state = select_state(entry_state, victim);
+      stash = '0;
+      for (int i = 0; i < TAIL_ENTRIES; i++) begin
+        if (victim[i]) begin
+          stash = stash | entry_stash[i];
+        end
+      end
       stashed = 2'(state.fill - state.base);
       victim_word[v] = 64'(tail_word_t'({state.word_valid, state.block, {1'b0, state.fill}, state.count,
-                                         stashed, entry_stash[victim][0], entry_stash[victim][1], 2'd0}));
+                                         stashed, stash[0], stash[1], 2'd0}));
+      victim_dirty[v] = (victim & entry_valid & entry_dirty) != '0;
     end
   end
 
@@ -762,7 +824,7 @@ module qm_tail_cache
     available = ~word_used;
     for (int lane = 0; lane < 3; lane++) begin
       word_insert[lane] = '0;
-      if (allocate[lane] && entry_valid[allocate_entry[lane]] && entry_dirty[allocate_entry[lane]]) begin
+      if (allocate[lane] && victim_dirty[allocate_high[lane]]) begin
         word_insert[lane] = lowest_word(available);
         available = available & ~word_insert[lane];
       end
@@ -867,6 +929,8 @@ module qm_tail_cache
         entry_state[i] <= '0;
       end else begin
         logic [PIN_BITS-1:0] pins;
+        logic [1:0] added;
+        logic [1:0] removed;
 
         // reads and their return
         for (int c = 0; c < 2; c++) begin
@@ -929,22 +993,13 @@ module qm_tail_cache
           end
         end
 
-        // pins
-        pins = entry_pins[i];
-        for (int lane = 0; lane < 2; lane++) begin
-          if (lanes_go && enq_valid[lane] && lookup_entry[lane] == entry_index_t'(i)) begin
-            pins = pins + 1'b1;
-          end
-          if (lane_apply[lane] && head_select[lane][i]) begin
-            pins = pins - 1'b1;
-          end
-        end
-        if (request_go && lookup_entry[2] == entry_index_t'(i)) begin
-          pins = pins + 1'b1;
-        end
-        if (slot_apply && slot_entry == entry_index_t'(i)) begin
-          pins = pins - 1'b1;
-        end
+        // pins, one sum, so that the late lane decisions meet a single adder
+        added = 2'(lanes_go && enq_valid[0] && lookup_entry[0] == entry_index_t'(i))
+                + 2'(lanes_go && enq_valid[1] && lookup_entry[1] == entry_index_t'(i))
+                + 2'(request_go && lookup_entry[2] == entry_index_t'(i));
+        removed = 2'(lane_apply[0] && head_select[0][i]) + 2'(lane_apply[1] && head_select[1][i])
+                  + 2'(slot_apply && slot_entry == entry_index_t'(i));
+        pins = entry_pins[i] + PIN_BITS'(added) - PIN_BITS'(removed);
         entry_pins[i] <= pins;
         entry_pinned[i] <= pins != '0;
       end
@@ -980,10 +1035,15 @@ module qm_tail_cache
   end
 
   // entry rows, one clock gate each
+  // only slots 2 to 6 are stored. slots 0 and 1 are always in the stash or already in the bank, and slot 7
+  // closes the block and goes from its lane straight into the write-back row
+  localparam int ROW_FIRST = 2;
+  localparam int ROW_LAST = SLOTS - 2;
+
   for (genvar i = 0; i < TAIL_ENTRIES; i++) begin : g_row
     logic enable;
     logic row_clock;
-    row_t row;
+    logic [ROW_LAST:ROW_FIRST][15:0] row;
 
     assign enable = (lane_apply[0] && head_select[0][i]) || (lane_apply[1] && head_select[1][i]);
 
@@ -997,16 +1057,16 @@ module qm_tail_cache
     always_ff @(posedge row_clock) begin
       for (int lane = 0; lane < 2; lane++) begin
         if (lane_apply[lane] && head_select[lane][i]) begin
-          for (int position = 0; position < SLOTS; position++) begin
+          for (int position = ROW_FIRST; position <= ROW_LAST; position++) begin
             if (row_write[lane][position]) begin
-              row[16*position +: 16] <= head_lane[lane].slot;
+              row[position] <= head_lane[lane].slot;
             end
           end
         end
       end
     end
 
-    assign entry_row[i] = row;
+    assign entry_row[i] = {16'd0, row, 32'd0};
   end
 
   // pending rows
