@@ -115,6 +115,7 @@ module qm_head_cache
   logic count_load [HEAD_ENTRIES];
   logic [14:0] count_available;
   logic read_taken [HEAD_ENTRIES];
+  logic read_dropped [HEAD_ENTRIES];
   logic close_taken [HEAD_ENTRIES];
   logic used_clear;
 
@@ -236,6 +237,7 @@ module qm_head_cache
       .count_load(count_load[e]),
       .count_available(count_available),
       .read_taken(read_taken[e]),
+      .read_dropped(read_dropped[e]),
       .close_taken(close_taken[e]),
       .used_clear(used_clear),
       .valid(entry_valid[e]),
@@ -313,6 +315,10 @@ module qm_head_cache
   logic sent_early [2];
 
   logic chain_valid [2];
+  logic urgent_valid [2];
+  logic issue_urgent [2];
+  logic issue_load [2];
+  logic issue_bump [2];
 
   // the read for this lookup goes first, then reads of entries being dequeued, then the rest, because another
   // entry's read ahead of a prefetch holds the channel for two cycles and the prefetch then lands late.
@@ -385,14 +391,23 @@ module qm_head_cache
         pick_early[c] = settled_early[c];
       end
     end
+
+    // a due prefetch takes the issue register from any other read, which goes on if it is granted in this cycle
+    // and is otherwise dropped and asked for again, so that no read taken a cycle earlier makes the prefetch late
+    for (int c = 0; c < 2; c++) begin
+      urgent_valid[c] = chain_valid[c] || near_alone[c];
+      issue_load[c] = !issue_valid[c] || (urgent_valid[c] && !issue_urgent[c]);
+      issue_bump[c] = issue_valid[c] && !issue_urgent[c] && urgent_valid[c] && !head_read_grant[c];
+    end
     for (int e = 0; e < HEAD_ENTRIES; e++) begin
       if (chain_valid[e % 2]) begin
-        read_taken[e] = !issue_valid[e % 2] && chain_want[e];
+        read_taken[e] = issue_load[e % 2] && chain_want[e];
       end else if (near_alone[e % 2]) begin
-        read_taken[e] = !issue_valid[e % 2] && nears[e];
+        read_taken[e] = issue_load[e % 2] && nears[e];
       end else begin
-        read_taken[e] = !issue_valid[e % 2] && picked[e];
+        read_taken[e] = issue_load[e % 2] && picked[e];
       end
+      read_dropped[e] = issue_bump[e % 2] && issue_entry[e % 2] == INDEX'(e);
     end
   end
 
@@ -400,11 +415,13 @@ module qm_head_cache
     for (int c = 0; c < 2; c++) begin
       if (reset) begin
         issue_valid[c] <= 1'b0;
+        issue_urgent[c] <= 1'b0;
         sent_valid[c] <= 1'b0;
         return_valid[c] <= 1'b0;
       end else begin
-        if (!issue_valid[c]) begin
+        if (issue_load[c]) begin
           issue_valid[c] <= pick_valid[c] || chain_valid[c];
+          issue_urgent[c] <= urgent_valid[c];
         end else if (head_read_grant[c]) begin
           issue_valid[c] <= 1'b0;
         end
@@ -412,12 +429,12 @@ module qm_head_cache
         return_valid[c] <= sent_valid[c] && head_read_valid[c];
       end
 
-      if (!issue_valid[c] && chain_valid[c]) begin
+      if (issue_load[c] && chain_valid[c]) begin
         issue_entry[c] <= return_entry[c];
         issue_block[c] <= decoded[c].desc.next;
         issue_tag[c] <= return_tag[c] + 2'd1;
         issue_early[c] <= 1'b1;
-      end else if (!issue_valid[c]) begin
+      end else if (issue_load[c]) begin
         issue_entry[c] <= pick_entry[c];
         issue_block[c] <= pick_block[c];
         issue_tag[c] <= pick_tag[c];

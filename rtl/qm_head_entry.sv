@@ -41,6 +41,7 @@ module qm_head_entry
 
   // grants from the shared registers
   input  logic read_taken,
+  input  logic read_dropped,
   input  logic close_taken,
   input  logic used_clear,
 
@@ -304,7 +305,7 @@ module qm_head_entry
 
       if (read_taken) begin
         read_pending <= 1'b1;
-      end else if (return_valid) begin
+      end else if (return_valid || read_dropped) begin
         read_pending <= 1'b0;
       end
 
@@ -562,7 +563,7 @@ module qm_head_entry
     if (reset || retag || first || head_take) begin
       cross_seen <= 1'b0;
     end else begin
-      cross_seen <= (cross_seen || crossing) && !shift && !read_taken;
+      cross_seen <= (cross_seen || crossing || read_dropped) && !shift && !read_taken;
     end
   end
 
