@@ -90,9 +90,11 @@ package qm_pkg;
   localparam logic REQUEST_CLOSE = 1'b0;
   localparam logic REQUEST_COUNT = 1'b1;
 
+  // an early close asked ahead of need may be dropped without an answer
   typedef struct packed {
     logic valid;
     logic kind;
+    logic ahead;
     queue_t queue;
     block_t block;
   } request_t;

@@ -169,6 +169,7 @@ module qm_tail_cache
   request_t request_held;
   logic slot_valid;
   logic slot_kind;
+  logic slot_ahead;
   queue_t slot_queue;
   block_t slot_block;
   entry_index_t slot_entry;
@@ -506,11 +507,17 @@ module qm_tail_cache
 
   assign first_answering = first_valid && first_written;
 
+  // a close asked ahead of need draws no block at or below the reserve, and it is dropped unanswered when it
+  // finds the block empty or the reserve reached. the two blocks above the reserve cover the lag of the free count
+  logic ahead_room;
+
+  assign ahead_room = free_blocks > 12'(2 * (PENDING_ROWS + 4) + CLOSE_BLOCKS + 2);
+
   always_comb begin
     slot_in = entry_state[slot_entry];
     slot_match = slot_in.word_valid && slot_in.block == slot_block;
-    slot_early = slot_kind == REQUEST_CLOSE && slot_match && slot_in.fill != '0;
-    slot_answer = slot_kind == REQUEST_COUNT || (slot_match && slot_in.fill == '0);
+    slot_early = slot_kind == REQUEST_CLOSE && slot_match && slot_in.fill != '0 && (!slot_ahead || ahead_room);
+    slot_answer = slot_kind == REQUEST_COUNT || (slot_match && slot_in.fill == '0 && !slot_ahead);
     slot_answer_kind = (slot_kind == REQUEST_COUNT) ? ANSWER_COUNT : ANSWER_NO_CELL;
     slot_choice = !offer_valid[0]
                   || (offer_valid[1] && offer_block[0][10:8] == slot_in.block[10:8]
@@ -1066,6 +1073,7 @@ module qm_tail_cache
       request_ready <= 1'b0;
       slot_valid <= 1'b0;
       slot_kind <= 1'b0;
+      slot_ahead <= 1'b0;
       slot_queue <= '0;
       slot_block <= '0;
       slot_entry <= '0;
@@ -1086,6 +1094,7 @@ module qm_tail_cache
       if (request_go) begin
         slot_valid <= 1'b1;
         slot_kind <= request_held.kind;
+        slot_ahead <= request_held.ahead;
         slot_queue <= request_held.queue;
         slot_block <= request_held.block;
         slot_entry <= lookup_entry[2];
