@@ -104,6 +104,7 @@ module qm_head_cache
   logic read_early [HEAD_ENTRIES];
   logic chain_want [HEAD_ENTRIES];
   logic close_want [HEAD_ENTRIES];
+  logic ahead_want [HEAD_ENTRIES];
   block_t close_block [HEAD_ENTRIES];
   logic writeback_valid [HEAD_ENTRIES];
   head_word_t writeback_word [HEAD_ENTRIES];
@@ -117,6 +118,7 @@ module qm_head_cache
   logic read_taken [HEAD_ENTRIES];
   logic read_dropped [HEAD_ENTRIES];
   logic close_taken [HEAD_ENTRIES];
+  logic ahead_taken [HEAD_ENTRIES];
   logic used_clear;
 
   // read return, one register per channel
@@ -239,6 +241,7 @@ module qm_head_cache
       .read_taken(read_taken[e]),
       .read_dropped(read_dropped[e]),
       .close_taken(close_taken[e]),
+      .ahead_taken(ahead_taken[e]),
       .used_clear(used_clear),
       .valid(entry_valid[e]),
       .queue(entry_queue[e]),
@@ -263,6 +266,7 @@ module qm_head_cache
       .read_early(read_early[e]),
       .chain_want(chain_want[e]),
       .close_want(close_want[e]),
+      .ahead_want(ahead_want[e]),
       .close_block(close_block[e]),
       .writeback_valid(writeback_valid[e]),
       .writeback_word(writeback_word[e]),
@@ -598,23 +602,33 @@ module qm_head_cache
     head_state_write.data = writeback_word[victim];
   end
 
-  // requests, the count of a fill ahead of early closes
+  // requests, the count of a fill first, then early closes that a dequeue waits for, then closes ahead of need
   logic close_pick_valid;
   logic [INDEX-1:0] close_pick;
+  logic ahead_pick_valid;
+  logic [INDEX-1:0] ahead_pick;
   logic request_free;
 
   always_comb begin
     close_pick_valid = 1'b0;
     close_pick = '0;
+    ahead_pick_valid = 1'b0;
+    ahead_pick = '0;
     for (int e = HEAD_ENTRIES - 1; e >= 0; e--) begin
       if (close_want[e]) begin
         close_pick_valid = 1'b1;
         close_pick = INDEX'(e);
       end
+      if (ahead_want[e]) begin
+        ahead_pick_valid = 1'b1;
+        ahead_pick = INDEX'(e);
+      end
     end
     request_free = !request.valid || request_ready;
     for (int e = 0; e < HEAD_ENTRIES; e++) begin
       close_taken[e] = request_free && !count_request && close_pick_valid && close_pick == INDEX'(e);
+      ahead_taken[e] = request_free && !count_request && !close_pick_valid && ahead_pick_valid
+                       && ahead_pick == INDEX'(e);
     end
   end
 
@@ -625,13 +639,21 @@ module qm_head_cache
       if (count_request) begin
         request.valid <= 1'b1;
         request.kind <= REQUEST_COUNT;
+        request.ahead <= 1'b0;
         request.queue <= fill_queue;
         request.block <= '0;
       end else if (close_pick_valid) begin
         request.valid <= 1'b1;
         request.kind <= REQUEST_CLOSE;
+        request.ahead <= 1'b0;
         request.queue <= entry_queue[close_pick];
         request.block <= close_block[close_pick];
+      end else if (ahead_pick_valid) begin
+        request.valid <= 1'b1;
+        request.kind <= REQUEST_CLOSE;
+        request.ahead <= 1'b1;
+        request.queue <= entry_queue[ahead_pick];
+        request.block <= close_block[ahead_pick];
       end else begin
         request.valid <= 1'b0;
       end

@@ -43,6 +43,7 @@ module qm_head_entry
   input  logic read_taken,
   input  logic read_dropped,
   input  logic close_taken,
+  input  logic ahead_taken,
   input  logic used_clear,
 
   // tag
@@ -75,6 +76,7 @@ module qm_head_entry
 
   // early close wanted
   output logic close_want,
+  output logic ahead_want,
   output block_t close_block,
 
   // eviction
@@ -94,6 +96,9 @@ module qm_head_entry
   logic read_pending;
   logic close_pending;
   logic needy;
+  logic engaged;
+  logic ahead_sent;
+  logic spare_cells;
 
   logic cur_closed;
   fill_t cur_fill;
@@ -276,6 +281,8 @@ module qm_head_entry
       read_pending <= 1'b0;
       close_pending <= 1'b0;
       needy <= 1'b0;
+      engaged <= 1'b0;
+      ahead_sent <= 1'b0;
     end else begin
       if (retag) begin
         valid <= 1'b1;
@@ -316,6 +323,18 @@ module qm_head_entry
       end
 
       needy <= ((hit0 && short0) || (hit1 && short1)) && !awaited_closing && !no_cell;
+
+      if (retag || first || head_take || shift) begin
+        engaged <= 1'b0;
+      end else if ((hit0 || hit1) && go) begin
+        engaged <= 1'b1;
+      end
+
+      if (retag || first || head_take || shift || awaited_closing) begin
+        ahead_sent <= 1'b0;
+      end else if (ahead_taken) begin
+        ahead_sent <= 1'b1;
+      end
     end
   end
 
@@ -349,6 +368,14 @@ module qm_head_entry
     end
     for (int k = 1; k <= 4; k++) begin
       noticed_at_least[k] = notice_cells >= 3'(k) || count_at_least[3'(k) - notice_cells];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      spare_cells <= 1'b0;
+    end else begin
+      spare_cells <= count > 15'(left);
     end
   end
 
@@ -601,6 +628,12 @@ module qm_head_entry
   // early close of an open block that a stalled dequeue waits for
   assign close_want = needy && !close_pending && !filling && awaiting && (cur_closed ? nxt_tried : cur_tried);
   assign close_block = awaited;
+
+  // close the open successor ahead of need once a dequeue has reached the last closed block and cells lie beyond
+  // it, so that the close and the fill overlap the cells still left. the tail side may drop the request, and the
+  // close then waits for a dequeue that needs it
+  assign ahead_want = engaged && spare_cells && !ahead_sent && !close_pending && !needy && !filling && awaiting
+                      && cur_closed && cur_row && !nxt_closed && nxt_tried && left <= 4'd4;
 
   // eviction
   assign busy = filling || read_pending || close_pending;
