@@ -319,6 +319,7 @@ module qm_head_cache
   logic sent_early [2];
 
   logic chain_valid [2];
+  logic [HEAD_ENTRIES-1:0] evicting;
   logic urgent_valid [2];
   logic issue_urgent [2];
   logic issue_load [2];
@@ -330,9 +331,9 @@ module qm_head_cache
   // would not fit the cycle. the others go lowest entry first and one-hot, so that their fields are an and-or
   always_comb begin
     for (int e = 0; e < HEAD_ENTRIES; e++) begin
-      wants[e] = read_want[e];
-      dues[e] = read_due[e];
-      nears[e] = read_near[e];
+      wants[e] = read_want[e] && !evicting[e];
+      dues[e] = read_due[e] && !evicting[e];
+      nears[e] = read_near[e] && !evicting[e];
     end
     for (int c = 0; c < 2; c++) begin
       due_valid[c] = 1'b0;
@@ -577,6 +578,14 @@ module qm_head_cache
     end
   end
 
+  // a victim takes no read or request from its choice on, because the answer would reach the retagged entry
+  always_comb begin
+    for (int e = 0; e < HEAD_ENTRIES; e++) begin
+      evicting[e] = (fill_state == FILL_EVICT && victim == INDEX'(e))
+                    || (fill_state == FILL_IDLE && miss_present && victim_found && victim_pick == INDEX'(e));
+    end
+  end
+
   assign retag_valid = evict_now;
   assign retag_queue = fill_queue;
 
@@ -615,11 +624,11 @@ module qm_head_cache
     ahead_pick_valid = 1'b0;
     ahead_pick = '0;
     for (int e = HEAD_ENTRIES - 1; e >= 0; e--) begin
-      if (close_want[e]) begin
+      if (close_want[e] && !evicting[e]) begin
         close_pick_valid = 1'b1;
         close_pick = INDEX'(e);
       end
-      if (ahead_want[e]) begin
+      if (ahead_want[e] && !evicting[e]) begin
         ahead_pick_valid = 1'b1;
         ahead_pick = INDEX'(e);
       end
