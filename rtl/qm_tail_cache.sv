@@ -508,15 +508,21 @@ module qm_tail_cache
   assign first_answering = first_valid && first_written;
 
   // a close asked ahead of need draws no block at or below the reserve, and it is dropped unanswered when it
-  // finds the block empty or the reserve reached. the two blocks above the reserve cover the lag of the free count
-  logic ahead_room;
+  // finds the block empty or the reserve reached. the four blocks above the reserve cover two cycles of lag
+  logic ahead_barred;
 
-  assign ahead_room = free_blocks > 12'(2 * (PENDING_ROWS + 4) + CLOSE_BLOCKS + 2);
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      ahead_barred <= 1'b1;
+    end else begin
+      ahead_barred <= free_blocks <= 12'(2 * (PENDING_ROWS + 4) + CLOSE_BLOCKS + 4);
+    end
+  end
 
   always_comb begin
     slot_in = entry_state[slot_entry];
     slot_match = slot_in.word_valid && slot_in.block == slot_block;
-    slot_early = slot_kind == REQUEST_CLOSE && slot_match && slot_in.fill != '0 && (!slot_ahead || ahead_room);
+    slot_early = slot_kind == REQUEST_CLOSE && slot_match && slot_in.fill != '0 && !(slot_ahead && ahead_barred);
     slot_answer = slot_kind == REQUEST_COUNT || (slot_match && slot_in.fill == '0 && !slot_ahead);
     slot_answer_kind = (slot_kind == REQUEST_COUNT) ? ANSWER_COUNT : ANSWER_NO_CELL;
     slot_choice = !offer_valid[0]
