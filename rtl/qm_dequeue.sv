@@ -12,8 +12,9 @@ module qm_dequeue
   input  queue_t deq_queue,
   output logic deq_ready,
   input  logic release_hold,
+  input  logic skew_hold,
+  input  stamp_t stamp,
   output logic accepted,
-  input  logic partner_accepted,
   output logic rsp_valid,
   output queue_t rsp_queue,
   output cell_t rsp_cell,
@@ -35,6 +36,10 @@ module qm_dequeue
   output queue_t update_queue,
   output logic [HEAD_ENTRIES-1:0] update_hit,
   output logic [HEAD_ENTRIES-1:0] stall_hit,
+  output stamp_t update_stamp,
+  output logic behind_valid [4],
+  output queue_t behind_queue [4],
+  output stamp_t behind_stamp [4],
   input  logic go,
   input  logic [1:0] update_status,
   input  cell_t update_cell,
@@ -54,6 +59,7 @@ module qm_dequeue
   // port register
   logic port_valid;
   queue_t port_queue;
+  stamp_t port_stamp;
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -62,24 +68,26 @@ module qm_dequeue
       port_valid <= deq_valid && deq_ready;
     end
     port_queue <= deq_queue;
+    port_stamp <= stamp;
   end
 
   assign accepted = port_valid;
 
   // skid buffer behind the registered ready
-  // both ports push a slot whenever either port took a request, so that the two buffers stay aligned by acceptance cycle
   logic [1:0] skid_count;
   logic skid_valid [2];
   queue_t skid_queue [2];
+  stamp_t skid_stamp [2];
   logic head_valid;
   queue_t head_queue;
+  stamp_t head_stamp;
   logic pop;
   logic push;
   logic [1:0] skid_after_pop;
   logic [1:0] skid_next;
 
   assign pop = go && skid_count != 2'd0;
-  assign push = (port_valid || partner_accepted) && (skid_count != 2'd0 || !go);
+  assign push = port_valid && (skid_count != 2'd0 || !go);
   assign skid_after_pop = skid_count - {1'b0, pop};
   assign skid_next = skid_after_pop + {1'b0, push};
 
@@ -89,16 +97,18 @@ module qm_dequeue
       deq_ready <= 1'b0;
     end else begin
       skid_count <= skid_next;
-      deq_ready <= init_done && go && skid_next == 2'd0 && !release_hold;
+      deq_ready <= init_done && go && skid_next == 2'd0 && !release_hold && !skew_hold;
     end
 
     if (pop) begin
       skid_valid[0] <= skid_valid[1];
       skid_queue[0] <= skid_queue[1];
+      skid_stamp[0] <= skid_stamp[1];
     end
     if (push) begin
       skid_valid[skid_after_pop[0]] <= port_valid;
       skid_queue[skid_after_pop[0]] <= port_queue;
+      skid_stamp[skid_after_pop[0]] <= port_stamp;
     end
   end
 
@@ -106,6 +116,7 @@ module qm_dequeue
   // both outcomes of the stall are formed from registers, and the late go only picks one
   logic next_valid [2];
   queue_t next_queue [2];
+  stamp_t next_stamp [2];
 
   always_comb begin
     for (int moving = 0; moving < 2; moving++) begin
@@ -113,20 +124,24 @@ module qm_dequeue
       logic moving_push;
       logic [1:0] moving_after_pop;
       moving_pop = moving == 1 && skid_count != 2'd0;
-      moving_push = (port_valid || partner_accepted) && (skid_count != 2'd0 || moving == 0);
+      moving_push = port_valid && (skid_count != 2'd0 || moving == 0);
       moving_after_pop = skid_count - {1'b0, moving_pop};
       if (moving_after_pop + {1'b0, moving_push} == 2'd0) begin
         next_valid[moving] = deq_valid && deq_ready;
         next_queue[moving] = deq_queue;
+        next_stamp[moving] = stamp;
       end else if (moving_push && !moving_after_pop[0]) begin
         next_valid[moving] = port_valid;
         next_queue[moving] = port_queue;
+        next_stamp[moving] = port_stamp;
       end else if (moving_pop) begin
         next_valid[moving] = skid_valid[1];
         next_queue[moving] = skid_queue[1];
+        next_stamp[moving] = skid_stamp[1];
       end else begin
         next_valid[moving] = skid_valid[0];
         next_queue[moving] = skid_queue[0];
+        next_stamp[moving] = skid_stamp[0];
       end
     end
   end
@@ -138,7 +153,22 @@ module qm_dequeue
       head_valid <= next_valid[go];
     end
     head_queue <= next_queue[go];
+    head_stamp <= next_stamp[go];
   end
+
+  // requests behind the update stage, copies included, against which the other port keeps the order of a queue
+  assign behind_valid[0] = head_valid;
+  assign behind_queue[0] = head_queue;
+  assign behind_stamp[0] = head_stamp;
+  assign behind_valid[1] = skid_count != 2'd0 && skid_valid[0];
+  assign behind_queue[1] = skid_queue[0];
+  assign behind_stamp[1] = skid_stamp[0];
+  assign behind_valid[2] = skid_count == 2'd2 && skid_valid[1];
+  assign behind_queue[2] = skid_queue[1];
+  assign behind_stamp[2] = skid_stamp[1];
+  assign behind_valid[3] = port_valid;
+  assign behind_queue[3] = port_queue;
+  assign behind_stamp[3] = port_stamp;
 
   // lookup
   always_comb begin
@@ -169,6 +199,7 @@ module qm_dequeue
     end
     if (go) begin
       update_queue <= head_queue;
+      update_stamp <= head_stamp;
     end
   end
 

@@ -14,7 +14,11 @@ module qm_head_cache
   input  queue_t update_queue [2],
   input  logic [HEAD_ENTRIES-1:0] update_hit [2],
   input  logic [HEAD_ENTRIES-1:0] stall_hit [2],
-  output logic go,
+  input  stamp_t update_stamp [2],
+  input  logic behind_valid [2][4],
+  input  queue_t behind_queue [2][4],
+  input  stamp_t behind_stamp [2][4],
+  output logic go [2],
   output logic [1:0] update_status [2],
   output cell_t update_cell [2],
   output logic update_buffer [2],
@@ -134,7 +138,73 @@ module qm_head_cache
 
   assign head_word = head_state_read_data;
 
-  // stall across both ports
+  // order between the ports
+  // a port that waits holds the other port only for the same queue. the older of the two update stages takes first,
+  // and a younger request also waits for an older request of its queue still behind the other update stage.
+  // both are decided a cycle ahead for each outcome of the stalls, so that the late go only picks one
+  logic older1;
+  logic block [2];
+  logic older1_choice [4];
+  logic block_choice [2][4];
+  logic [HEAD_ENTRIES-1:0] take_hit [2];
+  logic [HEAD_ENTRIES-1:0] hold_hit [2];
+
+  function automatic logic earlier(stamp_t first, stamp_t second);
+    stamp_t gap;
+    gap = second - first;
+    return gap != '0 && !gap[$bits(stamp_t)-1];
+  endfunction
+
+  always_comb begin
+    for (int moves = 0; moves < 4; moves++) begin
+      logic valid_next [2];
+      queue_t queue_next [2];
+      stamp_t stamp_next [2];
+      for (int p = 0; p < 2; p++) begin
+        valid_next[p] = moves[p] ? behind_valid[p][0] : update_valid[p];
+        queue_next[p] = moves[p] ? behind_queue[p][0] : update_queue[p];
+        stamp_next[p] = moves[p] ? behind_stamp[p][0] : update_stamp[p];
+      end
+      older1_choice[moves] = valid_next[0] && valid_next[1] && earlier(stamp_next[1], stamp_next[0]);
+      for (int p = 0; p < 2; p++) begin
+        block_choice[p][moves] = 1'b0;
+        for (int k = 0; k < 4; k++) begin
+          logic stays;
+          logic ahead;
+          // a port that moves takes its lookup request on, with the copies of it in the skid and port registers
+          stays = k == 2 || !moves[1 - p] || (k == 3 && behind_valid[1 - p][1]);
+          ahead = p == 1 ? !earlier(stamp_next[p], behind_stamp[1 - p][k]) : earlier(behind_stamp[1 - p][k], stamp_next[p]);
+          if (stays && ahead && behind_valid[1 - p][k] && behind_queue[1 - p][k] == queue_next[p]) begin
+            block_choice[p][moves] = 1'b1;
+          end
+        end
+        block_choice[p][moves] = block_choice[p][moves] && valid_next[p];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      older1 <= 1'b0;
+      block[0] <= 1'b0;
+      block[1] <= 1'b0;
+    end else begin
+      older1 <= older1_choice[{go[1], go[0]}];
+      block[0] <= block_choice[0][{go[1], go[0]}];
+      block[1] <= block_choice[1][{go[1], go[0]}];
+    end
+  end
+
+  // port 1 alone on an entry both hit while its request is the older
+  always_comb begin
+    take_hit[0] = update_hit[0] & ~(update_hit[1] & {HEAD_ENTRIES{older1}});
+    take_hit[1] = update_hit[1];
+    hold_hit[0] = stall_hit[0] & ~(stall_hit[1] & {HEAD_ENTRIES{older1}});
+    hold_hit[1] = stall_hit[1];
+  end
+
+  // stall of each port
+  logic miss_any;
   logic port_stall [2];
   logic port_shift [2];
   block_t port_release [2];
@@ -148,7 +218,6 @@ module qm_head_cache
 
   always_comb begin
     for (int p = 0; p < 2; p++) begin
-      port_stall[p] = update_miss[p];
       update_status[p] = '0;
       update_last[p] = 1'b0;
       port_block[p] = '0;
@@ -157,7 +226,7 @@ module qm_head_cache
       port_pointer[p] = 1'b0;
       port_beyond[p] = 1'b0;
       for (int e = 0; e < HEAD_ENTRIES; e++) begin
-        if (update_hit[p][e]) begin
+        if (take_hit[p][e]) begin
           update_status[p] = update_status[p] | entry_status[e][p];
           update_last[p] = update_last[p] | entry_last[e][p];
           port_block[p] = port_block[p] | cur_block[e];
@@ -168,20 +237,25 @@ module qm_head_cache
         end
       end
     end
+    // a miss holds both ports, and port 1 waits with an older port 0 on a shared entry
+    miss_any = update_miss[0] || update_miss[1];
+    port_stall[0] = miss_any || block[0] || (older1 && (stall_hit[0] & stall_hit[1]) != '0);
+    port_stall[1] = miss_any || block[1] || (block[0] && (hold_hit[0] & hold_hit[1]) != '0);
     port_offset = 1'b0;
     for (int e = 0; e < HEAD_ENTRIES; e++) begin
-      if (stall_hit[0][e]) begin
+      if (hold_hit[0][e]) begin
         port_stall[0] = port_stall[0] | entry_hold[e][0];
       end
-      if (stall_hit[1][e]) begin
-        port_stall[1] = port_stall[1] | (stall_hit[0][e] ? entry_hold[e][1] : entry_hold[e][0]);
+      if (hold_hit[1][e]) begin
+        port_stall[1] = port_stall[1] | entry_hold[e][0] | (hold_hit[0][e] && entry_hold[e][1]);
       end
-      if (update_hit[1][e]) begin
+      if (take_hit[1][e]) begin
         port_offset = port_offset | beyond_offset[e];
       end
     end
-    shared = (update_hit[0] & update_hit[1]) != '0;
-    go = !port_stall[0] && !port_stall[1];
+    shared = (take_hit[0] & take_hit[1]) != '0;
+    go[0] = !port_stall[0];
+    go[1] = !port_stall[1];
   end
 
   // cell addresses, port 1 one cell further on a shared entry
@@ -192,13 +266,15 @@ module qm_head_cache
     update_cell[1] = port_beyond[1] ? {port_next[1], 2'd0, port_offset} : {port_block[1], port_slot[1] + {2'd0, shared}};
   end
 
-  logic frozen;
+  logic frozen [2];
 
   always_ff @(posedge clk) begin
-    if (reset) begin
-      frozen <= 1'b0;
-    end else begin
-      frozen <= !go;
+    for (int p = 0; p < 2; p++) begin
+      if (reset) begin
+        frozen[p] <= 1'b0;
+      end else begin
+        frozen[p] <= !go[p];
+      end
     end
   end
 
@@ -212,10 +288,11 @@ module qm_head_cache
       .clk(clk),
       .reset(reset),
       .scan_en(scan_en),
-      .hit0(update_hit[0][e]),
-      .hit1(update_hit[1][e]),
-      .go(go),
-      .frozen(frozen),
+      .hit0(take_hit[0][e]),
+      .hit1(take_hit[1][e]),
+      .go0(go[0]),
+      .go1(go[1]),
+      .frozen((lookup_hit[0][e] && frozen[0]) || (lookup_hit[1][e] && frozen[1])),
       .lookup_hit0(lookup_hit[0][e]),
       .lookup_hit1(lookup_hit[1][e]),
       .close(close_q),
@@ -524,7 +601,7 @@ module qm_head_cache
 
   assign miss_present = (update_valid[0] && update_miss[0]) || (update_valid[1] && update_miss[1]);
   assign miss_queue = (update_valid[0] && update_miss[0]) ? update_queue[0] : update_queue[1];
-  assign evict_now = fill_state == FILL_EVICT && !go && (!writeback_valid[victim] || head_state_write_grant);
+  assign evict_now = fill_state == FILL_EVICT && miss_any && (!writeback_valid[victim] || head_state_write_grant);
   assign count_answer = fill_state == FILL_COUNT && !count_request && answer_q.valid && answer_q.kind == ANSWER_COUNT
                         && answer_q.queue == fill_queue;
   assign count_available = answer_q.count[14:0] - fill_dequeued;
@@ -605,7 +682,7 @@ module qm_head_cache
     head_state_read.queue = fill_queue;
 
     head_state_write = '0;
-    head_state_write.valid = fill_state == FILL_EVICT && !go && writeback_valid[victim];
+    head_state_write.valid = fill_state == FILL_EVICT && miss_any && writeback_valid[victim];
     head_state_write.head = 1'b1;
     head_state_write.queue = entry_queue[victim];
     head_state_write.data = writeback_word[victim];
@@ -677,13 +754,13 @@ module qm_head_cache
     port_shift[0] = 1'b0;
     port_shift[1] = 1'b0;
     for (int e = 0; e < HEAD_ENTRIES; e++) begin
-      if (update_hit[0][e]) begin
+      if (take_hit[0][e]) begin
         port_shift[0] = port_shift[0] | shift[e];
       end
-      if (update_hit[1][e] && !update_hit[0][e]) begin
+      if (take_hit[1][e] && !take_hit[0][e]) begin
         port_shift[1] = port_shift[1] | shift[e];
       end
-      if (update_hit[1][e] && update_hit[0][e]) begin
+      if (take_hit[1][e] && take_hit[0][e]) begin
         port_shift[1] = port_shift[1] | shift_twice[e];
       end
     end

@@ -8,7 +8,8 @@ module qm_head_entry
   // update and lookup stages
   input  logic hit0,
   input  logic hit1,
-  input  logic go,
+  input  logic go0,
+  input  logic go1,
   input  logic frozen,
   input  logic lookup_hit0,
   input  logic lookup_hit1,
@@ -170,10 +171,18 @@ module qm_head_entry
   logic shift_taking;
   logic twice_taking;
 
-  // the takes come late through the stall, so each use below is a choice among values formed ahead
-  assign took_two = go && take0 && take1;
-  assign took_one = go && (take0 != take1);
-  assign taken = {took_two, took_one};
+  // each port goes on its own, so every late choice below is indexed by {go1, go0}
+  logic [1:0] taken_choice [4];
+  logic [3:0] shift_choice;
+  logic [3:0] twice_choice;
+
+  assign taken_choice[0] = 2'd0;
+  assign taken_choice[1] = {1'b0, take0};
+  assign taken_choice[2] = {1'b0, take1};
+  assign taken_choice[3] = {take0 && take1, take0 != take1};
+  assign taken = taken_choice[{go1, go0}];
+  assign took_two = taken[1];
+  assign took_one = taken[0];
 
   always_comb begin
     case (taken)
@@ -200,10 +209,18 @@ module qm_head_entry
   assign twice_needs[1] = nxt_row && left == 4'd0 && nxt_fill == 4'd1;
   assign twice_needs[2] = nxt_row && ((left == 4'd0 && nxt_fill == 4'd2) || (left == 4'd1 && nxt_fill == 4'd1));
   assign shift_idle = shift_ready && shift_needs[0];
-  assign shift_taking = shift_ready && ((shift_needs[1] && (take0 || take1)) || (shift_needs[2] && take0 && take1));
-  assign twice_taking = shift_ready && ((twice_needs[1] && (take0 || take1)) || (twice_needs[2] && take0 && take1));
-  assign shift = shift_idle || (go && shift_taking);
-  assign shift_twice = go && twice_taking;
+  assign shift_choice[0] = 1'b0;
+  assign shift_choice[1] = shift_ready && shift_needs[1] && take0;
+  assign shift_choice[2] = shift_ready && shift_needs[1] && take1;
+  assign shift_choice[3] = shift_ready && ((shift_needs[1] && (take0 || take1)) || (shift_needs[2] && take0 && take1));
+  assign twice_choice[0] = 1'b0;
+  assign twice_choice[1] = shift_ready && twice_needs[1] && take0;
+  assign twice_choice[2] = shift_ready && twice_needs[1] && take1;
+  assign twice_choice[3] = shift_ready && ((twice_needs[1] && (take0 || take1)) || (twice_needs[2] && take0 && take1));
+  assign shift_taking = shift_choice[{go1, go0}];
+  assign twice_taking = twice_choice[{go1, go0}];
+  assign shift = shift_idle || shift_taking;
+  assign shift_twice = twice_taking;
 
   // announcements for the awaited block
   block_t awaited;
@@ -304,8 +321,8 @@ module qm_head_entry
           error <= 1'b1;
         end
         if (used_clear) begin
-          used <= (hit0 || hit1) && go;
-        end else if ((hit0 || hit1) && go) begin
+          used <= (hit0 && go0) || (hit1 && go1);
+        end else if ((hit0 && go0) || (hit1 && go1)) begin
           used <= 1'b1;
         end
       end
@@ -326,7 +343,7 @@ module qm_head_entry
 
       if (retag || first || head_take || shift) begin
         engaged <= 1'b0;
-      end else if ((hit0 || hit1) && go) begin
+      end else if ((hit0 && go0) || (hit1 && go1)) begin
         engaged <= 1'b1;
       end
 

@@ -71,7 +71,11 @@ module qm_head_side
   queue_t update_queue [2];
   logic [HEAD_ENTRIES-1:0] update_hit [2];
   logic [HEAD_ENTRIES-1:0] stall_hit [2];
-  logic go;
+  stamp_t update_stamp [2];
+  logic behind_valid [2][4];
+  queue_t behind_queue [2][4];
+  stamp_t behind_stamp [2][4];
+  logic go [2];
   logic [1:0] update_status [2];
   cell_t update_cell [2];
   logic update_buffer [2];
@@ -83,6 +87,33 @@ module qm_head_side
   logic [1:0] parity_error;
   logic [1:0] desc_corrected;
   logic [1:0] desc_uncorrectable;
+
+  // dequeue stamps, counted from registers so that no port input reaches the count
+  stamp_t stamp_count;
+  stamp_t stamp;
+  logic skew_hold;
+
+  assign stamp = stamp_count + stamp_t'(accepted[0] || accepted[1]);
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      stamp_count <= '0;
+    end else begin
+      stamp_count <= stamp;
+    end
+  end
+
+  // stamps are compared over half their range, so no dequeue is taken once an update stage is 16 stamps behind
+  always_comb begin
+    skew_hold = 1'b0;
+    for (int p = 0; p < 2; p++) begin
+      stamp_t lag;
+      lag = stamp - update_stamp[p];
+      if (update_valid[p] && lag >= stamp_t'(16)) begin
+        skew_hold = 1'b1;
+      end
+    end
+  end
 
   // dequeue pipelines
   for (genvar p = 0; p < 2; p++) begin : g_dequeue
@@ -96,8 +127,9 @@ module qm_head_side
       .deq_queue(deq_queue[p]),
       .deq_ready(deq_ready[p]),
       .release_hold(release_hold),
+      .skew_hold(skew_hold),
+      .stamp(stamp),
       .accepted(accepted[p]),
-      .partner_accepted(accepted[1 - p]),
       .rsp_valid(rsp_valid[p]),
       .rsp_queue(rsp_queue[p]),
       .rsp_cell(rsp_cell[p]),
@@ -115,7 +147,11 @@ module qm_head_side
       .update_queue(update_queue[p]),
       .update_hit(update_hit[p]),
       .stall_hit(stall_hit[p]),
-      .go(go),
+      .update_stamp(update_stamp[p]),
+      .behind_valid(behind_valid[p]),
+      .behind_queue(behind_queue[p]),
+      .behind_stamp(behind_stamp[p]),
+      .go(go[p]),
       .update_status(update_status[p]),
       .update_cell(update_cell[p]),
       .update_buffer(update_buffer[p]),
@@ -140,6 +176,10 @@ module qm_head_side
     .update_queue(update_queue),
     .update_hit(update_hit),
     .stall_hit(stall_hit),
+    .update_stamp(update_stamp),
+    .behind_valid(behind_valid),
+    .behind_queue(behind_queue),
+    .behind_stamp(behind_stamp),
     .go(go),
     .update_status(update_status),
     .update_cell(update_cell),

@@ -14,6 +14,9 @@ package qm_pkg;
   typedef logic [15:0] count_t;
   typedef logic [3:0] fill_t;
 
+  // dequeues taken at one edge share a stamp, which counts the edges that took a dequeue
+  typedef logic [5:0] stamp_t;
+
   // slot entry, eight to a row
   typedef struct packed {
     logic [7:0] length;
