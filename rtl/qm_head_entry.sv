@@ -647,10 +647,12 @@ module qm_head_entry
   assign close_block = awaited;
 
   // close the open successor ahead of need once a dequeue has reached the last closed block and cells lie beyond
-  // it, so that the close and the fill overlap the cells still left. the tail side may drop the request, and the
-  // close then waits for a dequeue that needs it
-  assign ahead_want = engaged && spare_cells && !ahead_sent && !close_pending && !needy && !filling && awaiting
-                      && cur_closed && cur_row && !nxt_closed && nxt_tried && left <= 4'd4;
+  // it, so that the close and the fill overlap the cells still left. a dequeue of a block whose read has not come
+  // back asks at once, because the tail side ignores the request if the block has closed meanwhile. the tail side
+  // may drop either request, and the close then waits for a dequeue that needs it
+  assign ahead_want = spare_cells && !ahead_sent && !close_pending && !needy && !filling && awaiting
+                      && ((engaged && cur_closed && cur_row && !nxt_closed && nxt_tried && left <= 4'd4)
+                          || ((hit0 || hit1) && !cur_closed && !cur_tried));
 
   // eviction
   assign busy = filling || read_pending || close_pending;
