@@ -163,18 +163,20 @@ that needs only the other memory. During initialisation the allocator comes
 first and nothing else runs. Each queue-state memory serves the head side
 ahead of the tail side's two channels, on its read and its write port alike.
 
-Head reads come first because a prefetch that waits for its bank can stall
-both dequeue ports, while a tail write that waits delays a close or a flush.
-The first head channel wins over the second. A channel is chosen by the
-parity of the entry, not by whether the entry is being dequeued, so no fixed
-order of the channels could favour that entry. The second channel loses at
-most one cycle to the first, because a channel presents no read in the cycle
-after a grant. A tail write that loses to head reads cannot hold back a
-close that the head side waits for. An entry whose awaited block was found
-open issues no read until the close is announced, and every other head read
-serves a block being entered or a head-cache fill. No block closes while the
-write-back queue waits behind that write, so those reads run out, apart from
-the fills, which come one at a time and leave the bank idle in most cycles.
+Head reads come first because a prefetch that waits for its bank can stall a
+dequeue port, while a tail write that waits delays a close or a flush. The
+first head channel wins over the second. A channel is chosen by the parity
+of the entry, not by whether the entry is being dequeued, so no fixed order
+of the channels could favour that entry. The second channel loses at most
+two cycles to the first, because a channel presents no read in the cycle
+after a grant unless a due prefetch follows a granted read, which it does at
+most once before the next gap. A tail write that loses to head reads cannot
+hold back a close that the head side waits for. An entry whose awaited block
+was found open issues no read until the close is announced, and every other
+head read serves a block being entered or a head-cache fill. No block closes
+while the write-back queue waits behind that write, so those reads run out,
+apart from the fills, which come one at a time and leave the bank idle in
+most cycles.
 
 Visibility between the caches
 -----------------------------
@@ -212,7 +214,11 @@ The head side sends two kinds of request, one at a time and held until
 taken. An early-close request names the block that a head entry is waiting
 for. The tail side closes the block if it is still the queue's open block
 and holds a cell, answers NO_CELL if it is open and empty, and sends nothing
-if it has already closed it, since that close is then ahead in the stream. A
+if it has already closed it, since that close is then ahead in the stream.
+An early close may also be asked ahead of need, with the request bit
+``ahead`` set. The tail side then closes the block only while more than
+R + 4 blocks are free (the reserve R is derived below), and otherwise drops
+the request without an answer, as it does when the block is still empty. A
 count request is sent at the grant of the head-word read of every head-cache
 fill, so that no notice falls between the head word that was read and the
 count. Both requests are served on the queue's tail-cache entry, which
@@ -234,7 +240,10 @@ prefetch, early closes, eviction with write-back and read-back, a head fill
 racing a close, a queue's first block, the bank preference and the reserve
 at a full buffer. The cycle-level model follows the head cache, the prefetch
 and both dequeue ports edge by edge. Both models pass, and their sizes and
-counterexamples are given in Protocol models, section Results.
+counterexamples are given in Protocol models, section Results. The
+cycle-level model still holds both ports on every stall, so the separate
+stalls of the two ports and closes asked ahead of need are checked only by
+the testbench.
 
 Full buffer and reserve
 -----------------------
@@ -262,7 +271,10 @@ of two cells, each request closes a block early and holds one more block,
 and with a single block kept the early close after the last one would wait
 with both dequeue ports held, so no dequeue could release a block.
 
-With one block per queue kept, every early close finds a block. After the
+With one block per queue kept, every early close finds a block. Closes asked
+ahead of need take blocks only while more than R + 4 are free, which covers
+the two cycles by which the registered free count lags, so at or below R they
+draw nothing, like the enqueues that need a block. After the
 last enqueue that took a block, at least 256 blocks were free, and from then
 on a queue gains blocks only by early closes. A queue asks for one only when
 its head entry has reached the block to be closed or the block before it, so
@@ -274,9 +286,10 @@ blocks are taken and one stays free. If all 256 gain, each held a single
 block and 1,792 were free. A released block counts as free once the head
 side sends its release, four cycles after the last cell is taken and without
 a handshake. It becomes an offer after its descriptor write and a refill
-read in its bank, and with the dequeue ports held and enqueues stopped the
-bank's other requesters issue only a bounded number of accesses, so the
-early close waits for that and never for a dequeue.
+read in its bank. With the waiting port held, the other port stopping at the
+same queue or 16 stamps later (section Pipelines and latency), and enqueues
+stopped, the bank's other requesters issue only a bounded number of
+accesses, so the early close waits for that and never for a dequeue.
 
 Pipelines and latency
 ---------------------
@@ -309,7 +322,9 @@ edge n-1.
 
 The head-index update is a one-cycle loop per entry that adds 0, 1 or 2, so
 both ports can take consecutive cells of one queue in the same cycle, also
-across the boundary into the prefetched block. Each entry keeps a registered
+across the boundary into the prefetched block. Each port has its own go, and
+the loop picks the step, the shift and the double shift among values formed
+ahead for the four outcomes of the two gos. Each entry keeps a registered
 count of the cells left in its block and two flags that tell whether one and
 two cells are available, so the loop needs no wide subtraction. An entry
 moves to the successor in the cycle its block's last cell is taken, even
@@ -318,13 +333,33 @@ block. The release is delayed so that the block is released in the cycle
 its last response leaves, because the tail side may hand it out again at
 once.
 
-A miss, or a cell that is not yet in a closed block, holds both dequeue
-ports until it is served. Requests that came in behind the registered ready
-wait in skid buffers. Both ports push their skid buffers whenever either
-port takes a request that cannot move on, so the buffers stay aligned and
-acceptance order is kept across the ports after a stall. Responses leave
-each port in request order, and a queue-empty event leaves with the response
-of the dequeue that took the queue's last cell.
+A head-cache miss holds both dequeue ports until the entry is filled. Any
+other wait, for a cell that still lies in an open block or for a row that has
+not landed, holds only the port whose update stage waits. Requests that came
+in behind that port's registered ready wait in its own skid buffer, and the
+other port goes on with requests for other queues. Responses leave each port
+in request order, and a queue-empty event leaves with the response of the
+dequeue that took the queue's last cell.
+
+Every accepted dequeue carries a six-bit stamp, the count of edges that took
+a dequeue before its own, so dequeues taken at one edge share a stamp. The
+count is formed from the port registers, and no port input reaches it. Two
+rules keep the order of a queue across the ports:
+
+- On an entry that both update stages hit, the older request takes first,
+  and port 0 is the older on equal stamps. When port 1 is the older, port 0
+  waits for the cycle and the entry serves port 1 as if it were alone. When
+  port 0 is the older and waits, port 1 waits with it.
+- A request waits while the other port still holds an older request of the
+  same queue behind its update stage, in its lookup register, skid buffer
+  or port register.
+
+Both decisions are registered a cycle ahead, once for each outcome of the
+two stalls, so that the late gos only pick one and no comparison of queues
+or stamps lies in the head-index loop. Stamps are compared modulo 64 over
+half their range. No dequeue is taken on either port while an update stage
+holds a request 16 or more stamps behind the count, which keeps every stamp
+in flight within that half.
 
 .. list-table:: Prefetch, edges counted from the request that enters block P
    :header-rows: 1
@@ -359,23 +394,38 @@ land up to two cycles late. On each channel the read for the current lookup
 therefore goes first, though only while it is alone on its channel. Reads of
 entries being dequeued come next, and reads of other entries, such as the
 fill of a block that ingress has just closed for an idle queue, come last,
-lowest entry first within each group. A read of another entry that enters
-the issue register one cycle before the prefetch is due still delays the
-prefetch by one cycle, and a bank conflict of one cycle on top of that
-stalls both ports. The contended drain did not show it in 48 seeds, and it
-is listed as open. An entry counts as being dequeued
+lowest entry first within each group. A read that entered the issue register
+a cycle before a prefetch falls due would still hold the prefetch back by a
+cycle, and a bank conflict of one cycle on top of that would stall the port.
+A due prefetch, for the current lookup or chained from the return register,
+therefore takes the issue register from any read of another kind. The read
+it displaces goes on if its bank grants it in that cycle, so the two leave
+in consecutive cycles. Otherwise it is dropped, and its entry clears its read
+in flight and asks again with the priority of an entry being dequeued. An
+entry counts as being dequeued
 while a port's update stage holds it or while one of its lookups has neared
 the block's end and its read has not yet gone. A lookup that nears the
 block's end before the successor has landed is remembered, and the read of
 the block after the successor is then issued straight from the return
 register when the successor lands.
 
-An early-close request is sent only when a held dequeue needs cells of the
+An early-close request is sent when a held dequeue needs cells of the
 awaited block and a read of that block found it open. A prefetch issued
 ahead for a lookup may have missed the close, so it never counts as such a
-read. Head-cache misses are served one at a time while both ports are held.
-The victim is a free entry, or else one not recently used, and never one
-with a read, a fill or an early close in flight. Its head word is written
+read. An entry also asks ahead of need, once per block and without waiting
+for an answer, in two cases. The first is when a port has taken from it
+since it entered its block, it holds the row of that block with four cells
+or fewer left, a read has found the successor open, and its count holds
+cells beyond the current block, so that the close and the fill overlap the
+last cells. The second is when a dequeue reaches a block whose read has not
+yet come back and the count holds cells, so that the close does not wait for
+the read to find the block open. The tail side ignores such a request for a
+block that has closed meanwhile, and a request that it drops leaves the
+close to the dequeue that needs it. Head-cache misses are served one at a
+time while both ports are held. The victim is a free entry, or else one not
+recently used, and never one with a read, a fill or an early close in
+flight. From its choice to the retag it takes no read and sends no request,
+because an answer would reach the retagged entry. Its head word is written
 back only if it holds a valid head block. The entry is then retagged, the
 queue's head word is read, and the count request is sent at the grant of
 that read. The entry serves dequeues again once the COUNT answer has
@@ -423,21 +473,75 @@ is granted. A read waits behind any older write to the same block.
 
 The design does not yet meet the rate required in the Jobfish-QM interface,
 section Throughput. With matched ingress on eight queues the workload run
-measures 1.973 enqueues and 1.959 dequeues per cycle. The apply stage hands
+measures 1.973 enqueues and 1.984 dequeues per cycle. The apply stage hands
 the write-back queue one close per cycle, so a row in which both enqueues
 close a block takes two cycles, and at full ingress each such row costs both
-enqueue ports a cycle. A dequeue that reaches a queue's open block holds
-both ports for about ten cycles while the block is closed early, which
-happens when random ingress among the eight queues lets one queue's
-backlog run out.
+enqueue ports a cycle. The dequeues lose their rate to waits for open
+blocks, described below.
 
-With ingress spread at random over all 256 queues the run measures 1.472
-enqueues and 0.418 dequeues per cycle over a 2,000-cycle window that ends
+With ingress spread at random over all 256 queues the run measures 1.429
+enqueues and 0.622 dequeues per cycle over a 2,000-cycle window that ends
 before the buffer fills. Enqueues there lose rate to the tail-word reads
 that rows wait for after misses, and every move of the scheduler's window
 is a head-cache miss of about 12 cycles, most of it spent waiting for the
-COUNT answer. With every enqueue missing into queues of one state memory
-the rate is 0.79 per cycle.
+COUNT answer. Closes asked ahead of need lowered the enqueue figure from
+1.472, because each one takes the tail cache's request lookup and, for a
+queue whose tail entry was evicted, a claim and a tail-word read. With every
+enqueue missing into queues of one state memory the rate is 0.79 per cycle.
+
+Dequeue waits
+~~~~~~~~~~~~~
+
+Random ingress among the eight served queues lets a queue's backlog of
+closed blocks run out, and the scheduler then asks for cells that lie in the
+queue's open block. Such a dequeue waits for the early close and for the
+read of the closed block. Before the closes ahead of need and the separate
+stalls of the ports, it held both ports through the single go of the head
+cache. A trace of the workload (seed 1 in the simulator) shows the sequence
+for queue 89, whose entry moved onto its open block 0x316 at edge 4847 with
+five cells counted there. The held dequeue marked the entry at edge 4851,
+the early-close request left at edge 4852, the close came back in the stream
+at edge 4857, the read of the block was issued at edge 4858 and its row
+landed at edge 4861. Neither port took a request from edge 4852 to edge
+4863. In the measured window, 22 such waits of up to 12 cycles made up 200
+of the 243 stall cycles, and 15 waits of 2 to 6 cycles for the rows of
+blocks that ingress had closed as the entry reached them made up the rest.
+
+The closes ahead of need start the close while the last cells before the
+open block are taken, or as soon as a dequeue reaches a block not yet read,
+and the separate stalls let the other port go on. In the same window of the
+same seed, 23 cycles hold both ports and 54 hold one. The remaining waits
+are those of a dequeue whose cells lie only in the block it has reached,
+which lasts the close and the fill, 10 to 15 cycles. Because each port
+answers in request order, the later requests of the waiting port wait with
+it, and a scheduler that serves the eight queues in turn sends the waiting
+queue to the other port within a few requests, so that port stops soon
+after. Only cells handed from the tail cache to the head entry without a
+close would remove these waits.
+
+.. list-table:: Workload dequeue rate, per cycle
+   :header-rows: 1
+   :widths: 52 24 24
+
+   * - Design
+     - Sign-off bench
+     - Seeds 1 to 16, mean
+   * - both ports held on every wait
+     - 1.959
+     - 1.973
+   * - closes ahead of need, and the due prefetch first at the issue register
+     - 1.959
+     - 1.980
+   * - separate stalls of the ports
+     - 1.985
+     - 1.981
+   * - closes asked at a block not yet read
+     - 1.984
+     - 1.984
+
+The sign-off bench runs seed 1 in its own simulator. The means come from the
+project's simulator, whose random streams differ, and single seeds spread
+from 1.969 to 1.998 in the last design.
 
 Errors
 ------
@@ -810,7 +914,11 @@ across both ports and tests the registered cells-left count and flags, has
 to fit there. The prefetch return path leaves 905 ps for the crossbar
 multiplexer and the wire across the corner. In the placed design the worst
 paths run from the head-index stage to the status register of the slot read
-(Eight head-cache entries (r04)).
+(Eight head-cache entries (r04)). Since the ports stall apart, each entry
+picks its step by both gos, and synthesis before repair puts the loop
+100 ps beyond the period, where the single go left it 8 ps inside. The
+synthesis estimate of the layout still meets the clock with 33 ps to spare
+(25 ps before), and the placed design has not been rerun with this change.
 
 The port budgets leave the following time inside the block, with the same
 derate and flop figures.
