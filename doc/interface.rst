@@ -320,11 +320,28 @@ them.
 On a head-cache hit, with the cell in a closed block whose slots the head
 cache already holds and no contention for a bank, the response is at edge 6
 or earlier. A dequeue of an empty queue that the head cache holds is
-answered within the same bound. A miss, or a cell that still lies in an open
-block, holds both dequeue readies low until it is served and takes longer.
-Every accepted dequeue is answered. Responses leave each port in the order in
+answered within the same bound. A cell that still lies in an open block
+takes longer, because the block must be closed and read first. Every
+accepted dequeue is answered. Responses leave each port in the order in
 which the port took its requests, and of two dequeues taken at the same edge
 the one on port 0 is the older.
+
+Waiting dequeues
+~~~~~~~~~~~~~~~~
+
+A dequeue that waits for a cell in an open block, or for a block that is
+still being read, holds the ready of its own port low until it is served.
+The other port goes on taking and answering dequeues of other queues, so its
+responses can leave ahead of the waiting one. It stops as well, with its
+ready low, at a dequeue of the waiting queue, which is served only after the
+older one. At most 17 edges take dequeues, counting the edge that took the
+waiting dequeue, before it moves on, and both readies are low after that. A
+head-cache miss holds both readies low until the queue's entry is filled.
+
+The order between the ports is kept for each queue. Of two dequeues of one
+queue, the one taken at the earlier edge takes the older cell, whichever
+ports they are on, and of two taken at one edge the one on port 0 does. The
+responses of the two ports are not ordered against each other otherwise.
 
 Throughput
 ----------
