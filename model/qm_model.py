@@ -321,6 +321,8 @@ class QueueManagerModel:
             raise ModelMismatch(f"dequeue port {port}: response names queue {queue}, request was {request.queue}")
         request.response = dict(address=address, length=length, sop=sop, eop=eop, flags=flags,
                                 status=status, event_queue=event_queue)
+        # one port may answer ahead of a dequeue that waits on the other, so responses are checked in
+        # acceptance order across both ports once every older one is in
         while self.dequeue_order and self.dequeue_order[0].response is not None:
             self._retire(self.dequeue_order.popleft())
 

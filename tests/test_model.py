@@ -132,6 +132,31 @@ def test_same_edge_dequeues_port_zero_older():
     assert model.cells_held() == 0
 
 
+def test_other_port_answers_while_a_dequeue_waits():
+    model = ready_model()
+    fill_queue(model, 3, [0x40])
+    fill_queue(model, 4, [0x80, 0x81, 0x82], first_edge=4)
+    model.dequeue_accepted(0, 3, 20)
+    for index in range(3):
+        model.dequeue_accepted(1, 4, 21 + index)
+    for index in range(3):
+        respond(model, 1, 4, 0x80 + index, index, 27 + index, event=4 if index == 2 else None)
+    assert model.cells_held() == 4
+    respond(model, 0, 3, 0x40, 0, 38, event=3)
+    assert model.cells_held() == 0
+    model.check_register_read(qm.ADDRESS_DEQ_CELLS[1], 3, 0)
+
+
+def test_younger_dequeue_on_the_other_port_cannot_overtake():
+    model = ready_model()
+    fill_queue(model, 3, [0x40, 0x41])
+    model.dequeue_accepted(0, 3, 20)
+    model.dequeue_accepted(1, 3, 22)
+    respond(model, 1, 3, 0x40, 0, 28)
+    with pytest.raises(ModelMismatch, match="oldest cell"):
+        respond(model, 0, 3, 0x41, 1, 38, event=3)
+
+
 def test_parity_status_needs_an_injection():
     model = ready_model()
     fill_queue(model, 4, [0x40])
