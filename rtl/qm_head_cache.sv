@@ -14,7 +14,11 @@ module qm_head_cache
   input  queue_t update_queue [2],
   input  logic [HEAD_ENTRIES-1:0] update_hit [2],
   input  logic [HEAD_ENTRIES-1:0] stall_hit [2],
-  output logic go,
+  input  stamp_t update_stamp [2],
+  input  logic behind_valid [2][4],
+  input  queue_t behind_queue [2][4],
+  input  stamp_t behind_stamp [2][4],
+  output logic go [2],
   output logic [1:0] update_status [2],
   output cell_t update_cell [2],
   output logic update_buffer [2],
@@ -104,6 +108,7 @@ module qm_head_cache
   logic read_early [HEAD_ENTRIES];
   logic chain_want [HEAD_ENTRIES];
   logic close_want [HEAD_ENTRIES];
+  logic ahead_want [HEAD_ENTRIES];
   block_t close_block [HEAD_ENTRIES];
   logic writeback_valid [HEAD_ENTRIES];
   head_word_t writeback_word [HEAD_ENTRIES];
@@ -115,7 +120,9 @@ module qm_head_cache
   logic count_load [HEAD_ENTRIES];
   logic [14:0] count_available;
   logic read_taken [HEAD_ENTRIES];
+  logic read_dropped [HEAD_ENTRIES];
   logic close_taken [HEAD_ENTRIES];
+  logic ahead_taken [HEAD_ENTRIES];
   logic used_clear;
 
   // read return, one register per channel
@@ -131,7 +138,73 @@ module qm_head_cache
 
   assign head_word = head_state_read_data;
 
-  // stall across both ports
+  // order between the ports
+  // a port that waits holds the other port only for the same queue. the older of the two update stages takes first,
+  // and a younger request also waits for an older request of its queue still behind the other update stage.
+  // both are decided a cycle ahead for each outcome of the stalls, so that the late go only picks one
+  logic older1;
+  logic block [2];
+  logic older1_choice [4];
+  logic block_choice [2][4];
+  logic [HEAD_ENTRIES-1:0] take_hit [2];
+  logic [HEAD_ENTRIES-1:0] hold_hit [2];
+
+  function automatic logic earlier(stamp_t first, stamp_t second);
+    stamp_t gap;
+    gap = second - first;
+    return gap != '0 && !gap[$bits(stamp_t)-1];
+  endfunction
+
+  always_comb begin
+    for (int moves = 0; moves < 4; moves++) begin
+      logic valid_next [2];
+      queue_t queue_next [2];
+      stamp_t stamp_next [2];
+      for (int p = 0; p < 2; p++) begin
+        valid_next[p] = moves[p] ? behind_valid[p][0] : update_valid[p];
+        queue_next[p] = moves[p] ? behind_queue[p][0] : update_queue[p];
+        stamp_next[p] = moves[p] ? behind_stamp[p][0] : update_stamp[p];
+      end
+      older1_choice[moves] = valid_next[0] && valid_next[1] && earlier(stamp_next[1], stamp_next[0]);
+      for (int p = 0; p < 2; p++) begin
+        block_choice[p][moves] = 1'b0;
+        for (int k = 0; k < 4; k++) begin
+          logic stays;
+          logic ahead;
+          // a port that moves takes its lookup request on, with the copies of it in the skid and port registers
+          stays = k == 2 || !moves[1 - p] || (k == 3 && behind_valid[1 - p][1]);
+          ahead = p == 1 ? !earlier(stamp_next[p], behind_stamp[1 - p][k]) : earlier(behind_stamp[1 - p][k], stamp_next[p]);
+          if (stays && ahead && behind_valid[1 - p][k] && behind_queue[1 - p][k] == queue_next[p]) begin
+            block_choice[p][moves] = 1'b1;
+          end
+        end
+        block_choice[p][moves] = block_choice[p][moves] && valid_next[p];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      older1 <= 1'b0;
+      block[0] <= 1'b0;
+      block[1] <= 1'b0;
+    end else begin
+      older1 <= older1_choice[{go[1], go[0]}];
+      block[0] <= block_choice[0][{go[1], go[0]}];
+      block[1] <= block_choice[1][{go[1], go[0]}];
+    end
+  end
+
+  // port 1 alone on an entry both hit while its request is the older
+  always_comb begin
+    take_hit[0] = update_hit[0] & ~(update_hit[1] & {HEAD_ENTRIES{older1}});
+    take_hit[1] = update_hit[1];
+    hold_hit[0] = stall_hit[0] & ~(stall_hit[1] & {HEAD_ENTRIES{older1}});
+    hold_hit[1] = stall_hit[1];
+  end
+
+  // stall of each port
+  logic miss_any;
   logic port_stall [2];
   logic port_shift [2];
   block_t port_release [2];
@@ -145,7 +218,6 @@ module qm_head_cache
 
   always_comb begin
     for (int p = 0; p < 2; p++) begin
-      port_stall[p] = update_miss[p];
       update_status[p] = '0;
       update_last[p] = 1'b0;
       port_block[p] = '0;
@@ -154,7 +226,7 @@ module qm_head_cache
       port_pointer[p] = 1'b0;
       port_beyond[p] = 1'b0;
       for (int e = 0; e < HEAD_ENTRIES; e++) begin
-        if (update_hit[p][e]) begin
+        if (take_hit[p][e]) begin
           update_status[p] = update_status[p] | entry_status[e][p];
           update_last[p] = update_last[p] | entry_last[e][p];
           port_block[p] = port_block[p] | cur_block[e];
@@ -165,20 +237,25 @@ module qm_head_cache
         end
       end
     end
+    // a miss holds both ports, and port 1 waits with an older port 0 on a shared entry
+    miss_any = update_miss[0] || update_miss[1];
+    port_stall[0] = miss_any || block[0] || (older1 && (stall_hit[0] & stall_hit[1]) != '0);
+    port_stall[1] = miss_any || block[1] || (block[0] && (hold_hit[0] & hold_hit[1]) != '0);
     port_offset = 1'b0;
     for (int e = 0; e < HEAD_ENTRIES; e++) begin
-      if (stall_hit[0][e]) begin
+      if (hold_hit[0][e]) begin
         port_stall[0] = port_stall[0] | entry_hold[e][0];
       end
-      if (stall_hit[1][e]) begin
-        port_stall[1] = port_stall[1] | (stall_hit[0][e] ? entry_hold[e][1] : entry_hold[e][0]);
+      if (hold_hit[1][e]) begin
+        port_stall[1] = port_stall[1] | entry_hold[e][0] | (hold_hit[0][e] && entry_hold[e][1]);
       end
-      if (update_hit[1][e]) begin
+      if (take_hit[1][e]) begin
         port_offset = port_offset | beyond_offset[e];
       end
     end
-    shared = (update_hit[0] & update_hit[1]) != '0;
-    go = !port_stall[0] && !port_stall[1];
+    shared = (take_hit[0] & take_hit[1]) != '0;
+    go[0] = !port_stall[0];
+    go[1] = !port_stall[1];
   end
 
   // cell addresses, port 1 one cell further on a shared entry
@@ -189,13 +266,15 @@ module qm_head_cache
     update_cell[1] = port_beyond[1] ? {port_next[1], 2'd0, port_offset} : {port_block[1], port_slot[1] + {2'd0, shared}};
   end
 
-  logic frozen;
+  logic frozen [2];
 
   always_ff @(posedge clk) begin
-    if (reset) begin
-      frozen <= 1'b0;
-    end else begin
-      frozen <= !go;
+    for (int p = 0; p < 2; p++) begin
+      if (reset) begin
+        frozen[p] <= 1'b0;
+      end else begin
+        frozen[p] <= !go[p];
+      end
     end
   end
 
@@ -209,10 +288,11 @@ module qm_head_cache
       .clk(clk),
       .reset(reset),
       .scan_en(scan_en),
-      .hit0(update_hit[0][e]),
-      .hit1(update_hit[1][e]),
-      .go(go),
-      .frozen(frozen),
+      .hit0(take_hit[0][e]),
+      .hit1(take_hit[1][e]),
+      .go0(go[0]),
+      .go1(go[1]),
+      .frozen((lookup_hit[0][e] && frozen[0]) || (lookup_hit[1][e] && frozen[1])),
       .lookup_hit0(lookup_hit[0][e]),
       .lookup_hit1(lookup_hit[1][e]),
       .close(close_q),
@@ -236,7 +316,9 @@ module qm_head_cache
       .count_load(count_load[e]),
       .count_available(count_available),
       .read_taken(read_taken[e]),
+      .read_dropped(read_dropped[e]),
       .close_taken(close_taken[e]),
+      .ahead_taken(ahead_taken[e]),
       .used_clear(used_clear),
       .valid(entry_valid[e]),
       .queue(entry_queue[e]),
@@ -261,6 +343,7 @@ module qm_head_cache
       .read_early(read_early[e]),
       .chain_want(chain_want[e]),
       .close_want(close_want[e]),
+      .ahead_want(ahead_want[e]),
       .close_block(close_block[e]),
       .writeback_valid(writeback_valid[e]),
       .writeback_word(writeback_word[e]),
@@ -313,6 +396,11 @@ module qm_head_cache
   logic sent_early [2];
 
   logic chain_valid [2];
+  logic [HEAD_ENTRIES-1:0] evicting;
+  logic urgent_valid [2];
+  logic issue_urgent [2];
+  logic issue_load [2];
+  logic issue_bump [2];
 
   // the read for this lookup goes first, then reads of entries being dequeued, then the rest, because another
   // entry's read ahead of a prefetch holds the channel for two cycles and the prefetch then lands late.
@@ -320,9 +408,9 @@ module qm_head_cache
   // would not fit the cycle. the others go lowest entry first and one-hot, so that their fields are an and-or
   always_comb begin
     for (int e = 0; e < HEAD_ENTRIES; e++) begin
-      wants[e] = read_want[e];
-      dues[e] = read_due[e];
-      nears[e] = read_near[e];
+      wants[e] = read_want[e] && !evicting[e];
+      dues[e] = read_due[e] && !evicting[e];
+      nears[e] = read_near[e] && !evicting[e];
     end
     for (int c = 0; c < 2; c++) begin
       due_valid[c] = 1'b0;
@@ -385,14 +473,23 @@ module qm_head_cache
         pick_early[c] = settled_early[c];
       end
     end
+
+    // a due prefetch takes the issue register from any other read, which goes on if it is granted in this cycle
+    // and is otherwise dropped and asked for again, so that no read taken a cycle earlier makes the prefetch late
+    for (int c = 0; c < 2; c++) begin
+      urgent_valid[c] = chain_valid[c] || near_alone[c];
+      issue_load[c] = !issue_valid[c] || (urgent_valid[c] && !issue_urgent[c]);
+      issue_bump[c] = issue_valid[c] && !issue_urgent[c] && urgent_valid[c] && !head_read_grant[c];
+    end
     for (int e = 0; e < HEAD_ENTRIES; e++) begin
       if (chain_valid[e % 2]) begin
-        read_taken[e] = !issue_valid[e % 2] && chain_want[e];
+        read_taken[e] = issue_load[e % 2] && chain_want[e];
       end else if (near_alone[e % 2]) begin
-        read_taken[e] = !issue_valid[e % 2] && nears[e];
+        read_taken[e] = issue_load[e % 2] && nears[e];
       end else begin
-        read_taken[e] = !issue_valid[e % 2] && picked[e];
+        read_taken[e] = issue_load[e % 2] && picked[e];
       end
+      read_dropped[e] = issue_bump[e % 2] && issue_entry[e % 2] == INDEX'(e);
     end
   end
 
@@ -400,11 +497,13 @@ module qm_head_cache
     for (int c = 0; c < 2; c++) begin
       if (reset) begin
         issue_valid[c] <= 1'b0;
+        issue_urgent[c] <= 1'b0;
         sent_valid[c] <= 1'b0;
         return_valid[c] <= 1'b0;
       end else begin
-        if (!issue_valid[c]) begin
+        if (issue_load[c]) begin
           issue_valid[c] <= pick_valid[c] || chain_valid[c];
+          issue_urgent[c] <= urgent_valid[c];
         end else if (head_read_grant[c]) begin
           issue_valid[c] <= 1'b0;
         end
@@ -412,12 +511,12 @@ module qm_head_cache
         return_valid[c] <= sent_valid[c] && head_read_valid[c];
       end
 
-      if (!issue_valid[c] && chain_valid[c]) begin
+      if (issue_load[c] && chain_valid[c]) begin
         issue_entry[c] <= return_entry[c];
         issue_block[c] <= decoded[c].desc.next;
         issue_tag[c] <= return_tag[c] + 2'd1;
         issue_early[c] <= 1'b1;
-      end else if (!issue_valid[c]) begin
+      end else if (issue_load[c]) begin
         issue_entry[c] <= pick_entry[c];
         issue_block[c] <= pick_block[c];
         issue_tag[c] <= pick_tag[c];
@@ -502,7 +601,7 @@ module qm_head_cache
 
   assign miss_present = (update_valid[0] && update_miss[0]) || (update_valid[1] && update_miss[1]);
   assign miss_queue = (update_valid[0] && update_miss[0]) ? update_queue[0] : update_queue[1];
-  assign evict_now = fill_state == FILL_EVICT && !go && (!writeback_valid[victim] || head_state_write_grant);
+  assign evict_now = fill_state == FILL_EVICT && miss_any && (!writeback_valid[victim] || head_state_write_grant);
   assign count_answer = fill_state == FILL_COUNT && !count_request && answer_q.valid && answer_q.kind == ANSWER_COUNT
                         && answer_q.queue == fill_queue;
   assign count_available = answer_q.count[14:0] - fill_dequeued;
@@ -556,6 +655,14 @@ module qm_head_cache
     end
   end
 
+  // a victim takes no read or request from its choice on, because the answer would reach the retagged entry
+  always_comb begin
+    for (int e = 0; e < HEAD_ENTRIES; e++) begin
+      evicting[e] = (fill_state == FILL_EVICT && victim == INDEX'(e))
+                    || (fill_state == FILL_IDLE && miss_present && victim_found && victim_pick == INDEX'(e));
+    end
+  end
+
   assign retag_valid = evict_now;
   assign retag_queue = fill_queue;
 
@@ -575,29 +682,39 @@ module qm_head_cache
     head_state_read.queue = fill_queue;
 
     head_state_write = '0;
-    head_state_write.valid = fill_state == FILL_EVICT && !go && writeback_valid[victim];
+    head_state_write.valid = fill_state == FILL_EVICT && miss_any && writeback_valid[victim];
     head_state_write.head = 1'b1;
     head_state_write.queue = entry_queue[victim];
     head_state_write.data = writeback_word[victim];
   end
 
-  // requests, the count of a fill ahead of early closes
+  // requests, the count of a fill first, then early closes that a dequeue waits for, then closes ahead of need
   logic close_pick_valid;
   logic [INDEX-1:0] close_pick;
+  logic ahead_pick_valid;
+  logic [INDEX-1:0] ahead_pick;
   logic request_free;
 
   always_comb begin
     close_pick_valid = 1'b0;
     close_pick = '0;
+    ahead_pick_valid = 1'b0;
+    ahead_pick = '0;
     for (int e = HEAD_ENTRIES - 1; e >= 0; e--) begin
-      if (close_want[e]) begin
+      if (close_want[e] && !evicting[e]) begin
         close_pick_valid = 1'b1;
         close_pick = INDEX'(e);
+      end
+      if (ahead_want[e] && !evicting[e]) begin
+        ahead_pick_valid = 1'b1;
+        ahead_pick = INDEX'(e);
       end
     end
     request_free = !request.valid || request_ready;
     for (int e = 0; e < HEAD_ENTRIES; e++) begin
       close_taken[e] = request_free && !count_request && close_pick_valid && close_pick == INDEX'(e);
+      ahead_taken[e] = request_free && !count_request && !close_pick_valid && ahead_pick_valid
+                       && ahead_pick == INDEX'(e);
     end
   end
 
@@ -608,13 +725,21 @@ module qm_head_cache
       if (count_request) begin
         request.valid <= 1'b1;
         request.kind <= REQUEST_COUNT;
+        request.ahead <= 1'b0;
         request.queue <= fill_queue;
         request.block <= '0;
       end else if (close_pick_valid) begin
         request.valid <= 1'b1;
         request.kind <= REQUEST_CLOSE;
+        request.ahead <= 1'b0;
         request.queue <= entry_queue[close_pick];
         request.block <= close_block[close_pick];
+      end else if (ahead_pick_valid) begin
+        request.valid <= 1'b1;
+        request.kind <= REQUEST_CLOSE;
+        request.ahead <= 1'b1;
+        request.queue <= entry_queue[ahead_pick];
+        request.block <= close_block[ahead_pick];
       end else begin
         request.valid <= 1'b0;
       end
@@ -629,13 +754,13 @@ module qm_head_cache
     port_shift[0] = 1'b0;
     port_shift[1] = 1'b0;
     for (int e = 0; e < HEAD_ENTRIES; e++) begin
-      if (update_hit[0][e]) begin
+      if (take_hit[0][e]) begin
         port_shift[0] = port_shift[0] | shift[e];
       end
-      if (update_hit[1][e] && !update_hit[0][e]) begin
+      if (take_hit[1][e] && !take_hit[0][e]) begin
         port_shift[1] = port_shift[1] | shift[e];
       end
-      if (update_hit[1][e] && update_hit[0][e]) begin
+      if (take_hit[1][e] && take_hit[0][e]) begin
         port_shift[1] = port_shift[1] | shift_twice[e];
       end
     end

@@ -8,7 +8,8 @@ module qm_head_entry
   // update and lookup stages
   input  logic hit0,
   input  logic hit1,
-  input  logic go,
+  input  logic go0,
+  input  logic go1,
   input  logic frozen,
   input  logic lookup_hit0,
   input  logic lookup_hit1,
@@ -41,7 +42,9 @@ module qm_head_entry
 
   // grants from the shared registers
   input  logic read_taken,
+  input  logic read_dropped,
   input  logic close_taken,
+  input  logic ahead_taken,
   input  logic used_clear,
 
   // tag
@@ -74,6 +77,7 @@ module qm_head_entry
 
   // early close wanted
   output logic close_want,
+  output logic ahead_want,
   output block_t close_block,
 
   // eviction
@@ -93,6 +97,9 @@ module qm_head_entry
   logic read_pending;
   logic close_pending;
   logic needy;
+  logic engaged;
+  logic ahead_sent;
+  logic spare_cells;
 
   logic cur_closed;
   fill_t cur_fill;
@@ -164,10 +171,18 @@ module qm_head_entry
   logic shift_taking;
   logic twice_taking;
 
-  // the takes come late through the stall, so each use below is a choice among values formed ahead
-  assign took_two = go && take0 && take1;
-  assign took_one = go && (take0 != take1);
-  assign taken = {took_two, took_one};
+  // each port goes on its own, so every late choice below is indexed by {go1, go0}
+  logic [1:0] taken_choice [4];
+  logic [3:0] shift_choice;
+  logic [3:0] twice_choice;
+
+  assign taken_choice[0] = 2'd0;
+  assign taken_choice[1] = {1'b0, take0};
+  assign taken_choice[2] = {1'b0, take1};
+  assign taken_choice[3] = {take0 && take1, take0 != take1};
+  assign taken = taken_choice[{go1, go0}];
+  assign took_two = taken[1];
+  assign took_one = taken[0];
 
   always_comb begin
     case (taken)
@@ -194,10 +209,18 @@ module qm_head_entry
   assign twice_needs[1] = nxt_row && left == 4'd0 && nxt_fill == 4'd1;
   assign twice_needs[2] = nxt_row && ((left == 4'd0 && nxt_fill == 4'd2) || (left == 4'd1 && nxt_fill == 4'd1));
   assign shift_idle = shift_ready && shift_needs[0];
-  assign shift_taking = shift_ready && ((shift_needs[1] && (take0 || take1)) || (shift_needs[2] && take0 && take1));
-  assign twice_taking = shift_ready && ((twice_needs[1] && (take0 || take1)) || (twice_needs[2] && take0 && take1));
-  assign shift = shift_idle || (go && shift_taking);
-  assign shift_twice = go && twice_taking;
+  assign shift_choice[0] = 1'b0;
+  assign shift_choice[1] = shift_ready && shift_needs[1] && take0;
+  assign shift_choice[2] = shift_ready && shift_needs[1] && take1;
+  assign shift_choice[3] = shift_ready && ((shift_needs[1] && (take0 || take1)) || (shift_needs[2] && take0 && take1));
+  assign twice_choice[0] = 1'b0;
+  assign twice_choice[1] = shift_ready && twice_needs[1] && take0;
+  assign twice_choice[2] = shift_ready && twice_needs[1] && take1;
+  assign twice_choice[3] = shift_ready && ((twice_needs[1] && (take0 || take1)) || (twice_needs[2] && take0 && take1));
+  assign shift_taking = shift_choice[{go1, go0}];
+  assign twice_taking = twice_choice[{go1, go0}];
+  assign shift = shift_idle || shift_taking;
+  assign shift_twice = twice_taking;
 
   // announcements for the awaited block
   block_t awaited;
@@ -275,6 +298,8 @@ module qm_head_entry
       read_pending <= 1'b0;
       close_pending <= 1'b0;
       needy <= 1'b0;
+      engaged <= 1'b0;
+      ahead_sent <= 1'b0;
     end else begin
       if (retag) begin
         valid <= 1'b1;
@@ -296,15 +321,15 @@ module qm_head_entry
           error <= 1'b1;
         end
         if (used_clear) begin
-          used <= (hit0 || hit1) && go;
-        end else if ((hit0 || hit1) && go) begin
+          used <= (hit0 && go0) || (hit1 && go1);
+        end else if ((hit0 && go0) || (hit1 && go1)) begin
           used <= 1'b1;
         end
       end
 
       if (read_taken) begin
         read_pending <= 1'b1;
-      end else if (return_valid) begin
+      end else if (return_valid || read_dropped) begin
         read_pending <= 1'b0;
       end
 
@@ -315,6 +340,18 @@ module qm_head_entry
       end
 
       needy <= ((hit0 && short0) || (hit1 && short1)) && !awaited_closing && !no_cell;
+
+      if (retag || first || head_take || shift) begin
+        engaged <= 1'b0;
+      end else if ((hit0 && go0) || (hit1 && go1)) begin
+        engaged <= 1'b1;
+      end
+
+      if (retag || first || head_take || shift || awaited_closing) begin
+        ahead_sent <= 1'b0;
+      end else if (ahead_taken) begin
+        ahead_sent <= 1'b1;
+      end
     end
   end
 
@@ -348,6 +385,14 @@ module qm_head_entry
     end
     for (int k = 1; k <= 4; k++) begin
       noticed_at_least[k] = notice_cells >= 3'(k) || count_at_least[3'(k) - notice_cells];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      spare_cells <= 1'b0;
+    end else begin
+      spare_cells <= count > 15'(left);
     end
   end
 
@@ -562,7 +607,7 @@ module qm_head_entry
     if (reset || retag || first || head_take) begin
       cross_seen <= 1'b0;
     end else begin
-      cross_seen <= (cross_seen || crossing) && !shift && !read_taken;
+      cross_seen <= (cross_seen || crossing || read_dropped) && !shift && !read_taken;
     end
   end
 
@@ -600,6 +645,14 @@ module qm_head_entry
   // early close of an open block that a stalled dequeue waits for
   assign close_want = needy && !close_pending && !filling && awaiting && (cur_closed ? nxt_tried : cur_tried);
   assign close_block = awaited;
+
+  // close the open successor ahead of need once a dequeue has reached the last closed block and cells lie beyond
+  // it, so that the close and the fill overlap the cells still left. a dequeue of a block whose read has not come
+  // back asks at once, because the tail side ignores the request if the block has closed meanwhile. the tail side
+  // may drop either request, and the close then waits for a dequeue that needs it
+  assign ahead_want = spare_cells && !ahead_sent && !close_pending && !needy && !filling && awaiting
+                      && ((engaged && cur_closed && cur_row && !nxt_closed && nxt_tried && left <= 4'd4)
+                          || ((hit0 || hit1) && !cur_closed && !cur_tried));
 
   // eviction
   assign busy = filling || read_pending || close_pending;

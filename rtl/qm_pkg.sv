@@ -14,6 +14,9 @@ package qm_pkg;
   typedef logic [15:0] count_t;
   typedef logic [3:0] fill_t;
 
+  // dequeues taken at one edge share a stamp, which counts the edges that took a dequeue
+  typedef logic [5:0] stamp_t;
+
   // slot entry, eight to a row
   typedef struct packed {
     logic [7:0] length;
@@ -90,9 +93,11 @@ package qm_pkg;
   localparam logic REQUEST_CLOSE = 1'b0;
   localparam logic REQUEST_COUNT = 1'b1;
 
+  // an early close asked ahead of need may be dropped without an answer
   typedef struct packed {
     logic valid;
     logic kind;
+    logic ahead;
     queue_t queue;
     block_t block;
   } request_t;
