@@ -733,11 +733,61 @@ Power grid
 ----------
 
 Signals route on M2 to M7, with M1 left to cell pins, and power uses M8 and
-M9. The grid is an M8 and M9
-mesh over the whole L, joined to the M1 and M2 rails by via stacks and to
-each memory's M4 stripes by short straps. The static drop budget is 3% of
-0.63 V, which is 18.9 mV per rail. The design is flat, so the whole budget
-belongs to this level.
+M9. The grid is an M8 and M9 mesh of 1.6 um straps on a 10.8 um pitch over
+the whole L, and its M9 straps are the block's supply pins. The static drop
+budget is 3% of 0.63 V, which is 18.9 mV per rail. The design is flat, so
+no lower level shares it.
+
+The cell rails on M1 and M2 run east-west, as M8 does, so a rail never
+crosses an M8 strap and needs a vertical layer below M8 to reach the mesh.
+That layer is M5, whose straps take each rail's current through an M2 to M5
+stack at every crossing. M6 and M7 carry straps only because the via stacks
+need them: a stack from M5 to M8 that skips a layer leaves a pad on it as
+tall as the strap above, which breaks M6's 640 nm width limit, and a V7 cut
+needs M7 enclosure. Each memory's M4 supply stripes are joined to the M6
+straps by short M5 straps over the memory.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 30 20 36
+
+   * - Layer
+     - Straps
+     - Signal tracks taken
+     - Needed for
+   * - M5
+     - 0.12 um pairs, 10.8 um pitch
+     - 4%
+     - the rails' only crossing below M8
+   * - M6
+     - 0.288 um pairs, 10.8 um pitch
+     - 8%
+     - landing of the M5 to M7 stacks
+   * - M7
+     - 0.544 um, 10.8 um pitch
+     - 13%
+     - enclosure of the V7 cuts into M8
+   * - M8, M9
+     - 1.6 um, 10.8 um pitch
+     - no signals
+     - the mesh and the supply pins
+
+A strap pair takes its width, the spacing between the two straps, and a
+wide-metal spacing and a wire width on either side, which is 0.48 um of
+every 10.8 um on M5, 0.85 um on M6 and 1.44 um on M7.
+
+The first full pass had M5 straps every 2.16 um, as dense as the kit's own
+grid and more, which took 22% of M5's tracks and an M2 to M5 stack every
+2.16 um along each rail, and the drop was 1.59% (10.0 mV). With the same
+netlist and M5 straps on the mesh's 10.8 um pitch, the drop was 1.95%
+(12.3 mV on VDD, 10.4 mV on VSS), and global routing found 11% more
+resources on M5 and 6% more on M3 and M4, which the removed stacks had
+blocked. The rails carry little current between straps (about 0.2 uA per
+um of rail), so most of the drop lies in the M9 mesh between the feed
+points, and the finer M5 pitch was not what the drop needed. The grid takes
+the coarser pitch. The drops of the levels add, so the 1.05% that remains
+of the budget is left to the package and the chip's grid above the
+block's pins.
 
 .. list-table::
    :header-rows: 1
@@ -758,8 +808,8 @@ belongs to this level.
 
 The drop is judged at SS with the requirements' memory powers, with the feed
 points at an assumed 50 um bump pitch on M9, since a feed along every strap
-would show no drop at all. Sign-off's power and IR checks are not yet
-run.
+would show no drop at all. Sign-off measures 47.9 mW on the workload, of
+which the memories take 32.4 mW.
 
 Clocks and resets
 -----------------
