@@ -484,8 +484,25 @@ the bank and merges them. It then writes one row per cycle and announces a
 close in the cycle its write is granted, so the stream still carries at most
 one close per cycle. A read waits behind any older write to the same block.
 
+With matched ingress on eight queues the workload run on the sign-off bench
+measures 2.000 enqueues and 1.996 dequeues per cycle. No enqueue ready falls
+in the measured window, and the write-back queue never holds more than
+three rows. The dequeue figure is still below the rate required in the
+Jobfish-QM interface, section Throughput, because of the waits described
+below.
 
-RATES_PLACEHOLDER
+With ingress spread at random over all 256 queues the run measures 1.422
+enqueues and 0.567 dequeues per cycle over a 2,000-cycle window that ends
+before the buffer fills. Enqueues there lose rate to the tail-word reads
+that rows wait for after misses, and every move of the scheduler's window
+is a head-cache miss of about 12 cycles, most of it spent waiting for the
+COUNT answer. Closes asked ahead of need lowered the enqueue figure from
+1.472, because each one takes the tail cache's request lookup and, for a
+queue whose tail entry was evicted, a claim and a tail-word read. With every
+enqueue missing into queues of one state memory the rate is 0.79 per cycle.
+The shallow run, in which the scheduler serves eight queues of a few cells
+each, measures 0.85 dequeues per cycle, since nearly every dequeue there
+reaches an open block.
 
 Dequeue waits
 ~~~~~~~~~~~~~
@@ -536,10 +553,13 @@ close would remove these waits.
    * - closes asked at a block not yet read
      - 1.984
      - 1.984
+   * - and two closes a cycle into the write-back queue
+     - 1.996
+     - not run
 
 The sign-off bench runs seed 1 in its own simulator. The means come from the
 project's simulator, whose random streams differ, and single seeds spread
-from 1.969 to 1.998 in the last design.
+from 1.969 to 1.998 before the tail side took two closes a cycle.
 
 Errors
 ------
