@@ -174,11 +174,12 @@ and ``test=core_reset``), and each passes.
      - ``test=drain`` with random ingress beside it, which fails on any
        stall after the first block, and ``test=prefetch``, which aims
        another entry's read one cycle ahead of the prefetch with a bank
-       conflict on top (outside sign-off's twelve runs)
+       conflict on top (in the run ``test=drain,prefetch``)
      - ``test=drain`` passes, on 48 seeds with no stall cycle, and failed
        with 4 stall cycles before the fix; a read issued one cycle before
-       the prefetch is due still costs one cycle, and ``test=prefetch``
-       fails with a stall of 4 cycles (open)
+       the prefetch is due cost one cycle, and ``test=prefetch`` failed
+       with a stall of 4 cycles until a due prefetch took the issue
+       register from any other read (FP-4), and passes now
    * - DR-14
      - The workload spread ingress over 256 queues while the scheduler
        served eight, so the buffer filled within about 8,000 cycles and no
@@ -188,4 +189,110 @@ and ``test=core_reset``), and each passes.
        service rate after a backlog, and the spread case is measured over a
        shorter window with its own figures.
      - ``test=workload``
-     - 1.973 and 1.959 per cycle, below 2.0 (open)
+     - 2.000 and 1.996 per cycle, the dequeue figure below 2.0 (open,
+       FP-1 and FP-2)
+
+Review of the first full pass
+-----------------------------
+
+A reading of the first routed pass, its run records and its pending list
+raised nine cases. Each is answered below with the run or test that shows
+it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 9 27 20 8
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - State
+   * - FP-1
+     - The apply stage handed the write-back queue one close per cycle, so
+       a row in which both enqueues closed a block took two cycles and
+       cost both ports a cycle (1.973 enqueues per cycle).
+     - moderate
+     - The write-back queue takes two rows a cycle, the second from port
+       1's close.
+     - ``test=closes``, which closes blocks on both ports in the same row
+       64 times and fails on any ready that drops
+     - failed at cycle 16 of the runs before the fix, passes now, and the
+       workload gives 2.000
+   * - FP-2
+     - A dequeue that reached a queue's open block held both dequeue ports
+       for about ten cycles while the block was closed early (1.959
+       dequeues per cycle).
+     - serious
+     - Each port stalls on its own and keeps serving other queues, the
+       order of each queue across ports is kept by an acceptance stamp,
+       and the open block is closed ahead of need once the entry's cells
+       run low.
+     - ``test=open_wait``, in which one port serves a queue of closed
+       blocks while the other waits on an open one, and ``test=shallow``,
+       eight queues of a few cells each
+     - ``test=open_wait`` failed (port 0's ready fell after 11 cells) and
+       passes now with a 17-cycle wait, shallow measures 0.85 per cycle,
+       and the workload 1.996 (open)
+   * - FP-3
+     - ``test=pairs`` failed from seeds 2 and 6, with a tail-cache hit
+       answered at edge 6. The victim choice took the lowest candidate and
+       counted a valid entry as one, so a new queue evicted entry 0 while
+       others stood empty.
+     - moderate
+     - Empty tail-cache entries are taken before a valid one is evicted.
+     - the seed sweep (``make seed-sweep``, every run from seeds 1 to 20
+       in CI)
+     - ``test=pairs`` passes from seeds 1, 2, 3, 6 and 7 on the sign-off
+       bench, and the sweep passes 240 of 240 runs
+   * - FP-4
+     - Another entry's read that entered a head channel's issue register
+       one cycle before a prefetch was due delayed the prefetch, and a
+       one-cycle bank conflict on top stalled both dequeue ports.
+     - serious
+     - A due prefetch takes the issue register from any other read, which
+       is asked again.
+     - ``test=prefetch``, which aims the other read and the bank conflict
+       over nine offsets
+     - failed with a 4-cycle stall before the fix, passes now
+   * - FP-5
+     - The bench confined the free blocks to one bank only in part, so
+       DR-5 had no direct test.
+     - moderate
+     - none needed in the design
+     - a unit test of the allocator with every free block in the closing
+       queue's bank at the reserve (``tests/test_allocator_reserve.py``)
+     - passes for banks 0, 3 and 7, and fails as required with the bank's
+       descriptor channel shut or a strict bank rule
+   * - FP-6
+     - The mutant score was 24 of 30 against 26.
+     - moderate
+     - better tests: the head cache's replacement rule and the counters'
+       width and wrap are stated in the interface and tested, and offers
+       taken at consecutive edges are tested
+     - ``test=victim``, ``test=offers``, ``tests/test_csr_counter.py``
+     - see the README for the score of the last run
+   * - FP-7
+     - The plan's size table said 50,000 cells where synthesis counts
+       65,363, with the tail cache at about 31,000 against 9,000.
+     - minor
+     - The size table gives measured counts by structure, and the tail
+       cache's rows drop the slots that are never written.
+     - ``make counts``
+     - the plan's size table
+   * - FP-8
+     - The grid laid straps on M5, M6 and M7 as well as M8 and M9 without
+       a stated reason, M5 every 2.16 um.
+     - minor
+     - The plan states each layer's reason and share of tracks, and the M5
+       straps take the mesh's 10.8 um pitch.
+     - sign-off's ir check on both pitches
+     - 1.59% at 2.16 um, 1.95% at 10.8 um on the same netlist
+   * - FP-9
+     - The last whole run came before two configuration fixes and the
+       changes above.
+     - minor
+     - Each whole run of closure is recorded in runs/.
+     - runs/
+     - see the README

@@ -659,12 +659,14 @@ ready blocks and the counters make up the rest. These figures are estimates
 at sixteen head-cache entries, and synthesis at HEAD_ENTRIES = 8 gives
 11,146 flops.
 
-The flow sizes the outline in the same way from the synthesized cells and
-memories, and rounds the height up to four cell rows and to no less than
-180 um, so that a slot memory fits the south leg. The placed design of
-HEAD_ENTRIES = 8 has an outline of 362.9 x 181.4 um (Eight head-cache
-entries (r04)). The coordinates, edge lengths and bank group below are
-those of the planned outline.
+The outline is fixed at 360.72 x 180.36 um, a die area of 65,060 um2. It is
+the box at which the first synthesized cells and the memories filled 52% of
+the L, rounded up to four cell rows and to no less than 180 um, so that a
+slot memory fits the south leg, and the floorplan sets it so that no later
+change of the logic moves it. The floorplan check reports the utilisation
+that results, 49.6% of the L at synthesis in the last build. The
+coordinates, edge lengths and bank group below are those of the planned
+outline.
 
 Coordinates start at the south-west corner. The notch spans x from 171.6 to
 343.2 um and y from 85.8 to 171.6 um.
