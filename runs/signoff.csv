@@ -1,9 +1,7 @@
 name,figure,value
-qm,bench_contended_drain_stall_cycles,0
 qm,bench_cycles,46584
 qm,bench_dequeue_cells_per_cycle,1.959
 qm,bench_dequeue_hit_latency_edges,6
-qm,bench_drain_dequeue_cells_per_cycle,2
 qm,bench_early_close_capacity_figure,12642
 qm,bench_early_close_cells,12650
 qm,bench_enqueue_cells_per_cycle,1.973
@@ -17,6 +15,8 @@ qm,bench_full_free_bank,3
 qm,bench_onestate_enqueue_cells_per_cycle,0.79
 qm,bench_refill_capacity_figure,13050
 qm,bench_refill_cells,13050
+qm,bench_shallow_dequeue_cells_per_cycle,0.544
+qm,bench_shallow_enqueue_cells_per_cycle,0.544
 qm,bench_spread_dequeue_cells_per_cycle,0.418
 qm,bench_spread_enqueue_cells_per_cycle,1.472
 qm,cell_area_um2,11049.4
