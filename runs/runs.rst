@@ -137,12 +137,23 @@ passes through a memory is an estimate.
      - 0
      - not run
      - 53.6%
+   * - r12
+     - commit c8f4da3, fixed outline
+     - whole sign-off (fails on the new directed runs)
+     - 65,363
+     - 0 (+167.9 on core_clk)
+     - 0
+     - +3.2 (shift, FF)
+     - 0
+     - 0, router 0
+     - 53.6%
 
 Each run that decided something has a record of its own: First placements
 (r01 and r02), Rewritten tail side (r03), Eight head-cache entries (r04), Tail
 selection paths (r05), Lossless release (r06), First clock tree and global
 route (r07), South-leg channel (r08), First detailed route and whole
-sign-off (r09) and Second whole sign-off (r10). Run r11 repeated the two
+sign-off (r09), Second whole sign-off (r10) and Fixed outline and new
+directed runs (r12). Run r11 repeated the two
 checks that r10 failed on its configuration, after the retimed registers and
 the scan-output crossing were listed: ``rtl`` passed (7 of 7 items, 18 of
 38,625 compare points resting on 20,000 random cycles) and ``crossings``
