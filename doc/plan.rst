@@ -910,46 +910,47 @@ setting in the accepted range of 8 to 24 that comes nearest 50,000 cells.
    * - head cache
      - 17,000
      - 26,209 (head side)
-     - 13,643
+     - 14,485
    * - dequeue pipelines
      - 2,500
      - (in head side)
-     - 3,583
+     - 3,798
    * - tail cache
      - 9,000
      - 83,365 (tail side)
-     - 29,783
+     - 29,242
    * - enqueue pipelines
      - 2,000
      - (in tail side)
-     - 444
+     - 443
    * - allocator
      - 2,000
      - (in tail side)
-     - 12,197
+     - 12,376
    * - banks and crossbar
      - 10,000
      - 4,955
-     - 3,656
+     - 3,680
    * - queue state
      - 2,000
      - 706
-     - 845
+     - 838
    * - events, register port and counters
      - 3,000
      - 1,806 (counters)
-     - 2,019
+     - 1,968
    * - total, units kept apart
      - 48,000
      -
-     - 66,306
+     - 67,007
    * - total, flat synthesis
      - 48,000
      - 116,556
-     - 62,948
+     - 64,286
 
-Clock gates are counted in their units, and the top level's own 136 cells
-are in the totals. Each head-cache entry costs about 1,400 cells, so the
+The last column comes from ``make counts`` at commit 82f99af. Clock gates
+are counted in their units, and the top level's own 177 cells are in the
+totals. Each head-cache entry costs about 1,400 cells, so the
 accepted range of 8 to 24 entries spans about 66,000 to 89,000 cells kept
 apart. The tail cache and the allocator are the units furthest over their
 plan, and the size check's bound of 150,000 logic cells is met.
@@ -970,8 +971,9 @@ from seven sources (two state-read returns, a flush, two lanes, an early
 close and a new queue). With these an entry costs about 1,200 cells, so the
 16 entries take about 19,300 of the unit's cells.
 
-The figures below were measured by synthesizing the unit with one structure
-removed or shrunk, with the write-back queue kept apart as its own unit. The
+The figures below were measured on the tail side of commit 7ad57e9, before
+the head-side changes joined it (the merged unit counts 29,242), by
+synthesizing the unit with one structure removed or shrunk, with the write-back queue kept apart as its own unit. The
 unit's two parts then count 25,756 and 3,735 cells (29,491 in all, against
 29,783 as one unit). Parts that a change leaves alone move by up to about
 190 cells from run to run (the write-back queue counted 3,626 to 3,811), so
