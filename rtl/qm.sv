@@ -100,6 +100,8 @@ module qm
   queue_t evt_queue [2];
 
   close_t close [2];
+  row_t announce_row;
+  logic announce_clean;
   answer_t answer;
   notice_t notice [2];
   request_t request;
@@ -231,6 +233,10 @@ module qm
   // scan chains are stitched after placement
   assign scan_out = '0;
 
+  // a close written while an injection waits may be corrupted in the bank, so its row is not handed over and the
+  // head side reads the block, where it meets the error
+  assign announce_clean = !(inject_slot_parity || inject_desc_single || inject_desc_double);
+
   qm_head_side #(
     .HEAD_ENTRIES(HEAD_ENTRIES)
   ) u_head_side (
@@ -250,6 +256,8 @@ module qm
     .evt_valid(evt_valid),
     .evt_queue(evt_queue),
     .close(close),
+    .announce_row(announce_row),
+    .announce_clean(announce_clean),
     .answer(answer),
     .notice(notice),
     .request(request),
@@ -291,6 +299,7 @@ module qm
     .enq_cell_valid(enq_cell_valid),
     .enq_cell(enq_cell),
     .close(close),
+    .announce_row(announce_row),
     .answer(answer),
     .notice(notice),
     .request(request),

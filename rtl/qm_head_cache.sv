@@ -34,6 +34,8 @@ module qm_head_cache
 
   // stream in
   input  close_t close [2],
+  input  row_t announce_row,
+  input  logic announce_clean,
   input  answer_t answer,
   input  notice_t notice [2],
 
@@ -69,6 +71,7 @@ module qm_head_cache
 
   // stream register
   close_t close_q [2];
+  logic close_row_q;
   answer_t answer_q;
   notice_t notice_q [2];
 
@@ -78,9 +81,11 @@ module qm_head_cache
         close_q[l] <= '0;
         notice_q[l] <= '0;
       end
+      close_row_q <= 1'b0;
       answer_q <= '0;
     end else begin
       close_q <= close;
+      close_row_q <= announce_clean;
       answer_q <= answer;
       notice_q <= notice;
     end
@@ -296,6 +301,7 @@ module qm_head_cache
       .lookup_hit0(lookup_hit[0][e]),
       .lookup_hit1(lookup_hit[1][e]),
       .close(close_q),
+      .close_row(close_row_q && !return_valid[CHANNEL]),
       .answer(answer_q),
       .notice(notice_q),
       .return_valid(return_mine[e]),
@@ -528,7 +534,8 @@ module qm_head_cache
       return_entry[c] <= sent_entry[c];
       return_tag[c] <= sent_tag[c];
       return_early[c] <= sent_early[c];
-      return_row[c] <= head_read_row[c];
+      // the row of a close shares the return register, in cycles without a read return
+      return_row[c] <= sent_valid[c] && head_read_valid[c] ? head_read_row[c] : announce_row;
       return_desc[c] <= head_read_desc[c];
     end
   end

@@ -16,6 +16,7 @@ module qm_head_entry
 
   // ordered stream, registered
   input  close_t close [2],
+  input  logic close_row,
   input  answer_t answer,
   input  notice_t notice [2],
 
@@ -227,6 +228,7 @@ module qm_head_entry
   logic awaiting;
   logic [1:0] close_hit;
   logic announced;
+  logic announce_row;
   fill_t announce_fill;
   block_t announce_next;
   logic announce_cur;
@@ -242,6 +244,7 @@ module qm_head_entry
   end
 
   assign announced = |close_hit;
+  assign announce_row = close_hit[0] && close_row;
   assign announce_fill = close_hit[0] ? close[0].fill : close[1].fill;
   assign announce_next = close_hit[0] ? close[0].next : close[1].next;
   assign announce_cur = announced && !cur_closed;
@@ -280,6 +283,13 @@ module qm_head_entry
   assign return_nxt = return_valid && cur_closed && !nxt_row && return_tag == entered + 2'd1;
   assign return_good = return_closed || return_uncorrectable;
   assign awaited_closing = announced || (return_cur && return_good && !cur_closed) || (return_nxt && return_good && !nxt_closed);
+
+  // row of the current block landing, from a read or with its close
+  logic landing;
+  fill_t landing_fill;
+
+  assign landing = (return_cur && return_good) || (announce_cur && announce_row);
+  assign landing_fill = return_cur ? return_fill : announce_fill;
 
   // cells in closed blocks, used when the tail reports no further cell
   logic [3:0] closed_cells;
@@ -458,6 +468,7 @@ module qm_head_entry
       successor_closed = 1'b1;
       successor_fill = announce_fill;
       successor_next = announce_next;
+      successor_row = announce_row;
       successor_tried = 1'b0;
     end else if (return_nxt && !return_early && !nxt_closed) begin
       // a prefetch issued before its block was watched may have missed the close, so only a watched read marks a block open
@@ -511,14 +522,17 @@ module qm_head_entry
       nxt_tried <= 1'b0;
     end else begin
       slot <= error ? {1'b0, advanced[2:0]} : advanced;
-      case (taken)
-        2'd0: left <= left;
-        2'd1: left <= left - 4'd1;
-        default: left <= left - 4'd2;
-      endcase
+      if (landing) begin
+        left <= landing_fill - slot;
+      end else begin
+        case (taken)
+          2'd0: left <= left;
+          2'd1: left <= left - 4'd1;
+          default: left <= left - 4'd2;
+        endcase
+      end
 
-      if (return_cur && return_good) begin
-        left <= return_fill - slot;
+      if (landing) begin
         cur_closed <= 1'b1;
         cur_row <= 1'b1;
         cur_tried <= 1'b0;
@@ -561,14 +575,15 @@ module qm_head_entry
     nxt_next <= successor_next;
   end
 
-  // row buffers, one clock gate each
+  // row buffers, one clock gate each, written by a read return or by a close that brings its row
   logic write_enable [2];
   logic row_clock [2];
 
   for (genvar b = 0; b < 2; b++) begin : g_buffer
     row_t data;
 
-    assign write_enable[b] = return_good && ((return_cur && pointer == 1'(b)) || (return_nxt && pointer != 1'(b)));
+    assign write_enable[b] = (return_good && ((return_cur && pointer == 1'(b)) || (return_nxt && pointer != 1'(b))))
+                             || (announce_row && ((announce_cur && pointer == 1'(b)) || (announce_nxt && pointer != 1'(b))));
 
     qm_clock_gate u_gate (
       .clock(clk),

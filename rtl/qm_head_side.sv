@@ -23,6 +23,8 @@ module qm_head_side
 
   // stream in
   input  close_t close [2],
+  input  row_t announce_row,
+  input  logic announce_clean,
   input  answer_t answer,
   input  notice_t notice [2],
 
@@ -192,6 +194,8 @@ module qm_head_side
     .retag_queue(retag_queue),
     .retag_entry(retag_entry),
     .close(close),
+    .announce_row(announce_row),
+    .announce_clean(announce_clean),
     .answer(answer),
     .notice(notice),
     .request(request),

@@ -32,6 +32,7 @@ module qm_tail_cache
 
   // ordered stream
   output close_t close [2],
+  output row_t announce_row,
   output answer_t answer,
   output notice_t notice [2],
 
@@ -229,7 +230,8 @@ module qm_tail_cache
     .tail_read_grant,
     .tail_read_valid,
     .tail_read_row,
-    .close
+    .close,
+    .close_row(announce_row)
   );
 
   // lookup

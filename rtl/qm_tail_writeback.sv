@@ -32,7 +32,8 @@ module qm_tail_writeback
   input  logic tail_read_valid [2],
   input  row_t tail_read_row [2],
 
-  output close_t close [2]
+  output close_t close [2],
+  output row_t close_row
 );
 
   localparam int INDEX_BITS = $clog2(ENTRIES);
@@ -133,6 +134,8 @@ module qm_tail_writeback
     close[0].next = head_next;
     close[1] = '0;
   end
+
+  assign close_row = head_row;
 
   // row reads oldest first, each held behind an older write of the same block
   bank_read_t read_channel;

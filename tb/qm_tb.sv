@@ -10,8 +10,9 @@ module qm_tb;
   localparam int HIT_DEQUEUE_EDGES = 6;
   localparam int CSR_ACK_LIMIT = 16;
 
-  // an early close with no contention answers at edge 17, and one lost bank cycle each is allowed for the close
-  // write and the block read
+  // an early close with no contention answers at edge 13, because the close brings the block's row. a read return
+  // on the waiting entry's channel in that cycle leaves the entry to read the block, which answers at edge 17, and
+  // one lost bank cycle each is allowed for the close write and that read
   localparam int OPEN_WAIT_LIMIT = 19;
 
   // aim of the prefetch run: a block that ingress closes at edge 0 has its head entry's read in the issue register
