@@ -321,7 +321,7 @@ On a head-cache hit, with the cell in a closed block whose slots the head
 cache already holds and no contention for a bank, the response is at edge 6
 or earlier. A dequeue of an empty queue that the head cache holds is
 answered within the same bound. A cell that still lies in an open block
-takes longer, because the block must be closed and read first. Every
+takes longer, because the block must be closed first. Every
 accepted dequeue is answered. Responses leave each port in the order in
 which the port took its requests, and of two dequeues taken at the same edge
 the one on port 0 is the older.

@@ -121,3 +121,8 @@ minutes without a counterexample. DR-5 is covered by the full-buffer testbench r
 The pipeline model leaves out the second queue, head-cache misses and evictions, empty
 queues and queue-empty events, the transport and output stages, and bank conflicts longer
 than one cycle.
+
+Neither model carries slot rows. A close brings its row to a head entry that waits for the
+block, and that row is the one that a read after the close would return, so the handover
+adds no message to the protocol. The models still have the entry read the block after the
+close and were not run again for the handover, which is checked by the testbench only.

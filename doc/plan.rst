@@ -106,7 +106,8 @@ Units
    * - head block cache
      - ``qm_head_cache``, ``qm_head_entry``
      - eight active queues, fully associative. Each entry holds the current
-       block and the prefetched next block, rows and descriptors
+       block and the prefetched next block, rows and descriptors, and takes
+       the row of an awaited block with its close
    * - dequeue pipelines
      - ``qm_dequeue`` x2
      - register the request, look up the head cache, advance the head
@@ -172,7 +173,8 @@ two cycles to the first, because a channel presents no read in the cycle
 after a grant unless a due prefetch follows a granted read, which it does at
 most once before the next gap. A tail write that loses to head reads cannot
 hold back a close that the head side waits for. An entry whose awaited block
-was found open issues no read until the close is announced, and every other
+was found open issues no read for it unless the close comes without its
+row, and every other
 head read serves a block being entered or a head-cache fill. No block closes
 while the write-back queue waits behind that write, so those reads run out,
 apart from the fills, which come one at a time and leave the bank idle in
@@ -195,7 +197,7 @@ notices, in that order.
    * - close
      - block B of queue Q is closed with its fill and its successor. Sent in
        the cycle in which the bank grants the write of row and descriptor,
-       so a later read sees both
+       so a later read sees both. The written slot row travels beside it
    * - notice
      - one cell was appended to Q, one lane per enqueue port. Sent in the
        cycle in which the cell address leaves the enqueue port
@@ -226,6 +228,20 @@ orders the answer with the queue's own notices and closes. A request waits
 in its own one-entry slot while that entry is claimed and loaded, and a
 COUNT or NO_CELL answer also waits while a close or the first block of its
 queue is still in flight.
+
+A head entry that awaits the closed block, as its current block or as the
+successor, takes the row that travels beside the close. The head cache
+loads that row into the return register of each channel in every cycle in
+which no read returns there, and the entry writes it into its row buffer
+and the fill and successor into its descriptors, as a read of the block
+would. The row is then present one edge after the close, where a read
+started by the close would land four edges later or more. It is the row that
+such a read would return, so the order of the stream is unchanged. The entry
+still reads the block from the bank in two cases. The first is a read return
+on the entry's channel in the same cycle. The second is a close written
+while an INJECT bit is set, because the row or descriptor in the bank may
+then be corrupted on purpose and only a read shows the error at the ports
+and in the counters.
 
 Two further rules were fixed between the units. A head entry never writes
 back a head word while it holds no valid head block, because the tail side
@@ -416,8 +432,8 @@ read. An entry also asks ahead of need, once per block and without waiting
 for an answer, in two cases. The first is when a port has taken from it
 since it entered its block, it holds the row of that block with four cells
 or fewer left, a read has found the successor open, and its count holds
-cells beyond the current block, so that the close and the fill overlap the
-last cells. The second is when a dequeue reaches a block whose read has not
+cells beyond the current block, so that the close overlaps the last
+cells. The second is when a dequeue reaches a block whose read has not
 yet come back and the count holds cells, so that the close does not wait for
 the read to find the block open. The tail side ignores such a request for a
 block that has closed meanwhile, and a request that it drops leaves the
@@ -482,7 +498,8 @@ one-hot entry of the head row, which keeps it off the lookup's paths. For a
 block whose older slots were flushed before, the queue reads them back from
 the bank and merges them. It then writes one row per cycle and announces a
 close in the cycle its write is granted, so the stream still carries at most
-one close per cycle. A read waits behind any older write to the same block.
+one close per cycle. The row being written goes to the head side beside
+the close. A read waits behind any older write to the same block.
 
 
 RATES_PLACEHOLDER
@@ -492,8 +509,8 @@ Dequeue waits
 
 Random ingress among the eight served queues lets a queue's backlog of
 closed blocks run out, and the scheduler then asks for cells that lie in the
-queue's open block. Such a dequeue waits for the early close and for the
-read of the closed block. Before the closes ahead of need and the separate
+queue's open block. Such a dequeue waits for the early close, and until the
+close brought the row it also waited for the read of the closed block. Before the closes ahead of need and the separate
 stalls of the ports, it held both ports through the single go of the head
 cache. A trace of the workload (seed 1 in the simulator) shows the sequence
 for queue 89, whose entry moved onto its open block 0x316 at edge 4847 with
@@ -510,12 +527,51 @@ open block are taken, or as soon as a dequeue reaches a block not yet read,
 and the separate stalls let the other port go on. In the same window of the
 same seed, 23 cycles hold both ports and 54 hold one. The remaining waits
 are those of a dequeue whose cells lie only in the block it has reached,
-which lasts the close and the fill, 10 to 15 cycles. Because each port
+which lasted the close and the fill, 10 to 15 cycles. Because each port
 answers in request order, the later requests of the waiting port wait with
 it, and a scheduler that serves the eight queues in turn sends the waiting
 queue to the other port within a few requests, so that port stops soon
-after. Only cells handed from the tail cache to the head entry without a
-close would remove these waits.
+after.
+
+The close now hands the block's row to the waiting entry (section Visibility
+between the caches), which removes the fill from these waits. In the
+open-block run of the testbench, a dequeue of a cell in an open block is
+answered at edge 13 instead of 17. The shallow run, whose eight queues hold
+about four cells each, dequeues 1.081 cells per cycle instead of 0.847. The
+waits that remain last the close alone.
+
+.. list-table:: Workload run in the sign-off bench's simulator, measured window
+   :header-rows: 1
+   :widths: 16 28 28 28
+
+   * - Seed
+     - Rate, fill after the close
+     - Rate, row with the close
+     - Cycles a port waits (both ports), longest wait
+   * - 1
+     - 1.996
+     - 1.996
+     - none in both designs
+   * - 5
+     - 1.955
+     - 1.977
+     - 304 and 11, then 137 and 8
+   * - 9
+     - 1.969
+     - 1.983
+     - 231 and 14, then 92 and 7
+   * - 10
+     - 1.974
+     - 1.983
+     - 174 and 11, then 112 and 9
+
+With seed 1, which the sign-off bench runs, no dequeue waits in the measured
+window before or after the change. All 22 cycles in which the ports take
+fewer than two dequeues there lie in a release hold of a bank (section
+Units) or in the cycles in which the readies recover from it, so the rate
+stays at 1.996.
+Only cells handed from the tail cache to the head entry without a close
+would remove the waits that remain in the other seeds.
 
 .. list-table:: Workload dequeue rate, per cycle
    :header-rows: 1
@@ -536,10 +592,19 @@ close would remove these waits.
    * - closes asked at a block not yet read
      - 1.984
      - 1.984
+   * - two write-back inserts per cycle
+     - 1.996
+     - 1.999
+   * - the close hands its row to the waiting entry
+     - 1.996
+     - 1.999
 
 The sign-off bench runs seed 1 in its own simulator. The means come from the
-project's simulator, whose random streams differ, and single seeds spread
-from 1.969 to 1.998 in the last design.
+project's simulator, whose random streams differ. In the last two designs
+every seed from 1 to 16 gives 1.999 there, while the sign-off bench's
+simulator gives 1.955 to 1.999 over the same seeds (mean 1.990) with the
+fill after the close and 1.977 to 1.999 (mean 1.993) with the row handed
+over.
 
 Errors
 ------
