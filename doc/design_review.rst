@@ -227,14 +227,14 @@ it.
      - serious
      - Each port stalls on its own and keeps serving other queues, the
        order of each queue across ports is kept by an acceptance stamp,
-       and the open block is closed ahead of need once the entry's cells
-       run low.
+       the open block is closed ahead of need once the entry's cells run
+       low, and the close hands its row to the waiting entry.
      - ``test=open_wait``, in which one port serves a queue of closed
        blocks while the other waits on an open one, and ``test=shallow``,
        eight queues of a few cells each
      - ``test=open_wait`` failed (port 0's ready fell after 11 cells) and
-       passes now with a 17-cycle wait, shallow measures 0.85 per cycle,
-       and the workload 1.996 (open)
+       passes now with a 13-cycle wait, shallow measures 1.08 per cycle,
+       and the workload 1.996 after three attempts (open)
    * - FP-3
      - ``test=pairs`` failed from seeds 2 and 6, with a tail-cache hit
        answered at edge 6. The victim choice took the lowest candidate and

@@ -508,8 +508,8 @@ three rows. The dequeue figure is still below the rate required in the
 Jobfish-QM interface, section Throughput, because of the waits described
 below.
 
-With ingress spread at random over all 256 queues the run measures 1.422
-enqueues and 0.567 dequeues per cycle over a 2,000-cycle window that ends
+With ingress spread at random over all 256 queues the run measures 1.435
+enqueues and 0.603 dequeues per cycle over a 2,000-cycle window that ends
 before the buffer fills. Enqueues there lose rate to the tail-word reads
 that rows wait for after misses, and every move of the scheduler's window
 is a head-cache miss of about 12 cycles, most of it spent waiting for the
@@ -518,8 +518,9 @@ COUNT answer. Closes asked ahead of need lowered the enqueue figure from
 queue whose tail entry was evicted, a claim and a tail-word read. With every
 enqueue missing into queues of one state memory the rate is 0.79 per cycle.
 The shallow run, in which the scheduler serves eight queues of a few cells
-each, measures 0.85 dequeues per cycle, since nearly every dequeue there
-reaches an open block.
+each, measures 1.08 dequeues per cycle, since nearly every dequeue there
+reaches an open block and waits for its close (13 cycles in the open-wait
+run).
 
 Dequeue waits
 ~~~~~~~~~~~~~
