@@ -727,7 +727,7 @@ the box at which the first synthesized cells and the memories filled 52% of
 the L, rounded up to four cell rows and to no less than 180 um, so that a
 slot memory fits the south leg, and the floorplan sets it so that no later
 change of the logic moves it. The floorplan check reports the utilisation
-that results, 49.6% of the L at synthesis in the last build. The
+that results, 49.5% of the L at synthesis in the last build. The
 coordinates, edge lengths and bank group below are those of the planned
 outline.
 
