@@ -1,4 +1,4 @@
-include tools/tools.mk
+include tools/tools.mk tools/eco.mk
 
 BUILD := build/flow
 RTL := rtl/qm_pkg.sv $(filter-out rtl/qm_pkg.sv,$(sort $(wildcard rtl/*.sv)))
@@ -9,7 +9,7 @@ export FLOW_HOME ?= /opt/orfs/flow
 export BUILD_DIR := $(BUILD)
 export SDC_FILE := $(SDC)
 
-.PHONY: ci-steps sign-off-sources counts model synth floorplan pdn place stitch cts groute route final scan-flush reset-xcheck kit-update macro-views power-sources check-power-sources check-final-cells equiv-final latency signoff hold-fast picture check check-floorplan check-cells equiv early test test-checks ci FORCE
+.PHONY: ci-steps sign-off-sources counts model synth floorplan pdn place stitch cts groute route final scan-flush reset-xcheck kit-update eco macro-views power-sources check-power-sources check-final-cells equiv-final latency signoff hold-fast picture check check-floorplan check-cells equiv early test test-checks ci FORCE
 .DELETE_ON_ERROR:
 
 place: $(BUILD)/place.def
@@ -119,12 +119,13 @@ $(BUILD)/final.odb $(BUILD)/final.v: $(BUILD)/final.def ;
 platform := $(FLOW_HOME)/platforms/asap7
 KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
 
+gds_views := --tech $(platform)/KLayout/asap7.lyt --lef $(platform)/lef/asap7_tech_1x_201209.lef \
+  $(foreach lef,asap7sc7p5t_28_L_1x_220121a asap7sc7p5t_28_SL_1x_220121a fakeram_256x128 fakeram7_256x32 fakeregfile_128x64,--lef $(platform)/lef/$(lef).lef) \
+  --gds $(platform)/gds/asap7sc7p5t_28_L_220121a.gds --gds $(platform)/gds/asap7sc7p5t_28_SL_220121a.gds \
+  --black-box 'fake(ram|regfile).*'
+
 $(BUILD)/final.gds: $(BUILD)/gds.inputs
-	$(call logged,gds,$(KLAYOUT_PYTHON) scripts/gds_merge.py --def $(BUILD)/final.def --top qm --out $@ \
-	  --tech $(platform)/KLayout/asap7.lyt --lef $(platform)/lef/asap7_tech_1x_201209.lef \
-	  $(foreach lef,asap7sc7p5t_28_L_1x_220121a asap7sc7p5t_28_SL_1x_220121a fakeram_256x128 fakeram7_256x32 fakeregfile_128x64,--lef $(platform)/lef/$(lef).lef) \
-	  --gds $(platform)/gds/asap7sc7p5t_28_L_220121a.gds --gds $(platform)/gds/asap7sc7p5t_28_SL_220121a.gds \
-	  --black-box 'fake(ram|regfile).*')
+	$(call logged,gds,$(KLAYOUT_PYTHON) scripts/gds_merge.py --def $(BUILD)/final.def --top qm --out $@ $(gds_views))
 	tail -1 $(BUILD)/gds.log
 
 $(BUILD)/final.png: $(BUILD)/picture_final.inputs
@@ -158,6 +159,27 @@ $(BUILD)/kit_update/%/timing.txt: $(BUILD)/kit_update/rcx_patterns.rules $(BUILD
 
 kit-update: $(foreach run,$(kit_runs),$(BUILD)/kit_update/$(run)/timing.txt)
 	$(PYTHON) scripts/kit_update.py report $(BUILD)/kit_update
+
+# the kit update's ECO on the frozen routed layout, and its changes against that layout
+inputs_eco := flow/eco.tcl tools/eco.mk constraints/qm_func.sdc constraints/qm_shift.sdc $(BUILD)/kit_update/rcx_patterns.rules $(BUILD)/final.def
+inputs_eco_gds := scripts/gds_merge.py $(BUILD)/eco/eco.def
+
+$(BUILD)/eco.inputs: $(BUILD)/kit_update/rcx_patterns.rules $(BUILD)/final.def
+$(BUILD)/eco_gds.inputs: $(BUILD)/eco/eco.def
+
+$(BUILD)/eco/eco.def: $(BUILD)/eco.inputs
+	$(call logged,eco,START_DB=$(BUILD)/final.odb $(layout) flow/eco.tcl)
+	grep -E '^(banned instances|nets rerouted|swapped|split)' $(BUILD)/eco.log
+
+$(BUILD)/eco/eco.odb $(BUILD)/eco/eco.v $(BUILD)/eco/timing_before.txt $(BUILD)/eco/timing_after.txt: $(BUILD)/eco/eco.def ;
+
+$(BUILD)/eco/eco.gds: $(BUILD)/eco_gds.inputs
+	$(call logged,eco_gds,$(KLAYOUT_PYTHON) scripts/gds_merge.py --def $(BUILD)/eco/eco.def --top qm --out $@ $(gds_views))
+	tail -1 $(BUILD)/eco_gds.log
+
+eco: $(BUILD)/eco/eco.gds
+	paste $(BUILD)/eco/timing_before.txt $(BUILD)/eco/timing_after.txt
+	$(PYTHON) scripts/compare_eco.py $(BUILD)/final.def $(BUILD)/eco/eco.def --banned $(BUILD)/kit_update/banned_cells.txt
 
 # memory views without their power, which the sign-off's macro power states instead
 macro_views := $(foreach macro,fakeram_256x128 fakeram7_256x32 fakeregfile_128x64,$(BUILD)/macro_views/$(macro).lib)

@@ -1,3 +1,5 @@
+import gzip
+import itertools
 import os
 import re
 import subprocess
@@ -9,6 +11,8 @@ from pathlib import Path
 
 ROOT = Path(__file__).resolve().parent.parent
 CASES = ROOT / "tests" / "cases"
+sys.path.insert(0, str(ROOT / "scripts"))
+import check_cell_mix  # noqa: E402
 
 
 def run(script, *arguments):
@@ -72,6 +76,105 @@ class KitUpdateRules(unittest.TestCase):
         self.assertIn("AOI33xp33_ASAP7_75t_L", names)
         self.assertIn("DFFHQNx1_ASAP7_75t_SL", names)
 
+    def kit_liberty(self):
+        return Path(os.environ["FLOW_HOME"]) / "platforms/asap7/lib/NLDM"
+
+    def test_liberty_loses_the_banned_cells_alone(self):
+        self.assertEqual(self.prepared.returncode, 0, self.prepared.stdout + self.prepared.stderr)
+        banned = set((self.build / "banned_cells.txt").read_text().split())
+        header = re.compile(r"^\s*cell\s*\(\s*\"?(\w+)", re.M)
+        for corner in ("SS", "TT", "FF"):
+            derived = sorted((self.build / "lib" / corner).glob("*.lib"))
+            self.assertEqual(len(derived), 10, corner)
+            removed = set()
+            for path in derived:
+                kit = self.kit_liberty() / path.name
+                kit = kit if kit.exists() else kit.with_name(kit.name + ".gz")
+                original = gzip.open(kit, "rt").read() if kit.suffix == ".gz" else kit.read_text()
+                text = path.read_text()
+                before, after = header.findall(original), header.findall(text)
+                self.assertEqual(after, [name for name in before if name not in banned], path.name)
+                removed.update(set(before) - set(after))
+                self.assertEqual(text[:text.index("cell (")].rstrip(), original[:original.index("cell (")].rstrip(), path.name)
+                self.assertEqual(text.count("{"), text.count("}"), path.name)
+                self.assertTrue(text.rstrip().endswith("}"), path.name)
+            self.assertIn("OAI333xp33_ASAP7_75t_SL", removed, corner)
+            self.assertIn("SDFHx1_ASAP7_75t_SL", removed, corner)
+            self.assertEqual(removed, {name for name in banned if name.endswith(("_L", "_SL"))}, corner)
+        kept = (self.build / "lib/TT/asap7sc7p5t_AO_LVT_TT_nldm_211120.lib").read_text()
+        kit = gzip.open(self.kit_liberty() / "asap7sc7p5t_AO_LVT_TT_nldm_211120.lib.gz", "rt").read()
+        group = re.search(r"^  cell \(AOI22xp5_ASAP7_75t_L\) \{.*?^  \}\n", kit, re.M | re.S).group(0)
+        self.assertIn(group, kept)
+
+    def test_replacements_do_what_the_banned_cells_do(self):
+        self.assertEqual(self.prepared.returncode, 0, self.prepared.stdout + self.prepared.stderr)
+        banned = set((self.build / "banned_cells.txt").read_text().split())
+        cells = {}
+        for path in (self.build / "lib" / "SS").glob("*.lib"):
+            cells.update(check_cell_mix.cells_of(path.read_text()))
+        kit = {}
+        for path in self.kit_liberty().glob("asap7sc7p5t_*_*_SS_nldm_2*.lib*"):
+            if "_RVT_" not in path.name and "_SRAM_" not in path.name:
+                kit.update(check_cell_mix.cells_of(check_cell_mix.read_text(path)))
+        pin = r"\bpin\s*\(\s*(\w+)\s*\)\s*\{[^{}]*?direction\s*:\s*"
+        table = {}
+        for line in (self.build / "replacements.txt").read_text().splitlines():
+            name, rest = line.split(maxsplit=1)
+            table[name] = [(part.split()[0], dict(item.split("=") for item in part.split()[1:])) for part in rest.split(" ; ")]
+        self.assertEqual(set(table), {name for name in banned if name.endswith(("_L", "_SL"))})
+        for name, parts in table.items():
+            with self.subTest(cell=name):
+                body = kit[name]
+                inputs = re.findall(pin + "input", body)
+                (output, function), = re.findall(pin + r"output[^{}]*?function\s*:\s*\"([^\"]+)\"", body)
+                for cell, connections in parts:
+                    self.assertNotIn(cell, banned)
+                    self.assertIn(cell, cells)
+                if re.search(r"\bff\s*\(", body):
+                    (cell, connections), = parts
+                    own = cells[cell]
+                    self.assertEqual(sorted(re.findall(pin + "input", own)), sorted(inputs))
+                    self.assertEqual(re.findall(r"\bff\s*\([^)]*\)\s*\{[^{}]*\}", own),
+                                     re.findall(r"\bff\s*\([^)]*\)\s*\{[^{}]*\}", body))
+                    self.assertEqual(set(connections.items()), {(p, p) for p in inputs + [output]})
+                    continue
+                expected = check_cell_mix.parse_function(function)
+                for bits in itertools.product((False, True), repeat=len(inputs)):
+                    values = dict(zip(inputs, bits))
+                    for cell, connections in parts:
+                        own_inputs = re.findall(pin + "input", cells[cell])
+                        (own_output, own_function), = re.findall(pin + r"output[^{}]*?function\s*:\s*\"([^\"]+)\"", cells[cell])
+                        self.assertEqual(set(connections), set(own_inputs) | {own_output})
+                        arguments = {p: values[connections[p]] for p in own_inputs}
+                        values[connections[own_output]] = check_cell_mix.parse_function(own_function)(arguments)
+                    self.assertEqual(bool(values[output]), bool(expected(dict(zip(inputs, bits)))), (name, bits))
+                self.assertGreater(len(parts), 1)
+
+    def test_banned_instances_of_a_netlist_have_replacements(self):
+        self.assertEqual(self.prepared.returncode, 0, self.prepared.stdout + self.prepared.stderr)
+        banned = set((self.build / "banned_cells.txt").read_text().split())
+        table = {line.split()[0] for line in (self.build / "replacements.txt").read_text().splitlines()}
+        hits = []
+        for case in ("cell_mix_three_stack.v", "cell_mix_x1_slvt_flop.v"):
+            hits += [name for name in check_cell_mix.instances(CASES / case) if name in banned]
+        self.assertTrue(any(name.startswith(("AOI", "OAI")) for name in hits))
+        self.assertTrue(any(name.startswith(("DFF", "SDF")) for name in hits))
+        self.assertEqual([name for name in hits if name not in table], [])
+
+    def test_liberty_without_a_banned_family_fails(self):
+        with tempfile.TemporaryDirectory() as folder:
+            liberty = Path(folder) / "lib"
+            liberty.mkdir()
+            for path in self.kit_liberty().glob("asap7sc7p5t_*"):
+                (liberty / path.name).symlink_to(path)
+            (liberty / "asap7sc7p5t_OA_LVT_TT_nldm_211120.lib.gz").unlink()
+            (liberty / "asap7sc7p5t_OA_LVT_TT_nldm_case.lib").symlink_to(CASES / "liberty_no_three_stack.lib")
+            out = Path(folder) / "out"
+            result = run("kit_update.py", "prepare", out, "--liberty", liberty)
+            self.assertEqual(result.returncode, 2, result.stdout + result.stderr)
+            self.assertRegex(result.stderr, r"TT: \d+ banned cells are not in its Liberty, the first OAI")
+            self.assertFalse(out.exists())
+
     def test_missing_layer_fails(self):
         with tempfile.TemporaryDirectory() as folder:
             result = run("kit_update.py", "prepare", folder, "--rules", CASES / "rcx_rules_no_m5.rules")
@@ -85,6 +188,40 @@ class KitUpdateRules(unittest.TestCase):
         self.assertEqual(result.returncode, 2, result.stdout + result.stderr)
         self.assertIn("timing.txt is missing", result.stderr)
 
+
+
+class EcoComparison(unittest.TestCase):
+    @classmethod
+    def setUpClass(cls):
+        cls.folder = tempfile.TemporaryDirectory()
+        cls.banned = Path(cls.folder.name) / "banned.txt"
+        cls.banned.write_text("AOI31xp33_ASAP7_75t_L\nSDFHx1_ASAP7_75t_SL\n")
+
+    @classmethod
+    def tearDownClass(cls):
+        cls.folder.cleanup()
+
+    def compare(self, case):
+        return run("compare_eco.py", CASES / "eco_frozen.def", CASES / case, "--banned", self.banned)
+
+    def test_small_change_passes(self):
+        result = self.compare("eco_good.def")
+        self.assertEqual(result.returncode, 0, result.stdout + result.stderr)
+        self.assertIn("40 standard cells in the frozen layout", result.stdout)
+        self.assertRegex(result.stdout, r"added\s+1\s+2\.500%")
+        self.assertRegex(result.stdout, r"resized\s+1\s+2\.500%")
+        self.assertRegex(result.stdout, r"pass  standard cells changed\s+2 \(5\.000%\)")
+
+    def test_faults_fail(self):
+        for case, items in [("eco_too_many_changes.def", ["standard cells changed"]),
+                            ("eco_banned_left.def", ["banned instances"]),
+                            ("eco_memory_and_pin_moved.def", ["memories moved", "pins moved"])]:
+            with self.subTest(case=case):
+                result = self.compare(case)
+                self.assertEqual(result.returncode, 1, result.stdout + result.stderr)
+                for item in items:
+                    self.assertIn(f"FAIL  {item}", result.stdout)
+                self.assertEqual(result.stdout.count("FAIL"), len(items), result.stdout)
 
 
 class MacroViews(unittest.TestCase):

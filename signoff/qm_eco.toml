@@ -1,0 +1,27 @@
+include = ["signoff/qm.limits.toml", "signoff/qm.sources.toml", "signoff/qm.common.toml"]
+
+# the updated kit: Liberty without the banned cells, capacitance raised on M1 to M7
+[[corner]]
+name = "SS"
+lib = ["build/flow/kit_update/lib/SS/*.lib"]
+rcx = "build/flow/kit_update/rcx_patterns.rules"
+
+[[corner]]
+name = "TT"
+lib = ["build/flow/kit_update/lib/TT/*.lib"]
+rcx = "build/flow/kit_update/rcx_patterns.rules"
+
+[[corner]]
+name = "FF"
+lib = ["build/flow/kit_update/lib/FF/*.lib"]
+rcx = "build/flow/kit_update/rcx_patterns.rules"
+
+[files]
+synth = "build/flow/synth.v"
+def = "build/flow/eco/eco.def"
+gds = "build/flow/eco/eco.gds"
+
+[frozen]
+start = "build/flow/final.def"
+keep = ["outline", "pins", "pin_order", "ports", "logic"]
+reason = "the kit update is met on the routed layout by swapping banned cells and by sizing and buffering, and this layout holds no banned cell, so the die, its pins and ports and the logic stay as handed off; a banned AOI or OAI stack split into gates would change the logic's structure, and logic would then leave this list"
