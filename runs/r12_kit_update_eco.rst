@@ -84,13 +84,46 @@ standard cells) for three ends. The third used the fractional-drive hold
 buffers that the flow bars. The stage now reads the constraints after the
 tree, keeps repair to the ends that miss and takes the flow's cell set.
 
-The sign-off command judged the third try's layout with
-``signoff/qm_eco.toml``, which times the updated Liberty and rules at every
-corner and holds the outline, pins, pin order, ports and logic to the
-frozen layout. Timing, layout and frozen passed (15 checks, antenna not
-applicable): setup +162.6 ps (func, SS), hold +5.0 ps (shift, FF) and
-+7.5 ps (func, FF), IR drop 1.60%. The run on this layout is recorded
-below.
+The sign-off command judged the layout with ``signoff/qm_eco.toml``, which
+times the updated Liberty and rules at every corner and holds the outline,
+pins, pin order, ports and logic to the frozen layout. Timing, layout and
+frozen passed (15 checks, antenna not applicable), and the rest was not run:
+
+::
+
+   PASS  frozen       5 of 5 items passed, 347 s
+   PASS  slack        39 of 39 items passed, 1467 s
+   PASS  electrical   13 of 13 items passed, 1460 s
+   PASS  routing      6 of 6 items passed, 1843 s
+   SIGNOFF PARTIAL qm_eco (not signed off): 15 passed; not applicable: antenna; not run: lock, ...
+
+.. list-table::
+   :header-rows: 1
+
+   * - Sign-off slack (ps)
+     - SS
+     - TT
+     - FF
+   * - setup, func
+     - +162.6
+     - +335.9
+     - +381.9
+   * - hold, func
+     - +22.7
+     - +14.1
+     - +7.5
+   * - setup, shift
+     - +4,786
+     - +4,838
+     - +4,866
+   * - hold, shift
+     - +16.5
+     - +14.1
+     - +5.0
+
+It counted 3 cells added, none removed, resized or moved, and 6 nets routed
+again. IR drop was 1.60% and clock skew 20.1 ps. The third try's layout had
+passed the same checks with equal slack.
 
 The replacement path was tried on a copy of the frozen layout in which three
 SDFHx1 flops were made SLVT and two NOR2 and one NAND2 cells were redrawn as
