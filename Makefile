@@ -1,5 +1,6 @@
 include tools/tools.mk
 include tools/handoff.mk
+include tools/eco.mk
 
 BUILD := build/flow
 RTL := rtl/qm_pkg.sv $(filter-out rtl/qm_pkg.sv,$(sort $(wildcard rtl/*.sv)))
@@ -10,7 +11,7 @@ export FLOW_HOME ?= /opt/orfs/flow
 export BUILD_DIR := $(BUILD)
 export SDC_FILE := $(SDC)
 
-.PHONY: handoff views check-views ci-steps seed-sweep sign-off-sources counts model synth floorplan pdn place stitch cts groute route final scan-flush reset-xcheck kit-update macro-views power-sources check-power-sources check-final-cells equiv-final latency signoff hold-fast picture check check-floorplan check-cells equiv early test test-checks ci FORCE
+.PHONY: signoff-eco handoff views handoff-eco views-eco check-views ci-steps seed-sweep sign-off-sources counts model synth floorplan pdn place stitch cts groute route final scan-flush reset-xcheck kit-update eco macro-views power-sources check-power-sources check-final-cells equiv-final latency signoff hold-fast picture check check-floorplan check-cells equiv early test test-checks ci FORCE
 .DELETE_ON_ERROR:
 
 place: $(BUILD)/place.def
@@ -143,7 +144,10 @@ doc/layout.png: $(BUILD)/final.png
 # make handoff HANDOFF_DB=build/flow/eco/final.odb. The views are rebuilt whenever its content
 # changes, and only one layout session runs at a time.
 HANDOFF_DB ?= $(BUILD)/final.odb
-HANDOFF := $(BUILD)/handoff
+HANDOFF ?= $(BUILD)/handoff
+HANDOFF_KIT ?=
+VIEWS ?= views
+handoff_log = $(patsubst $(BUILD)/%,%,$(HANDOFF))
 handoff_corners := SS TT FF
 handoff_modes := func shift
 committed_views := qm.lef $(foreach corner,$(handoff_corners),qm_$(corner).lib) \
@@ -151,8 +155,14 @@ committed_views := qm.lef $(foreach corner,$(handoff_corners),qm_$(corner).lib) 
 handoff_views := $(committed_views) qm.v qm_power.v qm.gds $(foreach corner,$(handoff_corners),qm_$(corner).spef)
 
 inputs_handoff := $(HANDOFF_DB) $(SDC) constraints/qm_shift.sdc flow/views_corner.tcl flow/views_mode.tcl \
-  flow/views_abstract.tcl tools/tools.mk tools/handoff.mk
-$(BUILD)/handoff.inputs: $(HANDOFF_DB)
+  flow/views_abstract.tcl tools/tools.mk tools/handoff.mk \
+  $(if $(HANDOFF_KIT),$(HANDOFF_KIT)/rcx_patterns.rules $(HANDOFF_KIT)/layer_rc.tcl)
+
+# each database's views keep their own stamp, so the two sets never rebuild each other
+$(HANDOFF).inputs: $(HANDOFF_DB) FORCE | $(BUILD)
+	@mkdir -p $(dir $@)
+	@sha256sum $(inputs_handoff) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 # functional constraints without the port driver
 # The timing model would count the driving cell of the clock ports into every arc.
@@ -162,8 +172,8 @@ $(HANDOFF)/view.sdc: $(SDC) | $(BUILD)
 	! grep -n 'set_driving_cell' $@
 
 # timing model and parasitics, one corner a session
-$(HANDOFF)/qm_%.lib: $(BUILD)/handoff.inputs $(HANDOFF)/view.sdc
-	$(call logged,handoff/$*,CORNERS=$* START_DB=$(HANDOFF_DB) VIEWS_DIR=$(HANDOFF) \
+$(HANDOFF)/qm_%.lib: $(HANDOFF).inputs $(HANDOFF)/view.sdc
+	$(call logged,$(handoff_log)/$*,CORNERS=$* KIT_FOLDER=$(HANDOFF_KIT) START_DB=$(HANDOFF_DB) VIEWS_DIR=$(HANDOFF) \
 	  SDC_FILE=$(HANDOFF)/view.sdc $(layout) flow/views_corner.tcl)
 	$(strip_stamp) $@
 
@@ -174,7 +184,7 @@ $(HANDOFF)/qm_FF.lib: | $(HANDOFF)/qm_TT.lib
 
 # constraints of each mode as handed off, on the slow corner's parasitics
 $(HANDOFF)/qm_func.sdc $(HANDOFF)/qm_shift.sdc: $(HANDOFF)/qm_%.sdc: constraints/qm_%.sdc $(HANDOFF)/qm_SS.lib
-	$(call logged,handoff/$*,MODE=$* START_DB=$(HANDOFF_DB) VIEWS_DIR=$(HANDOFF) SDC_FILE=$< \
+	$(call logged,$(handoff_log)/$*,MODE=$* START_DB=$(HANDOFF_DB) VIEWS_DIR=$(HANDOFF) SDC_FILE=$< \
 	  $(layout) flow/views_mode.tcl)
 	$(strip_stamp) $@
 
@@ -183,16 +193,16 @@ $(HANDOFF)/qm_shift.sdc: | $(HANDOFF)/qm_func.sdc
 
 # abstract, netlists, layout and pin order
 $(HANDOFF)/qm_abstract.lef $(HANDOFF)/qm.v $(HANDOFF)/qm_power.v $(HANDOFF)/layout/qm.def $(HANDOFF)/qm_pins.csv &: \
-  $(BUILD)/handoff.inputs | $(HANDOFF)/qm_shift.sdc
+  $(HANDOFF).inputs | $(HANDOFF)/qm_shift.sdc
 	mkdir -p $(HANDOFF)
-	$(call logged,handoff/abstract,START_DB=$(HANDOFF_DB) VIEWS_DIR=$(HANDOFF) $(layout) flow/views_abstract.tcl)
+	$(call logged,$(handoff_log)/abstract,START_DB=$(HANDOFF_DB) VIEWS_DIR=$(HANDOFF) $(layout) flow/views_abstract.tcl)
 	$(strip_stamp) $(HANDOFF)/qm_abstract.lef
 
 $(HANDOFF)/qm.lef: $(HANDOFF)/qm_abstract.lef scripts/abstract_lef.py
 	$(PYTHON) scripts/abstract_lef.py $< --tech $(platform)/lef/asap7_tech_1x_201209.lef --out $@
 
 $(HANDOFF)/qm.gds: $(HANDOFF)/layout/qm.def scripts/gds_merge.py
-	$(call logged,handoff/gds,$(merge_gds) --def $< --out $@)
+	$(call logged,$(handoff_log)/gds,$(merge_gds) --def $< --out $@)
 
 check-views: $(foreach view,$(handoff_views),$(HANDOFF)/$(view)) scripts/check_views.py
 	$(PYTHON) scripts/check_views.py --lef $(HANDOFF)/qm.lef \
@@ -203,7 +213,17 @@ handoff: check-views
 
 # the committed copies of the small views, written again from the database
 views: handoff
-	cp $(foreach view,$(committed_views),$(HANDOFF)/$(view)) views/
+	mkdir -p $(VIEWS)
+	cp $(foreach view,$(committed_views),$(HANDOFF)/$(view)) $(VIEWS)/
+
+# the same views of the ECO's database under the updated kit
+eco_views := HANDOFF_DB=$(BUILD)/eco/eco.odb HANDOFF=$(BUILD)/eco/handoff HANDOFF_KIT=$(BUILD)/kit_update VIEWS=views/eco
+
+handoff-eco: $(BUILD)/eco/eco.gds
+	$(MAKE) handoff $(eco_views)
+
+views-eco: $(BUILD)/eco/eco.gds
+	$(MAKE) views $(eco_views)
 
 # scan chains shifted end to end, and control outputs after reset, on the routed netlist
 scan-flush: $(BUILD)/final.def
@@ -228,6 +248,27 @@ $(BUILD)/kit_update/%/timing.txt: $(BUILD)/kit_update/rcx_patterns.rules $(BUILD
 
 kit-update: $(foreach run,$(kit_runs),$(BUILD)/kit_update/$(run)/timing.txt)
 	$(PYTHON) scripts/kit_update.py report $(BUILD)/kit_update
+
+# the kit update's ECO on the frozen routed layout, and its changes against that layout
+inputs_eco := flow/eco.tcl tools/eco.mk constraints/qm_func.sdc constraints/qm_shift.sdc $(BUILD)/kit_update/rcx_patterns.rules $(BUILD)/final.def
+inputs_eco_gds := scripts/gds_merge.py $(BUILD)/eco/eco.def
+
+$(BUILD)/eco.inputs: $(BUILD)/kit_update/rcx_patterns.rules $(BUILD)/final.def
+$(BUILD)/eco_gds.inputs: $(BUILD)/eco/eco.def
+
+$(BUILD)/eco/eco.def: $(BUILD)/eco.inputs
+	$(call logged,eco,START_DB=$(BUILD)/final.odb $(layout) flow/eco.tcl)
+	grep -E '^(banned instances|nets rerouted|swapped|split)' $(BUILD)/eco.log
+
+$(BUILD)/eco/eco.odb $(BUILD)/eco/eco.v $(BUILD)/eco/timing_before.txt $(BUILD)/eco/timing_after.txt: $(BUILD)/eco/eco.def ;
+
+$(BUILD)/eco/eco.gds: $(BUILD)/eco_gds.inputs
+	$(call logged,eco_gds,$(merge_gds) --def $(BUILD)/eco/eco.def --out $@)
+	tail -1 $(BUILD)/eco_gds.log
+
+eco: $(BUILD)/eco/eco.gds
+	paste $(BUILD)/eco/timing_before.txt $(BUILD)/eco/timing_after.txt
+	$(PYTHON) scripts/compare_eco.py $(BUILD)/final.def $(BUILD)/eco/eco.def --banned $(BUILD)/kit_update/banned_cells.txt
 
 # memory views without their power, which the sign-off's macro power states instead
 macro_views := $(foreach macro,fakeram_256x128 fakeram7_256x32 fakeregfile_128x64,$(BUILD)/macro_views/$(macro).lib)
@@ -259,6 +300,14 @@ signoff: $(BUILD)/final.gds macro-views check-power-sources $(foreach view,$(com
 	status=0; \
 	signoff run signoff/qm.toml -j $(THREADS) --record || status=1; \
 	$(MAKE) -k equiv-final scan-flush reset-xcheck kit-update check-floorplan check-final-cells check-views latency || status=1; \
+	$(MAKE) signoff-eco || status=1; \
+	exit $$status
+
+# the kit-update ECO on the routed layout, its views, its change count and its own sign-off
+signoff-eco: macro-views
+	status=0; \
+	$(MAKE) eco views-eco || status=1; \
+	signoff run signoff/qm_eco.toml -j $(THREADS) --record || status=1; \
 	exit $$status
 
 # hold at the fast corner, in a session of its own

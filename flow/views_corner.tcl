@@ -8,20 +8,32 @@ set corner $::env(CORNERS)
 if {[llength $corner] != 1} {
   error "CORNERS must name one corner, not '$corner'"
 }
-foreach vt {LVT SLVT} {
-  foreach group {AO INVBUF OA SIMPLE} {
-    read_liberty [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_${corner}_nldm_*.lib.gz]
+
+# the installed kit, or the updated one for the ECO's views
+if {[info exists ::env(KIT_FOLDER)] && $::env(KIT_FOLDER) ne ""} {
+  set kit $::env(KIT_FOLDER)
+  read_liberty [lsort [glob $kit/lib/$corner/*.lib]]
+  set rules $kit/rcx_patterns.rules
+} else {
+  foreach vt {LVT SLVT} {
+    foreach group {AO INVBUF OA SIMPLE} {
+      read_liberty [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_${corner}_nldm_*.lib.gz]
+    }
+    read_liberty $platform/lib/NLDM/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_220123.lib
   }
-  read_liberty $platform/lib/NLDM/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_220123.lib
+  set rules $platform/rcx_patterns.rules
 }
 foreach macro {fakeram_256x128 fakeram7_256x32 fakeregfile_128x64} {
   read_liberty $platform/lib/NLDM/$macro.lib
 }
 read_db $::env(START_DB)
 source $platform/setRC.tcl
+if {[info exists kit]} {
+  source $kit/layer_rc.tcl
+}
 
 # extraction
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+extract_parasitics -ext_model_file $rules
 write_spef $views/qm_$corner.spef
 read_spef $views/qm_$corner.spef
 
