@@ -158,5 +158,5 @@ checks that r10 failed on its configuration, after the retimed registers and
 the scan-output crossing were listed: ``rtl`` passed (7 of 7 items, 18 of
 38,625 compare points resting on 20,000 random cycles) and ``crossings``
 passed (8 of 8). Each whole run's figures are also written to
-``runs/signoff.csv`` by the sign-off command. Run r12 is the kit-update ECO
-on r10's layout (Kit-update ECO).
+``runs/signoff.csv`` by the sign-off command. The kit-update ECO's runs are
+numbered apart: e01 is the first, on r12's layout (First kit-update ECO).

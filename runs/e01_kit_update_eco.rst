@@ -1,7 +1,8 @@
-Kit-update ECO (r12)
-====================
+First kit-update ECO (e01)
+==========================
 
-Run r12 applies the kit update to the routed layout of r10 (commit ca73b69,
+Run e01 applies the kit update to the routed layout of commit ca73b69 (the
+layout of r10 and e01,
 ``build/flow/final.odb``) with ``make eco``. The update bans AOI and OAI
 cells with a group of three or more inputs and the x1 SLVT flops, and raises
 wire capacitance by 10% on M1 to M4 and by 5% on M5 to M7.
