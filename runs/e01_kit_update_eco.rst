@@ -2,7 +2,7 @@ First kit-update ECO (e01)
 ==========================
 
 Run e01 applies the kit update to the routed layout of commit ca73b69 (the
-layout of r10 and e01,
+layout of r10 and r12,
 ``build/flow/final.odb``) with ``make eco``. The update bans AOI and OAI
 cells with a group of three or more inputs and the x1 SLVT flops, and raises
 wire capacitance by 10% on M1 to M4 and by 5% on M5 to M7.
