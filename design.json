@@ -67,10 +67,10 @@
       "+test=drain,prefetch",
       "+test=chase,closes",
       "+test=evict,victim",
-      "+test=outside,open_wait",
+      "+test=outside,open_wait,skew",
       "+test=full",
       "+test=empty,shallow",
-      "+test=errors",
+      "+test=errors,writeback",
       "+test=core_reset",
       "+test=reg_reset,offers",
       "+test=onestate"

@@ -335,8 +335,12 @@ The other port goes on taking and answering dequeues of other queues, so its
 responses can leave ahead of the waiting one. It stops as well, with its
 ready low, at a dequeue of the waiting queue, which is served only after the
 older one. At most 17 edges take dequeues, counting the edge that took the
-waiting dequeue, before it moves on, and both readies are low after that. A
-head-cache miss holds both readies low until the queue's entry is filled.
+waiting dequeue, before it moves on, and both readies are low after that. The
+waiting dequeue moves on at the fourth edge before its response, and a ready
+held by this bound rises in time for a request to be taken no earlier than
+the second edge after that. Counted up to the third edge before the response,
+at most 17 edges therefore take dequeues. A head-cache miss holds both
+readies low until the queue's entry is filled.
 
 The order between the ports is kept for each queue. Of two dequeues of one
 queue, the one taken at the earlier edge takes the older cell, whichever

@@ -3100,16 +3100,21 @@ module qm_tb;
     int cached [HEAD_ENTRIES];
     int newcomer;
     int spared;
+    int replaced;
     int base;
     watchdog_cycles = 40000;
-    for (int round = 0; round < 4; round++) begin
+    for (int round = 0; round < HEAD_ENTRIES + 1; round++) begin
       if (round > 0) begin
         core_reset_pulse(6);
         wait_init(1'b0);
         wait_register_side();
       end
       base = $urandom_range(QUEUES - 1, 0);
-      spared = round == 0 ? 1 : 1 + $urandom_range(HEAD_ENTRIES - 2, 0);
+
+      // each entry above 0 in turn is the only one left with a clear flag, which must hold back the clearing of
+      // the others. the last rounds leave the first queue unused too, so two flags are clear and the lower goes
+      spared = round < HEAD_ENTRIES - 1 ? round + 1 : 1 + $urandom_range(HEAD_ENTRIES - 2, 0);
+      replaced = round < HEAD_ENTRIES - 1 ? spared : 0;
       for (int k = 0; k < HEAD_ENTRIES; k++) begin
         cached[k] = (base + 3 * k) % QUEUES;
         enqueue_cells(cached[k], 12, 1'b1);
@@ -3124,20 +3129,20 @@ module qm_tb;
       end
       dequeue_seen(cached[0], 1'b1, "first hit");
 
-      // every queue but the spared one is used again, and the newcomer takes the spared queue's entry
+      // every queue but the spared ones is used again, and the newcomer takes the replaced queue's entry
       for (int k = 0; k < HEAD_ENTRIES; k++) begin
-        if (k != spared) begin
+        if (k != spared && k != replaced) begin
           dequeue_seen(cached[k], 1'b1, "reuse");
         end
       end
       dequeue_seen(newcomer, 1'b0, "newcomer");
       for (int k = 0; k < HEAD_ENTRIES; k++) begin
-        if (k != spared) begin
+        if (k != replaced) begin
           dequeue_seen(cached[k], 1'b1, "after the replacement");
         end
       end
       dequeue_seen(newcomer, 1'b1, "newcomer again");
-      dequeue_seen(cached[spared], 1'b0, "replaced queue");
+      dequeue_seen(cached[replaced], 1'b0, "replaced queue");
       drain_all(8000);
     end
   endtask
@@ -3178,6 +3183,210 @@ module qm_tb;
         wait_init(1'b0);
         wait_register_side();
       end
+    end
+  endtask
+
+  // a dequeue held on an open block while the other port takes a dequeue at every edge it can. ingress that
+  // misses the tail cache in the waiting queue's state memory makes the close of that block late enough that
+  // the wait outlasts the bound on the other port
+  task automatic test_skew();
+    int served;
+    int waiting;
+    int load [$];
+    int taken [$];
+    int take_edges [$];
+    int wait_start;
+    int counted;
+    int most;
+    int reached [2];
+    bit waiting_sent;
+    bit waiting_answered;
+    int served_taken;
+    watchdog_cycles = 60000;
+    served = fresh_queue(taken);
+    taken.push_back(served);
+    waiting = fresh_queue(taken);
+    for (int q = waiting % 4; q < QUEUES; q += 4) begin
+      if (q != waiting && q != served) begin
+        load.push_back(q);
+      end
+    end
+
+    enqueue_cells(served, 1000, 1'b1);
+    wait_quiet(1000);
+    dequeue_cells(served, 1, 1'b0);
+    dequeue_once(0, waiting);
+    most = 0;
+    reached[0] = 0;
+    reached[1] = 0;
+
+    for (int round = 0; round < 6; round++) begin
+      int port;
+      int other;
+      port = round % 3 == 2 ? 1 : 0;
+      other = 1 - port;
+
+      // five to seven cells of the waiting queue, all in its open block
+      dequeue_cells(waiting, queue_cells[waiting].size(), 1'b0);
+      enqueue_cells(waiting, 5 + round % 3, 1'b0);
+      wait_quiet(500);
+      cycles(20);
+
+      // ingress that misses at every enqueue
+      enq_set = load;
+      enq_pick = PICK_FRESH;
+      fresh_depth = 32;
+      enq_percent = 100;
+      enq_budget = -1;
+      enq_on = 1'b1;
+      cycles(40);
+
+      @(negedge core_clk);
+      stimulus_on = 1'b0;
+      take_edges.delete();
+      served_taken = 0;
+      waiting_sent = 1'b0;
+      waiting_answered = 1'b0;
+      wait_start = -1;
+      deq_valid[port] = 1'b1;
+      deq_queue[port] = served;
+      deq_hit_flag[port] = 1'b0;
+      while (!waiting_answered) begin
+        @(monitor_done);
+        if (deq_took[port]) begin
+          served_taken++;
+        end
+        if (deq_took[other]) begin
+          wait_start = cycle;
+        end
+        if (wait_start >= 0 && (deq_took[0] || deq_took[1])) begin
+          take_edges.push_back(cycle);
+        end
+
+        // the waiting dequeue moves on four edges before its response, and a held ready can rise again only
+        // at the second edge after that, so takes up to the third edge before the response fall inside the wait
+        if (rsp_valid[other] && wait_start >= 0) begin
+          waiting_answered = 1'b1;
+          counted = take_edges.find(item) with (item <= cycle - 3).size();
+          if (trace) begin
+            $display("skew round %0d: deq%0d waited %0d edges, %0d edges took dequeues meanwhile",
+                     round, other, cycle - wait_start, counted);
+          end
+          if (counted > 17) begin
+            fail($sformatf("%0d edges took dequeues while deq%0d waited on an open block, limit 17", counted, other));
+          end
+          if (counted == 17) begin
+            reached[other]++;
+          end
+          if (counted > most) begin
+            most = counted;
+          end
+        end
+        if (wait_start >= 0 && cycle - wait_start > 2000) begin
+          fail($sformatf("deq%0d not answered on an open block", other));
+        end
+        @(negedge core_clk);
+        stimulate_enqueue();
+        if (deq_took[other]) begin
+          deq_valid[other] = 1'b0;
+        end else if (served_taken == 8 && !waiting_sent) begin
+          deq_valid[other] = 1'b1;
+          deq_queue[other] = waiting;
+          deq_hit_flag[other] = 1'b0;
+          waiting_sent = 1'b1;
+        end
+      end
+      deq_valid[port] = 1'b0;
+      enq_on = 1'b0;
+      stimulus_on = 1'b1;
+      wait_quiet(2000);
+    end
+    $display("FIGURE skew_taking_edges %0d", most);
+    if (reached[0] == 0 || reached[1] == 0) begin
+      fail($sformatf("no wait outlasted the bound on one of the ports (%0d on port 0, %0d on port 1)",
+                     reached[0], reached[1]));
+    end
+    drain_all(20000);
+  endtask
+
+  // rows of enqueues driven directly, one row per edge, with -1 for an idle port
+  task automatic enqueue_rows(ref int row_queues [2][$], ref int row_fields [$]);
+    @(negedge core_clk);
+    stimulus_on = 1'b0;
+    for (int row = 0; row < row_fields.size(); row++) begin
+      for (int port = 0; port < 2; port++) begin
+        enq_valid[port] = 1'b0;
+        if (row_queues[port][row] >= 0) begin
+          drive_enqueue(port, row_queues[port][row]);
+          if (row_fields[row] != 0) begin
+            enq_sop[port] = row_fields[row] == 2;
+            enq_eop[port] = row_fields[row] == 2;
+            enq_flags[port] = row_fields[row] == 2 ? 4'hF : 4'h0;
+          end
+        end
+      end
+      do begin
+        @(monitor_done);
+        @(negedge core_clk);
+      end while ((enq_valid[0] && !enq_took[0]) || (enq_valid[1] && !enq_took[1]));
+    end
+    enq_valid[0] = 1'b0;
+    enq_valid[1] = 1'b0;
+    stimulus_on = 1'b1;
+    wait_quiet(2000);
+  endtask
+
+  // open blocks that the tail cache writes back for room, closed later by port 1 alone or beside a port 0 close
+  task automatic test_writeback();
+    int queues [$];
+    int row_queues [2][$];
+    int row_fields [$];
+    int depth [$];
+    watchdog_cycles = 60000;
+    for (int k = 0; k < 24; k++) begin
+      queues.push_back(fresh_queue(queues));
+    end
+
+    // cells with all fields clear, all set, then random
+    for (int round = 0; round < 4; round++) begin
+      int fields;
+      fields = round < 2 ? round + 1 : 0;
+      for (int port = 0; port < 2; port++) begin
+        row_queues[port].delete();
+      end
+      row_fields.delete();
+      depth.delete();
+
+      // three to seven cells in each queue, one queue after another, so that the older entries are written back
+      foreach (queues[k]) begin
+        depth.push_back(3 + (k + round) % 5);
+        for (int j = 0; j < depth[k]; j++) begin
+          row_queues[0].push_back(queues[k]);
+          row_queues[1].push_back(-1);
+          row_fields.push_back(fields);
+        end
+      end
+
+      // every open block topped up to seven cells
+      foreach (queues[k]) begin
+        for (int j = depth[k]; j < 7; j++) begin
+          row_queues[0].push_back(-1);
+          row_queues[1].push_back(queues[k]);
+          row_fields.push_back(fields);
+        end
+      end
+
+      // the eighth cell on port 1, alone or beside a port 0 close of another queue
+      for (int k = 0; k < queues.size(); k += 3) begin
+        row_queues[0].push_back(-1);
+        row_queues[1].push_back(queues[k]);
+        row_fields.push_back(fields);
+        row_queues[0].push_back(queues[k + 1]);
+        row_queues[1].push_back(queues[k + 2]);
+        row_fields.push_back(fields);
+      end
+      enqueue_rows(row_queues, row_fields);
+      drain_all(8000);
     end
   endtask
 
@@ -3244,6 +3453,8 @@ module qm_tb;
         "prefetch": test_prefetch();
         "victim": test_victim();
         "offers": test_offers();
+        "skew": test_skew();
+        "writeback": test_writeback();
         default: fail($sformatf("unknown test %s", test));
       endcase
 
