@@ -1179,10 +1179,28 @@ cells at 1% of instances or fewer, which costs at most 1,000 changes (2%),
 and uses no x1 SLVT flop. That leaves about 2,000 changes for timing repair.
 The capacitance rise slows a 20-stage path by about 30 to 40 ps, so the
 frozen design is also timed with the updated capacitance from the first
-full pass on, and closure keeps positive slack there. Spare cells are
-placed. The placed design passes the cell-mix check with no three-stack AOI
-or OAI cell and no x1 SLVT flop. The updated-capacitance timing run is not
-yet run.
+full pass on (``make kit-update``), and closure keeps positive slack there.
+No spare cells are placed, because the update needs no new function. The
+routed design passes the cell-mix check with no three-stack AOI or OAI cell
+and no x1 SLVT flop.
+
+The ECO is a stage of its own on the frozen routed database (``make eco``).
+It reads the updated kit, which ``scripts/kit_update.py`` derives at build
+time: the Liberty of SS, TT and FF without the 85 banned cells, found by
+their names and functions, a table of replacements of the same function,
+and the layer capacitances and extraction rules raised by 10% on M1 to M4
+and 5% on M5 to M7. The stage replaces every banned instance by query,
+times both modes at the three corners on wires extracted with the raised
+rules, repairs setup, hold, slew and capacitance by sizing and buffering
+only, places the changed cells with every other cell locked, routes the
+changed nets again, and writes the ECO's database, DEF, netlist and GDS.
+The frozen design holds no banned cell, so the stage replaces none, and its
+work is the hold repair that the raised capacitance needs. A comparison
+with the frozen layout (``scripts/compare_eco.py``) counts the changed
+instances against the 6% allowance and holds the outline, the memories and
+the pins in place. The ECO's own sign-off configuration,
+``signoff/qm_eco.toml``, gives every corner the updated kit and keeps the
+outline, pins, pin order, ports and logic of the frozen layout.
 
 Verification
 ------------
@@ -1192,7 +1210,9 @@ come before the RTL. The model takes the cell addresses that the design
 returns and checks them, the order and fields of every dequeue, the empty
 answers, the queue-empty events, the error statuses, the capacity rule and
 the register map. The self-checking testbench is written from the interface
-specification, with at most twelve runs under 40 s together, and the RTL
-passes all twelve. The runs that cover each design-review finding are
-listed in the Jobfish-QM design review. Both Murphi models pass. The
-sign-off runs after placement are not yet run.
+specification, with twelve runs under 40 s together, each run a list of
+directed tests from a fresh core reset, and the RTL passes all twelve. The
+seed sweep runs every run from twenty seeds. The runs that cover each
+design-review finding are listed in the Jobfish-QM design review. Both
+Murphi models pass, and the cycle-level one still holds both dequeue ports
+on every stall, so it does not cover the separate stalls of the ports.
