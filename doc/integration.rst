@@ -5,7 +5,8 @@ Jobfish-QM is delivered as one hard block, ``qm``, with its layout, netlists,
 timing models and constraints. Chip integration places it in one pipe of the
 switch, with the egress scheduler in its notch. The views are built by
 ``make handoff`` for the frozen database and by ``make handoff-eco`` for the
-database that the kit-update ECO gives. What is seen at the ports and
+database that the kit-update ECO gives, and the small ones are kept in
+``views/`` and ``views/eco/``. What is seen at the ports and
 registers is specified in the Jobfish-QM interface.
 
 Outline
@@ -150,13 +151,13 @@ Latency and rate at the ports
    * - enqueue request to cell address, tail-cache hit, no older answer pending
      - 3 edges
    * - enqueues and dequeues per cycle, ingress to the served queues
-     - |rate-matched|
+     - 2.000 enqueues, 1.996 dequeues (2.0 required, dequeues open)
    * - rate with ingress spread over all 256 queues, 2,000 cycles
-     - |rate-spread|
+     - 1.435 enqueues, 0.603 dequeues
    * - rate with every enqueue missing into one queue-state memory
-     - |rate-onestate|
+     - 0.79 enqueues
    * - dequeue rate over eight shallow queues
-     - |rate-shallow|
+     - 1.08 dequeues
 
 Ingress that spreads over more queues than the tail cache holds misses in
 the tail cache and reads the queue state, so its rate is lower than the
@@ -175,10 +176,10 @@ Which database
      - Views
    * - ASAP7 as installed
      - frozen (``make final``)
-     - ``make handoff``
+     - ``views/``, ``make handoff``
    * - ASAP7 with the kit update
      - ECO (``make eco``)
-     - ``make handoff-eco``
+     - ``views/eco/``, ``make handoff-eco``
 
 The ECO database is the frozen one with the changes that the kit update
 needs, under the same outline, pins and memories. A chip built with the

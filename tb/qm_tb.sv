@@ -2378,6 +2378,22 @@ module qm_tb;
     csr_expect(ADDR_ERR_DESC_CORRECTED, 32'h0, "ERR_DESC_CORRECTED cleared");
     check_free_blocks("after the corrected error");
 
+    // single-bit error in an early close that a dequeue waits for
+    queue = (queue + 1) % QUEUES;
+    enqueue_cells(queue, 5, 1'b0);
+    cycles(20);
+    csr_write_word(ADDR_INJECT, 32'h2);
+    csr_expect(ADDR_INJECT, 32'h2, "INJECT single armed for an early close");
+    dequeue_cells(queue, 5, 1'b0);
+    cycles(20);
+    csr_expect(ADDR_INJECT, 32'h0, "INJECT single used by the early close");
+    csr_read(ADDR_ERR_DESC_CORRECTED, data);
+    if (data == 0) begin
+      fail("ERR_DESC_CORRECTED did not count a single-bit error injected into an early close");
+    end
+    csr_write_word(ADDR_ERR_DESC_CORRECTED, 32'h0);
+    check_free_blocks("after the corrected error of an early close");
+
     // double-bit descriptor error, after which only order is checked until a core reset
     csr_write_word(ADDR_INJECT, 32'h4);
     queue = (queue + 1) % QUEUES;
