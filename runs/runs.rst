@@ -147,13 +147,23 @@ passes through a memory is an estimate.
      - 0
      - 0, router 0
      - 53.6%
+   * - r13
+     - commit 41893f0, merged closure RTL
+     - whole sign-off, not recorded (fails on mutants and the dequeue goal)
+     - 64,266
+     - 0 (+184.0 on core_clk)
+     - 0
+     - +5.1
+     - 0
+     - 0, router 0
+     - not measured
 
 Each run that decided something has a record of its own: First placements
 (r01 and r02), Rewritten tail side (r03), Eight head-cache entries (r04), Tail
 selection paths (r05), Lossless release (r06), First clock tree and global
 route (r07), South-leg channel (r08), First detailed route and whole
-sign-off (r09), Second whole sign-off (r10) and Fixed outline and new
-directed runs (r12). Run r11 repeated the two
+sign-off (r09), Second whole sign-off (r10), Fixed outline and new
+directed runs (r12) and Merged RTL of the closure fixes (r13). Run r11 repeated the two
 checks that r10 failed on its configuration, after the retimed registers and
 the scan-output crossing were listed: ``rtl`` passed (7 of 7 items, 18 of
 38,625 compare points resting on 20,000 random cycles) and ``crossings``
