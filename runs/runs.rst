@@ -157,13 +157,24 @@ passes through a memory is an estimate.
      - 0
      - 0, router 0
      - not measured
+   * - r14
+     - commit 9dd87cf, clean clone
+     - whole sign-off, stopped after slack failed (shift hold at FF)
+     - 63,835
+     - 0
+     - 0
+     - -9.9 (shift, FF)
+     - 0
+     - not reached
+     - not measured
 
 Each run that decided something has a record of its own: First placements
 (r01 and r02), Rewritten tail side (r03), Eight head-cache entries (r04), Tail
 selection paths (r05), Lossless release (r06), First clock tree and global
 route (r07), South-leg channel (r08), First detailed route and whole
 sign-off (r09), Second whole sign-off (r10), Fixed outline and new
-directed runs (r12) and Merged RTL of the closure fixes (r13). Run r11 repeated the two
+directed runs (r12), Merged RTL of the closure fixes (r13) and Hold of the
+register port's crossings in shift mode (r14). Run r11 repeated the two
 checks that r10 failed on its configuration, after the retimed registers and
 the scan-output crossing were listed: ``rtl`` passed (7 of 7 items, 18 of
 38,625 compare points resting on 20,000 random cycles) and ``crossings``
