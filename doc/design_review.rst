@@ -271,8 +271,11 @@ it.
      - better tests: the head cache's replacement rule and the counters'
        width and wrap are stated in the interface and tested, and offers
        taken at consecutive edges are tested
-     - ``test=victim``, ``test=offers``, ``tests/test_csr_counter.py``
-     - see the README for the score of the last run
+     - ``test=victim``, ``test=offers``, ``tests/test_csr_counter.py``,
+       ``test=skew``, ``test=writeback`` and the early-close injection in
+       ``test=errors``
+     - 25 of 30 on the final RTL (open), survivors and reasons in the
+       pending list
    * - FP-7
      - The plan's size table said 50,000 cells where synthesis counts
        65,363, with the tail cache at about 31,000 against 9,000.
@@ -288,11 +291,12 @@ it.
      - The plan states each layer's reason and share of tracks, and the M5
        straps take the mesh's 10.8 um pitch.
      - sign-off's ir check on both pitches
-     - 1.59% at 2.16 um, 1.95% at 10.8 um on the same netlist
+     - 1.59% at 2.16 um, 1.95% at 10.8 um on the same netlist, 2.29% on
+       the layout of release 1.0 (r15)
    * - FP-9
      - The last whole run came before two configuration fixes and the
        changes above.
      - minor
      - Each whole run of closure is recorded in runs/.
      - runs/
-     - see the README
+     - r12 to r15 recorded, r15 from a clean clone of the release commit

@@ -167,17 +167,29 @@ passes through a memory is an estimate.
      - 0
      - not reached
      - not measured
+   * - r15
+     - commit d51ccb1, clean clone, release 1.0
+     - whole sign-off, recorded (open: mutants, dequeue goal)
+     - 63,815
+     - 0 (+123.8 on core_clk)
+     - 0
+     - +7.1 (func, FF)
+     - 0
+     - 0, router 0
+     - 53.1%
 
 Each run that decided something has a record of its own: First placements
 (r01 and r02), Rewritten tail side (r03), Eight head-cache entries (r04), Tail
 selection paths (r05), Lossless release (r06), First clock tree and global
 route (r07), South-leg channel (r08), First detailed route and whole
 sign-off (r09), Second whole sign-off (r10), Fixed outline and new
-directed runs (r12), Merged RTL of the closure fixes (r13) and Hold of the
-register port's crossings in shift mode (r14). Run r11 repeated the two
+directed runs (r12), Merged RTL of the closure fixes (r13), Hold of the
+register port's crossings in shift mode (r14) and Release 1.0 sign-off of
+the level (r15). Run r11 repeated the two
 checks that r10 failed on its configuration, after the retimed registers and
 the scan-output crossing were listed: ``rtl`` passed (7 of 7 items, 18 of
 38,625 compare points resting on 20,000 random cycles) and ``crossings``
 passed (8 of 8). Each whole run's figures are also written to
 ``runs/signoff.csv`` by the sign-off command. The kit-update ECO's runs are
-numbered apart: e01 is the first, on r12's layout (First kit-update ECO).
+numbered apart: e01 is the first, on r12's layout (First kit-update ECO),
+and e02 is release 1.0's, on r15's layout (Release 1.0 sign-off of the ECO).
