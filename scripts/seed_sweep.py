@@ -102,7 +102,7 @@ def main():
         return 1
     runs = runs + arguments.run
 
-    # the simulator starts helper threads of its own, so the whole sweep is held to as many CPUs as jobs
+    # the simulator starts worker threads of its own, so the whole sweep is held to as many CPUs as jobs
     cpus = sorted(os.sched_getaffinity(0))[:arguments.jobs]
     os.sched_setaffinity(0, cpus)
     jobs = [(plusargs, seed) for plusargs in runs for seed in seeds]

@@ -1251,7 +1251,7 @@ module qm_tb;
     end
   endtask
 
-  // sequencing helpers
+  // sequencing tasks
   task automatic cycles(int count);
     repeat (count) @(monitor_done);
   endtask
