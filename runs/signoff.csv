@@ -1,34 +1,81 @@
 name,figure,value
-qm,bench_cycles,46584
-qm,bench_dequeue_cells_per_cycle,1.959
+qm,bench_closes_enqueue_cells_per_cycle,2
+qm,bench_closes_together,64
+qm,bench_contended_drain_stall_cycles,0
+qm,bench_cycles,43176
+qm,bench_dequeue_cells_per_cycle,1.996
 qm,bench_dequeue_hit_latency_edges,6
+qm,bench_drain_dequeue_cells_per_cycle,2
 qm,bench_early_close_capacity_figure,12642
 qm,bench_early_close_cells,12650
-qm,bench_enqueue_cells_per_cycle,1.973
+qm,bench_enqueue_cells_per_cycle,2
 qm,bench_enqueue_hit_latency_edges,3
 qm,bench_full_blocks_released,41
-qm,bench_full_blocks_without_cells_outside_bank,246
-qm,bench_full_capacity_figure,13010
-qm,bench_full_cells,13018
-qm,bench_full_empty_open_blocks,29
+qm,bench_full_blocks_without_cells_outside_bank,253
+qm,bench_full_capacity_figure,13012
+qm,bench_full_cells,13020
+qm,bench_full_empty_open_blocks,30
 qm,bench_full_free_bank,3
-qm,bench_onestate_enqueue_cells_per_cycle,0.79
-qm,bench_refill_capacity_figure,13050
+qm,bench_onestate_enqueue_cells_per_cycle,0.794
+qm,bench_open_wait_cycles,13
+qm,bench_prefetch_trials,9
+qm,bench_refill_capacity_figure,13042
 qm,bench_refill_cells,13050
-qm,bench_shallow_dequeue_cells_per_cycle,0.544
-qm,bench_shallow_enqueue_cells_per_cycle,0.544
-qm,bench_spread_dequeue_cells_per_cycle,0.418
-qm,bench_spread_enqueue_cells_per_cycle,1.472
-qm,cell_area_um2,11049.4
+qm,bench_shallow_dequeue_cells_per_cycle,1.081
+qm,bench_shallow_enqueue_cells_per_cycle,1.082
+qm,bench_skew_taking_edges,17
+qm,bench_spread_dequeue_cells_per_cycle,0.603
+qm,bench_spread_enqueue_cells_per_cycle,1.435
+qm,cell_area_um2,10663.8
 qm,core_area_um2,63895.4
 qm,die_area_um2,65059.5
 qm,excepted_endpoints,112
 qm,exceptions,10
-qm,hold_slack_ns,0.003155
+qm,hold_slack_ns,0.0071
 qm,max_delays_ns,11.25
 qm,period_ns,1.25
-qm,power_mw,47.8805
-qm,setup_slack_ns,0.167861
-qm,synth_cells,65363
-qm,timed_endpoints,52474
-qm,wire_length_um,911454
+qm,power_mw,48.543
+qm,setup_slack_ns,0.123835
+qm,synth_cells,63815
+qm,timed_endpoints,49790
+qm,wire_length_um,869563
+qm_eco,bench_closes_enqueue_cells_per_cycle,2
+qm_eco,bench_closes_together,64
+qm_eco,bench_contended_drain_stall_cycles,0
+qm_eco,bench_cycles,43176
+qm_eco,bench_dequeue_cells_per_cycle,1.996
+qm_eco,bench_dequeue_hit_latency_edges,6
+qm_eco,bench_drain_dequeue_cells_per_cycle,2
+qm_eco,bench_early_close_capacity_figure,12642
+qm_eco,bench_early_close_cells,12650
+qm_eco,bench_enqueue_cells_per_cycle,2
+qm_eco,bench_enqueue_hit_latency_edges,3
+qm_eco,bench_full_blocks_released,41
+qm_eco,bench_full_blocks_without_cells_outside_bank,253
+qm_eco,bench_full_capacity_figure,13012
+qm_eco,bench_full_cells,13020
+qm_eco,bench_full_empty_open_blocks,30
+qm_eco,bench_full_free_bank,3
+qm_eco,bench_onestate_enqueue_cells_per_cycle,0.794
+qm_eco,bench_open_wait_cycles,13
+qm_eco,bench_prefetch_trials,9
+qm_eco,bench_refill_capacity_figure,13042
+qm_eco,bench_refill_cells,13050
+qm_eco,bench_shallow_dequeue_cells_per_cycle,1.081
+qm_eco,bench_shallow_enqueue_cells_per_cycle,1.082
+qm_eco,bench_skew_taking_edges,17
+qm_eco,bench_spread_dequeue_cells_per_cycle,0.603
+qm_eco,bench_spread_enqueue_cells_per_cycle,1.435
+qm_eco,cell_area_um2,10664.2
+qm_eco,core_area_um2,63895.4
+qm_eco,die_area_um2,65059.5
+qm_eco,excepted_endpoints,112
+qm_eco,exceptions,10
+qm_eco,hold_slack_ns,0.007512
+qm_eco,max_delays_ns,11.25
+qm_eco,period_ns,1.25
+qm_eco,power_mw,48.7535
+qm_eco,setup_slack_ns,0.116749
+qm_eco,synth_cells,63815
+qm_eco,timed_endpoints,49790
+qm_eco,wire_length_um,869565
