@@ -113,7 +113,7 @@ module qm_head_cache
   logic read_early [HEAD_ENTRIES];
   logic chain_want [HEAD_ENTRIES];
   logic close_want [HEAD_ENTRIES];
-  logic ahead_want [HEAD_ENTRIES];
+  logic idle_want [HEAD_ENTRIES];
   block_t close_block [HEAD_ENTRIES];
   logic writeback_valid [HEAD_ENTRIES];
   head_word_t writeback_word [HEAD_ENTRIES];
@@ -127,7 +127,7 @@ module qm_head_cache
   logic read_taken [HEAD_ENTRIES];
   logic read_dropped [HEAD_ENTRIES];
   logic close_taken [HEAD_ENTRIES];
-  logic ahead_taken [HEAD_ENTRIES];
+  logic idle_grant [HEAD_ENTRIES];
   logic used_clear;
 
   // read return, one register per channel
@@ -302,6 +302,7 @@ module qm_head_cache
       .lookup_hit1(lookup_hit[1][e]),
       .close(close_q),
       .close_row(close_row_q && !return_valid[CHANNEL]),
+      .close_clean(close_row_q),
       .answer(answer_q),
       .notice(notice_q),
       .return_valid(return_mine[e]),
@@ -324,7 +325,7 @@ module qm_head_cache
       .read_taken(read_taken[e]),
       .read_dropped(read_dropped[e]),
       .close_taken(close_taken[e]),
-      .ahead_taken(ahead_taken[e]),
+      .idle_grant(idle_grant[e]),
       .used_clear(used_clear),
       .valid(entry_valid[e]),
       .queue(entry_queue[e]),
@@ -349,8 +350,8 @@ module qm_head_cache
       .read_early(read_early[e]),
       .chain_want(chain_want[e]),
       .close_want(close_want[e]),
-      .ahead_want(ahead_want[e]),
       .close_block(close_block[e]),
+      .idle_want(idle_want[e]),
       .writeback_valid(writeback_valid[e]),
       .writeback_word(writeback_word[e]),
       .rows(rows[e])
@@ -695,33 +696,23 @@ module qm_head_cache
     head_state_write.data = writeback_word[victim];
   end
 
-  // requests, the count of a fill first, then early closes that a dequeue waits for, then closes ahead of need
+  // requests, the count of a fill first, then early closes that a dequeue waits for
   logic close_pick_valid;
   logic [INDEX-1:0] close_pick;
-  logic ahead_pick_valid;
-  logic [INDEX-1:0] ahead_pick;
   logic request_free;
 
   always_comb begin
     close_pick_valid = 1'b0;
     close_pick = '0;
-    ahead_pick_valid = 1'b0;
-    ahead_pick = '0;
     for (int e = HEAD_ENTRIES - 1; e >= 0; e--) begin
       if (close_want[e] && !evicting[e]) begin
         close_pick_valid = 1'b1;
         close_pick = INDEX'(e);
       end
-      if (ahead_want[e] && !evicting[e]) begin
-        ahead_pick_valid = 1'b1;
-        ahead_pick = INDEX'(e);
-      end
     end
     request_free = !request.valid || request_ready;
     for (int e = 0; e < HEAD_ENTRIES; e++) begin
       close_taken[e] = request_free && !count_request && close_pick_valid && close_pick == INDEX'(e);
-      ahead_taken[e] = request_free && !count_request && !close_pick_valid && ahead_pick_valid
-                       && ahead_pick == INDEX'(e);
     end
   end
 
@@ -732,24 +723,37 @@ module qm_head_cache
       if (count_request) begin
         request.valid <= 1'b1;
         request.kind <= REQUEST_COUNT;
-        request.ahead <= 1'b0;
         request.queue <= fill_queue;
         request.block <= '0;
       end else if (close_pick_valid) begin
         request.valid <= 1'b1;
         request.kind <= REQUEST_CLOSE;
-        request.ahead <= 1'b0;
         request.queue <= entry_queue[close_pick];
         request.block <= close_block[close_pick];
-      end else if (ahead_pick_valid) begin
-        request.valid <= 1'b1;
-        request.kind <= REQUEST_CLOSE;
-        request.ahead <= 1'b1;
-        request.queue <= entry_queue[ahead_pick];
-        request.block <= close_block[ahead_pick];
       end else begin
         request.valid <= 1'b0;
       end
+    end
+  end
+
+  // a block used up before its close is left without a dequeue, one entry at a time, and its release waits in a
+  // register for a cycle in which a port releases nothing
+  logic idle_valid;
+  block_t idle_block;
+  logic idle_found;
+  logic [INDEX-1:0] idle_pick;
+
+  always_comb begin
+    idle_found = 1'b0;
+    idle_pick = '0;
+    for (int e = HEAD_ENTRIES - 1; e >= 0; e--) begin
+      if (idle_want[e] && !evicting[e]) begin
+        idle_found = 1'b1;
+        idle_pick = INDEX'(e);
+      end
+    end
+    for (int e = 0; e < HEAD_ENTRIES; e++) begin
+      idle_grant[e] = !idle_valid && idle_found && idle_pick == INDEX'(e);
     end
   end
 
@@ -776,6 +780,22 @@ module qm_head_cache
   // a block is released with the response of its last cell, because the tail side may hand it out again at once
   logic release_valid [3][2];
   block_t release_delayed [3][2];
+  logic idle_send [2];
+
+  assign idle_send[0] = idle_valid && !port_shift[0];
+  assign idle_send[1] = idle_valid && port_shift[0] && !port_shift[1];
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      idle_valid <= 1'b0;
+      idle_block <= '0;
+    end else if (!idle_valid) begin
+      idle_valid <= idle_found;
+      idle_block <= cur_block[idle_pick];
+    end else if (idle_send[0] || idle_send[1]) begin
+      idle_valid <= 1'b0;
+    end
+  end
 
   always_ff @(posedge clk) begin
     for (int p = 0; p < 2; p++) begin
@@ -785,12 +805,12 @@ module qm_head_cache
         release_valid[2][p] <= 1'b0;
         rel_valid[p] <= 1'b0;
       end else begin
-        release_valid[0][p] <= port_shift[p];
+        release_valid[0][p] <= port_shift[p] || idle_send[p];
         release_valid[1][p] <= release_valid[0][p];
         release_valid[2][p] <= release_valid[1][p];
         rel_valid[p] <= release_valid[2][p];
       end
-      release_delayed[0][p] <= port_release[p];
+      release_delayed[0][p] <= port_shift[p] ? port_release[p] : idle_block;
       release_delayed[1][p] <= release_delayed[0][p];
       release_delayed[2][p] <= release_delayed[1][p];
       rel_block[p] <= release_delayed[2][p];

@@ -17,6 +17,7 @@ module qm_head_entry
   // ordered stream, registered
   input  close_t close [2],
   input  logic close_row,
+  input  logic close_clean,
   input  answer_t answer,
   input  notice_t notice [2],
 
@@ -45,7 +46,7 @@ module qm_head_entry
   input  logic read_taken,
   input  logic read_dropped,
   input  logic close_taken,
-  input  logic ahead_taken,
+  input  logic idle_grant,
   input  logic used_clear,
 
   // tag
@@ -78,8 +79,10 @@ module qm_head_entry
 
   // early close wanted
   output logic close_want,
-  output logic ahead_want,
   output block_t close_block,
+
+  // move past a used-up block without a dequeue
+  output logic idle_want,
 
   // eviction
   output logic writeback_valid,
@@ -98,8 +101,6 @@ module qm_head_entry
   logic read_pending;
   logic close_pending;
   logic needy;
-  logic engaged;
-  logic ahead_sent;
   logic spare_cells;
 
   logic cur_closed;
@@ -202,13 +203,13 @@ module qm_head_entry
     endcase
   end
 
-  // leave a consumed block in the cycle of its last take, for an open successor too, so that the block is released at once
-  assign shift_ready = (hit0 || hit1) && !error && cur_row;
+  // leave a used-up block in the cycle of its last take, for an open successor too, but never before its close
+  assign shift_ready = (hit0 || hit1) && !error && cur_row && cur_closed;
   assign shift_needs[0] = left == 4'd0;
   assign shift_needs[1] = left == 4'd1;
   assign shift_needs[2] = left == 4'd2;
-  assign twice_needs[1] = nxt_row && left == 4'd0 && nxt_fill == 4'd1;
-  assign twice_needs[2] = nxt_row && ((left == 4'd0 && nxt_fill == 4'd2) || (left == 4'd1 && nxt_fill == 4'd1));
+  assign twice_needs[1] = nxt_row && nxt_closed && left == 4'd0 && nxt_fill == 4'd1;
+  assign twice_needs[2] = nxt_row && nxt_closed && ((left == 4'd0 && nxt_fill == 4'd2) || (left == 4'd1 && nxt_fill == 4'd1));
   assign shift_idle = shift_ready && shift_needs[0];
   assign shift_choice[0] = 1'b0;
   assign shift_choice[1] = shift_ready && shift_needs[1] && take0;
@@ -220,7 +221,7 @@ module qm_head_entry
   assign twice_choice[3] = shift_ready && ((twice_needs[1] && (take0 || take1)) || (twice_needs[2] && take0 && take1));
   assign shift_taking = shift_choice[{go1, go0}];
   assign twice_taking = twice_choice[{go1, go0}];
-  assign shift = shift_idle || shift_taking;
+  assign shift = shift_idle || shift_taking || idle_grant;
   assign shift_twice = twice_taking;
 
   // announcements for the awaited block
@@ -257,20 +258,124 @@ module qm_head_entry
   logic head_take;
   logic [1:0] notice_hit;
   logic [2:0] notice_cells;
+  logic [1:0] notice_mine;
+  logic [1:0] notice_cur;
+  logic [1:0] notice_nxt;
+  logic [1:0] cur_added;
+  logic [1:0] nxt_added;
+  logic cur_shared;
+  logic nxt_shared;
+  logic adopt_cur;
+  logic adopt_nxt;
+
+  assign cur_shared = cur_row && !cur_closed;
+  assign nxt_shared = nxt_row && !nxt_closed;
 
   assign answer_mine = answer.valid && valid && answer.queue == queue;
   assign first = answer_mine && answer.kind == ANSWER_FIRST && !head_valid;
   assign no_cell = answer_mine && answer.kind == ANSWER_NO_CELL && close_pending;
   assign head_take = head_load && !head_valid && !first;
 
+  // a notice of an open block whose row the entry shares adds the cell to that row as well
   always_comb begin
     notice_cells = 3'd0;
+    cur_added = 2'd0;
+    nxt_added = 2'd0;
     for (int l = 0; l < 2; l++) begin
-      notice_hit[l] = notice[l].valid && valid && notice[l].queue == queue && !filling;
-      if (notice_hit[l]) begin
-        notice_cells = notice_cells + {1'b0, notice[l].cells};
-      end
+      notice_mine[l] = notice[l].valid && valid && notice[l].queue == queue;
+      notice_hit[l] = notice_mine[l] && !filling;
+      notice_cur[l] = notice_mine[l] && (cur_shared || adopt_cur) && notice[l].block == cur_block;
+      notice_nxt[l] = notice_mine[l] && (nxt_shared || adopt_nxt) && notice[l].block == cur_next;
+      notice_cells = notice_cells + 3'(notice_hit[l]);
+      cur_added = cur_added + 2'(notice_cur[l]);
+      nxt_added = nxt_added + 2'(notice_nxt[l]);
     end
+  end
+
+  // capture of the queue's newest block from its notices, with its close
+  logic cap_valid;
+  block_t cap_block;
+  logic [2:0] cap_from;
+  fill_t cap_fill;
+  logic cap_closed;
+  block_t cap_next;
+  logic cap_clean;
+  row_t cap_row;
+  logic cap_close;
+  logic cap_ready;
+
+  assign cap_close = close[0].valid && cap_valid && close[0].block == cap_block;
+  assign cap_ready = cap_valid && cap_clean && close_clean;
+
+  always_ff @(posedge clk) begin
+    if (reset || retag) begin
+      cap_valid <= 1'b0;
+      cap_block <= '0;
+      cap_from <= '0;
+      cap_fill <= '0;
+      cap_closed <= 1'b0;
+      cap_next <= '0;
+      cap_clean <= 1'b0;
+    end else begin
+      logic next_valid;
+      block_t next_block;
+      logic [2:0] next_from;
+      fill_t next_fill;
+      logic next_closed;
+      logic next_clean;
+      next_valid = cap_valid;
+      next_block = cap_block;
+      next_from = cap_from;
+      next_fill = cap_fill;
+      next_closed = cap_closed;
+      next_clean = cap_clean;
+      // a close written while an injection waits may leave an error in the bank, which only a read shows
+      if (cap_close) begin
+        next_closed = 1'b1;
+        next_clean = cap_clean && close_clean;
+        cap_next <= close[0].next;
+      end
+      for (int l = 0; l < 2; l++) begin
+        if (notice_mine[l]) begin
+          if (!next_valid || notice[l].block != next_block) begin
+            next_valid = 1'b1;
+            next_block = notice[l].block;
+            next_from = notice[l].slot;
+            next_closed = 1'b0;
+            next_clean = 1'b1;
+          end
+          next_fill = {1'b0, notice[l].slot} + 4'd1;
+        end
+      end
+      cap_valid <= next_valid;
+      cap_block <= next_block;
+      cap_from <= next_from;
+      cap_fill <= next_fill;
+      cap_closed <= next_closed;
+      cap_clean <= next_clean;
+    end
+  end
+
+  for (genvar k = 0; k < SLOTS; k++) begin : g_capture
+    logic [1:0] hit;
+    logic capture_clock;
+    slot_t data;
+
+    assign hit[0] = notice_mine[0] && notice[0].slot == 3'(k);
+    assign hit[1] = notice_mine[1] && notice[1].slot == 3'(k);
+
+    qm_clock_gate u_gate (
+      .clock(clk),
+      .enable(hit[0] || hit[1]),
+      .scan_enable(scan_en),
+      .gated_clock(capture_clock)
+    );
+
+    always_ff @(posedge capture_clock) begin
+      data <= hit[1] ? notice[1].word : notice[0].word;
+    end
+
+    assign cap_row[16*k +: 16] = data;
   end
 
   // read return, matched by the blocks entered since the issue and dropped when it no longer fits a position
@@ -288,8 +393,14 @@ module qm_head_entry
   logic landing;
   fill_t landing_fill;
 
-  assign landing = (return_cur && return_good) || (announce_cur && announce_row);
+  assign landing = (return_cur && return_good) || (announce_cur && announce_row && !cur_row);
   assign landing_fill = return_cur ? return_fill : announce_fill;
+
+  // a row taken from the capture, in place of a read or of the close's row
+  assign adopt_cur = valid && head_valid && !error && !cur_row && cap_ready && cap_block == cur_block
+                     && {1'b0, cap_from} <= slot && !announced && !return_cur;
+  assign adopt_nxt = valid && head_valid && !error && cur_row && cur_closed && !nxt_row && cap_ready
+                     && cap_block == cur_next && cap_from == 3'd0 && !announced && !return_nxt;
 
   // cells in closed blocks, used when the tail reports no further cell
   logic [3:0] closed_cells;
@@ -308,8 +419,6 @@ module qm_head_entry
       read_pending <= 1'b0;
       close_pending <= 1'b0;
       needy <= 1'b0;
-      engaged <= 1'b0;
-      ahead_sent <= 1'b0;
     end else begin
       if (retag) begin
         valid <= 1'b1;
@@ -350,18 +459,6 @@ module qm_head_entry
       end
 
       needy <= ((hit0 && short0) || (hit1 && short1)) && !awaited_closing && !no_cell;
-
-      if (retag || first || head_take || shift) begin
-        engaged <= 1'b0;
-      end else if ((hit0 && go0) || (hit1 && go1)) begin
-        engaged <= 1'b1;
-      end
-
-      if (retag || first || head_take || shift || awaited_closing) begin
-        ahead_sent <= 1'b0;
-      end else if (ahead_taken) begin
-        ahead_sent <= 1'b1;
-      end
     end
   end
 
@@ -468,8 +565,16 @@ module qm_head_entry
       successor_closed = 1'b1;
       successor_fill = announce_fill;
       successor_next = announce_next;
-      successor_row = announce_row;
+      successor_row = nxt_row ? close_clean : announce_row;
       successor_tried = 1'b0;
+    end else if (adopt_nxt) begin
+      successor_closed = cap_closed;
+      successor_fill = cap_fill + 4'(nxt_added);
+      successor_next = cap_next;
+      successor_row = 1'b1;
+      successor_tried = 1'b0;
+    end else if (nxt_shared) begin
+      successor_fill = nxt_fill + 4'(nxt_added);
     end else if (return_nxt && !return_early && !nxt_closed) begin
       // a prefetch issued before its block was watched may have missed the close, so only a watched read marks a block open
       successor_tried = 1'b1;
@@ -524,20 +629,28 @@ module qm_head_entry
       slot <= error ? {1'b0, advanced[2:0]} : advanced;
       if (landing) begin
         left <= landing_fill - slot;
+      end else if (adopt_cur) begin
+        left <= cap_fill + 4'(cur_added) - slot;
       end else begin
         case (taken)
-          2'd0: left <= left;
-          2'd1: left <= left - 4'd1;
-          default: left <= left - 4'd2;
+          2'd0: left <= left + 4'(cur_added);
+          2'd1: left <= left + 4'(cur_added) - 4'd1;
+          default: left <= left + 4'(cur_added) - 4'd2;
         endcase
       end
 
+      // a shared row stays through its close, unless an injection may have corrupted the bank
       if (landing) begin
         cur_closed <= 1'b1;
         cur_row <= 1'b1;
         cur_tried <= 1'b0;
       end else if (announce_cur) begin
         cur_closed <= 1'b1;
+        cur_row <= cur_row && close_clean;
+        cur_tried <= 1'b0;
+      end else if (adopt_cur) begin
+        cur_closed <= cap_closed;
+        cur_row <= 1'b1;
         cur_tried <= 1'b0;
       end else if (return_cur && !return_early && !cur_closed) begin
         cur_tried <= 1'b1;
@@ -569,34 +682,57 @@ module qm_head_entry
     end else if (announce_cur) begin
       cur_fill <= announce_fill;
       cur_next <= announce_next;
+    end else if (adopt_cur) begin
+      cur_fill <= cap_fill;
+      cur_next <= cap_next;
     end
 
     nxt_fill <= successor_fill;
     nxt_next <= successor_next;
   end
 
-  // row buffers, one clock gate each, written by a read return or by a close that brings its row
-  logic write_enable [2];
-  logic row_clock [2];
-
+  // row buffers, written whole by a read return, a close's row or the capture, and a slot at a time by notices
   for (genvar b = 0; b < 2; b++) begin : g_buffer
-    row_t data;
+    logic load;
+    logic adopt;
+    logic [1:0] lane;
 
-    assign write_enable[b] = (return_good && ((return_cur && pointer == 1'(b)) || (return_nxt && pointer != 1'(b))))
-                             || (announce_row && ((announce_cur && pointer == 1'(b)) || (announce_nxt && pointer != 1'(b))));
+    assign load = (return_good && ((return_cur && pointer == 1'(b)) || (return_nxt && pointer != 1'(b))))
+                  || (announce_row && ((announce_cur && !cur_row && pointer == 1'(b))
+                                       || (announce_nxt && !nxt_row && pointer != 1'(b))));
+    assign adopt = (adopt_cur && pointer == 1'(b)) || (adopt_nxt && pointer != 1'(b));
+    assign lane[0] = pointer == 1'(b) ? notice_cur[0] : notice_nxt[0];
+    assign lane[1] = pointer == 1'(b) ? notice_cur[1] : notice_nxt[1];
 
-    qm_clock_gate u_gate (
-      .clock(clk),
-      .enable(write_enable[b]),
-      .scan_enable(scan_en),
-      .gated_clock(row_clock[b])
-    );
+    for (genvar k = 0; k < SLOTS; k++) begin : g_slot
+      logic [1:0] hit;
+      logic slot_clock;
+      slot_t data;
 
-    always_ff @(posedge row_clock[b]) begin
-      data <= return_row;
+      assign hit[0] = lane[0] && notice[0].slot == 3'(k);
+      assign hit[1] = lane[1] && notice[1].slot == 3'(k);
+
+      qm_clock_gate u_gate (
+        .clock(clk),
+        .enable(load || adopt || hit[0] || hit[1]),
+        .scan_enable(scan_en),
+        .gated_clock(slot_clock)
+      );
+
+      always_ff @(posedge slot_clock) begin
+        if (hit[1]) begin
+          data <= notice[1].word;
+        end else if (hit[0]) begin
+          data <= notice[0].word;
+        end else if (adopt) begin
+          data <= cap_row[16*k +: 16];
+        end else begin
+          data <= return_row[16*k +: 16];
+        end
+      end
+
+      assign rows[b][16*k +: 16] = data;
     end
-
-    assign rows[b] = data;
   end
 
   // successor prefetch predicted from the lookup stage, with the block ends formed from registers ahead of the hits
@@ -633,13 +769,13 @@ module qm_head_entry
   logic want_early;
 
   assign read_idle = valid && head_valid && !error && !read_pending;
-  assign want_cur = !cur_row && !cur_tried;
-  assign want_nxt = cur_row && !nxt_row && !nxt_tried;
-  assign want_early = cur_row && nxt_row && !frozen;
+  assign want_cur = !cur_row && !cur_tried && !adopt_cur;
+  assign want_nxt = cur_row && cur_closed && !nxt_row && !nxt_tried && !adopt_nxt;
+  assign want_early = cur_row && nxt_row && nxt_closed && !frozen;
   assign read_want = read_idle && (want_cur || want_nxt || (want_early && cross_seen));
   assign read_due = read_want && (cross_seen || hit0 || hit1);
   assign read_near = read_idle && want_early && crossing;
-  assign read_early = cur_row && nxt_row;
+  assign read_early = cur_row && nxt_row && nxt_closed;
 
   always_comb begin
     if (!cur_row) begin
@@ -657,20 +793,22 @@ module qm_head_entry
   // issue the next successor in the cycle its predecessor lands, so that a one-cycle bank conflict costs nothing
   assign chain_want = return_nxt && return_closed && !return_uncorrectable && !error && cur_row && cross_wanted;
 
-  // early close of an open block that a stalled dequeue waits for
-  assign close_want = needy && !close_pending && !filling && awaiting && (cur_closed ? nxt_tried : cur_tried);
+  // early close of an open block whose first cells the capture missed, asked when a stalled dequeue waits for it,
+  // when a dequeue reaches a block not yet read with cells counted, or when the last closed block is nearly used
+  // up with cells beyond it. the tail side sends nothing for a block that has closed meanwhile
+  assign close_want = !close_pending && !filling && awaiting
+                      && ((needy && (cur_closed ? nxt_tried : cur_tried))
+                          || ((hit0 || hit1) && !cur_row && !cur_closed && !cur_tried && !adopt_cur && avail_one)
+                          || ((hit0 || hit1) && cur_row && cur_closed && !nxt_row && nxt_tried && !adopt_nxt
+                              && left <= 4'd4 && spare_cells));
   assign close_block = awaited;
 
-  // close the open successor ahead of need once a dequeue has reached the last closed block and cells lie beyond
-  // it, so that the close and the fill overlap the cells still left. a dequeue of a block whose read has not come
-  // back asks at once, because the tail side ignores the request if the block has closed meanwhile. the tail side
-  // may drop either request, and the close then waits for a dequeue that needs it
-  assign ahead_want = spare_cells && !ahead_sent && !close_pending && !needy && !filling && awaiting
-                      && ((engaged && cur_closed && cur_row && !nxt_closed && nxt_tried && left <= 4'd4)
-                          || ((hit0 || hit1) && !cur_closed && !cur_tried));
+  // a used-up block left once closed, without a dequeue
+  assign idle_want = valid && head_valid && !error && cur_row && cur_closed && left == 4'd0 && !hit0 && !hit1;
 
-  // eviction
-  assign busy = filling || read_pending || close_pending;
+  // an entry that has used up its block keeps it until the block is closed and left, so that its head word is never
+  // written with a slot past the block's end
+  assign busy = filling || read_pending || close_pending || (cur_row && left == 4'd0 && (cur_closed || slot[3]));
   assign writeback_valid = valid && head_valid;
 
   always_comb begin

@@ -66,7 +66,9 @@ package qm_pkg;
   typedef struct packed {
     logic valid;
     queue_t queue;
-    logic [1:0] cells;
+    block_t block;
+    logic [2:0] slot;
+    slot_t word;
   } notice_t;
 
   typedef struct packed {
@@ -93,11 +95,9 @@ package qm_pkg;
   localparam logic REQUEST_CLOSE = 1'b0;
   localparam logic REQUEST_COUNT = 1'b1;
 
-  // an early close asked ahead of need may be dropped without an answer
   typedef struct packed {
     logic valid;
     logic kind;
-    logic ahead;
     queue_t queue;
     block_t block;
   } request_t;

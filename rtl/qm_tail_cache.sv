@@ -170,7 +170,6 @@ module qm_tail_cache
   request_t request_held;
   logic slot_valid;
   logic slot_kind;
-  logic slot_ahead;
   queue_t slot_queue;
   block_t slot_block;
   entry_index_t slot_entry;
@@ -529,23 +528,11 @@ module qm_tail_cache
 
   assign first_answering = first_valid && first_written;
 
-  // a close asked ahead of need draws no block at or below the reserve, and it is dropped unanswered when it
-  // finds the block empty or the reserve reached. the four blocks above the reserve cover two cycles of lag
-  logic ahead_barred;
-
-  always_ff @(posedge clk) begin
-    if (reset) begin
-      ahead_barred <= 1'b1;
-    end else begin
-      ahead_barred <= free_blocks <= 12'(2 * (PENDING_ROWS + 4) + CLOSE_BLOCKS + 4);
-    end
-  end
-
   always_comb begin
     slot_in = entry_state[slot_entry];
     slot_match = slot_in.word_valid && slot_in.block == slot_block;
-    slot_early = slot_kind == REQUEST_CLOSE && slot_match && slot_in.fill != '0 && !(slot_ahead && ahead_barred);
-    slot_answer = slot_kind == REQUEST_COUNT || (slot_match && slot_in.fill == '0 && !slot_ahead);
+    slot_early = slot_kind == REQUEST_CLOSE && slot_match && slot_in.fill != '0;
+    slot_answer = slot_kind == REQUEST_COUNT || (slot_match && slot_in.fill == '0);
     slot_answer_kind = (slot_kind == REQUEST_COUNT) ? ANSWER_COUNT : ANSWER_NO_CELL;
     slot_choice = !offer_valid[0]
                   || (offer_valid[1] && offer_block[0][10:8] == slot_in.block[10:8]
@@ -1141,7 +1128,6 @@ module qm_tail_cache
       request_ready <= 1'b0;
       slot_valid <= 1'b0;
       slot_kind <= 1'b0;
-      slot_ahead <= 1'b0;
       slot_queue <= '0;
       slot_block <= '0;
       slot_entry <= '0;
@@ -1162,7 +1148,6 @@ module qm_tail_cache
       if (request_go) begin
         slot_valid <= 1'b1;
         slot_kind <= request_held.kind;
-        slot_ahead <= request_held.ahead;
         slot_queue <= request_held.queue;
         slot_block <= request_held.block;
         slot_entry <= lookup_entry[2];
@@ -1189,7 +1174,9 @@ module qm_tail_cache
       for (int lane = 0; lane < 2; lane++) begin
         notice[lane].valid <= lane_apply[lane];
         notice[lane].queue <= head_lane[lane].queue;
-        notice[lane].cells <= 2'd1;
+        notice[lane].block <= lane_cell_block[lane];
+        notice[lane].slot <= lane_position[lane];
+        notice[lane].word <= head_lane[lane].slot;
       end
       if (first_answering) begin
         answer.valid <= 1'b1;
