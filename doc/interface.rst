@@ -320,8 +320,12 @@ them.
 On a head-cache hit, with the cell in a closed block whose slots the head
 cache already holds and no contention for a bank, the response is at edge 6
 or earlier. A dequeue of an empty queue that the head cache holds is
-answered within the same bound. A cell that still lies in an open block
-takes longer, because the block must be closed first. Every
+answered within the same bound. So is a cell that still lies in its queue's
+open block, when the dequeue is taken no earlier than the cycle after the
+cell's address left its enqueue port and the head cache has held the queue
+since before the block's first cell was enqueued. A cell of an open block
+that was enqueued before a miss loaded the queue takes longer, because the
+block must be closed first. Every
 accepted dequeue is answered. Responses leave each port in the order in
 which the port took its requests, and of two dequeues taken at the same edge
 the one on port 0 is the older.
@@ -329,8 +333,9 @@ the one on port 0 is the older.
 Waiting dequeues
 ~~~~~~~~~~~~~~~~
 
-A dequeue that waits for a cell in an open block, or for a block that is
-still being read, holds the ready of its own port low until it is served.
+A dequeue that waits for a cell in an open block that must be closed first,
+for the close of a block whose cells have all been taken, or for a block that
+is still being read, holds the ready of its own port low until it is served.
 The other port goes on taking and answering dequeues of other queues, so its
 responses can leave ahead of the waiting one. It stops as well, with its
 ready low, at a dequeue of the waiting queue, which is served only after the
@@ -461,8 +466,8 @@ and both ports may stop together. Dequeues go on while enqueues are stopped,
 and enqueues resume once dequeues have released blocks. No accepted enqueue
 is ever lost.
 
-A block is in use from its allocation until all its cells have been
-dequeued. The free count, which STATUS shows, is 2,048 less the blocks in
+A block is in use from its allocation until it is closed and all its cells
+have been dequeued. The free count, which STATUS shows, is 2,048 less the blocks in
 use. Enqueues are never stopped for lack of blocks while more than R blocks
 are free, and once stopped the free count is R or fewer. No enqueue takes
 the free count below 256, because those blocks are kept for the closes that
@@ -482,7 +487,7 @@ case is a single queue whose open block holds seven cells (U = 1, F = 7).
 With every queue used and each open block holding seven cells the figure is
 16,384 - 8R - 256. Dequeues lower the figure further, because a block that a
 dequeue had closed early keeps its unfilled slots, and a block is released
-only when its last cell is dequeued.
+only once it is closed and its last cell is dequeued.
 
 The reserve is R = 2 x 10 + 256 = 276 blocks. Twenty of them cover every
 enqueue that can still need a block once the free count has reached R: the
@@ -491,8 +496,10 @@ and two rows that apply while the registered free count and ready catch up,
 at two enqueues a row. The other 256 are one block for each queue. A close
 that a dequeue asks for leaves cells in the closed block and gives the queue
 a new open block, which keeps one more block in use until the closed block
-is drained, and every queue can be in that state at once. A close that found
-no block would hold both dequeue ports for good.
+is drained. Such closes are asked only for cells that were enqueued before a
+miss loaded the queue into the head cache, but a scheduler that moves over
+all queues can put every queue in that state at once. A close that found no
+block would hold its dequeue port for good.
 
 .. list-table::
    :header-rows: 1

@@ -183,7 +183,8 @@ most cycles.
 Visibility between the caches
 -----------------------------
 
-The head side takes cells only from a closed block. All that the tail side
+The head side takes cells from closed blocks, and from its queue's open block
+through the notices (section Shared open blocks). All that the tail side
 tells the head side travels in one ordered stream without back-pressure.
 Within a cycle the stream carries at most one close, one answer and two
 notices, in that order.
@@ -199,8 +200,9 @@ notices, in that order.
        the cycle in which the bank grants the write of row and descriptor,
        so a later read sees both. The written slot row travels beside it
    * - notice
-     - one cell was appended to Q, one lane per enqueue port. Sent in the
-       cycle in which the cell address leaves the enqueue port
+     - one cell was appended to Q, one lane per enqueue port, with its
+       block, slot and slot entry. Sent in the cycle in which the cell
+       address leaves the enqueue port
    * - answer FIRST
      - B is Q's first block. The head word {valid, B, slot 0} is already
        written, and no close of B has been sent yet. Notices of Q and even
@@ -217,11 +219,7 @@ taken. An early-close request names the block that a head entry is waiting
 for. The tail side closes the block if it is still the queue's open block
 and holds a cell, answers NO_CELL if it is open and empty, and sends nothing
 if it has already closed it, since that close is then ahead in the stream.
-An early close may also be asked ahead of need, with the request bit
-``ahead`` set. The tail side then closes the block only while more than
-R + 4 blocks are free (the reserve R is derived below), and otherwise drops
-the request without an answer, as it does when the block is still empty. A
-count request is sent at the grant of the head-word read of every head-cache
+A count request is sent at the grant of the head-word read of every head-cache
 fill, so that no notice falls between the head word that was read and the
 count. Both requests are served on the queue's tail-cache entry, which
 orders the answer with the queue's own notices and closes. A request waits
@@ -249,17 +247,73 @@ may have written the queue's first head word in the meantime. A dequeue taken
 in the cycle after a cell's address has left its port must find the cell,
 which the notice rule above guarantees.
 
+Shared open blocks
+~~~~~~~~~~~~~~~~~~
+
+Every head entry keeps a capture of its queue's newest block, built from the
+notices alone: the block number, the slot of the first notice captured, the
+fill so far and the eight slot entries. A notice of another block starts the
+capture again at that notice's slot. The capture also records the close of
+its block as it passes in the stream, and a close written while an INJECT
+bit is set marks the capture unusable. A retag clears it.
+
+An entry that needs the row of its current block or of the successor takes
+it from the capture, without a read and without a close, when the capture
+holds that block from a slot no later than the first cell the entry needs
+(slot 0 for a successor) and no INJECT bit is set. The copy takes one cycle,
+and the notices of that cycle are written beside it. While the block is
+still open, the row is shared with the tail side: each later notice of the
+block writes its slot entry into the row and adds one cell to the block's
+count of cells left. A notice reaches the row at the same edge as it reaches
+the count, so a dequeue that finds the cell counted also finds its slot at
+the slot read. A cell in the open block is then answered at edge 6, as on any
+hit. A shared row stays through its block's close, which brings only the fill
+and the successor, unless an INJECT bit is set at the close. The entry then
+drops the row and reads the block, so that an injected error is seen.
+
+An entry leaves a block only once the block is closed and every cell in it is
+taken. A block that closes when full is left in the cycle of its last take,
+as before. A shared block whose cells are all taken before its close arrives
+holds the entry until the close, and the entry then leaves it without a
+dequeue. Such a move can coincide with the releases of both ports, so its
+release waits in a one-block register of the head cache and goes out in the
+first cycle in which a port releases nothing. Entries that wait for this
+move take turns, lowest first. An entry that has used up its block is not
+replaced on a miss until it has left the block, because its head word would
+otherwise name a slot past the block's end. The release of every block
+therefore follows its close, and the tail side's write of the block is
+granted before the block can return to a free list.
+
+The tail cache's copy of an open block is untouched by sharing. It may flush
+the block's slots, be evicted with two of them in the tail word and be loaded
+again, and the close still writes the whole row, merged with the flushed
+slots, exactly as before. The notices carry every cell that the capture holds,
+so none of these steps changes what the entry has.
+
+Early closes remain only for cells that the capture missed, which happens
+only when a head-cache fill loaded the queue after its open block had taken
+cells. An entry asks for an early close of its current block when a dequeue
+reaches it before it has been read, with cells counted, and no capture can
+serve it. It asks for the close of an open successor that a read has found
+open when the current block is closed, has four cells or fewer left and
+cells are counted beyond it, and it asks when a stalled dequeue waits for
+cells of a block that a read has found open. Each is asked once, and the
+tail side sends nothing for a block that has closed in the meantime. Closes
+asked ahead of need without these conditions, and the ``ahead`` request bit
+with its test against R + 4 free blocks, were removed with the sharing.
+
 The protocol is checked with two Murphi models at the smallest size at which
 requests collide: two queues, two banks of two blocks, two-entry caches and
 one enqueue in flight. The message model covers closes, announcements,
 prefetch, early closes, eviction with write-back and read-back, a head fill
-racing a close, a queue's first block, the bank preference and the reserve
-at a full buffer. The cycle-level model follows the head cache, the prefetch
+racing a close, a queue's first block, the bank preference, the reserve at a
+full buffer, and a head entry that shares an open block while the queue's
+tail entry is evicted and loaded again, up to the block's release after a
+shared fill. The cycle-level model follows the head cache, the prefetch
 and both dequeue ports edge by edge. Both models pass, and their sizes and
 counterexamples are given in Protocol models, section Results. The
 cycle-level model still holds both ports on every stall, so the separate
-stalls of the two ports and closes asked ahead of need are checked only by
-the testbench.
+stalls of the two ports are checked only by the testbench.
 
 Full buffer and reserve
 -----------------------
@@ -287,21 +341,23 @@ of two cells, each request closes a block early and holds one more block,
 and with a single block kept the early close after the last one would wait
 with both dequeue ports held, so no dequeue could release a block.
 
-With one block per queue kept, every early close finds a block. Closes asked
-ahead of need take blocks only while more than R + 4 are free, which covers
-the two cycles by which the registered free count lags, so at or below R they
-draw nothing, like the enqueues that need a block. After the
-last enqueue that took a block, at least 256 blocks were free, and from then
-on a queue gains blocks only by early closes. A queue asks for one only when
-its head entry has reached the block to be closed or the block before it, so
-it holds at most two blocks then. The block before it has at most one cell
-left, which the dequeues held for the close take once the close arrives. A
-queue can therefore gain at most one block, and only if it held a single
-block after that last enqueue. If fewer than 256 queues gain, at most 255
-blocks are taken and one stays free. If all 256 gain, each held a single
-block and 1,792 were free. A released block counts as free once the head
-side sends its release, four cycles after the last cell is taken and without
-a handshake. It becomes an offer after its descriptor write and a refill
+With one block per queue kept, every early close finds a block. The tail side
+draws a block for an early close only when the block named is still the
+queue's open block and holds a cell, and a head entry asks only for cells that
+its capture missed (section Shared open blocks). Once the free count has
+reached R, at most 2D enqueues are still taken, each of which either draws
+one of the 2D blocks or adds a cell to a block that already exists. From then
+on, a queue's first early close finds an open block that may hold cells from
+before the stop, but the open block that this close gives the queue can hold
+only cells of those 2D enqueues, which drew no block. Every further early
+close is therefore paid for by an enqueue that drew nothing, the first early
+closes take at most 256 blocks, and all draws after the free count reached R
+add up to at most 2D + 256 = R blocks. The sharing did not change this count,
+because it removes early closes and adds no draw.
+
+A released block counts as free once the head side sends its release, four
+cycles after the last cell is taken, or after the close of a shared block
+whose cells were all taken before it, and without a handshake. It becomes an offer after its descriptor write and a refill
 read in its bank. With the waiting port held, the other port stopping at the
 same queue or 16 stamps later (section Pipelines and latency), and enqueues
 stopped, the bank's other requesters issue only a bounded number of
@@ -425,28 +481,19 @@ block's end before the successor has landed is remembered, and the read of
 the block after the successor is then issued straight from the return
 register when the successor lands.
 
-An early-close request is sent when a held dequeue needs cells of the
-awaited block and a read of that block found it open. A prefetch issued
-ahead for a lookup may have missed the close, so it never counts as such a
-read. An entry also asks ahead of need, once per block and without waiting
-for an answer, in two cases. The first is when a port has taken from it
-since it entered its block, it holds the row of that block with four cells
-or fewer left, a read has found the successor open, and its count holds
-cells beyond the current block, so that the close overlaps the last
-cells. The second is when a dequeue reaches a block whose read has not
-yet come back and the count holds cells, so that the close does not wait for
-the read to find the block open. The tail side ignores such a request for a
-block that has closed meanwhile, and a request that it drops leaves the
-close to the dequeue that needs it. Head-cache misses are served one at a
-time while both ports are held. The victim is a free entry, or else one not
-recently used, and never one with a read, a fill or an early close in
-flight. From its choice to the retag it takes no read and sends no request,
-because an answer would reach the retagged entry. Its head word is written
-back only if it holds a valid head block. The entry is then retagged, the
-queue's head word is read, and the count request is sent at the grant of
-that read. The entry serves dequeues again once the COUNT answer has
-arrived, with the enqueue count less the head word's dequeue count as the
-cells available.
+An entry whose capture cannot serve a block asks for its early close in the
+three cases of section Shared open blocks. A prefetch issued ahead for a
+lookup may have missed the close, so it never counts as a read that found
+the block open. Head-cache misses are served one at a time while both ports
+are held. The victim is a free entry, or else one not recently used, and
+never one with a read, a fill or an early close in flight, or one that has
+used up its block and not yet left it. From its choice to the retag it takes
+no read and sends no request, because an answer would reach the retagged
+entry. Its head word is written back only if it holds a valid head block.
+The entry is then retagged, the queue's head word is read, and the count
+request is sent at the grant of that read. The entry serves dequeues again
+once the COUNT answer has arrived, with the enqueue count less the head
+word's dequeue count as the cells available.
 
 .. list-table:: Enqueue on a tail-cache hit
    :header-rows: 1
