@@ -28,10 +28,11 @@ module qm_alloc_bank
   output logic [8:0] dropped
 );
 
-  // from a count below the threshold, up to eighteen releases still arrive before the hold has stopped
-  // every dequeue that can release a block, even with no push between, so the queue holds the threshold
-  // plus seventeen
-  localparam int RELEASE_THRESHOLD = 3;
+  // eight releases at two a cycle behind a refill read in flight leave seven rows, so the hold starts
+  // at eight. from a count below the threshold, up to eighteen releases still arrive before the hold
+  // has stopped every dequeue that can release a block, even with no push between, so the queue holds
+  // the threshold plus seventeen
+  localparam int RELEASE_THRESHOLD = 8;
   localparam int RELEASE_DEPTH = RELEASE_THRESHOLD + 17;
   localparam int COUNT_BITS = $clog2(RELEASE_DEPTH + 1);
 
@@ -49,7 +50,6 @@ module qm_alloc_bank
   logic [7:0] release_rows [RELEASE_DEPTH];
   logic [COUNT_BITS-1:0] release_count;
   pop_state_t pop_state;
-  logic push_busy;
   desc_word_t return_desc;
   desc_decoded_t decoded;
   logic access_valid;
@@ -76,7 +76,6 @@ module qm_alloc_bank
       release_count <= '0;
       release_hold <= 1'b0;
       pop_state <= POP_IDLE;
-      push_busy <= 1'b0;
       access_valid <= 1'b0;
       access_write <= 1'b0;
       access_row <= '0;
@@ -90,6 +89,8 @@ module qm_alloc_bank
       logic [7:0] stack [3];
       logic [1:0] stack_count;
       logic move;
+      logic channel_free;
+      logic [7:0] head_row;
 
       corrected <= 1'b0;
       uncorrectable <= 1'b0;
@@ -144,12 +145,16 @@ module qm_alloc_bank
           end
         end
       end else begin
+        head_row = list_head;
+        channel_free = !access_valid;
         if (access_valid && access_grant) begin
           access_valid <= 1'b0;
           if (access_write) begin
+            // the next push links to the row written now, so pushes can follow at every grant
+            head_row = access_row;
+            channel_free = 1'b1;
             list_head <= access_row;
             list_length <= list_length + 1'b1;
-            push_busy <= 1'b0;
           end else begin
             pop_state <= POP_DATA;
           end
@@ -179,12 +184,11 @@ module qm_alloc_bank
         // every release goes onto the list through a descriptor write with closed clear, so that a reused
         // block never reads as the closed block it was
         move = 1'b0;
-        if (queue_count != '0 && pop_state == POP_IDLE && !push_busy && !access_valid) begin
+        if (queue_count != '0 && pop_state == POP_IDLE && channel_free) begin
           access_valid <= 1'b1;
           access_write <= 1'b1;
           access_row <= queue_rows[0];
-          access_next <= list_head;
-          push_busy <= 1'b1;
+          access_next <= head_row;
           move = 1'b1;
         end
         if (move) begin
@@ -195,7 +199,7 @@ module qm_alloc_bank
         end
 
         // refill from the list
-        if (queue_count == '0 && !move && pop_state == POP_IDLE && !push_busy && !access_valid
+        if (queue_count == '0 && !move && pop_state == POP_IDLE && !access_valid
             && 2'(stack_count) < 2'd2 && list_length != '0) begin
           access_valid <= 1'b1;
           access_write <= 1'b0;
