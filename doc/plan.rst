@@ -141,19 +141,34 @@ Memory Scheme for Fast Packet Buffers, section 5). The preference yields
 when only the tail's own bank is on offer, because a close must never wait
 for a bank that has none.
 
-Releases come from the head side with no handshake, up to two a cycle, and
-a push onto a free list takes at most one descriptor write in two cycles,
-so a burst into one bank is held in its release queue. Once a queue holds
-three rows, the bank raises a hold that the allocator registers and the
-dequeue ports take into their ready register, so no new dequeue is
-accepted until the queue drains. Dequeues accepted up to the edge at which
-ready falls still release blocks: a dequeue accepted at edge e releases at
-the bank no earlier than cycle e + 5, and ready falls three edges after the
-count reaches three, so dequeues accepted at nine consecutive edges, with
-their two releases each, can still arrive. The queue holds 3 - 1 + 18 = 20
-rows. Pushes keep draining under the hold, because only close writes and
-the reads of dequeues already accepted take the descriptor memory ahead of
-them.
+Releases come from the head side with no handshake, up to two a cycle. A
+bank pushes each released block onto its free list with one descriptor write
+with ``closed = 0``. The next push is issued at the edge at which the previous
+one is granted and is linked to the row just written, so the release queue
+drains one row a cycle while the descriptor memory is free. Close writes and
+head reads take the descriptor memory ahead of a push, and a refill read in
+flight keeps pushes off the list for three cycles. A refill read starts only
+while the release queue is empty.
+
+The scheduler serves its eight queues in turn, so their blocks run out within
+four cycles of each other, and one release from each of the eight head
+entries can reach one bank at two a cycle. With a push granted in every cycle
+this burst leaves four rows in the queue, and behind a refill read in flight
+it leaves seven. The bank therefore raises its hold once the queue holds
+eight rows. The allocator registers the hold, and the dequeue ports take it
+into their ready register, so no new dequeue is accepted until the queue
+falls below eight. A dequeue accepted at edge e releases at the bank no
+earlier than cycle e + 5, and ready falls three edges after the count reaches
+eight, so dequeues accepted at nine consecutive edges, with two releases
+each, can still arrive. The queue holds 8 - 1 + 18 = 25 rows. Only a longer
+run of releases into one bank, or a burst that meets the bank's own close
+writes and head reads, is stopped by the hold.
+
+In release 1.0 a push took one descriptor write in two cycles and the hold
+started at three rows, below the size of an ordinary burst. On the workload
+run (seed 1) a release queue reached five rows and the hold stopped the
+dequeue ports for 15 cycles of the measured window, in seven episodes, three
+of them behind a refill read.
 
 Each bank arbitrates its slot and descriptor memories in a fixed order:
 reads from the head side, writes from the tail side, reads from the tail
