@@ -499,7 +499,7 @@ module qm_head_entry
     if (reset) begin
       spare_cells <= 1'b0;
     end else begin
-      spare_cells <= count > 15'(left);
+      spare_cells <= !filling && count > 15'(left);
     end
   end
 
@@ -509,11 +509,29 @@ module qm_head_entry
       pending <= '0;
       avail_one <= 1'b0;
       avail_two <= 1'b0;
-    end else if (count_load || no_cell) begin
+    end else if (count_load) begin
       available <= loaded;
       pending <= '0;
       avail_one <= loaded != 15'd0;
       avail_two <= loaded > 15'd1;
+    end else if (no_cell) begin
+      // a dequeue may take from the closed blocks in the cycle of the answer
+      available <= loaded;
+      pending <= -$signed({2'b00, taken});
+      case (taken)
+        2'd0: begin
+          avail_one <= loaded > 15'd0;
+          avail_two <= loaded > 15'd1;
+        end
+        2'd1: begin
+          avail_one <= loaded > 15'd1;
+          avail_two <= loaded > 15'd2;
+        end
+        default: begin
+          avail_one <= loaded > 15'd2;
+          avail_two <= loaded > 15'd3;
+        end
+      endcase
     end else begin
       available <= count;
       pending <= count_delta;
