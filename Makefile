@@ -358,14 +358,15 @@ model:
 	@command -v rumur > /dev/null || { apt-get update -qq && apt-get install -y -qq rumur; }
 	bash model/run_models.sh
 
-# every bench run from twenty seeds
+# every bench run from twenty seeds, on a bench built as the sign-off command builds it
+# Seeds 2, 6, 7 and 9 once failed and stay in the list whatever the range.
 SWEEP_SEEDS := 1-20
-SWEEP_JOBS := 3
+SWEEP_KEPT_SEEDS := 2,6,7,9
+SWEEP_JOBS := 4
 
-seed-sweep: SIM_THREADS = 1
 seed-sweep:
-	$(PYTHON) scripts/seed_sweep.py --simulator '$(simulate)' --seeds $(SWEEP_SEEDS) --jobs $(SWEEP_JOBS) \
-	  --work $(BUILD)/seed_sweep
+	$(PYTHON) scripts/seed_sweep.py --seeds $(SWEEP_SEEDS),$(SWEEP_KEPT_SEEDS) --jobs $(SWEEP_JOBS) \
+	  --build-threads $(SWEEP_JOBS) --work $(BUILD)/seed_sweep
 
 test-checks:
 	$(PYTHON) -m unittest -v tests/test_check_scripts.py
