@@ -2783,106 +2783,179 @@ module qm_tb;
     drain_all(8000);
   endtask
 
+  // one port takes a cell of the served queue in every cycle while the other port dequeues the waiting queue. with
+  // follow set, each cell enqueued into the waiting queue is dequeued in the cycle after its address leaves ingress
+  // and must be answered at the hit bound. otherwise the waiting queue's cells already lie in its open block and its
+  // dequeue may wait for an early close
+  task automatic serve_beside(int served, int waiting, int port, int enqueue_port, int cells, bit follow,
+                              output int wait_max);
+    int other;
+    int served_accepts [$];
+    int served_taken;
+    int waiting_accepts [$];
+    int answer_cycle;
+    int enqueued;
+    int answered;
+    int latency;
+    bit waiting_sent;
+    other = 1 - port;
+    wait_max = 0;
+    served_taken = 0;
+    enqueued = 0;
+    answered = 0;
+    answer_cycle = -1;
+    waiting_sent = 1'b0;
+
+    @(negedge core_clk);
+    stimulus_on = 1'b0;
+    enq_budget = -1;
+    deq_valid[port] = 1'b1;
+    deq_queue[port] = served;
+    deq_hit_flag[port] = 1'b0;
+    while (served_taken < 48 || served_accepts.size() > 0 || answered < cells) begin
+      @(monitor_done);
+
+      // served port
+      if (deq_took[port]) begin
+        served_accepts.push_back(cycle);
+        served_taken++;
+      end
+      if (rsp_valid[port]) begin
+        latency = cycle - served_accepts.pop_front();
+        if (latency > HIT_DEQUEUE_EDGES) begin
+          fail($sformatf("rsp%0d of the served queue at edge %0d beside deq%0d on the waiting queue, limit %0d",
+                         port, latency, other, HIT_DEQUEUE_EDGES));
+        end
+      end
+      if (served_taken > 0 && served_taken < 48 && !deq_ready[port]) begin
+        fail($sformatf("deq%0d ready low after %0d cells of the served queue, beside deq%0d on the waiting queue",
+                       port, served_taken, other));
+      end
+
+      // waiting port
+      if (enq_took[enqueue_port]) begin
+        enqueued++;
+      end
+      if (follow && enq_cell_valid[enqueue_port]) begin
+        answer_cycle = cycle;
+      end
+      if (deq_took[other]) begin
+        waiting_accepts.push_back(cycle);
+        if (follow && cycle != answer_cycle + 1) begin
+          fail($sformatf("deq%0d taken at cycle %0d, not in the cycle after the cell's address left enq%0d at %0d",
+                         other, cycle, enqueue_port, answer_cycle));
+        end
+      end
+      if (rsp_valid[other]) begin
+        latency = cycle - waiting_accepts.pop_front();
+        if (latency > wait_max) begin
+          wait_max = latency;
+        end
+        if (rsp_status[other] != STATUS_CELL) begin
+          fail($sformatf("rsp%0d status %0d for a queue whose open block holds cells", other, rsp_status[other]));
+        end
+        if (follow && latency != HIT_DEQUEUE_EDGES) begin
+          fail($sformatf("rsp%0d of cell %h at edge %0d, dequeued in the cycle after its address left enq%0d, expected %0d",
+                         other, rsp_cell[other], latency, enqueue_port, HIT_DEQUEUE_EDGES));
+        end
+        answered++;
+      end
+      if (waiting_accepts.size() > 0 && cycle - waiting_accepts[0] > OPEN_WAIT_LIMIT) begin
+        fail($sformatf("deq%0d waited over %0d cycles for a cell of an open block", other, OPEN_WAIT_LIMIT));
+      end
+      if (served_taken > 48 + 4 * OPEN_WAIT_LIMIT + 8 * cells) begin
+        fail("dequeues beside the served queue did not finish");
+      end
+
+      @(negedge core_clk);
+      if (served_taken >= 48) begin
+        deq_valid[port] = 1'b0;
+      end
+      if (enq_took[enqueue_port]) begin
+        enq_valid[enqueue_port] = 1'b0;
+      end
+      if (deq_took[other]) begin
+        deq_valid[other] = 1'b0;
+      end
+      if (follow) begin
+        if (answer_cycle == cycle && !deq_valid[other]) begin
+          deq_valid[other] = 1'b1;
+          deq_queue[other] = waiting;
+          deq_hit_flag[other] = 1'b0;
+        end
+        if (served_taken >= 8 && !enq_valid[enqueue_port] && enqueued < cells && enqueued == answered
+            && enq_pending[enqueue_port].size() == 0 && !deq_valid[other]) begin
+          drive_enqueue(enqueue_port, waiting);
+        end
+      end else if (served_taken == 8 && !waiting_sent) begin
+        deq_valid[other] = 1'b1;
+        deq_queue[other] = waiting;
+        deq_hit_flag[other] = 1'b0;
+        waiting_sent = 1'b1;
+      end
+    end
+    stimulus_on = 1'b1;
+    wait_quiet(500);
+  endtask
+
   task automatic test_open_wait();
     int served;
     int waiting;
-    int wait_start;
-    int wait_cycles;
-    int wait_max;
-    int served_accepts [$];
-    int served_taken;
-    int latency;
-    bit waiting_sent;
-    bit waiting_answered;
     int taken [$];
+    int others [$];
+    int latency;
+    int open_max;
+    int miss_max;
+    int last_slot;
+    int closed_cells;
     watchdog_cycles = 30000;
     served = fresh_queue(taken);
     taken.push_back(served);
     waiting = fresh_queue(taken);
-    wait_max = 0;
+    taken.push_back(waiting);
+    open_max = 0;
 
-    // the served queue holds closed blocks and is in the head cache
+    // the served queue holds closed blocks, and both queues are in the head cache before the waiting queue's first cell
     enqueue_cells(served, 512, 1'b1);
     wait_quiet(500);
     dequeue_cells(served, 1, 1'b0);
     dequeue_once(0, waiting);
 
-    for (int round = 0; round < 6; round++) begin
-      int port;
-      int other;
-      port = round % 2;
-      other = 1 - port;
-
-      // every cell of the waiting queue lies in its open block
-      dequeue_cells(waiting, queue_cells[waiting].size(), 1'b0);
-      enqueue_cells(waiting, round < 2 ? 1 : round < 4 ? 3 : 7, 1'b0);
-      wait_quiet(500);
-      cycles(20);
-
-      // one port serves the closed blocks at one cell per cycle while the other asks for the open block
-      @(negedge core_clk);
-      stimulus_on = 1'b0;
-      served_accepts.delete();
-      served_taken = 0;
-      waiting_sent = 1'b0;
-      waiting_answered = 1'b0;
-      wait_start = -1;
-      deq_valid[port] = 1'b1;
-      deq_queue[port] = served;
-      deq_hit_flag[port] = 1'b0;
-      while (served_taken < 48 || served_accepts.size() > 0 || !waiting_answered) begin
-        @(monitor_done);
-        if (deq_took[port]) begin
-          served_accepts.push_back(cycle);
-          served_taken++;
-        end
-        if (rsp_valid[port]) begin
-          latency = cycle - served_accepts.pop_front();
-          if (latency > HIT_DEQUEUE_EDGES) begin
-            fail($sformatf("rsp%0d of the served queue at edge %0d while deq%0d waits on an open block, limit %0d",
-                           port, latency, other, HIT_DEQUEUE_EDGES));
-          end
-        end
-        if (deq_took[other]) begin
-          wait_start = cycle;
-        end
-        if (rsp_valid[other] && wait_start >= 0) begin
-          waiting_answered = 1'b1;
-          wait_cycles = cycle - wait_start;
-          if (rsp_status[other] != STATUS_CELL) begin
-            fail($sformatf("rsp%0d status %0d for a queue whose open block holds cells", other, rsp_status[other]));
-          end
-        end
-        if (served_taken > 0 && served_taken < 48 && !deq_ready[port]) begin
-          fail($sformatf("deq%0d ready low after %0d cells of the served queue, while deq%0d waits on an open block",
-                         port, served_taken, other));
-        end
-        if (wait_start >= 0 && !waiting_answered && cycle - wait_start > OPEN_WAIT_LIMIT) begin
-          fail($sformatf("deq%0d waited over %0d cycles for a cell of an open block", other, OPEN_WAIT_LIMIT));
-        end
-        if (served_taken > 48 + 2 * OPEN_WAIT_LIMIT) begin
-          fail("served dequeues did not finish");
-        end
-        @(negedge core_clk);
-        if (served_taken >= 48) begin
-          deq_valid[port] = 1'b0;
-        end
-        if (deq_took[other]) begin
-          deq_valid[other] = 1'b0;
-        end else if (served_taken == 8 && !waiting_sent) begin
-          deq_valid[other] = 1'b1;
-          deq_queue[other] = waiting;
-          deq_hit_flag[other] = 1'b0;
-          waiting_sent = 1'b1;
-        end
-      end
-      stimulus_on = 1'b1;
-      wait_quiet(500);
-      if (wait_cycles > wait_max) begin
-        wait_max = wait_cycles;
+    // cells of the open block taken as soon as they are visible: the block's first cell, the slots after it, its last
+    // slot and the first cell of the next block, on both dequeue ports and from both enqueue ports
+    for (int round = 0; round < 4; round++) begin
+      serve_beside(served, waiting, round % 2, (round / 2) % 2, round == 0 ? 1 : round == 1 ? 2 : round == 2 ? 5 : 8,
+                   1'b1, latency);
+      if (latency > open_max) begin
+        open_max = latency;
       end
     end
-    $display("FIGURE open_wait_cycles %0d", wait_max);
+    $display("FIGURE open_wait_cycles %0d", open_max);
+
+    // after a head-cache miss the entry has not seen the first cells of the waiting queue's open block, so a dequeue
+    // of them waits for an early close. the closed block ahead of it is taken after the miss
+    last_slot = slot_of(last_cell[waiting]);
+    closed_cells = last_slot == 7 ? 8 : 7 - last_slot;
+    enqueue_cells(waiting, closed_cells + 3, 1'b0);
+    wait_quiet(500);
+    for (int k = 0; k < HEAD_ENTRIES; k++) begin
+      others.push_back(fresh_queue(taken));
+      taken.push_back(others[k]);
+    end
+    foreach (others[k]) begin
+      enqueue_cells(others[k], 2, 1'b0);
+    end
+    wait_quiet(500);
+    for (int pass = 0; pass < 2; pass++) begin
+      foreach (others[k]) begin
+        dequeue_cells(others[k], 1, 1'b0);
+      end
+    end
+    dequeue_cells(served, 1, 1'b0);
+    dequeue_cells(waiting, closed_cells, 1'b0);
+    cycles(20);
+    serve_beside(served, waiting, 0, 0, 1, 1'b0, miss_max);
+    $display("FIGURE open_wait_after_miss_cycles %0d", miss_max);
     drain_all(4000);
   endtask
 
