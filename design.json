@@ -63,7 +63,7 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload",
-      "+test=pairs",
+      "+test=pairs,release_burst",
       "+test=drain,prefetch",
       "+test=chase,closes",
       "+test=evict,victim",

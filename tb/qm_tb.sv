@@ -21,6 +21,10 @@ module qm_tb;
   localparam int PREFETCH_CLOSE_EDGES = 5;
   localparam int PREFETCH_AIM_SPREAD = 1;
 
+  // release queue of a bank: the hold is raised at the threshold, and the queue holds the depth
+  localparam int RELEASE_THRESHOLD = 3;
+  localparam int RELEASE_DEPTH = RELEASE_THRESHOLD + 17;
+
   localparam logic [1:0] STATUS_CELL = 2'd0;
   localparam logic [1:0] STATUS_EMPTY = 2'd1;
   localparam logic [1:0] STATUS_PARITY = 2'd2;
@@ -3018,6 +3022,105 @@ module qm_tb;
     drain_all(4000);
   endtask
 
+  // the last cell of a block in one bank is taken from each head entry at two per cycle, so releases reach that
+  // bank four times as fast as it pushes them onto its free list. the hold must stop the dequeue ports, let go once
+  // the queue has drained, and lose no block, which the fill afterwards shows
+  task automatic test_release_burst();
+    int taken [$];
+    int bank_queues [8][$];
+    int chosen [$];
+    int bank;
+    int first_accept;
+    int low_edge;
+    int high_edge;
+    int hold_limit;
+    watchdog_cycles = 60000;
+    pending_age_limit = 30000;
+    for (int k = 0; k < 8 * HEAD_ENTRIES; k++) begin
+      taken.push_back(fresh_queue(taken));
+    end
+
+    // two full blocks in each queue, grouped by the bank of the first
+    enq_list.delete();
+    for (int index = 0; index < 16; index++) begin
+      foreach (taken[k]) begin
+        enq_list.push_back(taken[k]);
+      end
+    end
+    enq_budget = enq_list.size();
+    enq_pick = PICK_LIST;
+    enq_on = 1'b1;
+    wait_enqueue_done(4000);
+    wait_quiet(500);
+    foreach (taken[k]) begin
+      bank_queues[cell_records[queue_cells[taken[k]][0]].address >> 11].push_back(taken[k]);
+    end
+    bank = 0;
+    for (int b = 1; b < 8; b++) begin
+      if (bank_queues[b].size() > bank_queues[bank].size()) begin
+        bank = b;
+      end
+    end
+    if (bank_queues[bank].size() < HEAD_ENTRIES) begin
+      fail($sformatf("only %0d queues start in bank %0d", bank_queues[bank].size(), bank));
+    end
+    for (int k = 0; k < HEAD_ENTRIES; k++) begin
+      chosen.push_back(bank_queues[bank][k]);
+    end
+
+    // each head entry one cell before the end of its first block
+    foreach (chosen[k]) begin
+      dequeue_cells(chosen[k], 7, 1'b0);
+    end
+    wait_quiet(500);
+    cycles(20);
+
+    // one block released by every dequeue
+    deq_list.delete();
+    foreach (chosen[k]) begin
+      deq_list.push_back(chosen[k]);
+    end
+    deq_budget = deq_list.size();
+    deq_mode = DEQ_LIST;
+    deq_on = 1'b1;
+    first_accept = -1;
+    low_edge = -1;
+    high_edge = -1;
+    hold_limit = 2 * RELEASE_DEPTH + 16;
+    while (high_edge < 0) begin
+      @(monitor_done);
+      if (first_accept < 0 && (deq_took[0] || deq_took[1])) begin
+        first_accept = cycle;
+      end
+      if (first_accept >= 0 && low_edge < 0 && !deq_ready[0] && !deq_ready[1]) begin
+        low_edge = cycle;
+      end
+      if (low_edge >= 0 && deq_ready[0] && deq_ready[1]) begin
+        high_edge = cycle;
+      end
+      if (first_accept >= 0 && low_edge < 0 && cycle - first_accept > 16) begin
+        fail($sformatf("dequeue ready still high %0d cycles after %0d releases began into bank %0d",
+                       cycle - first_accept, HEAD_ENTRIES, bank));
+      end
+      if (low_edge >= 0 && cycle - low_edge > hold_limit) begin
+        fail($sformatf("release hold of bank %0d kept dequeue ready low for over %0d cycles", bank, hold_limit));
+      end
+      if (first_accept < 0 && deq_list.size() == 0 && !deq_valid[0] && !deq_valid[1]) begin
+        fail("no dequeue of the burst taken");
+      end
+    end
+    wait_dequeue_done(200);
+    $display("FIGURE release_burst_bank %0d", bank);
+    $display("FIGURE release_burst_ready_low_cycles %0d", high_edge - low_edge);
+
+    // traffic after the hold, then every block back in the free lists
+    drain_all(4000);
+    set_random_enqueue(QUEUES, 100);
+    fill_until_stop();
+    check_full_stop("release_burst");
+    drain_all(40000);
+  endtask
+
   // every cell of the queue taken, then seven cells into its open block, which its head entry has read and found open
   task automatic arm_open_block(int queue);
     dequeue_cells(queue, queue_cells[queue].size(), 1'b0);
@@ -3545,6 +3648,7 @@ module qm_tb;
         "offers": test_offers();
         "skew": test_skew();
         "writeback": test_writeback();
+        "release_burst": test_release_burst();
         default: fail($sformatf("unknown test %s", test));
       endcase
 

@@ -45,9 +45,9 @@ class SeedSweep(unittest.TestCase):
                            "--work", folder)
         self.assertEqual(result.returncode, 1, result.stdout + result.stderr)
         self.assertIn("FAIL  test=shallow,seed=6: BENCH FAIL stalled", result.stdout)
-        self.assertIn("FAIL  test=pairs,seed=7: no BENCH PASS at the end", result.stdout)
-        self.assertNotIn("test=pairs,seed=5:", result.stdout)
-        self.assertNotIn("test=pairs,seed=6:", result.stdout)
+        self.assertIn("FAIL  test=workload,seed=7: no BENCH PASS at the end", result.stdout)
+        self.assertNotIn("test=workload,seed=5:", result.stdout)
+        self.assertNotIn("test=workload,seed=6:", result.stdout)
         self.assertRegex(result.stdout, r"FAIL  \d+ of \d+ runs passed")
 
 if __name__ == "__main__":
