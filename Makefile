@@ -11,7 +11,7 @@ export FLOW_HOME ?= /opt/orfs/flow
 export BUILD_DIR := $(BUILD)
 export SDC_FILE := $(SDC)
 
-.PHONY: signoff-eco handoff views handoff-eco views-eco check-views ci-steps seed-sweep sign-off-sources counts model synth floorplan pdn place stitch cts groute route final scan-flush reset-xcheck kit-update eco macro-views power-sources check-power-sources check-final-cells equiv-final latency signoff hold-fast picture check check-floorplan check-cells equiv early test test-checks ci FORCE
+.PHONY: signoff-eco handoff views handoff-eco views-eco check-views ci-steps seed-sweep stall-report sign-off-sources counts model synth floorplan pdn place stitch cts groute route final scan-flush reset-xcheck kit-update eco macro-views power-sources check-power-sources check-final-cells equiv-final latency signoff hold-fast picture check check-floorplan check-cells equiv early test test-checks ci FORCE
 .DELETE_ON_ERROR:
 
 place: $(BUILD)/place.def
@@ -367,6 +367,11 @@ SWEEP_JOBS := 4
 seed-sweep:
 	$(PYTHON) scripts/seed_sweep.py --seeds $(SWEEP_SEEDS),$(SWEEP_KEPT_SEEDS) --jobs $(SWEEP_JOBS) \
 	  --build-threads $(SWEEP_JOBS) --work $(BUILD)/seed_sweep
+
+# stall causes of the workload and shallow runs by seed, from a probe bound into the head side, outside CI
+stall-report:
+	$(PYTHON) scripts/stall_report.py --seeds 1-16 --jobs $(SWEEP_JOBS) --build-threads $(SWEEP_JOBS) \
+	  --work $(BUILD)/stall_report
 
 test-checks:
 	$(PYTHON) -m unittest -v tests/test_check_scripts.py

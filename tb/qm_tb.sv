@@ -273,6 +273,7 @@ module qm_tb;
   int first_ready_edge [4];
   bit first_ready_valid [4];
   bit stimulus_on = 1'b0;
+  bit measuring = 1'b0;
   event monitor_done;
 
   // counters
@@ -1598,7 +1599,9 @@ module qm_tb;
     start = cycle;
     enq_start = enq_accepts;
     deq_start = deq_accepts;
+    measuring = 1'b1;
     cycles(10000);
+    measuring = 1'b0;
     print_rate("enqueue_cells_per_cycle", enq_accepts - enq_start, cycle - start);
     print_rate("dequeue_cells_per_cycle", deq_accepts - deq_start, cycle - start);
     enq_on = 1'b0;
@@ -3006,6 +3009,7 @@ module qm_tb;
       start = cycle;
       enq_start = enq_accepts;
       deq_start = deq_accepts;
+      measuring = phase == 1;
       repeat (phase == 0 ? 500 : 4000) begin
         @(monitor_done);
         for (int port = 0; port < 2; port++) begin
@@ -3015,6 +3019,7 @@ module qm_tb;
         end
       end
     end
+    measuring = 1'b0;
     print_rate("shallow_dequeue_cells_per_cycle", deq_accepts - deq_start, cycle - start);
     print_rate("shallow_enqueue_cells_per_cycle", enq_accepts - enq_start, cycle - start);
     enq_on = 1'b0;
