@@ -82,6 +82,8 @@ type
     next: block_t;
     count: cells_t;
     used: boolean;
+    slot: slot_t;
+    word: cells_t;
   end;
 
   request_kind_t: enum { REQUEST_CLOSE, REQUEST_COUNT };
@@ -93,14 +95,25 @@ type
     block: block_t;
   end;
 
+  -- notices of one block from slot first on, and its close
+  capture_t: record
+    valid: boolean;
+    block: block_t;
+    first: slot_t;
+    fill: fill_t;
+    row: slot_row_t;
+    closed: boolean;
+    next: block_t;
+  end;
+
   head_status_t: enum { ABSENT, FILLING, ACTIVE };
-  block_state_t: enum { OPEN, CLOSED };
+  block_state_t: enum { OPEN, SHARED, CLOSED };
 
   head_entry_t: record
     status: head_status_t;
     has_block: boolean;
     block: block_t;
-    slot: slot_t;
+    slot: fill_t;
     cells: cells_t;
     state: block_state_t;
     fill: fill_t;
@@ -108,6 +121,11 @@ type
     row: slot_row_t;
     requested: boolean;
     read_closed: boolean;
+    capture: capture_t;
+
+    -- the row came from the capture, and the blocks whose slot 0 notice the entry took
+    captured: boolean;
+    heard: array [bank_t] of array [row_t] of boolean;
   end;
 
 var
@@ -184,9 +202,41 @@ begin
   endif;
 end;
 
+function is_free(b: block_t): boolean;
+begin
+  if ready[b.bank].valid & ready[b.bank].row = b.row then
+    return true;
+  endif;
+  for i := 0 to ROWS - 1 do
+    if i < free_list[b.bank].count then
+      if free_list[b.bank].entry[i] = b.row then
+        return true;
+      endif;
+    endif;
+  endfor;
+  return false;
+end;
+
+function close_pending(b: block_t): boolean;
+begin
+  for i := 0 to WRITE_DEPTH - 1 do
+    if i < writes.count then
+      if writes.entry[i].kind = WRITE_CLOSE & writes.entry[i].block = b then
+        return true;
+      endif;
+    endif;
+  endfor;
+  return false;
+end;
+
 procedure release(b: block_t);
 var k: bank_t;
 begin
+  assert !is_free(b) "block released twice";
+  assert descriptor[b.bank][b.row].closed & !close_pending(b) "block released before its close";
+  assert forall s: slot_t do isundefined(slot_row[b.bank][b.row][s]) endforall
+    "block released with a cell not taken";
+
   k := b.bank;
   if ready[k].valid then
     free_list[k].entry[free_list[k].count] := b.row;
@@ -213,11 +263,14 @@ begin
   stream.count := stream.count + 1;
 end;
 
-procedure send_notice(q: queue_t);
+procedure send_notice(q: queue_t; b: block_t; s: slot_t; word: cells_t);
 var m: message_t;
 begin
   m.kind := NOTICE;
   m.queue := q;
+  m.block := b;
+  m.slot := s;
+  m.word := word;
   send(m);
 end;
 
@@ -349,6 +402,20 @@ begin
   return forall k: bank_t do forall r: row_t do n[k][r] = 1 endforall endforall;
 end;
 
+-- the taken cell's word becomes undefined wherever it lies, so a stale word cannot pass
+procedure renumber_row(var row: slot_row_t);
+begin
+  for s: slot_t do
+    if !isundefined(row[s]) then
+      if row[s] = 0 then
+        undefine row[s];
+      else
+        row[s] := row[s] - 1;
+      endif;
+    endif;
+  endfor;
+end;
+
 -- cells are numbered from the queue's head, so the next cell out is always 0
 procedure renumber(q: queue_t);
 var b: block_t;
@@ -358,15 +425,7 @@ begin
       b.bank := k;
       b.row := r;
       if chain_holds(q, b) then
-        for s: slot_t do
-          if !isundefined(slot_row[k][r][s]) then
-            if slot_row[k][r][s] = 0 then
-              undefine slot_row[k][r][s];
-            else
-              slot_row[k][r][s] := slot_row[k][r][s] - 1;
-            endif;
-          endif;
-        endfor;
+        renumber_row(slot_row[k][r]);
       endif;
     endfor;
   endfor;
@@ -374,35 +433,29 @@ begin
   for i := 0 to WRITE_DEPTH - 1 do
     if i < writes.count then
       if writes.entry[i].queue = q then
-        for s: slot_t do
-          if !isundefined(writes.entry[i].row[s]) then
-            writes.entry[i].row[s] := writes.entry[i].row[s] - 1;
-          endif;
-        endfor;
+        renumber_row(writes.entry[i].row);
+      endif;
+    endif;
+  endfor;
+
+  -- a notice still in the stream is never for the cell taken
+  for i := 0 to STREAM_DEPTH - 1 do
+    if i < stream.count then
+      if stream.entry[i].kind = NOTICE & stream.entry[i].queue = q then
+        stream.entry[i].word := stream.entry[i].word - 1;
       endif;
     endif;
   endfor;
 
   if tail[q].valid then
-    for s: slot_t do
-      if !isundefined(tail[q].row[s]) then
-        tail[q].row[s] := tail[q].row[s] - 1;
-      endif;
-    endfor;
+    renumber_row(tail[q].row);
     tail[q].count := tail[q].count - 1;
   else
     tail_word[q].count := tail_word[q].count - 1;
   endif;
 
-  for s: slot_t do
-    if !isundefined(head[q].row[s]) then
-      if head[q].row[s] = 0 then
-        undefine head[q].row[s];
-      else
-        head[q].row[s] := head[q].row[s] - 1;
-      endif;
-    endif;
-  endfor;
+  renumber_row(head[q].row);
+  renumber_row(head[q].capture.row);
 end;
 
 -- tail cache
@@ -420,13 +473,19 @@ ruleset q: queue_t do
       tail[q].fill := tail_word[q].fill;
       tail[q].count := tail_word[q].count;
 
-      -- read back the open row
+      -- read back the open row, whose taken cells are undefined
       for s: slot_t do
-        if s < tail_word[q].fill then
+        if s < tail_word[q].fill
+          & !isundefined(slot_row[tail_word[q].block.bank][tail_word[q].block.row][s])
+        then
           tail[q].row[s] := slot_row[tail_word[q].block.bank][tail_word[q].block.row][s];
         endif;
       endfor;
       undefine slot_row[tail_word[q].block.bank][tail_word[q].block.row];
+
+      cover tail_word[q].fill > 0 & head[q].status = ACTIVE & head[q].has_block
+        & head[q].block = tail_word[q].block & head[q].state = SHARED
+        "open row read back while the head entry shares the block";
     endif;
 
     -- the word and the written-back row are idle while the entry holds the queue
@@ -472,9 +531,9 @@ ruleset q: queue_t do
   ==>
   begin
     tail[q].row[tail[q].fill] := tail[q].count;
+    send_notice(q, tail[q].block, tail[q].fill, tail[q].count);
     tail[q].fill := tail[q].fill + 1;
     tail[q].count := tail[q].count + 1;
-    send_notice(q);
     stored[q] := stored[q] + 1;
     undefine in_flight;
     in_flight.valid := false;
@@ -506,7 +565,7 @@ ruleset q: queue_t do
       tail[q].fill := 1;
       undefine tail[q].row;
       tail[q].row[0] := 0;
-      send_notice(q);
+      send_notice(q, n, 0, 0);
       stored[q] := stored[q] + 1;
       undefine in_flight;
       in_flight.valid := false;
@@ -520,8 +579,8 @@ ruleset q: queue_t do
     var n: block_t;
     begin
       tail[q].row[SLOTS - 1] := tail[q].count;
+      send_notice(q, tail[q].block, SLOTS - 1, tail[q].count);
       tail[q].count := tail[q].count + 1;
-      send_notice(q);
       stored[q] := stored[q] + 1;
       allocate(b, n);
       close_block(q, n, SLOTS);
@@ -536,6 +595,9 @@ ruleset q: queue_t do
     ==>
     var n: block_t;
     begin
+      assert !head[q].heard[tail[q].block.bank][tail[q].block.row]
+        "early close of a block whose every notice the head entry took";
+      cover true "early close after a head-cache fill";
       allocate(b, n);
       close_block(q, n, tail[q].fill);
       take_request();
@@ -624,21 +686,122 @@ begin
   head[q].row := slot_row[head[q].block.bank][head[q].block.row];
 end;
 
--- read the descriptor and row of a block on entering it
+function capture_holds(q: queue_t): boolean;
+begin
+  return head[q].capture.valid & head[q].capture.block = head[q].block
+    & head[q].capture.first <= head[q].slot;
+end;
+
+-- take the row from the capture, without a read and without waiting for the close
+procedure head_adopt(q: queue_t);
+begin
+  assert head[q].capture.fill >= head[q].slot "capture ends before the head slot";
+  head[q].row := head[q].capture.row;
+  head[q].fill := head[q].capture.fill;
+  head[q].captured := true;
+  if head[q].capture.closed then
+    head[q].state := CLOSED;
+    head[q].next := head[q].capture.next;
+  else
+    head[q].state := SHARED;
+  endif;
+end;
+
+-- the capture first, else the descriptor and row of the block
 procedure head_enter(q: queue_t);
 var d: descriptor_t;
 begin
   head[q].read_closed := false;
+  head[q].captured := false;
   undefine head[q].fill;
   undefine head[q].next;
   undefine head[q].row;
-  d := descriptor[head[q].block.bank][head[q].block.row];
-  if d.closed then
-    head[q].read_closed := true;
-    head_take_close(q, d.fill, d.next);
-    assert head[q].slot < head[q].fill "head slot past the block's fill";
+  if capture_holds(q) then
+    head_adopt(q);
   else
-    head[q].state := OPEN;
+    d := descriptor[head[q].block.bank][head[q].block.row];
+    if d.closed then
+      head[q].read_closed := true;
+      head_take_close(q, d.fill, d.next);
+      assert head[q].slot < head[q].fill "head slot past the block's fill";
+    else
+      head[q].state := OPEN;
+    endif;
+  endif;
+end;
+
+procedure head_leave(q: queue_t);
+begin
+  cover head[q].captured "block released after a fill from the capture";
+  release(head[q].block);
+  head[q].heard[head[q].block.bank][head[q].block.row] := false;
+  head[q].block := head[q].next;
+  head[q].slot := 0;
+  head_enter(q);
+end;
+
+procedure head_notice(q: queue_t; m: message_t);
+begin
+  if m.slot = 0 then
+    head[q].heard[m.block.bank][m.block.row] := true;
+  endif;
+
+  -- a notice of another block restarts the capture at its slot
+  if head[q].capture.valid & head[q].capture.block = m.block then
+    assert !head[q].capture.closed & m.slot = head[q].capture.fill "notice out of order";
+  else
+    undefine head[q].capture;
+    head[q].capture.valid := true;
+    head[q].capture.block := m.block;
+    head[q].capture.first := m.slot;
+    head[q].capture.closed := false;
+  endif;
+  head[q].capture.row[m.slot] := m.word;
+  head[q].capture.fill := m.slot + 1;
+
+  if head[q].status = ACTIVE then
+    head[q].cells := head[q].cells + 1;
+    if head[q].has_block & head[q].block = m.block then
+      if head[q].state = SHARED then
+        assert m.slot = head[q].fill "notice skips a slot of the shared row";
+        cover true "notice written into a shared row";
+        head[q].row[m.slot] := m.word;
+        head[q].fill := head[q].fill + 1;
+      elsif head[q].state = OPEN & capture_holds(q) then
+        head_adopt(q);
+      endif;
+    endif;
+  endif;
+end;
+
+procedure head_close(q: queue_t; m: message_t);
+var b: block_t;
+begin
+  if head[q].capture.valid & head[q].capture.block = m.block then
+    assert m.fill = head[q].capture.fill "capture misses a cell of its block";
+    head[q].capture.closed := true;
+    head[q].capture.next := m.next;
+  endif;
+
+  if head[q].status = ACTIVE & head[q].has_block & head[q].block = m.block then
+    b := head[q].block;
+    switch head[q].state
+    case CLOSED:
+      assert head[q].read_closed "close announced twice";
+      assert head[q].fill = m.fill & head[q].next = m.next "close differs from descriptor";
+      head[q].read_closed := false;
+    case SHARED:
+      assert m.fill = head[q].fill "shared row misses a cell";
+      for s: slot_t do
+        if s >= head[q].slot & s < m.fill then
+          assert head[q].row[s] = slot_row[b.bank][b.row][s] "shared row differs from the closed row";
+        endif;
+      endfor;
+      head[q].state := CLOSED;
+      head[q].next := m.next;
+    case OPEN:
+      head_take_close(q, m.fill, m.next);
+    endswitch;
   endif;
 end;
 
@@ -659,8 +822,8 @@ begin
   switch m.kind
   case NOTICE:
     noticed[q] := noticed[q] + 1;
-    if head[q].status = ACTIVE then
-      head[q].cells := head[q].cells + 1;
+    if head[q].status != ABSENT then
+      head_notice(q, m);
     endif;
 
   case FIRST:
@@ -690,14 +853,8 @@ begin
     endif;
 
   case CLOSE:
-    if head[q].status = ACTIVE & head[q].has_block & head[q].block = m.block then
-      if head[q].state = CLOSED then
-        assert head[q].read_closed "close announced twice";
-        assert head[q].fill = m.fill & head[q].next = m.next "close differs from descriptor";
-        head[q].read_closed := false;
-      else
-        head_take_close(q, m.fill, m.next);
-      endif;
+    if head[q].status != ABSENT then
+      head_close(q, m);
     endif;
 
   case NO_CELL:
@@ -718,6 +875,13 @@ ruleset q: queue_t do
     head[q].status := FILLING;
     head[q].requested := false;
     head[q].read_closed := false;
+    head[q].captured := false;
+    head[q].capture.valid := false;
+    for k: bank_t do
+      for r: row_t do
+        head[q].heard[k][r] := false;
+      endfor;
+    endfor;
     head[q].has_block := head_word[q].valid;
     if head_word[q].valid then
       head[q].block := head_word[q].block;
@@ -752,29 +916,41 @@ ruleset q: queue_t do
   -- a block is not released while an early close naming it waits, because the block
   -- could come back to this queue as its open block and be closed by the stale request
   rule "dequeue"
-    head[q].status = ACTIVE & available(q) > 0 & head[q].state = CLOSED
-    & (head[q].slot + 1 < head[q].fill | !head[q].requested)
+    head[q].status = ACTIVE & available(q) > 0 & head[q].has_block
+    & head[q].state != OPEN & head[q].slot < head[q].fill
+    & (head[q].state = SHARED | head[q].slot + 1 < head[q].fill | !head[q].requested)
   ==>
   begin
-    assert head[q].has_block "cells without a head block";
-    assert head[q].row[head[q].slot] = 0 "cell out of order";
+    assert head[q].row[head[q].slot] = 0 "dequeued cell differs from the one enqueued";
+    if head[q].state = SHARED then
+      cover true "cell taken from a shared row";
+    endif;
     head[q].cells := head[q].cells - 1;
     stored[q] := stored[q] - 1;
     noticed[q] := noticed[q] - 1;
     renumber(q);
 
-    if head[q].slot + 1 < head[q].fill then
-      head[q].slot := head[q].slot + 1;
+    if head[q].state = CLOSED & head[q].slot + 1 = head[q].fill then
+      head_leave(q);
     else
-      release(head[q].block);
-      head[q].block := head[q].next;
-      head[q].slot := 0;
-      head_enter(q);
+      head[q].slot := head[q].slot + 1;
     endif;
   end;
 
+  -- a shared block whose cells were all taken before its close
+  rule "head leaves a taken block"
+    head[q].status = ACTIVE & head[q].has_block & head[q].state = CLOSED
+    & head[q].slot = head[q].fill & !head[q].requested
+  ==>
+  begin
+    head_leave(q);
+  end;
+
+  -- the head word holds slots 0 to SLOTS - 1 only, and a closed, taken block is left first
   rule "head evict"
     head[q].status = ACTIVE & !head[q].requested
+    & !(head[q].has_block & head[q].state != OPEN & head[q].slot = head[q].fill
+        & (head[q].state = CLOSED | head[q].slot = SLOTS))
   ==>
   begin
     -- no write-back without a head block, as the first block may have been written meanwhile
@@ -874,3 +1050,47 @@ end;
 
 invariant "an awaited early close finds a free block"
   early_close_served();
+
+-- cells enqueued into block b of q so far, and those of them whose notice is still in the stream
+function block_fill(q: queue_t; b: block_t): fill_t;
+begin
+  if tail[q].valid & tail[q].used & tail[q].block = b then
+    return tail[q].fill;
+  endif;
+  if !tail[q].valid & tail_word[q].valid & tail_word[q].block = b then
+    return tail_word[q].fill;
+  endif;
+  for i := 0 to WRITE_DEPTH - 1 do
+    if i < writes.count then
+      if writes.entry[i].kind = WRITE_CLOSE & writes.entry[i].block = b then
+        return writes.entry[i].fill;
+      endif;
+    endif;
+  endfor;
+  assert descriptor[b.bank][b.row].closed "block neither open nor closed";
+  return descriptor[b.bank][b.row].fill;
+end;
+
+function notices_in_stream(q: queue_t; b: block_t): fill_t;
+var n: fill_t;
+begin
+  n := 0;
+  for i := 0 to STREAM_DEPTH - 1 do
+    if i < stream.count then
+      if stream.entry[i].kind = NOTICE & stream.entry[i].queue = q & stream.entry[i].block = b then
+        n := n + 1;
+      endif;
+    endif;
+  endfor;
+  return n;
+end;
+
+invariant "a shared row holds every noticed cell of its block"
+  forall q: queue_t do
+    head[q].status = ACTIVE & head[q].has_block & head[q].state = SHARED
+    ->
+    head[q].fill = block_fill(q, head[q].block) - notices_in_stream(q, head[q].block)
+    & forall s: slot_t do
+        s >= head[q].slot & s < head[q].fill -> !isundefined(head[q].row[s])
+      endforall
+  endforall;
