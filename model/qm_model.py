@@ -304,30 +304,32 @@ class QueueManagerModel:
         if cell.first and slot_of(address) != 0:
             raise ModelMismatch(f"queue {cell.queue}: first cell 0x{address:04x} not in slot 0")
 
+    # a block stays its queue's after every cell is taken, since it may still be the open block. only a
+    # cell in slot 0 starts a new owner, and then only once the block holds no cell
     def _issue(self, cell):
         block = block_of(cell.address)
+        slot = slot_of(cell.address)
         state = self.blocks.get(block)
-        if state is None:
+        if state is None or slot == 0 and state.held == 0:
             state = self.blocks[block] = BlockState(cell.queue)
-        if state.held > 0 and state.queue != cell.queue:
+        elif state.held > 0 and state.queue != cell.queue:
             raise ModelMismatch(
                 f"cell 0x{cell.address:04x} for queue {cell.queue} in block {block}, "
                 f"which still holds cells of queue {state.queue}")
-        if slot_of(cell.address) in state.issued:
+        elif state.queue != cell.queue:
+            raise ModelMismatch(
+                f"cell 0x{cell.address:04x} for queue {cell.queue} in block {block}, "
+                f"which was handed to queue {state.queue} before this queue closed it")
+        if slot in state.issued:
             raise ModelMismatch(f"cell address 0x{cell.address:04x} handed out twice")
-        state.queue = cell.queue
-        state.issued.add(slot_of(cell.address))
+        state.issued.add(slot)
         if not cell.taken:
             state.held += 1
-        elif state.held == 0:
-            del self.blocks[block]
 
     def _release(self, block):
         state = self.blocks[block]
         if state.held > 0:
             state.held -= 1
-        if state.held == 0:
-            del self.blocks[block]
 
     @staticmethod
     def _check_neighbours(earlier, later):

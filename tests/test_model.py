@@ -289,3 +289,15 @@ def test_head_cache_takes_free_entries_first_and_the_lowest_with_every_flag_set(
     assert cache.dequeue(2) == (False, None)
     cache.used = [True, True]
     assert cache.dequeue(3) == (False, 1)
+
+
+def test_open_block_handed_to_another_queue_is_caught():
+    model = ready_model()
+    fill_queue(model, 1, [0x40])
+    model.dequeue_accepted(0, 1, 5)
+    respond(model, 0, 1, 0x40, 0, 11, event=1)
+    fill_queue(model, 2, [0x40], first_edge=12)
+    model.dequeue_accepted(0, 2, 16)
+    respond(model, 0, 2, 0x40, 0, 22, event=2)
+    with pytest.raises(ModelMismatch, match="handed to queue 2"):
+        fill_queue(model, 1, [0x41], first_edge=23)
