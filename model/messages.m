@@ -1085,6 +1085,22 @@ begin
   return n;
 end;
 
+function close_in_stream(q: queue_t; b: block_t): boolean;
+begin
+  return exists i: 0..STREAM_DEPTH - 1 do
+    i < stream.count & stream.entry[i].kind = CLOSE & stream.entry[i].queue = q
+    & stream.entry[i].block = b
+  endexists;
+end;
+
+invariant "a shared block's close is still to come"
+  forall q: queue_t do
+    head[q].status = ACTIVE & head[q].has_block & head[q].state = SHARED
+    ->
+    !descriptor[head[q].block.bank][head[q].block.row].closed | close_pending(head[q].block)
+    | close_in_stream(q, head[q].block)
+  endforall;
+
 invariant "a shared row holds every noticed cell of its block"
   forall q: queue_t do
     head[q].status = ACTIVE & head[q].has_block & head[q].state = SHARED
