@@ -11,7 +11,7 @@ export FLOW_HOME ?= /opt/orfs/flow
 export BUILD_DIR := $(BUILD)
 export SDC_FILE := $(SDC)
 
-.PHONY: signoff-eco handoff views handoff-eco views-eco check-views ci-steps seed-sweep sign-off-sources counts model synth floorplan pdn place stitch cts groute route final scan-flush reset-xcheck kit-update eco macro-views power-sources check-power-sources check-final-cells equiv-final latency signoff hold-fast picture check check-floorplan check-cells equiv early test test-checks ci FORCE
+.PHONY: signoff-eco handoff views handoff-eco views-eco check-views ci-steps seed-sweep stall-report sign-off-sources counts model synth floorplan pdn place stitch cts groute route final scan-flush reset-xcheck kit-update eco macro-views power-sources check-power-sources check-final-cells equiv-final latency signoff hold-fast picture check check-floorplan check-cells equiv early test test-checks ci FORCE
 .DELETE_ON_ERROR:
 
 place: $(BUILD)/place.def
@@ -358,14 +358,20 @@ model:
 	@command -v rumur > /dev/null || { apt-get update -qq && apt-get install -y -qq rumur; }
 	bash model/run_models.sh
 
-# every bench run from twenty seeds
+# every bench run from twenty seeds, on a bench built as the sign-off command builds it
+# Seeds 2, 6, 7 and 9 once failed and stay in the list whatever the range.
 SWEEP_SEEDS := 1-20
-SWEEP_JOBS := 3
+SWEEP_KEPT_SEEDS := 2,6,7,9
+SWEEP_JOBS := 4
 
-seed-sweep: SIM_THREADS = 1
 seed-sweep:
-	$(PYTHON) scripts/seed_sweep.py --simulator '$(simulate)' --seeds $(SWEEP_SEEDS) --jobs $(SWEEP_JOBS) \
-	  --work $(BUILD)/seed_sweep
+	$(PYTHON) scripts/seed_sweep.py --seeds $(SWEEP_SEEDS),$(SWEEP_KEPT_SEEDS) --jobs $(SWEEP_JOBS) \
+	  --build-threads $(SWEEP_JOBS) --work $(BUILD)/seed_sweep
+
+# stall causes of the workload and shallow runs by seed, from a probe bound into the head side, outside CI
+stall-report:
+	$(PYTHON) scripts/stall_report.py --seeds 1-16 --jobs $(SWEEP_JOBS) --build-threads $(SWEEP_JOBS) \
+	  --work $(BUILD)/stall_report
 
 test-checks:
 	$(PYTHON) -m unittest -v tests/test_check_scripts.py

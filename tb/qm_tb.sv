@@ -21,6 +21,10 @@ module qm_tb;
   localparam int PREFETCH_CLOSE_EDGES = 5;
   localparam int PREFETCH_AIM_SPREAD = 1;
 
+  // release queue of a bank: the hold is raised at the threshold, and the queue holds the depth
+  localparam int RELEASE_THRESHOLD = 3;
+  localparam int RELEASE_DEPTH = RELEASE_THRESHOLD + 17;
+
   localparam logic [1:0] STATUS_CELL = 2'd0;
   localparam logic [1:0] STATUS_EMPTY = 2'd1;
   localparam logic [1:0] STATUS_PARITY = 2'd2;
@@ -269,6 +273,7 @@ module qm_tb;
   int first_ready_edge [4];
   bit first_ready_valid [4];
   bit stimulus_on = 1'b0;
+  bit measuring = 1'b0;
   event monitor_done;
 
   // counters
@@ -1594,7 +1599,9 @@ module qm_tb;
     start = cycle;
     enq_start = enq_accepts;
     deq_start = deq_accepts;
+    measuring = 1'b1;
     cycles(10000);
+    measuring = 1'b0;
     print_rate("enqueue_cells_per_cycle", enq_accepts - enq_start, cycle - start);
     print_rate("dequeue_cells_per_cycle", deq_accepts - deq_start, cycle - start);
     enq_on = 1'b0;
@@ -2783,106 +2790,179 @@ module qm_tb;
     drain_all(8000);
   endtask
 
+  // one port takes a cell of the served queue in every cycle while the other port dequeues the waiting queue. with
+  // follow set, each cell enqueued into the waiting queue is dequeued in the cycle after its address leaves ingress
+  // and must be answered at the hit bound. otherwise the waiting queue's cells already lie in its open block and its
+  // dequeue may wait for an early close
+  task automatic serve_beside(int served, int waiting, int port, int enqueue_port, int cells, bit follow,
+                              output int wait_max);
+    int other;
+    int served_accepts [$];
+    int served_taken;
+    int waiting_accepts [$];
+    int answer_cycle;
+    int enqueued;
+    int answered;
+    int latency;
+    bit waiting_sent;
+    other = 1 - port;
+    wait_max = 0;
+    served_taken = 0;
+    enqueued = 0;
+    answered = 0;
+    answer_cycle = -1;
+    waiting_sent = 1'b0;
+
+    @(negedge core_clk);
+    stimulus_on = 1'b0;
+    enq_budget = -1;
+    deq_valid[port] = 1'b1;
+    deq_queue[port] = served;
+    deq_hit_flag[port] = 1'b0;
+    while (served_taken < 48 || served_accepts.size() > 0 || answered < cells) begin
+      @(monitor_done);
+
+      // served port
+      if (deq_took[port]) begin
+        served_accepts.push_back(cycle);
+        served_taken++;
+      end
+      if (rsp_valid[port]) begin
+        latency = cycle - served_accepts.pop_front();
+        if (latency > HIT_DEQUEUE_EDGES) begin
+          fail($sformatf("rsp%0d of the served queue at edge %0d beside deq%0d on the waiting queue, limit %0d",
+                         port, latency, other, HIT_DEQUEUE_EDGES));
+        end
+      end
+      if (served_taken > 0 && served_taken < 48 && !deq_ready[port]) begin
+        fail($sformatf("deq%0d ready low after %0d cells of the served queue, beside deq%0d on the waiting queue",
+                       port, served_taken, other));
+      end
+
+      // waiting port
+      if (enq_took[enqueue_port]) begin
+        enqueued++;
+      end
+      if (follow && enq_cell_valid[enqueue_port]) begin
+        answer_cycle = cycle;
+      end
+      if (deq_took[other]) begin
+        waiting_accepts.push_back(cycle);
+        if (follow && cycle != answer_cycle + 1) begin
+          fail($sformatf("deq%0d taken at cycle %0d, not in the cycle after the cell's address left enq%0d at %0d",
+                         other, cycle, enqueue_port, answer_cycle));
+        end
+      end
+      if (rsp_valid[other]) begin
+        latency = cycle - waiting_accepts.pop_front();
+        if (latency > wait_max) begin
+          wait_max = latency;
+        end
+        if (rsp_status[other] != STATUS_CELL) begin
+          fail($sformatf("rsp%0d status %0d for a queue whose open block holds cells", other, rsp_status[other]));
+        end
+        if (follow && latency != HIT_DEQUEUE_EDGES) begin
+          fail($sformatf("rsp%0d of cell %h at edge %0d, dequeued in the cycle after its address left enq%0d, expected %0d",
+                         other, rsp_cell[other], latency, enqueue_port, HIT_DEQUEUE_EDGES));
+        end
+        answered++;
+      end
+      if (waiting_accepts.size() > 0 && cycle - waiting_accepts[0] > OPEN_WAIT_LIMIT) begin
+        fail($sformatf("deq%0d waited over %0d cycles for a cell of an open block", other, OPEN_WAIT_LIMIT));
+      end
+      if (served_taken > 48 + 4 * OPEN_WAIT_LIMIT + 8 * cells) begin
+        fail("dequeues beside the served queue did not finish");
+      end
+
+      @(negedge core_clk);
+      if (served_taken >= 48) begin
+        deq_valid[port] = 1'b0;
+      end
+      if (enq_took[enqueue_port]) begin
+        enq_valid[enqueue_port] = 1'b0;
+      end
+      if (deq_took[other]) begin
+        deq_valid[other] = 1'b0;
+      end
+      if (follow) begin
+        if (answer_cycle == cycle && !deq_valid[other]) begin
+          deq_valid[other] = 1'b1;
+          deq_queue[other] = waiting;
+          deq_hit_flag[other] = 1'b0;
+        end
+        if (served_taken >= 8 && !enq_valid[enqueue_port] && enqueued < cells && enqueued == answered
+            && enq_pending[enqueue_port].size() == 0 && !deq_valid[other]) begin
+          drive_enqueue(enqueue_port, waiting);
+        end
+      end else if (served_taken == 8 && !waiting_sent) begin
+        deq_valid[other] = 1'b1;
+        deq_queue[other] = waiting;
+        deq_hit_flag[other] = 1'b0;
+        waiting_sent = 1'b1;
+      end
+    end
+    stimulus_on = 1'b1;
+    wait_quiet(500);
+  endtask
+
   task automatic test_open_wait();
     int served;
     int waiting;
-    int wait_start;
-    int wait_cycles;
-    int wait_max;
-    int served_accepts [$];
-    int served_taken;
-    int latency;
-    bit waiting_sent;
-    bit waiting_answered;
     int taken [$];
+    int others [$];
+    int latency;
+    int open_max;
+    int miss_max;
+    int last_slot;
+    int closed_cells;
     watchdog_cycles = 30000;
     served = fresh_queue(taken);
     taken.push_back(served);
     waiting = fresh_queue(taken);
-    wait_max = 0;
+    taken.push_back(waiting);
+    open_max = 0;
 
-    // the served queue holds closed blocks and is in the head cache
+    // the served queue holds closed blocks, and both queues are in the head cache before the waiting queue's first cell
     enqueue_cells(served, 512, 1'b1);
     wait_quiet(500);
     dequeue_cells(served, 1, 1'b0);
     dequeue_once(0, waiting);
 
-    for (int round = 0; round < 6; round++) begin
-      int port;
-      int other;
-      port = round % 2;
-      other = 1 - port;
-
-      // every cell of the waiting queue lies in its open block
-      dequeue_cells(waiting, queue_cells[waiting].size(), 1'b0);
-      enqueue_cells(waiting, round < 2 ? 1 : round < 4 ? 3 : 7, 1'b0);
-      wait_quiet(500);
-      cycles(20);
-
-      // one port serves the closed blocks at one cell per cycle while the other asks for the open block
-      @(negedge core_clk);
-      stimulus_on = 1'b0;
-      served_accepts.delete();
-      served_taken = 0;
-      waiting_sent = 1'b0;
-      waiting_answered = 1'b0;
-      wait_start = -1;
-      deq_valid[port] = 1'b1;
-      deq_queue[port] = served;
-      deq_hit_flag[port] = 1'b0;
-      while (served_taken < 48 || served_accepts.size() > 0 || !waiting_answered) begin
-        @(monitor_done);
-        if (deq_took[port]) begin
-          served_accepts.push_back(cycle);
-          served_taken++;
-        end
-        if (rsp_valid[port]) begin
-          latency = cycle - served_accepts.pop_front();
-          if (latency > HIT_DEQUEUE_EDGES) begin
-            fail($sformatf("rsp%0d of the served queue at edge %0d while deq%0d waits on an open block, limit %0d",
-                           port, latency, other, HIT_DEQUEUE_EDGES));
-          end
-        end
-        if (deq_took[other]) begin
-          wait_start = cycle;
-        end
-        if (rsp_valid[other] && wait_start >= 0) begin
-          waiting_answered = 1'b1;
-          wait_cycles = cycle - wait_start;
-          if (rsp_status[other] != STATUS_CELL) begin
-            fail($sformatf("rsp%0d status %0d for a queue whose open block holds cells", other, rsp_status[other]));
-          end
-        end
-        if (served_taken > 0 && served_taken < 48 && !deq_ready[port]) begin
-          fail($sformatf("deq%0d ready low after %0d cells of the served queue, while deq%0d waits on an open block",
-                         port, served_taken, other));
-        end
-        if (wait_start >= 0 && !waiting_answered && cycle - wait_start > OPEN_WAIT_LIMIT) begin
-          fail($sformatf("deq%0d waited over %0d cycles for a cell of an open block", other, OPEN_WAIT_LIMIT));
-        end
-        if (served_taken > 48 + 2 * OPEN_WAIT_LIMIT) begin
-          fail("served dequeues did not finish");
-        end
-        @(negedge core_clk);
-        if (served_taken >= 48) begin
-          deq_valid[port] = 1'b0;
-        end
-        if (deq_took[other]) begin
-          deq_valid[other] = 1'b0;
-        end else if (served_taken == 8 && !waiting_sent) begin
-          deq_valid[other] = 1'b1;
-          deq_queue[other] = waiting;
-          deq_hit_flag[other] = 1'b0;
-          waiting_sent = 1'b1;
-        end
-      end
-      stimulus_on = 1'b1;
-      wait_quiet(500);
-      if (wait_cycles > wait_max) begin
-        wait_max = wait_cycles;
+    // cells of the open block taken as soon as they are visible: the block's first cell, the slots after it, its last
+    // slot and the first cell of the next block, on both dequeue ports and from both enqueue ports
+    for (int round = 0; round < 4; round++) begin
+      serve_beside(served, waiting, round % 2, (round / 2) % 2, round == 0 ? 1 : round == 1 ? 2 : round == 2 ? 5 : 8,
+                   1'b1, latency);
+      if (latency > open_max) begin
+        open_max = latency;
       end
     end
-    $display("FIGURE open_wait_cycles %0d", wait_max);
+    $display("FIGURE open_wait_cycles %0d", open_max);
+
+    // after a head-cache miss the entry has not seen the first cells of the waiting queue's open block, so a dequeue
+    // of them waits for an early close. the closed block ahead of it is taken after the miss
+    last_slot = slot_of(last_cell[waiting]);
+    closed_cells = last_slot == 7 ? 8 : 7 - last_slot;
+    enqueue_cells(waiting, closed_cells + 3, 1'b0);
+    wait_quiet(500);
+    for (int k = 0; k < HEAD_ENTRIES; k++) begin
+      others.push_back(fresh_queue(taken));
+      taken.push_back(others[k]);
+    end
+    foreach (others[k]) begin
+      enqueue_cells(others[k], 2, 1'b0);
+    end
+    wait_quiet(500);
+    for (int pass = 0; pass < 2; pass++) begin
+      foreach (others[k]) begin
+        dequeue_cells(others[k], 1, 1'b0);
+      end
+    end
+    dequeue_cells(served, 1, 1'b0);
+    dequeue_cells(waiting, closed_cells, 1'b0);
+    cycles(20);
+    serve_beside(served, waiting, 0, 0, 1, 1'b0, miss_max);
+    $display("FIGURE open_wait_after_miss_cycles %0d", miss_max);
     drain_all(4000);
   endtask
 
@@ -2929,6 +3009,7 @@ module qm_tb;
       start = cycle;
       enq_start = enq_accepts;
       deq_start = deq_accepts;
+      measuring = phase == 1;
       repeat (phase == 0 ? 500 : 4000) begin
         @(monitor_done);
         for (int port = 0; port < 2; port++) begin
@@ -2938,11 +3019,111 @@ module qm_tb;
         end
       end
     end
+    measuring = 1'b0;
     print_rate("shallow_dequeue_cells_per_cycle", deq_accepts - deq_start, cycle - start);
     print_rate("shallow_enqueue_cells_per_cycle", enq_accepts - enq_start, cycle - start);
     enq_on = 1'b0;
     enq_list.delete();
     drain_all(4000);
+  endtask
+
+  // the last cell of a block in one bank is taken from each head entry at two per cycle, so releases reach that
+  // bank four times as fast as it pushes them onto its free list. the hold must stop the dequeue ports, let go once
+  // the queue has drained, and lose no block, which the fill afterwards shows
+  task automatic test_release_burst();
+    int taken [$];
+    int bank_queues [8][$];
+    int chosen [$];
+    int bank;
+    int first_accept;
+    int low_edge;
+    int high_edge;
+    int hold_limit;
+    watchdog_cycles = 60000;
+    pending_age_limit = 30000;
+    for (int k = 0; k < 8 * HEAD_ENTRIES; k++) begin
+      taken.push_back(fresh_queue(taken));
+    end
+
+    // two full blocks in each queue, grouped by the bank of the first
+    enq_list.delete();
+    for (int index = 0; index < 16; index++) begin
+      foreach (taken[k]) begin
+        enq_list.push_back(taken[k]);
+      end
+    end
+    enq_budget = enq_list.size();
+    enq_pick = PICK_LIST;
+    enq_on = 1'b1;
+    wait_enqueue_done(4000);
+    wait_quiet(500);
+    foreach (taken[k]) begin
+      bank_queues[cell_records[queue_cells[taken[k]][0]].address >> 11].push_back(taken[k]);
+    end
+    bank = 0;
+    for (int b = 1; b < 8; b++) begin
+      if (bank_queues[b].size() > bank_queues[bank].size()) begin
+        bank = b;
+      end
+    end
+    if (bank_queues[bank].size() < HEAD_ENTRIES) begin
+      fail($sformatf("only %0d queues start in bank %0d", bank_queues[bank].size(), bank));
+    end
+    for (int k = 0; k < HEAD_ENTRIES; k++) begin
+      chosen.push_back(bank_queues[bank][k]);
+    end
+
+    // each head entry one cell before the end of its first block
+    foreach (chosen[k]) begin
+      dequeue_cells(chosen[k], 7, 1'b0);
+    end
+    wait_quiet(500);
+    cycles(20);
+
+    // one block released by every dequeue
+    deq_list.delete();
+    foreach (chosen[k]) begin
+      deq_list.push_back(chosen[k]);
+    end
+    deq_budget = deq_list.size();
+    deq_mode = DEQ_LIST;
+    deq_on = 1'b1;
+    first_accept = -1;
+    low_edge = -1;
+    high_edge = -1;
+    hold_limit = 2 * RELEASE_DEPTH + 16;
+    while (high_edge < 0) begin
+      @(monitor_done);
+      if (first_accept < 0 && (deq_took[0] || deq_took[1])) begin
+        first_accept = cycle;
+      end
+      if (first_accept >= 0 && low_edge < 0 && !deq_ready[0] && !deq_ready[1]) begin
+        low_edge = cycle;
+      end
+      if (low_edge >= 0 && deq_ready[0] && deq_ready[1]) begin
+        high_edge = cycle;
+      end
+      if (first_accept >= 0 && low_edge < 0 && cycle - first_accept > 16) begin
+        fail($sformatf("dequeue ready still high %0d cycles after %0d releases began into bank %0d",
+                       cycle - first_accept, HEAD_ENTRIES, bank));
+      end
+      if (low_edge >= 0 && cycle - low_edge > hold_limit) begin
+        fail($sformatf("release hold of bank %0d kept dequeue ready low for over %0d cycles", bank, hold_limit));
+      end
+      if (first_accept < 0 && deq_list.size() == 0 && !deq_valid[0] && !deq_valid[1]) begin
+        fail("no dequeue of the burst taken");
+      end
+    end
+    wait_dequeue_done(200);
+    $display("FIGURE release_burst_bank %0d", bank);
+    $display("FIGURE release_burst_ready_low_cycles %0d", high_edge - low_edge);
+
+    // traffic after the hold, then every block back in the free lists
+    drain_all(4000);
+    set_random_enqueue(QUEUES, 100);
+    fill_until_stop();
+    check_full_stop("release_burst");
+    drain_all(40000);
   endtask
 
   // every cell of the queue taken, then seven cells into its open block, which its head entry has read and found open
@@ -3472,6 +3653,7 @@ module qm_tb;
         "offers": test_offers();
         "skew": test_skew();
         "writeback": test_writeback();
+        "release_burst": test_release_burst();
         default: fail($sformatf("unknown test %s", test));
       endcase
 
