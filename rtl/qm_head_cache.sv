@@ -113,7 +113,8 @@ module qm_head_cache
   logic read_early [HEAD_ENTRIES];
   logic chain_want [HEAD_ENTRIES];
   logic close_want [HEAD_ENTRIES];
-  logic idle_want [HEAD_ENTRIES];
+  logic release_want [HEAD_ENTRIES];
+  block_t release_block [HEAD_ENTRIES];
   block_t close_block [HEAD_ENTRIES];
   logic writeback_valid [HEAD_ENTRIES];
   head_word_t writeback_word [HEAD_ENTRIES];
@@ -127,7 +128,7 @@ module qm_head_cache
   logic read_taken [HEAD_ENTRIES];
   logic read_dropped [HEAD_ENTRIES];
   logic close_taken [HEAD_ENTRIES];
-  logic idle_grant [HEAD_ENTRIES];
+  logic release_grant [HEAD_ENTRIES];
   logic used_clear;
 
   // read return, one register per channel
@@ -325,7 +326,7 @@ module qm_head_cache
       .read_taken(read_taken[e]),
       .read_dropped(read_dropped[e]),
       .close_taken(close_taken[e]),
-      .idle_grant(idle_grant[e]),
+      .release_grant(release_grant[e]),
       .used_clear(used_clear),
       .valid(entry_valid[e]),
       .queue(entry_queue[e]),
@@ -351,7 +352,8 @@ module qm_head_cache
       .chain_want(chain_want[e]),
       .close_want(close_want[e]),
       .close_block(close_block[e]),
-      .idle_want(idle_want[e]),
+      .release_want(release_want[e]),
+      .release_block(release_block[e]),
       .writeback_valid(writeback_valid[e]),
       .writeback_word(writeback_word[e]),
       .rows(rows[e])
@@ -736,8 +738,8 @@ module qm_head_cache
     end
   end
 
-  // a block used up before its close is left without a dequeue, one entry at a time, and its release waits in a
-  // register for a cycle in which a port releases nothing
+  // a block used up before its close is left without a dequeue, or released after a hand-over once closed, one
+  // entry at a time, and its release waits in a register for a cycle in which a port releases nothing
   logic idle_valid;
   block_t idle_block;
   logic idle_found;
@@ -747,13 +749,13 @@ module qm_head_cache
     idle_found = 1'b0;
     idle_pick = '0;
     for (int e = HEAD_ENTRIES - 1; e >= 0; e--) begin
-      if (idle_want[e] && !evicting[e]) begin
+      if (release_want[e] && !evicting[e]) begin
         idle_found = 1'b1;
         idle_pick = INDEX'(e);
       end
     end
     for (int e = 0; e < HEAD_ENTRIES; e++) begin
-      idle_grant[e] = !idle_valid && idle_found && idle_pick == INDEX'(e);
+      release_grant[e] = !idle_valid && idle_found && idle_pick == INDEX'(e);
     end
   end
 
@@ -791,7 +793,7 @@ module qm_head_cache
       idle_block <= '0;
     end else if (!idle_valid) begin
       idle_valid <= idle_found;
-      idle_block <= cur_block[idle_pick];
+      idle_block <= release_block[idle_pick];
     end else if (idle_send[0] || idle_send[1]) begin
       idle_valid <= 1'b0;
     end

@@ -46,7 +46,7 @@ module qm_head_entry
   input  logic read_taken,
   input  logic read_dropped,
   input  logic close_taken,
-  input  logic idle_grant,
+  input  logic release_grant,
   input  logic used_clear,
 
   // tag
@@ -81,8 +81,9 @@ module qm_head_entry
   output logic close_want,
   output block_t close_block,
 
-  // move past a used-up block without a dequeue
-  output logic idle_want,
+  // a release outside the ports' lanes
+  output logic release_want,
+  output block_t release_block,
 
   // eviction
   output logic writeback_valid,
@@ -221,7 +222,7 @@ module qm_head_entry
   assign twice_choice[3] = shift_ready && ((twice_needs[1] && (take0 || take1)) || (twice_needs[2] && take0 && take1));
   assign shift_taking = shift_choice[{go1, go0}];
   assign twice_taking = twice_choice[{go1, go0}];
-  assign shift = shift_idle || shift_taking || idle_grant;
+  assign shift = shift_idle || shift_taking || (release_grant && !owed_ready);
   assign shift_twice = twice_taking;
 
   // announcements for the awaited block
@@ -267,6 +268,11 @@ module qm_head_entry
   logic nxt_shared;
   logic adopt_cur;
   logic adopt_nxt;
+  logic hand;
+  logic adopt_first;
+  logic first_early;
+  logic owed_valid;
+  logic owed_ready;
 
   assign cur_shared = cur_row && !cur_closed;
   assign nxt_shared = nxt_row && !nxt_closed;
@@ -284,8 +290,10 @@ module qm_head_entry
     for (int l = 0; l < 2; l++) begin
       notice_mine[l] = notice[l].valid && valid && notice[l].queue == queue;
       notice_hit[l] = notice_mine[l] && !filling;
-      notice_cur[l] = notice_mine[l] && (cur_shared || adopt_cur) && notice[l].block == cur_block;
-      notice_nxt[l] = notice_mine[l] && (nxt_shared || adopt_nxt) && notice[l].block == cur_next;
+      notice_cur[l] = notice_mine[l] && (((cur_shared || adopt_cur) && notice[l].block == cur_block)
+                                         || (adopt_first && notice[l].block == cap_block));
+      notice_nxt[l] = notice_mine[l] && (((nxt_shared || adopt_nxt) && notice[l].block == cur_next)
+                                         || (hand && notice[l].block == cap_block));
       notice_cells = notice_cells + 3'(notice_hit[l]);
       cur_added = cur_added + 2'(notice_cur[l]);
       nxt_added = nxt_added + 2'(notice_nxt[l]);
@@ -295,6 +303,8 @@ module qm_head_entry
   // capture of the queue's newest block from its notices, with its close
   logic cap_valid;
   block_t cap_block;
+  logic cap_prev_valid;
+  block_t cap_prev;
   logic [2:0] cap_from;
   fill_t cap_fill;
   logic cap_closed;
@@ -311,6 +321,8 @@ module qm_head_entry
     if (reset || retag) begin
       cap_valid <= 1'b0;
       cap_block <= '0;
+      cap_prev_valid <= 1'b0;
+      cap_prev <= '0;
       cap_from <= '0;
       cap_fill <= '0;
       cap_closed <= 1'b0;
@@ -319,12 +331,16 @@ module qm_head_entry
     end else begin
       logic next_valid;
       block_t next_block;
+      logic next_prev_valid;
+      block_t next_prev;
       logic [2:0] next_from;
       fill_t next_fill;
       logic next_closed;
       logic next_clean;
       next_valid = cap_valid;
       next_block = cap_block;
+      next_prev_valid = cap_prev_valid;
+      next_prev = cap_prev;
       next_from = cap_from;
       next_fill = cap_fill;
       next_closed = cap_closed;
@@ -338,6 +354,8 @@ module qm_head_entry
       for (int l = 0; l < 2; l++) begin
         if (notice_mine[l]) begin
           if (!next_valid || notice[l].block != next_block) begin
+            next_prev_valid = next_valid;
+            next_prev = next_block;
             next_valid = 1'b1;
             next_block = notice[l].block;
             next_from = notice[l].slot;
@@ -349,6 +367,8 @@ module qm_head_entry
       end
       cap_valid <= next_valid;
       cap_block <= next_block;
+      cap_prev_valid <= next_prev_valid;
+      cap_prev <= next_prev;
       cap_from <= next_from;
       cap_fill <= next_fill;
       cap_closed <= next_closed;
@@ -402,6 +422,17 @@ module qm_head_entry
   assign adopt_nxt = valid && head_valid && !error && cur_row && cur_closed && !nxt_row && cap_ready
                      && cap_block == cur_next && cap_from == 3'd0 && !announced && !return_nxt;
 
+  // a queue without a head block takes the first block it is noticed of as its head block, ahead of the FIRST
+  // answer, and is not replaced until that answer has passed, since the tail side writes the head word
+  assign adopt_first = valid && !head_valid && !filling && !error && cap_ready && !cap_prev_valid && cap_from == 3'd0
+                       && !first;
+
+  // a full shared block whose eight cells are all taken is left for the block noticed after it, without waiting for
+  // its close, and its release waits for that close
+  assign hand = valid && head_valid && !error && cur_shared && slot[3] && cap_ready && cap_prev_valid
+                && cap_prev == cur_block && cap_block != cur_block && cap_from == 3'd0 && !owed_valid && !announced
+                && !read_pending;
+
   // cells in closed blocks, used when the tail reports no further cell
   logic [3:0] closed_cells;
 
@@ -431,7 +462,7 @@ module qm_head_entry
         if (count_load) begin
           filling <= 1'b0;
         end
-        if (first) begin
+        if (first || adopt_first) begin
           head_valid <= 1'b1;
         end else if (head_take) begin
           head_valid <= head_valid_word;
@@ -634,6 +665,26 @@ module qm_head_entry
       nxt_closed <= 1'b0;
       nxt_row <= 1'b0;
       nxt_tried <= 1'b0;
+    end else if (hand) begin
+      slot <= 4'd0;
+      left <= cap_fill + 4'(nxt_added);
+      entered <= entered + 2'd1;
+      pointer <= !pointer;
+      cur_closed <= cap_closed;
+      cur_row <= 1'b1;
+      cur_tried <= 1'b0;
+      nxt_closed <= 1'b0;
+      nxt_row <= 1'b0;
+      nxt_tried <= 1'b0;
+    end else if (adopt_first) begin
+      slot <= 4'd0;
+      left <= cap_fill + 4'(cur_added);
+      cur_closed <= cap_closed;
+      cur_row <= 1'b1;
+      cur_tried <= 1'b0;
+      nxt_closed <= 1'b0;
+      nxt_row <= 1'b0;
+      nxt_tried <= 1'b0;
     end else if (first || head_take) begin
       slot <= first ? 4'd0 : {1'b0, head_slot};
       left <= 4'd0;
@@ -687,6 +738,8 @@ module qm_head_entry
       cur_block <= nxt_next;
     end else if (shift) begin
       cur_block <= cur_next;
+    end else if (hand || adopt_first) begin
+      cur_block <= cap_block;
     end else if (first || head_take) begin
       cur_block <= first ? answer.block : head_block;
     end
@@ -694,6 +747,9 @@ module qm_head_entry
     if (shift) begin
       cur_fill <= successor_fill;
       cur_next <= successor_next;
+    end else if (hand || adopt_first) begin
+      cur_fill <= cap_fill;
+      cur_next <= cap_next;
     end else if (return_cur && return_good) begin
       cur_fill <= return_fill;
       cur_next <= return_next;
@@ -718,7 +774,7 @@ module qm_head_entry
     assign load = (return_good && ((return_cur && pointer == 1'(b)) || (return_nxt && pointer != 1'(b))))
                   || (announce_row && ((announce_cur && !cur_row && pointer == 1'(b))
                                        || (announce_nxt && !nxt_row && pointer != 1'(b))));
-    assign adopt = (adopt_cur && pointer == 1'(b)) || (adopt_nxt && pointer != 1'(b));
+    assign adopt = ((adopt_cur || adopt_first) && pointer == 1'(b)) || ((adopt_nxt || hand) && pointer != 1'(b));
     assign lane[0] = pointer == 1'(b) ? notice_cur[0] : notice_nxt[0];
     assign lane[1] = pointer == 1'(b) ? notice_cur[1] : notice_nxt[1];
 
@@ -821,12 +877,49 @@ module qm_head_entry
                               && left <= 4'd4 && spare_cells));
   assign close_block = awaited;
 
-  // a used-up block left once closed, without a dequeue
-  assign idle_want = valid && head_valid && !error && cur_row && cur_closed && left == 4'd0 && !hit0 && !hit1;
+  always_ff @(posedge clk) begin
+    if (reset || retag) begin
+      first_early <= 1'b0;
+    end else if (adopt_first) begin
+      first_early <= 1'b1;
+    end else if (answer_mine && answer.kind == ANSWER_FIRST) begin
+      first_early <= 1'b0;
+    end
+  end
+
+  // the block left by a hand-over, released once its close has passed
+  block_t owed_block;
+  logic owed_closed;
+
+  always_ff @(posedge clk) begin
+    if (reset || retag) begin
+      owed_valid <= 1'b0;
+      owed_block <= '0;
+      owed_closed <= 1'b0;
+    end else if (hand) begin
+      owed_valid <= 1'b1;
+      owed_block <= cur_block;
+      owed_closed <= 1'b0;
+    end else begin
+      if (release_grant && owed_ready) begin
+        owed_valid <= 1'b0;
+      end
+      if (close[0].valid && close[0].block == owed_block) begin
+        owed_closed <= 1'b1;
+      end
+    end
+  end
+
+  assign owed_ready = owed_valid && owed_closed;
+
+  // a used-up block left once closed, without a dequeue, or the block owed by a hand-over
+  assign release_want = owed_ready
+                        || (valid && head_valid && !error && cur_row && cur_closed && left == 4'd0 && !hit0 && !hit1);
+  assign release_block = owed_ready ? owed_block : cur_block;
 
   // an entry that has used up its block keeps it until the block is closed and left, so that its head word is never
   // written with a slot past the block's end
-  assign busy = filling || read_pending || close_pending || (cur_row && left == 4'd0 && (cur_closed || slot[3]));
+  assign busy = filling || read_pending || close_pending || owed_valid || first_early || (cur_row && left == 4'd0 && (cur_closed || slot[3]));
   assign writeback_valid = valid && head_valid;
 
   always_comb begin
