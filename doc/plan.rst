@@ -286,18 +286,32 @@ hit. A shared row stays through its block's close, which brings only the fill
 and the successor, unless an INJECT bit is set at the close. The entry then
 drops the row and reads the block, so that an injected error is seen.
 
-An entry leaves a block only once the block is closed and every cell in it is
-taken. A block that closes when full is left in the cycle of its last take,
-as before. A shared block whose cells are all taken before its close arrives
-holds the entry until the close, and the entry then leaves it without a
-dequeue. Such a move can coincide with the releases of both ports, so its
-release waits in a one-block register of the head cache and goes out in the
-first cycle in which a port releases nothing. Entries that wait for this
-move take turns, lowest first. An entry that has used up its block is not
-replaced on a miss until it has left the block, because its head word would
-otherwise name a slot past the block's end. The release of every block
-therefore follows its close, and the tail side's write of the block is
-granted before the block can return to a free list.
+A block is released only once it is closed and every cell in it is taken,
+which keeps the tail side's write of the block ahead of its return to a free
+list. A closed block is left in the cycle of its last take, as before. A
+shared block whose eight cells are all taken before its close arrives is
+left as soon as the capture holds the next block from slot 0 and names the
+shared block as the block before it, since notices follow the chain's order.
+The entry takes the next block's row from the capture in that cycle, as it
+would a successor's, and owes the old block's release until the old block's
+close passes in the stream. Without a next block noticed, the entry waits for
+the close and then leaves the block without a dequeue. An entry that has
+used up its block, or owes a release, is not replaced on a miss, because its
+head word would otherwise name a slot past the block's end or the release
+would be lost. Both wait only for a close already on its way.
+
+Releases outside the ports' two lanes, the owed ones and those of blocks left
+without a dequeue, wait in a one-block register of the head cache and go out
+in the first cycle in which a port releases nothing. Entries take turns at
+that register, lowest first, and an entry leaves a block without a dequeue
+only in the cycle in which it is granted the register.
+
+A queue that has never held a block has no valid head word. Its entry takes
+the first block that the capture sees from slot 0, with no block before it,
+as its head block, without waiting for the FIRST answer. The tail side writes
+the queue's first head word before it sends FIRST, so the entry is not
+replaced until FIRST has passed, which keeps its own head word from being
+overwritten by the first one.
 
 The tail cache's copy of an open block is untouched by sharing. It may flush
 the block's slots, be evicted with two of them in the tail word and be loaded
