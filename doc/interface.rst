@@ -367,8 +367,8 @@ cleared at the next edge, except those of entries hit at that edge. A miss
 takes the lowest-numbered free entry. With none free, it takes the
 lowest-numbered entry whose flag is clear, and with every flag set, the
 lowest-numbered entry. An entry is never replaced while it waits for a block
-read, an early close or its own load, nor when a dequeue hits it at the edge
-of the miss.
+read, an early close, its own load, or the close of a block whose cells have
+all been taken, nor when a dequeue hits it at the edge of the miss.
 
 For example, after a core reset, single dequeues of queues A to H load
 entries 0 to 7 in turn. A's flag was cleared while A was the only queue held,
