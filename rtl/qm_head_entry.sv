@@ -283,24 +283,27 @@ module qm_head_entry
   assign head_take = head_load && !head_valid && !first;
 
   // a notice of an open block whose row the entry shares adds the cell to that row as well
+  assign notice_mine[0] = notice[0].valid && valid && notice[0].queue == queue;
+  assign notice_mine[1] = notice[1].valid && valid && notice[1].queue == queue;
+
   always_comb begin
     notice_cells = 3'd0;
     cur_added = 2'd0;
     nxt_added = 2'd0;
     for (int l = 0; l < 2; l++) begin
-      notice_mine[l] = notice[l].valid && valid && notice[l].queue == queue;
       notice_hit[l] = notice_mine[l] && !filling;
       notice_cur[l] = notice_mine[l] && (((cur_shared || adopt_cur) && notice[l].block == cur_block)
-                                         || (adopt_first && notice[l].block == cap_block));
+                                         || (adopt_first && notice[l].block == capn_block));
       notice_nxt[l] = notice_mine[l] && (((nxt_shared || adopt_nxt) && notice[l].block == cur_next)
-                                         || (hand && notice[l].block == cap_block));
+                                         || (hand && notice[l].block == capn_block));
       notice_cells = notice_cells + 3'(notice_hit[l]);
       cur_added = cur_added + 2'(notice_cur[l]);
       nxt_added = nxt_added + 2'(notice_nxt[l]);
     end
   end
 
-  // capture of the queue's newest block from its notices, with its close
+  // capture of the queue's newest block from its notices, with its close. the decisions below read its state after
+  // this cycle's notices, so that a row can be taken in the cycle in which its cell is counted
   logic cap_valid;
   block_t cap_block;
   logic cap_prev_valid;
@@ -312,10 +315,52 @@ module qm_head_entry
   logic cap_clean;
   row_t cap_row;
   logic cap_close;
-  logic cap_ready;
+
+  logic capn_valid;
+  block_t capn_block;
+  logic capn_prev_valid;
+  block_t capn_prev;
+  logic [2:0] capn_from;
+  fill_t capn_fill;
+  logic capn_closed;
+  block_t capn_next;
+  logic capn_clean;
+  logic capn_ready;
 
   assign cap_close = close[0].valid && cap_valid && close[0].block == cap_block;
-  assign cap_ready = cap_valid && cap_clean && close_clean;
+
+  always_comb begin
+    capn_valid = cap_valid;
+    capn_block = cap_block;
+    capn_prev_valid = cap_prev_valid;
+    capn_prev = cap_prev;
+    capn_from = cap_from;
+    capn_fill = cap_fill;
+    capn_closed = cap_closed;
+    capn_next = cap_next;
+    capn_clean = cap_clean;
+    // a close written while an injection waits may leave an error in the bank, which only a read shows
+    if (cap_close) begin
+      capn_closed = 1'b1;
+      capn_next = close[0].next;
+      capn_clean = cap_clean && close_clean;
+    end
+    for (int l = 0; l < 2; l++) begin
+      if (notice_mine[l]) begin
+        if (!capn_valid || notice[l].block != capn_block) begin
+          capn_prev_valid = capn_valid;
+          capn_prev = capn_block;
+          capn_valid = 1'b1;
+          capn_block = notice[l].block;
+          capn_from = notice[l].slot;
+          capn_closed = 1'b0;
+          capn_clean = 1'b1;
+        end
+        capn_fill = {1'b0, notice[l].slot} + 4'd1;
+      end
+    end
+    capn_ready = capn_valid && capn_clean && close_clean;
+  end
 
   always_ff @(posedge clk) begin
     if (reset || retag) begin
@@ -329,50 +374,15 @@ module qm_head_entry
       cap_next <= '0;
       cap_clean <= 1'b0;
     end else begin
-      logic next_valid;
-      block_t next_block;
-      logic next_prev_valid;
-      block_t next_prev;
-      logic [2:0] next_from;
-      fill_t next_fill;
-      logic next_closed;
-      logic next_clean;
-      next_valid = cap_valid;
-      next_block = cap_block;
-      next_prev_valid = cap_prev_valid;
-      next_prev = cap_prev;
-      next_from = cap_from;
-      next_fill = cap_fill;
-      next_closed = cap_closed;
-      next_clean = cap_clean;
-      // a close written while an injection waits may leave an error in the bank, which only a read shows
-      if (cap_close) begin
-        next_closed = 1'b1;
-        next_clean = cap_clean && close_clean;
-        cap_next <= close[0].next;
-      end
-      for (int l = 0; l < 2; l++) begin
-        if (notice_mine[l]) begin
-          if (!next_valid || notice[l].block != next_block) begin
-            next_prev_valid = next_valid;
-            next_prev = next_block;
-            next_valid = 1'b1;
-            next_block = notice[l].block;
-            next_from = notice[l].slot;
-            next_closed = 1'b0;
-            next_clean = 1'b1;
-          end
-          next_fill = {1'b0, notice[l].slot} + 4'd1;
-        end
-      end
-      cap_valid <= next_valid;
-      cap_block <= next_block;
-      cap_prev_valid <= next_prev_valid;
-      cap_prev <= next_prev;
-      cap_from <= next_from;
-      cap_fill <= next_fill;
-      cap_closed <= next_closed;
-      cap_clean <= next_clean;
+      cap_valid <= capn_valid;
+      cap_block <= capn_block;
+      cap_prev_valid <= capn_prev_valid;
+      cap_prev <= capn_prev;
+      cap_from <= capn_from;
+      cap_fill <= capn_fill;
+      cap_closed <= capn_closed;
+      cap_next <= capn_next;
+      cap_clean <= capn_clean;
     end
   end
 
@@ -417,20 +427,20 @@ module qm_head_entry
   assign landing_fill = return_cur ? return_fill : announce_fill;
 
   // a row taken from the capture, in place of a read or of the close's row
-  assign adopt_cur = valid && head_valid && !error && !cur_row && cap_ready && cap_block == cur_block
-                     && {1'b0, cap_from} <= slot && !announced && !return_cur;
-  assign adopt_nxt = valid && head_valid && !error && cur_row && cur_closed && !nxt_row && cap_ready
-                     && cap_block == cur_next && cap_from == 3'd0 && !announced && !return_nxt;
+  assign adopt_cur = valid && head_valid && !error && !cur_row && capn_ready && capn_block == cur_block
+                     && {1'b0, capn_from} <= slot && !announced && !return_cur;
+  assign adopt_nxt = valid && head_valid && !error && cur_row && cur_closed && !nxt_row && capn_ready
+                     && capn_block == cur_next && capn_from == 3'd0 && !announced && !return_nxt;
 
   // a queue without a head block takes the first block it is noticed of as its head block, ahead of the FIRST
   // answer, and is not replaced until that answer has passed, since the tail side writes the head word
-  assign adopt_first = valid && !head_valid && !filling && !error && cap_ready && !cap_prev_valid && cap_from == 3'd0
+  assign adopt_first = valid && !head_valid && !filling && !error && capn_ready && !capn_prev_valid && capn_from == 3'd0
                        && !first;
 
   // a full shared block whose eight cells are all taken is left for the block noticed after it, without waiting for
   // its close, and its release waits for that close
-  assign hand = valid && head_valid && !error && cur_shared && slot[3] && cap_ready && cap_prev_valid
-                && cap_prev == cur_block && cap_block != cur_block && cap_from == 3'd0 && !owed_valid && !announced
+  assign hand = valid && head_valid && !error && cur_shared && slot[3] && capn_ready && capn_prev_valid
+                && capn_prev == cur_block && capn_block != cur_block && capn_from == 3'd0 && !owed_valid && !announced
                 && !read_pending;
 
   // cells in closed blocks, used when the tail reports no further cell
@@ -617,9 +627,9 @@ module qm_head_entry
       successor_row = nxt_row ? close_clean : announce_row;
       successor_tried = 1'b0;
     end else if (adopt_nxt) begin
-      successor_closed = cap_closed;
-      successor_fill = cap_fill + 4'(nxt_added);
-      successor_next = cap_next;
+      successor_closed = capn_closed;
+      successor_fill = capn_fill;
+      successor_next = capn_next;
       successor_row = 1'b1;
       successor_tried = 1'b0;
     end else if (nxt_shared) begin
@@ -667,10 +677,10 @@ module qm_head_entry
       nxt_tried <= 1'b0;
     end else if (hand) begin
       slot <= 4'd0;
-      left <= cap_fill + 4'(nxt_added);
+      left <= capn_fill;
       entered <= entered + 2'd1;
       pointer <= !pointer;
-      cur_closed <= cap_closed;
+      cur_closed <= capn_closed;
       cur_row <= 1'b1;
       cur_tried <= 1'b0;
       nxt_closed <= 1'b0;
@@ -678,8 +688,8 @@ module qm_head_entry
       nxt_tried <= 1'b0;
     end else if (adopt_first) begin
       slot <= 4'd0;
-      left <= cap_fill + 4'(cur_added);
-      cur_closed <= cap_closed;
+      left <= capn_fill;
+      cur_closed <= capn_closed;
       cur_row <= 1'b1;
       cur_tried <= 1'b0;
       nxt_closed <= 1'b0;
@@ -699,7 +709,7 @@ module qm_head_entry
       if (landing) begin
         left <= landing_fill - slot;
       end else if (adopt_cur) begin
-        left <= cap_fill + 4'(cur_added) - slot;
+        left <= capn_fill - slot;
       end else begin
         case (taken)
           2'd0: left <= left + 4'(cur_added);
@@ -718,7 +728,7 @@ module qm_head_entry
         cur_row <= cur_row && close_clean;
         cur_tried <= 1'b0;
       end else if (adopt_cur) begin
-        cur_closed <= cap_closed;
+        cur_closed <= capn_closed;
         cur_row <= 1'b1;
         cur_tried <= 1'b0;
       end else if (return_cur && !return_early && !cur_closed) begin
@@ -739,7 +749,7 @@ module qm_head_entry
     end else if (shift) begin
       cur_block <= cur_next;
     end else if (hand || adopt_first) begin
-      cur_block <= cap_block;
+      cur_block <= capn_block;
     end else if (first || head_take) begin
       cur_block <= first ? answer.block : head_block;
     end
@@ -748,8 +758,8 @@ module qm_head_entry
       cur_fill <= successor_fill;
       cur_next <= successor_next;
     end else if (hand || adopt_first) begin
-      cur_fill <= cap_fill;
-      cur_next <= cap_next;
+      cur_fill <= capn_fill;
+      cur_next <= capn_next;
     end else if (return_cur && return_good) begin
       cur_fill <= return_fill;
       cur_next <= return_next;
@@ -757,8 +767,8 @@ module qm_head_entry
       cur_fill <= announce_fill;
       cur_next <= announce_next;
     end else if (adopt_cur) begin
-      cur_fill <= cap_fill;
-      cur_next <= cap_next;
+      cur_fill <= capn_fill;
+      cur_next <= capn_next;
     end
 
     nxt_fill <= successor_fill;
