@@ -21,9 +21,10 @@ module qm_tb;
   localparam int PREFETCH_CLOSE_EDGES = 5;
   localparam int PREFETCH_AIM_SPREAD = 1;
 
-  // release queue of a bank: the hold is raised at the threshold, and the queue holds the depth
-  localparam int RELEASE_THRESHOLD = 3;
-  localparam int RELEASE_DEPTH = RELEASE_THRESHOLD + 17;
+  // release queue of a bank: the hold is raised at the threshold, and the queue holds the depth. one release from
+  // each head entry, two a cycle against one push a cycle, leaves HEAD_ENTRIES / 2 rows, below the threshold
+  localparam int RELEASE_THRESHOLD = 8;
+  localparam int RELEASE_DEPTH = RELEASE_THRESHOLD - 1 + 18;
 
   localparam logic [1:0] STATUS_CELL = 2'd0;
   localparam logic [1:0] STATUS_EMPTY = 2'd1;
@@ -2793,10 +2794,16 @@ module qm_tb;
   // one port takes a cell of the served queue in every cycle while the other port dequeues the waiting queue. with
   // follow set, each cell enqueued into the waiting queue is dequeued in the cycle after its address leaves ingress
   // and must be answered at the hit bound. otherwise the waiting queue's cells already lie in its open block and its
-  // dequeue may wait for an early close
+  // dequeue misses the head cache and waits for an early close. the miss holds both ports until the entry is
+  // filled, so the wait is counted from the edge at which the served port's ready rises again
   task automatic serve_beside(int served, int waiting, int port, int enqueue_port, int cells, bit follow,
                               output int wait_max);
     int other;
+    int fill_start;
+    int fill_end;
+    int miss_accept;
+    int served_limit;
+    int served_while_waiting;
     int served_accepts [$];
     int served_taken;
     int waiting_accepts [$];
@@ -2812,6 +2819,10 @@ module qm_tb;
     answered = 0;
     answer_cycle = -1;
     waiting_sent = 1'b0;
+    fill_start = -1;
+    fill_end = -1;
+    miss_accept = -1;
+    served_while_waiting = 0;
 
     @(negedge core_clk);
     stimulus_on = 1'b0;
@@ -2827,16 +2838,35 @@ module qm_tb;
         served_accepts.push_back(cycle);
         served_taken++;
       end
+      // served dequeues taken from the miss on are held for as long as the fill holds the ports
       if (rsp_valid[port]) begin
+        served_limit = HIT_DEQUEUE_EDGES;
+        if (miss_accept >= 0 && served_accepts[0] >= miss_accept && fill_start >= 0) begin
+          served_limit += (fill_end >= 0 ? fill_end : cycle) - fill_start;
+        end
         latency = cycle - served_accepts.pop_front();
-        if (latency > HIT_DEQUEUE_EDGES) begin
+        if (latency > served_limit) begin
           fail($sformatf("rsp%0d of the served queue at edge %0d beside deq%0d on the waiting queue, limit %0d",
-                         port, latency, other, HIT_DEQUEUE_EDGES));
+                         port, latency, other, served_limit));
         end
       end
-      if (served_taken > 0 && served_taken < 48 && !deq_ready[port]) begin
+      if (!follow && waiting_accepts.size() > 0 && fill_end < 0) begin
+        if (!deq_ready[port] && fill_start < 0) begin
+          fill_start = cycle;
+        end else if (deq_ready[port] && fill_start >= 0) begin
+          fill_end = cycle;
+        end
+        if (cycle - waiting_accepts[0] > OPEN_WAIT_LIMIT) begin
+          fail($sformatf("deq%0d ready not back %0d cycles after the miss of deq%0d", port, OPEN_WAIT_LIMIT, other));
+        end
+      end
+      if (served_taken > 0 && served_taken < 48 && !deq_ready[port] && (follow || fill_start < 0 || fill_end >= 0))
+      begin
         fail($sformatf("deq%0d ready low after %0d cells of the served queue, beside deq%0d on the waiting queue",
                        port, served_taken, other));
+      end
+      if (fill_end >= 0 && waiting_accepts.size() > 0 && deq_took[port]) begin
+        served_while_waiting++;
       end
 
       // waiting port
@@ -2848,13 +2878,20 @@ module qm_tb;
       end
       if (deq_took[other]) begin
         waiting_accepts.push_back(cycle);
+        if (!follow && miss_accept < 0) begin
+          miss_accept = cycle;
+        end
         if (follow && cycle != answer_cycle + 1) begin
           fail($sformatf("deq%0d taken at cycle %0d, not in the cycle after the cell's address left enq%0d at %0d",
                          other, cycle, enqueue_port, answer_cycle));
         end
       end
       if (rsp_valid[other]) begin
-        latency = cycle - waiting_accepts.pop_front();
+        latency = cycle - (follow ? waiting_accepts[0] : fill_end);
+        if (!follow && fill_end < 0) begin
+          fail($sformatf("rsp%0d of the waiting queue with no miss seen at deq%0d", other, port));
+        end
+        void'(waiting_accepts.pop_front());
         if (latency > wait_max) begin
           wait_max = latency;
         end
@@ -2867,7 +2904,8 @@ module qm_tb;
         end
         answered++;
       end
-      if (waiting_accepts.size() > 0 && cycle - waiting_accepts[0] > OPEN_WAIT_LIMIT) begin
+      if (waiting_accepts.size() > 0 && cycle - (follow ? waiting_accepts[0] : fill_end) > OPEN_WAIT_LIMIT
+          && (follow || fill_end >= 0)) begin
         fail($sformatf("deq%0d waited over %0d cycles for a cell of an open block", other, OPEN_WAIT_LIMIT));
       end
       if (served_taken > 48 + 4 * OPEN_WAIT_LIMIT + 8 * cells) begin
@@ -2901,8 +2939,31 @@ module qm_tb;
         waiting_sent = 1'b1;
       end
     end
+    if (!follow) begin
+      $display("FIGURE open_wait_fill_cycles %0d", fill_end - fill_start);
+      $display("FIGURE open_wait_served_takes %0d", served_while_waiting);
+      if (wait_max <= HIT_DEQUEUE_EDGES || served_while_waiting == 0) begin
+        fail($sformatf("deq%0d answered %0d edges after the fill with %0d served takes beside it, no early close awaited",
+                       other, wait_max, served_while_waiting));
+      end
+    end
     stimulus_on = 1'b1;
     wait_quiet(500);
+  endtask
+
+  // every head entry replaced by another queue, twice over so that all use flags are set, and the served queue
+  // loaded again
+  task automatic replace_head_entries(int served, const ref int others [$]);
+    foreach (others[k]) begin
+      enqueue_cells(others[k], 2, 1'b0);
+    end
+    wait_quiet(500);
+    for (int pass = 0; pass < 2; pass++) begin
+      foreach (others[k]) begin
+        dequeue_cells(others[k], 1, 1'b0);
+      end
+    end
+    dequeue_cells(served, 1, 1'b0);
   endtask
 
   task automatic test_open_wait();
@@ -2939,27 +3000,20 @@ module qm_tb;
     end
     $display("FIGURE open_wait_cycles %0d", open_max);
 
-    // after a head-cache miss the entry has not seen the first cells of the waiting queue's open block, so a dequeue
-    // of them waits for an early close. the closed block ahead of it is taken after the miss
+    // cells of the waiting queue's open block enqueued before a head-cache miss are missing from the new entry's
+    // capture, so its first dequeue asks an early close and waits. the closed block ahead is taken before the miss,
+    // because an entry that restarts on a nearly used closed block asks that close ahead of the dequeue
     last_slot = slot_of(last_cell[waiting]);
     closed_cells = last_slot == 7 ? 8 : 7 - last_slot;
     enqueue_cells(waiting, closed_cells + 3, 1'b0);
+    wait_quiet(500);
+    dequeue_cells(waiting, closed_cells, 1'b0);
     wait_quiet(500);
     for (int k = 0; k < HEAD_ENTRIES; k++) begin
       others.push_back(fresh_queue(taken));
       taken.push_back(others[k]);
     end
-    foreach (others[k]) begin
-      enqueue_cells(others[k], 2, 1'b0);
-    end
-    wait_quiet(500);
-    for (int pass = 0; pass < 2; pass++) begin
-      foreach (others[k]) begin
-        dequeue_cells(others[k], 1, 1'b0);
-      end
-    end
-    dequeue_cells(served, 1, 1'b0);
-    dequeue_cells(waiting, closed_cells, 1'b0);
+    replace_head_entries(served, others);
     cycles(20);
     serve_beside(served, waiting, 0, 0, 1, 1'b0, miss_max);
     $display("FIGURE open_wait_after_miss_cycles %0d", miss_max);
@@ -3028,19 +3082,25 @@ module qm_tb;
   endtask
 
   // the last cell of a block in one bank is taken from each head entry at two per cycle, so releases reach that
-  // bank four times as fast as it pushes them onto its free list. the hold must stop the dequeue ports, let go once
-  // the queue has drained, and lose no block, which the fill afterwards shows
+  // bank twice as fast as it pushes them onto its free list. the burst stays below the hold, so both dequeue readies
+  // stay high and the dequeues go on at two per edge, and no block is lost, which the fill afterwards shows
   task automatic test_release_burst();
     int taken [$];
     int bank_queues [8][$];
     int chosen [$];
     int bank;
+    int next;
     int first_accept;
-    int low_edge;
-    int high_edge;
-    int hold_limit;
+    int last_accept;
+    int responses;
+    int last_response;
+    int ready_low;
+    int loop_start;
     watchdog_cycles = 60000;
     pending_age_limit = 30000;
+    if (HEAD_ENTRIES - HEAD_ENTRIES / 2 >= RELEASE_THRESHOLD) begin
+      fail($sformatf("a burst of %0d releases reaches the hold threshold %0d", HEAD_ENTRIES, RELEASE_THRESHOLD));
+    end
     for (int k = 0; k < 8 * HEAD_ENTRIES; k++) begin
       taken.push_back(fresh_queue(taken));
     end
@@ -3080,45 +3140,68 @@ module qm_tb;
     wait_quiet(500);
     cycles(20);
 
-    // one block released by every dequeue
-    deq_list.delete();
-    foreach (chosen[k]) begin
-      deq_list.push_back(chosen[k]);
+    // one block released by every dequeue, all of them hits on closed blocks. the readies are watched until the
+    // release queue has had as many cycles as its depth to drain after the last response
+    @(negedge core_clk);
+    stimulus_on = 1'b0;
+    next = 0;
+    for (int port = 0; port < 2; port++) begin
+      deq_valid[port] = 1'b1;
+      deq_queue[port] = chosen[next];
+      deq_hit_flag[port] = 1'b1;
+      next++;
     end
-    deq_budget = deq_list.size();
-    deq_mode = DEQ_LIST;
-    deq_on = 1'b1;
+    loop_start = cycle;
     first_accept = -1;
-    low_edge = -1;
-    high_edge = -1;
-    hold_limit = 2 * RELEASE_DEPTH + 16;
-    while (high_edge < 0) begin
+    last_accept = -1;
+    responses = 0;
+    last_response = -1;
+    ready_low = 0;
+    while (responses < HEAD_ENTRIES || cycle - last_response < RELEASE_DEPTH) begin
       @(monitor_done);
-      if (first_accept < 0 && (deq_took[0] || deq_took[1])) begin
-        first_accept = cycle;
+      if (deq_took[0] || deq_took[1]) begin
+        if (first_accept < 0) begin
+          first_accept = cycle;
+        end
+        last_accept = cycle;
       end
-      if (first_accept >= 0 && low_edge < 0 && !deq_ready[0] && !deq_ready[1]) begin
-        low_edge = cycle;
+      for (int port = 0; port < 2; port++) begin
+        if (rsp_valid[port]) begin
+          responses++;
+          last_response = cycle;
+        end
       end
-      if (low_edge >= 0 && deq_ready[0] && deq_ready[1]) begin
-        high_edge = cycle;
+      if (!deq_ready[0] || !deq_ready[1]) begin
+        ready_low++;
       end
-      if (first_accept >= 0 && low_edge < 0 && cycle - first_accept > 16) begin
-        fail($sformatf("dequeue ready still high %0d cycles after %0d releases began into bank %0d",
-                       cycle - first_accept, HEAD_ENTRIES, bank));
+      if (cycle - loop_start > RELEASE_DEPTH + 4 * HIT_DEQUEUE_EDGES) begin
+        fail($sformatf("burst of %0d dequeues into bank %0d not answered, %0d responses", HEAD_ENTRIES, bank, responses));
       end
-      if (low_edge >= 0 && cycle - low_edge > hold_limit) begin
-        fail($sformatf("release hold of bank %0d kept dequeue ready low for over %0d cycles", bank, hold_limit));
-      end
-      if (first_accept < 0 && deq_list.size() == 0 && !deq_valid[0] && !deq_valid[1]) begin
-        fail("no dequeue of the burst taken");
+      @(negedge core_clk);
+      for (int port = 0; port < 2; port++) begin
+        if (deq_took[port] && next < HEAD_ENTRIES) begin
+          deq_queue[port] = chosen[next];
+          next++;
+        end else if (deq_took[port]) begin
+          deq_valid[port] = 1'b0;
+          deq_hit_flag[port] = 1'b0;
+        end
       end
     end
-    wait_dequeue_done(200);
+    stimulus_on = 1'b1;
     $display("FIGURE release_burst_bank %0d", bank);
-    $display("FIGURE release_burst_ready_low_cycles %0d", high_edge - low_edge);
+    $display("FIGURE release_burst_accept_edges %0d", last_accept - first_accept + 1);
+    $display("FIGURE release_burst_ready_low_cycles %0d", ready_low);
+    if (ready_low > 0) begin
+      fail($sformatf("dequeue ready low for %0d cycles in a burst of %0d releases into bank %0d, below the hold",
+                     ready_low, HEAD_ENTRIES, bank));
+    end
+    if (last_accept - first_accept + 1 != HEAD_ENTRIES / 2) begin
+      fail($sformatf("%0d dequeues of the burst taken over %0d edges, expected %0d", HEAD_ENTRIES,
+                     last_accept - first_accept + 1, HEAD_ENTRIES / 2));
+    end
 
-    // traffic after the hold, then every block back in the free lists
+    // traffic after the burst, then every block back in the free lists
     drain_all(4000);
     set_random_enqueue(QUEUES, 100);
     fill_until_stop();
@@ -3384,13 +3467,15 @@ module qm_tb;
     end
   endtask
 
-  // a dequeue held on an open block while the other port takes a dequeue at every edge it can. ingress that
-  // misses the tail cache in the waiting queue's state memory makes the close of that block late enough that
-  // the wait outlasts the bound on the other port
+  // a dequeue held on an open block while the other port takes a dequeue at every edge it can. the waiting queue's
+  // cells are enqueued before a head-cache miss, so its entry must ask an early close. ingress that misses the tail
+  // cache in the waiting queue's state memory makes that close late enough that the wait outlasts the bound on the
+  // other port
   task automatic test_skew();
     int served;
     int waiting;
     int load [$];
+    int others [$];
     int taken [$];
     int take_edges [$];
     int wait_start;
@@ -3409,6 +3494,12 @@ module qm_tb;
         load.push_back(q);
       end
     end
+    taken.push_back(waiting);
+    taken = {taken, load};
+    for (int k = 0; k < HEAD_ENTRIES; k++) begin
+      others.push_back(fresh_queue(taken));
+      taken.push_back(others[k]);
+    end
 
     enqueue_cells(served, 1000, 1'b1);
     wait_quiet(1000);
@@ -3424,10 +3515,11 @@ module qm_tb;
       port = round % 3 == 2 ? 1 : 0;
       other = 1 - port;
 
-      // five to seven cells of the waiting queue, all in its open block
+      // five to seven cells of the waiting queue, all in its open block, and then the queue out of the head cache
       dequeue_cells(waiting, queue_cells[waiting].size(), 1'b0);
       enqueue_cells(waiting, 5 + round % 3, 1'b0);
       wait_quiet(500);
+      replace_head_entries(served, others);
       cycles(20);
 
       // ingress that misses at every enqueue
