@@ -441,7 +441,7 @@ module qm_head_entry
   // its close, and its release waits for that close
   assign hand = valid && head_valid && !error && cur_shared && slot[3] && capn_ready && capn_prev_valid
                 && capn_prev == cur_block && capn_block != cur_block && capn_from == 3'd0 && !owed_valid && !announced
-                && !read_pending;
+                && !read_pending && !close_pending;
 
   // cells in closed blocks, used when the tail reports no further cell
   logic [3:0] closed_cells;
