@@ -128,6 +128,11 @@ type
     heard: array [bank_t] of array [row_t] of boolean;
   end;
 
+  first_due_t: record
+    valid: boolean;
+    block: block_t;
+  end;
+
 var
   free_list: array [bank_t] of free_list_t;
   ready: array [bank_t] of ready_t;
@@ -137,6 +142,7 @@ var
   head_word: array [queue_t] of head_word_t;
   tail: array [queue_t] of tail_entry_t;
   head: array [queue_t] of head_entry_t;
+  first_due: array [queue_t] of first_due_t;
   writes: record
     count: 0..WRITE_DEPTH;
     entry: array [0..WRITE_DEPTH - 1] of write_t;
@@ -336,6 +342,8 @@ begin
     x := head[q].block;
   elsif head_word[q].valid then
     x := head_word[q].block;
+  elsif first_due[q].valid then
+    x := first_due[q].block;
   else
     return false;
   endif;
@@ -543,21 +551,13 @@ ruleset q: queue_t do
 
     rule "enqueue first block"
       in_flight.valid & in_flight.queue = q & tail[q].valid & !tail[q].used
-      & bank_allowed(b, false, b) & stream_room(2)
+      & bank_allowed(b, false, b) & stream_room(1)
     ==>
     var n: block_t;
-        m: message_t;
     begin
       allocate(b, n);
-
-      -- head word before the announcement
-      head_word[q].valid := true;
-      head_word[q].block := n;
-      head_word[q].slot := 0;
-      m.kind := FIRST;
-      m.queue := q;
-      m.block := n;
-      send(m);
+      first_due[q].valid := true;
+      first_due[q].block := n;
 
       tail[q].used := true;
       tail[q].block := n;
@@ -608,7 +608,7 @@ ruleset q: queue_t do
   rule "early close of an empty block"
     request.valid & request.kind = REQUEST_CLOSE & request.queue = q
     & tail[q].valid & tail[q].used & tail[q].block = request.block & tail[q].fill = 0
-    & stream_room(1)
+    & stream_room(1) & !first_due[q].valid
   ==>
   var m: message_t;
   begin
@@ -628,9 +628,29 @@ ruleset q: queue_t do
     take_request();
   end;
 
+  -- the answer may fall behind the block's notices, but never behind its close
+  rule "first answer"
+    first_due[q].valid & stream_room(1)
+  ==>
+  var m: message_t;
+  begin
+    -- head word before the announcement
+    head_word[q].valid := true;
+    head_word[q].block := first_due[q].block;
+    head_word[q].slot := 0;
+    m.kind := FIRST;
+    m.queue := q;
+    m.block := first_due[q].block;
+    send(m);
+    undefine first_due[q];
+    first_due[q].valid := false;
+  end;
+
+  -- an answer waits behind the first block's FIRST, so a fill never ends without a head block
+  -- that the queue already has
   rule "count request"
     request.valid & request.kind = REQUEST_COUNT & request.queue = q
-    & tail[q].valid & stream_room(1)
+    & tail[q].valid & stream_room(1) & !first_due[q].valid
   ==>
   var m: message_t;
   begin
@@ -651,7 +671,9 @@ endruleset;
 
 -- bank writes, granted in the order made
 rule "tail write grant"
-  writes.count > 0 & (writes.entry[0].kind = WRITE_BACK | stream_room(1))
+  writes.count > 0
+  & (writes.entry[0].kind = WRITE_BACK
+     | stream_room(1) & !first_due[writes.entry[0].queue].valid)
 ==>
 var w: write_t;
     m: message_t;
@@ -990,9 +1012,11 @@ begin
   undefine head_word;
   undefine tail;
   undefine head;
+  undefine first_due;
   for q: queue_t do
     tail_word[q].valid := false;
     head_word[q].valid := false;
+    first_due[q].valid := false;
     tail[q].valid := false;
     head[q].status := ABSENT;
     stored[q] := 0;
