@@ -95,15 +95,24 @@ type
     block: block_t;
   end;
 
-  -- notices of one block from slot first on, and its close
+  -- notices of one block from slot first on, its close, and the block noticed before it
   capture_t: record
     valid: boolean;
     block: block_t;
+    previous_valid: boolean;
+    previous: block_t;
     first: slot_t;
     fill: fill_t;
     row: slot_row_t;
     closed: boolean;
     next: block_t;
+  end;
+
+  -- a block left at a hand-over, released once its close has passed
+  owed_t: record
+    valid: boolean;
+    closed: boolean;
+    block: block_t;
   end;
 
   head_status_t: enum { ABSENT, FILLING, ACTIVE };
@@ -126,6 +135,8 @@ type
     -- the row came from the capture, and the blocks whose slot 0 notice the entry took
     captured: boolean;
     heard: array [bank_t] of array [row_t] of boolean;
+
+    owed: owed_t;
   end;
 
   first_due_t: record
@@ -406,6 +417,10 @@ begin
         endif;
       endfor;
     endfor;
+    if head[q].status != ABSENT & head[q].owed.valid then
+      n[head[q].owed.block.bank][head[q].owed.block.row] :=
+        n[head[q].owed.block.bank][head[q].owed.block.row] + 1;
+    endif;
   endfor;
   return forall k: bank_t do forall r: row_t do n[k][r] = 1 endforall endforall;
 end;
@@ -763,6 +778,8 @@ begin
 end;
 
 procedure head_notice(q: queue_t; m: message_t);
+var previous_valid: boolean;
+    previous: block_t;
 begin
   if m.slot = 0 then
     head[q].heard[m.block.bank][m.block.row] := true;
@@ -772,7 +789,13 @@ begin
   if head[q].capture.valid & head[q].capture.block = m.block then
     assert !head[q].capture.closed & m.slot = head[q].capture.fill "notice out of order";
   else
+    previous_valid := head[q].capture.valid;
+    previous := head[q].capture.block;
     undefine head[q].capture;
+    head[q].capture.previous_valid := previous_valid;
+    if previous_valid then
+      head[q].capture.previous := previous;
+    endif;
     head[q].capture.valid := true;
     head[q].capture.block := m.block;
     head[q].capture.first := m.slot;
@@ -803,6 +826,12 @@ begin
     assert m.fill = head[q].capture.fill "capture misses a cell of its block";
     head[q].capture.closed := true;
     head[q].capture.next := m.next;
+  endif;
+
+  if head[q].status = ACTIVE & head[q].owed.valid & head[q].owed.block = m.block then
+    assert !head[q].owed.closed "close of an owed block announced twice";
+    assert m.fill = SLOTS "block left at a hand-over closes with a cell not taken";
+    head[q].owed.closed := true;
   endif;
 
   if head[q].status = ACTIVE & head[q].has_block & head[q].block = m.block then
@@ -899,6 +928,9 @@ ruleset q: queue_t do
     head[q].read_closed := false;
     head[q].captured := false;
     head[q].capture.valid := false;
+    head[q].capture.previous_valid := false;
+    head[q].owed.valid := false;
+    head[q].owed.closed := false;
     for k: bank_t do
       for r: row_t do
         head[q].heard[k][r] := false;
@@ -968,9 +1000,39 @@ ruleset q: queue_t do
     head_leave(q);
   end;
 
-  -- the head word holds slots 0 to SLOTS - 1 only, and a closed, taken block is left first
+  -- a full shared block whose cells are all taken is left for the block noticed after it
+  rule "head hand-over"
+    head[q].status = ACTIVE & head[q].has_block & head[q].state = SHARED
+    & head[q].slot = SLOTS & !head[q].owed.valid
+    & head[q].capture.valid & head[q].capture.previous_valid
+    & head[q].capture.previous = head[q].block & head[q].capture.block != head[q].block
+    & head[q].capture.first = 0
+  ==>
+  begin
+    head[q].owed.valid := true;
+    head[q].owed.closed := false;
+    head[q].owed.block := head[q].block;
+    head[q].block := head[q].capture.block;
+    head[q].slot := 0;
+    head_enter(q);
+  end;
+
+  rule "head releases an owed block"
+    head[q].status = ACTIVE & head[q].owed.valid & head[q].owed.closed
+  ==>
+  begin
+    cover true "block released after a hand-over once its close passed";
+    release(head[q].owed.block);
+    head[q].heard[head[q].owed.block.bank][head[q].owed.block.row] := false;
+    undefine head[q].owed;
+    head[q].owed.valid := false;
+    head[q].owed.closed := false;
+  end;
+
+  -- the head word holds slots 0 to SLOTS - 1 only, and a closed, taken block is left first.
+  -- an entry that owes a release stays, as the release would otherwise be lost
   rule "head evict"
-    head[q].status = ACTIVE & !head[q].requested
+    head[q].status = ACTIVE & !head[q].requested & !head[q].owed.valid
     & !(head[q].has_block & head[q].state != OPEN & head[q].slot = head[q].fill
         & (head[q].state = CLOSED | head[q].slot = SLOTS))
   ==>
@@ -1133,4 +1195,12 @@ invariant "a shared row holds every noticed cell of its block"
     & forall s: slot_t do
         s >= head[q].slot & s < head[q].fill -> !isundefined(head[q].row[s])
       endforall
+  endforall;
+
+invariant "an owed block's close is still to come until it passes"
+  forall q: queue_t do
+    head[q].status = ACTIVE & head[q].owed.valid & !head[q].owed.closed
+    ->
+    !descriptor[head[q].owed.block.bank][head[q].owed.block.row].closed
+    | close_pending(head[q].owed.block) | close_in_stream(q, head[q].owed.block)
   endforall;
