@@ -137,6 +137,10 @@ type
     heard: array [bank_t] of array [row_t] of boolean;
 
     owed: owed_t;
+
+    -- the first block, taken from the notices ahead of FIRST
+    first_early: boolean;
+    first_block: block_t;
   end;
 
   first_due_t: record
@@ -878,10 +882,15 @@ begin
     endif;
 
   case FIRST:
-    if head[q].status = ACTIVE then
-      assert !head[q].has_block "first block for a queue that has one";
-    endif;
-    if head[q].status != ABSENT then
+    if head[q].status = ACTIVE & head[q].first_early then
+      assert head[q].first_block = m.block "first block differs from the one taken early";
+      cover true "first block taken from the notices before FIRST";
+      head[q].first_early := false;
+      undefine head[q].first_block;
+    elsif head[q].status != ABSENT then
+      if head[q].status = ACTIVE then
+        assert !head[q].has_block "first block for a queue that has one";
+      endif;
       if head[q].has_block then
         assert head[q].block = m.block "first block differs from head word";
       else
@@ -931,6 +940,7 @@ ruleset q: queue_t do
     head[q].capture.previous_valid := false;
     head[q].owed.valid := false;
     head[q].owed.closed := false;
+    head[q].first_early := false;
     for k: bank_t do
       for r: row_t do
         head[q].heard[k][r] := false;
@@ -1029,10 +1039,25 @@ ruleset q: queue_t do
     head[q].owed.closed := false;
   end;
 
+  rule "head takes its first block early"
+    head[q].status = ACTIVE & !head[q].has_block
+    & head[q].capture.valid & !head[q].capture.previous_valid & head[q].capture.first = 0
+  ==>
+  begin
+    head[q].has_block := true;
+    head[q].block := head[q].capture.block;
+    head[q].slot := 0;
+    head[q].first_early := true;
+    head[q].first_block := head[q].capture.block;
+    head_enter(q);
+  end;
+
   -- the head word holds slots 0 to SLOTS - 1 only, and a closed, taken block is left first.
-  -- an entry that owes a release stays, as the release would otherwise be lost
+  -- an entry that owes a release stays until it is sent, and one that took its first block
+  -- early stays until FIRST has passed, because the tail side's head word may come later
   rule "head evict"
-    head[q].status = ACTIVE & !head[q].requested & !head[q].owed.valid
+    head[q].status = ACTIVE & !head[q].requested
+    & !head[q].owed.valid & !head[q].first_early
     & !(head[q].has_block & head[q].state != OPEN & head[q].slot = head[q].fill
         & (head[q].state = CLOSED | head[q].slot = SLOTS))
   ==>
