@@ -95,15 +95,24 @@ type
     block: block_t;
   end;
 
-  -- notices of one block from slot first on, and its close
+  -- notices of one block from slot first on, its close, and the block noticed before it
   capture_t: record
     valid: boolean;
     block: block_t;
+    previous_valid: boolean;
+    previous: block_t;
     first: slot_t;
     fill: fill_t;
     row: slot_row_t;
     closed: boolean;
     next: block_t;
+  end;
+
+  -- a block left at a hand-over, released once its close has passed
+  owed_t: record
+    valid: boolean;
+    closed: boolean;
+    block: block_t;
   end;
 
   head_status_t: enum { ABSENT, FILLING, ACTIVE };
@@ -126,6 +135,17 @@ type
     -- the row came from the capture, and the blocks whose slot 0 notice the entry took
     captured: boolean;
     heard: array [bank_t] of array [row_t] of boolean;
+
+    owed: owed_t;
+
+    -- the first block, taken from the notices ahead of FIRST
+    first_early: boolean;
+    first_block: block_t;
+  end;
+
+  first_due_t: record
+    valid: boolean;
+    block: block_t;
   end;
 
 var
@@ -137,6 +157,7 @@ var
   head_word: array [queue_t] of head_word_t;
   tail: array [queue_t] of tail_entry_t;
   head: array [queue_t] of head_entry_t;
+  first_due: array [queue_t] of first_due_t;
   writes: record
     count: 0..WRITE_DEPTH;
     entry: array [0..WRITE_DEPTH - 1] of write_t;
@@ -336,6 +357,8 @@ begin
     x := head[q].block;
   elsif head_word[q].valid then
     x := head_word[q].block;
+  elsif first_due[q].valid then
+    x := first_due[q].block;
   else
     return false;
   endif;
@@ -398,6 +421,10 @@ begin
         endif;
       endfor;
     endfor;
+    if head[q].status != ABSENT & head[q].owed.valid then
+      n[head[q].owed.block.bank][head[q].owed.block.row] :=
+        n[head[q].owed.block.bank][head[q].owed.block.row] + 1;
+    endif;
   endfor;
   return forall k: bank_t do forall r: row_t do n[k][r] = 1 endforall endforall;
 end;
@@ -543,21 +570,13 @@ ruleset q: queue_t do
 
     rule "enqueue first block"
       in_flight.valid & in_flight.queue = q & tail[q].valid & !tail[q].used
-      & bank_allowed(b, false, b) & stream_room(2)
+      & bank_allowed(b, false, b) & stream_room(1)
     ==>
     var n: block_t;
-        m: message_t;
     begin
       allocate(b, n);
-
-      -- head word before the announcement
-      head_word[q].valid := true;
-      head_word[q].block := n;
-      head_word[q].slot := 0;
-      m.kind := FIRST;
-      m.queue := q;
-      m.block := n;
-      send(m);
+      first_due[q].valid := true;
+      first_due[q].block := n;
 
       tail[q].used := true;
       tail[q].block := n;
@@ -608,7 +627,7 @@ ruleset q: queue_t do
   rule "early close of an empty block"
     request.valid & request.kind = REQUEST_CLOSE & request.queue = q
     & tail[q].valid & tail[q].used & tail[q].block = request.block & tail[q].fill = 0
-    & stream_room(1)
+    & stream_room(1) & !first_due[q].valid
   ==>
   var m: message_t;
   begin
@@ -628,9 +647,29 @@ ruleset q: queue_t do
     take_request();
   end;
 
+  -- the answer may fall behind the block's notices, but never behind its close
+  rule "first answer"
+    first_due[q].valid & stream_room(1)
+  ==>
+  var m: message_t;
+  begin
+    -- head word before the announcement
+    head_word[q].valid := true;
+    head_word[q].block := first_due[q].block;
+    head_word[q].slot := 0;
+    m.kind := FIRST;
+    m.queue := q;
+    m.block := first_due[q].block;
+    send(m);
+    undefine first_due[q];
+    first_due[q].valid := false;
+  end;
+
+  -- an answer waits behind the first block's FIRST, so a fill never ends without a head block
+  -- that the queue already has
   rule "count request"
     request.valid & request.kind = REQUEST_COUNT & request.queue = q
-    & tail[q].valid & stream_room(1)
+    & tail[q].valid & stream_room(1) & !first_due[q].valid
   ==>
   var m: message_t;
   begin
@@ -651,7 +690,9 @@ endruleset;
 
 -- bank writes, granted in the order made
 rule "tail write grant"
-  writes.count > 0 & (writes.entry[0].kind = WRITE_BACK | stream_room(1))
+  writes.count > 0
+  & (writes.entry[0].kind = WRITE_BACK
+     | stream_room(1) & !first_due[writes.entry[0].queue].valid)
 ==>
 var w: write_t;
     m: message_t;
@@ -741,6 +782,8 @@ begin
 end;
 
 procedure head_notice(q: queue_t; m: message_t);
+var previous_valid: boolean;
+    previous: block_t;
 begin
   if m.slot = 0 then
     head[q].heard[m.block.bank][m.block.row] := true;
@@ -750,7 +793,13 @@ begin
   if head[q].capture.valid & head[q].capture.block = m.block then
     assert !head[q].capture.closed & m.slot = head[q].capture.fill "notice out of order";
   else
+    previous_valid := head[q].capture.valid;
+    previous := head[q].capture.block;
     undefine head[q].capture;
+    head[q].capture.previous_valid := previous_valid;
+    if previous_valid then
+      head[q].capture.previous := previous;
+    endif;
     head[q].capture.valid := true;
     head[q].capture.block := m.block;
     head[q].capture.first := m.slot;
@@ -781,6 +830,12 @@ begin
     assert m.fill = head[q].capture.fill "capture misses a cell of its block";
     head[q].capture.closed := true;
     head[q].capture.next := m.next;
+  endif;
+
+  if head[q].status = ACTIVE & head[q].owed.valid & head[q].owed.block = m.block then
+    assert !head[q].owed.closed "close of an owed block announced twice";
+    assert m.fill = SLOTS "block left at a hand-over closes with a cell not taken";
+    head[q].owed.closed := true;
   endif;
 
   if head[q].status = ACTIVE & head[q].has_block & head[q].block = m.block then
@@ -827,10 +882,15 @@ begin
     endif;
 
   case FIRST:
-    if head[q].status = ACTIVE then
-      assert !head[q].has_block "first block for a queue that has one";
-    endif;
-    if head[q].status != ABSENT then
+    if head[q].status = ACTIVE & head[q].first_early then
+      assert head[q].first_block = m.block "first block differs from the one taken early";
+      cover true "first block taken from the notices before FIRST";
+      head[q].first_early := false;
+      undefine head[q].first_block;
+    elsif head[q].status != ABSENT then
+      if head[q].status = ACTIVE then
+        assert !head[q].has_block "first block for a queue that has one";
+      endif;
       if head[q].has_block then
         assert head[q].block = m.block "first block differs from head word";
       else
@@ -877,6 +937,10 @@ ruleset q: queue_t do
     head[q].read_closed := false;
     head[q].captured := false;
     head[q].capture.valid := false;
+    head[q].capture.previous_valid := false;
+    head[q].owed.valid := false;
+    head[q].owed.closed := false;
+    head[q].first_early := false;
     for k: bank_t do
       for r: row_t do
         head[q].heard[k][r] := false;
@@ -946,9 +1010,54 @@ ruleset q: queue_t do
     head_leave(q);
   end;
 
-  -- the head word holds slots 0 to SLOTS - 1 only, and a closed, taken block is left first
+  -- a full shared block whose cells are all taken is left for the block noticed after it
+  rule "head hand-over"
+    head[q].status = ACTIVE & head[q].has_block & head[q].state = SHARED
+    & head[q].slot = SLOTS & !head[q].owed.valid
+    & head[q].capture.valid & head[q].capture.previous_valid
+    & head[q].capture.previous = head[q].block & head[q].capture.block != head[q].block
+    & head[q].capture.first = 0
+  ==>
+  begin
+    head[q].owed.valid := true;
+    head[q].owed.closed := false;
+    head[q].owed.block := head[q].block;
+    head[q].block := head[q].capture.block;
+    head[q].slot := 0;
+    head_enter(q);
+  end;
+
+  rule "head releases an owed block"
+    head[q].status = ACTIVE & head[q].owed.valid & head[q].owed.closed
+  ==>
+  begin
+    cover true "block released after a hand-over once its close passed";
+    release(head[q].owed.block);
+    head[q].heard[head[q].owed.block.bank][head[q].owed.block.row] := false;
+    undefine head[q].owed;
+    head[q].owed.valid := false;
+    head[q].owed.closed := false;
+  end;
+
+  rule "head takes its first block early"
+    head[q].status = ACTIVE & !head[q].has_block
+    & head[q].capture.valid & !head[q].capture.previous_valid & head[q].capture.first = 0
+  ==>
+  begin
+    head[q].has_block := true;
+    head[q].block := head[q].capture.block;
+    head[q].slot := 0;
+    head[q].first_early := true;
+    head[q].first_block := head[q].capture.block;
+    head_enter(q);
+  end;
+
+  -- the head word holds slots 0 to SLOTS - 1 only, and a closed, taken block is left first.
+  -- an entry that owes a release stays until it is sent, and one that took its first block
+  -- early stays until FIRST has passed, because the tail side's head word may come later
   rule "head evict"
     head[q].status = ACTIVE & !head[q].requested
+    & !head[q].owed.valid & !head[q].first_early
     & !(head[q].has_block & head[q].state != OPEN & head[q].slot = head[q].fill
         & (head[q].state = CLOSED | head[q].slot = SLOTS))
   ==>
@@ -990,9 +1099,11 @@ begin
   undefine head_word;
   undefine tail;
   undefine head;
+  undefine first_due;
   for q: queue_t do
     tail_word[q].valid := false;
     head_word[q].valid := false;
+    first_due[q].valid := false;
     tail[q].valid := false;
     head[q].status := ABSENT;
     stored[q] := 0;
@@ -1109,4 +1220,12 @@ invariant "a shared row holds every noticed cell of its block"
     & forall s: slot_t do
         s >= head[q].slot & s < head[q].fill -> !isundefined(head[q].row[s])
       endforall
+  endforall;
+
+invariant "an owed block's close is still to come until it passes"
+  forall q: queue_t do
+    head[q].status = ACTIVE & head[q].owed.valid & !head[q].owed.closed
+    ->
+    !descriptor[head[q].owed.block.bank][head[q].owed.block.row].closed
+    | close_pending(head[q].owed.block) | close_in_stream(q, head[q].owed.block)
   endforall;
