@@ -578,127 +578,198 @@ one close per cycle. The row being written goes to the head side beside
 the close. A read waits behind any older write to the same block.
 
 With matched ingress on eight queues the workload run on the sign-off bench
-measures 2.000 enqueues and 1.996 dequeues per cycle. No enqueue ready falls
-in the measured window, and the write-back queue never holds more than
-three rows. The dequeue figure is still below the rate required in the
-Jobfish-QM interface, section Throughput, because of the waits described
-below.
+measures 2.000 enqueues and 2.000 dequeues per cycle, the rate required in
+the Jobfish-QM interface, section Throughput. No enqueue ready falls in the
+measured window, and the write-back queue never holds more than three rows.
 
-With ingress spread at random over all 256 queues the run measures 1.435
-enqueues and 0.603 dequeues per cycle over a 2,000-cycle window that ends
+With ingress spread at random over all 256 queues the run measures 1.445
+enqueues and 0.665 dequeues per cycle over a 2,000-cycle window that ends
 before the buffer fills. Enqueues there lose rate to the tail-word reads
 that rows wait for after misses, and every move of the scheduler's window
 is a head-cache miss of about 12 cycles, most of it spent waiting for the
-COUNT answer. Closes asked ahead of need lowered the enqueue figure from
-1.472, because each one takes the tail cache's request lookup and, for a
-queue whose tail entry was evicted, a claim and a tail-word read. With every
-enqueue missing into queues of one state memory the rate is 0.79 per cycle.
-The shallow run, in which the scheduler serves eight queues of a few cells
-each, measures 1.08 dequeues per cycle, since nearly every dequeue there
-reaches an open block and waits for its close (13 cycles in the open-wait
-run).
+COUNT answer. With every enqueue missing into queues of one state memory the
+rate is 0.79 per cycle. The shallow run, in which the scheduler serves eight
+queues of a few cells each and ingress refills every queue it takes from,
+measures 1.930 dequeues per cycle. Every cycle in which it takes fewer than
+two lies in a gap of the scheduler, which has no visible cell to ask for.
 
 Dequeue waits
 ~~~~~~~~~~~~~
 
 Random ingress among the eight served queues lets a queue's backlog of
 closed blocks run out, and the scheduler then asks for cells that lie in the
-queue's open block. Such a dequeue waits for the early close, and until the
-close brought the row it also waited for the read of the closed block. Before the closes ahead of need and the separate
-stalls of the ports, it held both ports through the single go of the head
-cache. A trace of the workload (seed 1 in the simulator) shows the sequence
-for queue 89, whose entry moved onto its open block 0x316 at edge 4847 with
-five cells counted there. The held dequeue marked the entry at edge 4851,
-the early-close request left at edge 4852, the close came back in the stream
-at edge 4857, the read of the block was issued at edge 4858 and its row
-landed at edge 4861. Neither port took a request from edge 4852 to edge
-4863. In the measured window, 22 such waits of up to 12 cycles made up 200
-of the 243 stall cycles, and 15 waits of 2 to 6 cycles for the rows of
-blocks that ingress had closed as the entry reached them made up the rest.
+queue's open block. Up to release 1.0 such a dequeue waited for an early
+close, 10 to 15 cycles, and the closes asked ahead of need, the separate
+stalls of the two ports and the row handed over with the close only
+shortened the wait. With the shared open blocks the dequeue finds the cell in
+the entry's row, and a dequeue of a cell in the open block is answered at
+edge 6 in the open-wait run, against edge 13 in release 1.0. The shallow run
+rises from 1.081 to 1.930 dequeues per cycle.
 
-The closes ahead of need start the close while the last cells before the
-open block are taken, or as soon as a dequeue reaches a block not yet read,
-and the separate stalls let the other port go on. In the same window of the
-same seed, 23 cycles hold both ports and 54 hold one. The remaining waits
-are those of a dequeue whose cells lie only in the block it has reached,
-which lasted the close and the fill, 10 to 15 cycles. Because each port
-answers in request order, the later requests of the waiting port wait with
-it, and a scheduler that serves the eight queues in turn sends the waiting
-queue to the other port within a few requests, so that port stops soon
-after.
+The other cause in release 1.0 was the release hold. At seed 1 every cycle
+in which fewer than two dequeues were taken lay in a hold or in the recovery
+from one, 22 cycles in the window. With a push at every grant and the hold
+at eight rows (section Units), no bank's hold is raised in the workload at
+any seed from 1 to 16.
 
-The close now hands the block's row to the waiting entry (section Visibility
-between the caches), which removes the fill from these waits. In the
-open-block run of the testbench, a dequeue of a cell in an open block is
-answered at edge 13 instead of 17. The shallow run, whose eight queues hold
-about four cells each, dequeues 1.081 cells per cycle instead of 0.847. The
-waits that remain last the close alone.
+The stall report (``make stall-report``) runs the workload and the shallow
+run on the sign-off bench's simulator with an analysis probe bound into the
+head side, outside the sign-off bench, and sorts every cycle of the measured
+window in which fewer than two dequeues are taken by its cause: a bank's
+release hold, a wait for an open block's close, a wait for a row being
+read, a head-cache miss, the order between the ports, or a scheduler with
+nothing to ask. At every seed from 1 to 16 the workload's 10,000-cycle
+window has no such cycle, with enqueues and dequeues at 2.000 per cycle. The
+shallow run's stimulus does not depend on the seed, and its 4,000-cycle
+window has 261 such cycles at every seed, all of them scheduler gaps.
 
-.. list-table:: Workload run in the sign-off bench's simulator, measured window
+.. list-table:: Workload and shallow runs, sign-off bench's simulator, measured windows
    :header-rows: 1
-   :widths: 16 28 28 28
+   :widths: 10 12 12 12 14 14 26
 
    * - Seed
-     - Rate, fill after the close
-     - Rate, row with the close
-     - Cycles a port waits (both ports), longest wait
+     - Enqueues
+     - Dequeues
+     - Shallow
+     - Release hold
+     - Open block
+     - Other causes
    * - 1
-     - 1.996
-     - 1.996
-     - none in both designs
+     - 2.000
+     - 2.000
+     - 1.930
+     - 0
+     - 0
+     - none in the workload, 261 scheduler gaps in the shallow run
+   * - 2
+     - 2.000
+     - 2.000
+     - 1.930
+     - 0
+     - 0
+     - none in the workload, 261 scheduler gaps in the shallow run
+   * - 3
+     - 2.000
+     - 2.000
+     - 1.930
+     - 0
+     - 0
+     - none in the workload, 261 scheduler gaps in the shallow run
+   * - 4
+     - 2.000
+     - 2.000
+     - 1.930
+     - 0
+     - 0
+     - none in the workload, 261 scheduler gaps in the shallow run
    * - 5
-     - 1.955
-     - 1.977
-     - 304 and 11, then 137 and 8
+     - 2.000
+     - 2.000
+     - 1.930
+     - 0
+     - 0
+     - none in the workload, 261 scheduler gaps in the shallow run
+   * - 6
+     - 2.000
+     - 2.000
+     - 1.930
+     - 0
+     - 0
+     - none in the workload, 261 scheduler gaps in the shallow run
+   * - 7
+     - 2.000
+     - 2.000
+     - 1.930
+     - 0
+     - 0
+     - none in the workload, 261 scheduler gaps in the shallow run
+   * - 8
+     - 2.000
+     - 2.000
+     - 1.930
+     - 0
+     - 0
+     - none in the workload, 261 scheduler gaps in the shallow run
    * - 9
-     - 1.969
-     - 1.983
-     - 231 and 14, then 92 and 7
+     - 2.000
+     - 2.000
+     - 1.930
+     - 0
+     - 0
+     - none in the workload, 261 scheduler gaps in the shallow run
    * - 10
-     - 1.974
-     - 1.983
-     - 174 and 11, then 112 and 9
-
-With seed 1, which the sign-off bench runs, no dequeue waits in the measured
-window before or after the change. All 22 cycles in which the ports take
-fewer than two dequeues there lie in a release hold of a bank (section
-Units) or in the cycles in which the readies recover from it, so the rate
-stays at 1.996.
-Only cells handed from the tail cache to the head entry without a close
-would remove the waits that remain in the other seeds.
+     - 2.000
+     - 2.000
+     - 1.930
+     - 0
+     - 0
+     - none in the workload, 261 scheduler gaps in the shallow run
+   * - 11
+     - 2.000
+     - 2.000
+     - 1.930
+     - 0
+     - 0
+     - none in the workload, 261 scheduler gaps in the shallow run
+   * - 12
+     - 2.000
+     - 2.000
+     - 1.930
+     - 0
+     - 0
+     - none in the workload, 261 scheduler gaps in the shallow run
+   * - 13
+     - 2.000
+     - 2.000
+     - 1.930
+     - 0
+     - 0
+     - none in the workload, 261 scheduler gaps in the shallow run
+   * - 14
+     - 2.000
+     - 2.000
+     - 1.930
+     - 0
+     - 0
+     - none in the workload, 261 scheduler gaps in the shallow run
+   * - 15
+     - 2.000
+     - 2.000
+     - 1.930
+     - 0
+     - 0
+     - none in the workload, 261 scheduler gaps in the shallow run
+   * - 16
+     - 2.000
+     - 2.000
+     - 1.930
+     - 0
+     - 0
+     - none in the workload, 261 scheduler gaps in the shallow run
 
 .. list-table:: Workload dequeue rate, per cycle
    :header-rows: 1
    :widths: 52 24 24
 
    * - Design
-     - Sign-off bench
+     - Sign-off bench, seed 1
      - Seeds 1 to 16, mean
-   * - both ports held on every wait
-     - 1.959
-     - 1.973
-   * - closes ahead of need, and the due prefetch first at the issue register
-     - 1.959
-     - 1.980
-   * - separate stalls of the ports
-     - 1.985
-     - 1.981
-   * - closes asked at a block not yet read
-     - 1.984
-     - 1.984
-   * - two write-back inserts per cycle
+   * - the close hands its row to the waiting entry (release 1.0)
      - 1.996
-     - 1.999
-   * - the close hands its row to the waiting entry
+     - 1.993
+   * - shared open blocks alone
      - 1.996
-     - 1.999
+     - 1.996
+   * - a push at every grant and the hold at eight rows alone
+     - 1.991
+     - 1.997
+   * - both (release 1.1)
+     - 2.000
+     - 2.000
 
-The sign-off bench runs seed 1 in its own simulator. The means come from the
-project's simulator, whose random streams differ. In the last two designs
-every seed from 1 to 16 gives 1.999 there, while the sign-off bench's
-simulator gives 1.955 to 1.999 over the same seeds (mean 1.990) with the
-fill after the close and 1.977 to 1.999 (mean 1.993) with the row handed
-over.
+All figures in this table come from the sign-off bench's simulator. Release
+1.0's earlier steps were measured in the project's previous simulator, whose
+random streams differed, and are kept in the run records.
 
 Errors
 ------
