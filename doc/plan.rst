@@ -579,8 +579,7 @@ the close. A read waits behind any older write to the same block.
 
 With matched ingress on eight queues the workload run on the sign-off bench
 measures 2.000 enqueues and 2.000 dequeues per cycle, the rate required in
-the Jobfish-QM interface, section Throughput. No enqueue ready falls in the
-measured window, and the write-back queue never holds more than three rows.
+the Jobfish-QM interface, section Throughput.
 
 With ingress spread at random over all 256 queues the run measures 1.445
 enqueues and 0.665 dequeues per cycle over a 2,000-cycle window that ends
