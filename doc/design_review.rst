@@ -300,3 +300,88 @@ it.
      - Each whole run of closure is recorded in runs/.
      - runs/
      - r12 to r15 recorded, r15 from a clean clone of the release commit
+
+Review of release 1.0
+---------------------
+
+A reading of release 1.0, which ended its sign-off open on the dequeue rate
+and the mutant score, raised six cases. Each is answered below with the run
+or test that shows it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 9 27 20 8
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - State
+   * - R1-1
+     - A dequeue whose cell lay only in its queue's open block waited for
+       an early close, 13 edges in the open-wait run, and the shallow run
+       took 1.08 dequeues per cycle. The reserve rested on early closes.
+     - serious
+     - Head entries capture their queue's notices, which now carry the
+       slot entry, and take an open block's row from the capture. The block
+       closes when full and is released once, after its close. Early closes
+       remain only for cells that a head-cache fill missed, and the reserve
+       is derived again (R = 276, unchanged).
+     - ``test=open_wait`` (edge 6 in four rounds, an early close only after
+       a miss), ``test=shallow``, the message model's sharing, hand-over and
+       first-block rules with their counterexamples
+     - answered at edge 6, shallow 1.930, message model passes
+   * - R1-2
+     - A bank's release queue reached five rows on the workload, and the
+       hold at three rows stopped the dequeue ports for 15 cycles of the
+       window at seed 1, because a push took one descriptor write in two
+       cycles.
+     - serious
+     - A push at every grant, linked to the row just written, and the hold
+       at eight rows with a queue of 25 rows, both derived in section Units
+       of the specification.
+     - the workload at seeds 1 to 16 with the stall report
+     - no hold raised at any seed, dequeues 2.000 per cycle
+   * - R1-3
+     - The open-wait run measured the wait without a bound, and the rates
+       of the workload and the shallow run were not given side by side for
+       both releases.
+     - moderate
+     - ``test=open_wait`` asserts edge 6 for a cell of the open block taken
+       in the cycle after its address left ingress, and the README gives
+       both releases' rates.
+     - ``test=open_wait``, ``test=shallow``, ``test=workload``
+     - passes
+   * - R1-4
+     - The seed sweep ran in another simulator than the sign-off bench, so
+       a failing seed there was not the stimulus that sign-off runs.
+     - moderate
+     - ``make seed-sweep`` builds the sign-off bench in the sign-off
+       simulator and runs every run at seeds 1 to 20, with seeds 2, 6, 7
+       and 9 kept. ``make stall-report`` gives each seed's rates and stall
+       cycles by cause.
+     - ``make seed-sweep`` in CI, ``make stall-report``
+     - 240 of 240 runs pass. The sweep found one fault of the new RTL, a
+       take lost from the count at a NO_CELL answer (workload, seed 11),
+       which is fixed
+   * - R1-5
+     - No run filled a release queue to its derived depth or saw the hold
+       let go, and a surviving mutant stood in the queue's high rows.
+     - moderate
+     - A directed run at allocator level shuts one bank's descriptor
+       channel, releases into it from a head side whose ready follows the
+       hold, and checks the hold at eight rows, the peak of 25 rows, every
+       release pushed once and linked in order, and the hold letting go. A
+       burst of eight releases from the ports into one bank must not raise
+       the hold.
+     - ``tests/test_allocator_release.py`` (directed run and control case,
+       and a late ready that must fail), ``test=release_burst``
+     - passes, and fails with the threshold at 7 or 9, a depth of 20, a
+       push every two cycles or an unlinked push
+   * - R1-6
+     - The mutant score was 25 of 30 against 26.
+     - moderate
+     - better tests for each survivor of the new draw
+     - sign-off's mutants check
+     - see the pending list and the README
