@@ -36,7 +36,7 @@ $(BUILD):
 inputs_banned := scripts/check_cell_mix.py
 inputs_synth := $(RTL) $(SDC) tools/synth.tcl tools/tools.mk $(BUILD)/banned_cells.txt
 inputs_setup := flow/setup.tcl $(SDC) tools/tools.mk $(BUILD)/banned_cells.txt
-inputs_floorplan := $(inputs_setup) flow/floorplan.tcl flow/scan_swap.tcl $(BUILD)/synth.v
+inputs_floorplan := $(inputs_setup) flow/floorplan.tcl flow/scan_swap.tcl views/qm_pins.csv $(BUILD)/synth.v
 inputs_pdn := $(inputs_setup) flow/pdn.tcl $(BUILD)/floorplan.odb
 inputs_place := $(inputs_setup) flow/place.tcl $(BUILD)/pdn.odb
 inputs_stitch := $(inputs_setup) flow/scan_timing.tcl flow/stitch.tcl $(BUILD)/place.odb

@@ -208,12 +208,27 @@ place_edge_pins $event_pins M5 [nearest_track M5 [expr {$notch_x + 2.0}]] [expr 
 # the clock enters below the corner
 place_pin -pin_name core_clk -layer M5 -location [list [nearest_track M5 $notch_x] 0] -force_to_die_boundary
 
-# other pins by edge
-set_io_pin_constraint -pin_names [port_names {enq*}] -region left:*
-set_io_pin_constraint -pin_names [port_names {rsp*}] -region right:0-[expr {$notch_y - 2}]
-set_io_pin_constraint -pin_names [port_names {csr* reg_clk core_rst_n reg_rst_n scan*}] -region bottom:*
-place_pins -hor_layers M4 -ver_layers M5 -corner_avoidance 2 \
-  -exclude top:$notch_x-$width -exclude right:$notch_y-$height
+# other pins where the hand-off pin view has them
+# The view is the contract with the top level, so a change of the logic must move no pin.
+set placed [concat $dequeue_pins $event_pins core_clk]
+set pin_view [open views/qm_pins.csv]
+gets $pin_view
+while {[gets $pin_view line] >= 0} {
+  lassign [split $line ,] name edge order layer x y
+  if {$name in $placed} continue
+  place_pin -pin_name $name -layer $layer -location [list $x $y]
+  lappend placed $name
+}
+close $pin_view
+set unplaced {}
+foreach port [get_ports *] {
+  if {[get_name $port] ni $placed && [get_name $port] ni {VDD VSS}} {
+    lappend unplaced [get_name $port]
+  }
+}
+if {[llength $unplaced] > 0} {
+  error "[llength $unplaced] ports have no place in views/qm_pins.csv, such as [lindex $unplaced 0]"
+}
 
 # scan flops
 source flow/scan_swap.tcl
