@@ -1111,63 +1111,81 @@ setting in the accepted range of 8 to 24 that comes nearest 50,000 cells.
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 18 21 21
+   :widths: 32 14 18 18 18
 
    * - Unit
      - Planned cells
      - First synthesis
-     - HEAD_ENTRIES = 8
+     - Release 1.0
+     - Release 1.1
    * - head cache
      - 17,000
      - 26,209 (head side)
      - 14,485
+     - 28,369
    * - dequeue pipelines
      - 2,500
      - (in head side)
      - 3,798
+     - 3,699
    * - tail cache
      - 9,000
      - 83,365 (tail side)
      - 29,242
+     - 30,212
    * - enqueue pipelines
      - 2,000
      - (in tail side)
      - 443
+     - 442
    * - allocator
      - 2,000
      - (in tail side)
      - 12,376
+     - 13,815
    * - banks and crossbar
      - 10,000
      - 4,955
      - 3,680
+     - 3,669
    * - queue state
      - 2,000
      - 706
      - 838
+     - 834
    * - events, register port and counters
      - 3,000
      - 1,806 (counters)
      - 1,968
+     - 2,025
    * - total, units kept apart
      - 48,000
      -
      - 67,007
+     - 83,239
    * - total, flat synthesis
      - 48,000
      - 116,556
      - 64,286
+     - 78,940
 
-The last column comes from ``make counts`` at commit 82f99af. Clock gates
-are counted in their units, and the top level's own 177 cells are in the
-totals. Each head-cache entry costs about 1,400 cells, so the
-accepted range of 8 to 24 entries spans about 66,000 to 89,000 cells kept
-apart. The tail cache and the allocator are the units furthest over their
-plan, and the size check's bound of 150,000 logic cells is met.
+The release 1.0 column comes from ``make counts`` at commit 82f99af, and the
+release 1.1 column from ``make counts`` and the flow's synthesis on the
+release 1.1 RTL. Clock gates are counted in their units, and the top level's
+own 174 to 177 cells are in the totals. In release 1.0 each head-cache entry
+cost about 1,400 cells. The shared open blocks bring each entry to about
+3,300: the capture's 128-bit row and its block, fill and previous block,
+row buffers written a slot at a time from the two notice lanes, the
+capture or a read (one clock gate for each slot), and the comparisons of
+every notice's block with the current block, the successor and the
+capture. The release queue's 25 rows add about 1,400 cells to the
+allocator. The accepted range of 8 to 24 entries now spans about 83,000 to
+136,000 cells kept apart, and the size check's bound of 150,000 logic
+cells is met at eight.
 
 Every flop is kept with its polarity, so each one costs a DFFHQN and an
 inverter, and storage costs two cells a bit. The allocator's largest
-structure is its release queues, 20 rows of eight bits in each bank (1,280
+structure is its release queues, 25 rows of eight bits in each bank (1,600
 flops), whose depth is derived in section Units.
 
 Tail cache
