@@ -1174,13 +1174,13 @@ release 1.1 column from ``make counts`` and the flow's synthesis on the
 release 1.1 RTL. Clock gates are counted in their units, and the top level's
 own 174 to 177 cells are in the totals. In release 1.0 each head-cache entry
 cost about 1,400 cells. The shared open blocks bring each entry to about
-3,300: the capture's 128-bit row and its block, fill and previous block,
+3,100: the capture's 128-bit row and its block, fill and previous block,
 row buffers written a slot at a time from the two notice lanes, the
 capture or a read (one clock gate for each slot), and the comparisons of
 every notice's block with the current block, the successor and the
 capture. The release queue's 25 rows add about 1,400 cells to the
 allocator. The accepted range of 8 to 24 entries now spans about 83,000 to
-136,000 cells kept apart, and the size check's bound of 150,000 logic
+133,000 cells kept apart, and the size check's bound of 150,000 logic
 cells is met at eight.
 
 Every flop is kept with its polarity, so each one costs a DFFHQN and an
