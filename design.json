@@ -69,7 +69,7 @@
       "+test=evict,victim",
       "+test=outside,open_wait,skew",
       "+test=full",
-      "+test=empty,shallow",
+      "+test=empty,shallow,first_block",
       "+test=errors,writeback",
       "+test=core_reset",
       "+test=reg_reset,offers",

@@ -3360,6 +3360,76 @@ module qm_tb;
     drain_all(8000);
   endtask
 
+  // queues loaded into the head cache while they had never held a block
+  task automatic test_first_block();
+    int cached [HEAD_ENTRIES];
+    int taken [$];
+    int newcomer;
+    logic [31:0] data;
+    watchdog_cycles = 40000;
+
+    // first cells under a waiting injection, which keeps the entry from the notices, so its head block comes from
+    // the tail side alone and the early close of the open block consumes the injection
+    for (int k = 0; k < HEAD_ENTRIES; k++) begin
+      cached[k] = fresh_queue(taken);
+      taken.push_back(cached[k]);
+      dequeue_seen(cached[k], 1'b0, "empty fill");
+    end
+    for (int k = 0; k < HEAD_ENTRIES; k++) begin
+      csr_write_word(ADDR_INJECT, 32'h2);
+      enqueue_cells(cached[k], 2, 1'b0);
+      cycles(20);
+      csr_expect(ADDR_INJECT, 32'h2, "INJECT still armed before the first dequeue");
+      dequeue_once(k % 2, cached[k]);
+      dequeue_once(1 - k % 2, cached[k]);
+      csr_expect(ADDR_INJECT, 32'h0, "INJECT used by the early close of a first block");
+      csr_read(ADDR_ERR_DESC_CORRECTED, data);
+      if (data == 0) begin
+        fail($sformatf("ERR_DESC_CORRECTED did not count the error in the first block of entry %0d", k));
+      end
+      csr_write_word(ADDR_ERR_DESC_CORRECTED, 32'h0);
+    end
+    drain_all(4000);
+
+    // each entry above 0 in turn takes its first cells from the notices, keeps one and is still the victim once
+    // its flag is the only one clear
+    for (int target = 1; target < HEAD_ENTRIES; target++) begin
+      core_reset_pulse(6);
+      wait_init(1'b0);
+      wait_register_side();
+      taken.delete();
+      for (int k = 0; k < HEAD_ENTRIES; k++) begin
+        cached[k] = fresh_queue(taken);
+        taken.push_back(cached[k]);
+      end
+      newcomer = fresh_queue(taken);
+
+      for (int k = 0; k < HEAD_ENTRIES; k++) begin
+        dequeue_seen(cached[k], 1'b0, "empty fill");
+      end
+      enqueue_cells(cached[target], 3, 1'b1);
+      cycles(20);
+      dequeue_seen(cached[target], 1'b1, "first cell");
+      dequeue_seen(cached[target], 1'b1, "second cell");
+      dequeue_seen(cached[0], 1'b1, "first hit");
+
+      for (int k = 0; k < HEAD_ENTRIES; k++) begin
+        if (k != target) begin
+          dequeue_seen(cached[k], 1'b1, "reuse");
+        end
+      end
+      dequeue_seen(newcomer, 1'b0, "newcomer");
+      for (int k = 0; k < HEAD_ENTRIES; k++) begin
+        if (k != target) begin
+          dequeue_seen(cached[k], 1'b1, "after the replacement");
+        end
+      end
+      dequeue_seen(newcomer, 1'b1, "newcomer again");
+      dequeue_seen(cached[target], 1'b0, "replaced queue");
+      drain_all(4000);
+    end
+  endtask
+
   // one dequeue on port 0, told apart as a head-cache hit or miss by its latency
   task automatic dequeue_seen(int queue, bit expect_hit, string what);
     dequeue_once(0, queue);
@@ -3742,6 +3812,7 @@ module qm_tb;
         "shallow": test_shallow();
         "prefetch": test_prefetch();
         "victim": test_victim();
+        "first_block": test_first_block();
         "offers": test_offers();
         "skew": test_skew();
         "writeback": test_writeback();
