@@ -272,10 +272,10 @@ it.
        width and wrap are stated in the interface and tested, and offers
        taken at consecutive edges are tested
      - ``test=victim``, ``test=offers``, ``tests/test_csr_counter.py``,
-       ``test=skew``, ``test=writeback`` and the early-close injection in
-       ``test=errors``
-     - 25 of 30 on the final RTL (open), survivors and reasons in the
-       pending list
+       ``test=skew``, ``test=writeback``, the early-close injection in
+       ``test=errors``, and ``test=first_block``, which loads queues that
+       have never held a block
+     - 26 of 30, and 15 of 20 in control logic, on the final RTL
    * - FP-7
      - The plan's size table said 50,000 cells where synthesis counts
        65,363, with the tail cache at about 31,000 against 9,000.
