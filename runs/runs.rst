@@ -177,6 +177,26 @@ passes through a memory is an estimate.
      - 0
      - 0, router 0
      - 53.1%
+   * - r16
+     - commit 3bf9fff, release 1.1 RTL
+     - whole sign-off, stopped after rebuilt failed (214 ports moved)
+     - 78,940
+     - not reached
+     - not reached
+     - not reached
+     - 0
+     - not reached
+     - not measured
+   * - r17
+     - commit 119f65b, pins held
+     - whole sign-off, stopped after ir passed
+     - 78,940
+     - 0 (slack passed)
+     - 0
+     - passed
+     - 0
+     - not reached, router 0
+     - not measured
 
 Each run that decided something has a record of its own: First placements
 (r01 and r02), Rewritten tail side (r03), Eight head-cache entries (r04), Tail
@@ -184,8 +204,9 @@ selection paths (r05), Lossless release (r06), First clock tree and global
 route (r07), South-leg channel (r08), First detailed route and whole
 sign-off (r09), Second whole sign-off (r10), Fixed outline and new
 directed runs (r12), Merged RTL of the closure fixes (r13), Hold of the
-register port's crossings in shift mode (r14) and Release 1.0 sign-off of
-the level (r15). Run r11 repeated the two
+register port's crossings in shift mode (r14), Release 1.0 sign-off of
+the level (r15), Release 1.1 logic and the moved pins (r16) and Release 1.1
+with the pins held (r17). Run r11 repeated the two
 checks that r10 failed on its configuration, after the retimed registers and
 the scan-output crossing were listed: ``rtl`` passed (7 of 7 items, 18 of
 38,625 compare points resting on 20,000 random cycles) and ``crossings``
