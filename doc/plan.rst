@@ -1167,7 +1167,7 @@ setting in the accepted range of 8 to 24 that comes nearest 50,000 cells.
      - 48,000
      - 116,556
      - 64,286
-     - 78,940
+     - 78,015
 
 The release 1.0 column comes from ``make counts`` at commit 82f99af, and the
 release 1.1 column from ``make counts`` and the flow's synthesis on the

@@ -180,7 +180,7 @@ passes through a memory is an estimate.
    * - r16
      - commit 3bf9fff, release 1.1 RTL
      - whole sign-off, stopped after rebuilt failed (214 ports moved)
-     - 78,940
+     - 78,015
      - not reached
      - not reached
      - not reached
@@ -190,7 +190,7 @@ passes through a memory is an estimate.
    * - r17
      - commit 119f65b, pins held
      - whole sign-off, stopped after ir passed
-     - 78,940
+     - 78,015
      - 0 (slack passed)
      - 0
      - passed
