@@ -117,9 +117,9 @@ Supplies and IR drop
 The block has one supply pair, VDD and VSS at 0.63 V at the slow corner,
 on the M9 straps. The static drop was judged with the supplies fed at bump
 points on M9 on a 50 um pitch (``signoff/qm.sources.toml`` lists them). The
-drop inside the block is 2.29% (14.4 mV on VDD, run r15) of the 3% that the
+drop inside the block is 2.34% (14.7 mV on VDD, run r18) of the 3% that the
 requirements allow per rail, so the package, the bumps and the chip's grid
-above the block's pins can take 0.71% (4.5 mV) for this block's rails. The
+above the block's pins can take 0.66% (4.2 mV) for this block's rails. The
 drops of the levels add, so a chip whose bumps feed the straps at fewer
 points than assumed must run the drop again with its own points. The
 figure is an estimate, because it rests on the memories' stated powers.
@@ -149,16 +149,20 @@ Latency and rate at the ports
      - Value
    * - dequeue request to response, head-cache hit
      - 6 core_clk edges
+   * - dequeue of a cell in the queue's open block, taken in the cycle after its
+       address left ingress, with the queue held in the head cache since before
+       the block's first cell
+     - 6 edges
    * - enqueue request to cell address, tail-cache hit, no older answer pending
      - 3 edges
    * - enqueues and dequeues per cycle, ingress to the served queues
-     - 2.000 enqueues, 1.996 dequeues (2.0 required, dequeues open)
+     - 2.000 enqueues, 2.000 dequeues (2.0 required)
    * - rate with ingress spread over all 256 queues, 2,000 cycles
-     - 1.435 enqueues, 0.603 dequeues
+     - 1.445 enqueues, 0.665 dequeues
    * - rate with every enqueue missing into one queue-state memory
      - 0.79 enqueues
    * - dequeue rate over eight shallow queues
-     - 1.08 dequeues
+     - 1.93 dequeues
 
 Ingress that spreads over more queues than the tail cache holds misses in
 the tail cache and reads the queue state, so its rate is lower than the

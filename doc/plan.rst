@@ -1016,8 +1016,8 @@ resources on M5 and 6% more on M3 and M4, which the removed stacks had
 blocked. The rails carry little current between straps (about 0.2 uA per
 um of rail), so most of the drop lies in the M9 mesh between the feed
 points, and the finer M5 pitch was not what the drop needed. The grid takes
-the coarser pitch, and the routed design of release 1.0 drops 2.29%
-(14.4 mV on VDD, run r15). The drops of the levels add, so the 0.71% that remains
+the coarser pitch, and the routed design of release 1.1 drops 2.34%
+(14.7 mV on VDD, run r18). The drops of the levels add, so the 0.66% that remains
 of the budget is left to the package and the chip's grid above the block's
 pins.
 
