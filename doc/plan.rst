@@ -873,7 +873,8 @@ the box at which the first synthesized cells and the memories filled 52% of
 the L, rounded up to four cell rows and to no less than 180 um, so that a
 slot memory fits the south leg, and the floorplan sets it so that no later
 change of the logic moves it. The floorplan check reports the utilisation
-that results, 49.5% of the L at synthesis in the last build. The
+that results, 57.8% of the L after placement in release 1.1 (run r18),
+against 53.1% in release 1.0. The
 coordinates, edge lengths and bank group below are those of the planned
 outline.
 
@@ -1040,8 +1041,8 @@ pins.
 
 The drop is judged at SS with the requirements' memory powers, with the feed
 points at an assumed 50 um bump pitch on M9, since a feed along every strap
-would show no drop at all. Sign-off measures 47.9 mW on the workload, of
-which the memories take 32.4 mW.
+would show no drop at all. Sign-off measures 51.5 mW on the workload in
+release 1.1 (run r18), of which the memories take 32.4 mW.
 
 Clocks and resets
 -----------------
