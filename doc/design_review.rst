@@ -382,6 +382,11 @@ or test that shows it.
    * - R1-6
      - The mutant score was 25 of 30 against 26.
      - moderate
-     - better tests for each survivor of the new draw
-     - sign-off's mutants check
-     - see the pending list and the README
+     - On the new draw, a test of queues that the head cache loads before
+       their first block catches an entry that ignores its answers. The
+       other survivors are a release-queue slot that the ports cannot fill,
+       a parity term at a base that no flush leaves, a lane's queue bit read
+       only while the lane is empty, and bit 30 of a counter.
+     - sign-off's mutants check, ``test=first_block``
+     - 26 of 30 and 15 of 20 (run r18), each survivor's reason in that
+       run's record
