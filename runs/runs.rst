@@ -197,6 +197,16 @@ passes through a memory is an estimate.
      - 0
      - not reached, router 0
      - not measured
+   * - r18
+     - commit 3485139, clean clone, release 1.1
+     - whole sign-off, recorded, SIGNOFF PASS
+     - 77,995
+     - 0 (+134.8 on core_clk)
+     - 0
+     - +6.3 (func, FF)
+     - 0
+     - 0, router 0
+     - 57.8%
 
 Each run that decided something has a record of its own: First placements
 (r01 and r02), Rewritten tail side (r03), Eight head-cache entries (r04), Tail
@@ -205,12 +215,13 @@ route (r07), South-leg channel (r08), First detailed route and whole
 sign-off (r09), Second whole sign-off (r10), Fixed outline and new
 directed runs (r12), Merged RTL of the closure fixes (r13), Hold of the
 register port's crossings in shift mode (r14), Release 1.0 sign-off of
-the level (r15), Release 1.1 logic and the moved pins (r16) and Release 1.1
-with the pins held (r17). Run r11 repeated the two
+the level (r15), Release 1.1 logic and the moved pins (r16), Release 1.1
+with the pins held (r17) and Release 1.1 sign-off of the level (r18). Run r11 repeated the two
 checks that r10 failed on its configuration, after the retimed registers and
 the scan-output crossing were listed: ``rtl`` passed (7 of 7 items, 18 of
 38,625 compare points resting on 20,000 random cycles) and ``crossings``
 passed (8 of 8). Each whole run's figures are also written to
 ``runs/signoff.csv`` by the sign-off command. The kit-update ECO's runs are
 numbered apart: e01 is the first, on r12's layout (First kit-update ECO),
-and e02 is release 1.0's, on r15's layout (Release 1.0 sign-off of the ECO).
+e02 is release 1.0's, on r15's layout (Release 1.0 sign-off of the ECO), and
+e03 is release 1.1's, on r18's layout (Release 1.1 sign-off of the ECO).

@@ -2,8 +2,8 @@ name,figure,value
 qm,bench_closes_enqueue_cells_per_cycle,2
 qm,bench_closes_together,64
 qm,bench_contended_drain_stall_cycles,0
-qm,bench_cycles,43176
-qm,bench_dequeue_cells_per_cycle,1.996
+qm,bench_cycles,43192
+qm,bench_dequeue_cells_per_cycle,2
 qm,bench_dequeue_hit_latency_edges,6
 qm,bench_drain_dequeue_cells_per_cycle,2
 qm,bench_early_close_capacity_figure,12642
@@ -17,33 +17,41 @@ qm,bench_full_cells,13020
 qm,bench_full_empty_open_blocks,30
 qm,bench_full_free_bank,3
 qm,bench_onestate_enqueue_cells_per_cycle,0.794
-qm,bench_open_wait_cycles,13
+qm,bench_open_wait_after_miss_cycles,16
+qm,bench_open_wait_cycles,6
+qm,bench_open_wait_fill_cycles,3
+qm,bench_open_wait_served_takes,17
 qm,bench_prefetch_trials,9
 qm,bench_refill_capacity_figure,13042
 qm,bench_refill_cells,13050
-qm,bench_shallow_dequeue_cells_per_cycle,1.081
-qm,bench_shallow_enqueue_cells_per_cycle,1.082
+qm,bench_release_burst_accept_edges,4
+qm,bench_release_burst_bank,3
+qm,bench_release_burst_capacity_figure,13028
+qm,bench_release_burst_cells,13052
+qm,bench_release_burst_ready_low_cycles,0
+qm,bench_shallow_dequeue_cells_per_cycle,1.93
+qm,bench_shallow_enqueue_cells_per_cycle,1.93
 qm,bench_skew_taking_edges,17
-qm,bench_spread_dequeue_cells_per_cycle,0.603
-qm,bench_spread_enqueue_cells_per_cycle,1.435
-qm,cell_area_um2,10663.8
+qm,bench_spread_dequeue_cells_per_cycle,0.665
+qm,bench_spread_enqueue_cells_per_cycle,1.445
+qm,cell_area_um2,13085.3
 qm,core_area_um2,63895.4
 qm,die_area_um2,65059.5
 qm,excepted_endpoints,112
 qm,exceptions,10
-qm,hold_slack_ns,0.0071
+qm,hold_slack_ns,0.006268
 qm,max_delays_ns,11.25
 qm,period_ns,1.25
-qm,power_mw,48.543
-qm,setup_slack_ns,0.123835
-qm,synth_cells,63815
-qm,timed_endpoints,49790
-qm,wire_length_um,869563
+qm,power_mw,51.5464
+qm,setup_slack_ns,0.134845
+qm,synth_cells,77995
+qm,timed_endpoints,57762
+qm,wire_length_um,1.02498e+06
 qm_eco,bench_closes_enqueue_cells_per_cycle,2
 qm_eco,bench_closes_together,64
 qm_eco,bench_contended_drain_stall_cycles,0
-qm_eco,bench_cycles,43176
-qm_eco,bench_dequeue_cells_per_cycle,1.996
+qm_eco,bench_cycles,43192
+qm_eco,bench_dequeue_cells_per_cycle,2
 qm_eco,bench_dequeue_hit_latency_edges,6
 qm_eco,bench_drain_dequeue_cells_per_cycle,2
 qm_eco,bench_early_close_capacity_figure,12642
@@ -57,25 +65,33 @@ qm_eco,bench_full_cells,13020
 qm_eco,bench_full_empty_open_blocks,30
 qm_eco,bench_full_free_bank,3
 qm_eco,bench_onestate_enqueue_cells_per_cycle,0.794
-qm_eco,bench_open_wait_cycles,13
+qm_eco,bench_open_wait_after_miss_cycles,16
+qm_eco,bench_open_wait_cycles,6
+qm_eco,bench_open_wait_fill_cycles,3
+qm_eco,bench_open_wait_served_takes,17
 qm_eco,bench_prefetch_trials,9
 qm_eco,bench_refill_capacity_figure,13042
 qm_eco,bench_refill_cells,13050
-qm_eco,bench_shallow_dequeue_cells_per_cycle,1.081
-qm_eco,bench_shallow_enqueue_cells_per_cycle,1.082
+qm_eco,bench_release_burst_accept_edges,4
+qm_eco,bench_release_burst_bank,3
+qm_eco,bench_release_burst_capacity_figure,13028
+qm_eco,bench_release_burst_cells,13052
+qm_eco,bench_release_burst_ready_low_cycles,0
+qm_eco,bench_shallow_dequeue_cells_per_cycle,1.93
+qm_eco,bench_shallow_enqueue_cells_per_cycle,1.93
 qm_eco,bench_skew_taking_edges,17
-qm_eco,bench_spread_dequeue_cells_per_cycle,0.603
-qm_eco,bench_spread_enqueue_cells_per_cycle,1.435
-qm_eco,cell_area_um2,10664.2
+qm_eco,bench_spread_dequeue_cells_per_cycle,0.665
+qm_eco,bench_spread_enqueue_cells_per_cycle,1.445
+qm_eco,cell_area_um2,13085.5
 qm_eco,core_area_um2,63895.4
 qm_eco,die_area_um2,65059.5
 qm_eco,excepted_endpoints,112
 qm_eco,exceptions,10
-qm_eco,hold_slack_ns,0.007512
+qm_eco,hold_slack_ns,0.008198
 qm_eco,max_delays_ns,11.25
 qm_eco,period_ns,1.25
-qm_eco,power_mw,48.7535
-qm_eco,setup_slack_ns,0.116749
-qm_eco,synth_cells,63815
-qm_eco,timed_endpoints,49790
-qm_eco,wire_length_um,869565
+qm_eco,power_mw,51.7838
+qm_eco,setup_slack_ns,0.121815
+qm_eco,synth_cells,77995
+qm_eco,timed_endpoints,57762
+qm_eco,wire_length_um,1.02498e+06
