@@ -327,9 +327,12 @@ serve it. It asks for the close of an open successor that a read has found
 open when the current block is closed, has four cells or fewer left and
 cells are counted beyond it, and it asks when a stalled dequeue waits for
 cells of a block that a read has found open. Each is asked once, and the
-tail side sends nothing for a block that has closed in the meantime. Closes
-asked ahead of need without these conditions, and the ``ahead`` request bit
-with its test against R + 4 free blocks, were removed with the sharing.
+tail side sends nothing for a block that has closed in the meantime. Such a
+request can also come without a fill, when a dequeue reaches a block whose
+close is still on its way after the capture has moved on to the next block,
+and it then draws no block. Closes asked ahead of need without these
+conditions, and the ``ahead`` request bit with its test against R + 4 free
+blocks, were removed with the sharing.
 
 The protocol is checked with two Murphi models at the smallest size at which
 requests collide: two queues, two banks of two blocks, two-entry caches and
