@@ -319,9 +319,9 @@ again, and the close still writes the whole row, merged with the flushed
 slots, exactly as before. The notices carry every cell that the capture holds,
 so none of these steps changes what the entry has.
 
-Early closes remain only for cells that the capture missed, which happens
-only when a head-cache fill loaded the queue after its open block had taken
-cells. An entry asks for an early close of its current block when a dequeue
+Early closes draw blocks only for cells that the capture missed, which
+happens only when a head-cache fill loaded the queue after its open block
+had taken cells. An entry asks for an early close of its current block when a dequeue
 reaches it before it has been read, with cells counted, and no capture can
 serve it. It asks for the close of an open successor that a read has found
 open when the current block is closed, has four cells or fewer left and
