@@ -72,3 +72,17 @@ lane's queue bit, read only while the lane holds no valid cell; and bit 30
 of a 32-bit counter, which the counter's unit test covers from a preload.
 Memory timing, power and IR figures rest on the typical-only memory views
 and are estimates.
+
+Release bars
+------------
+
+The same build was then judged with ``signoff run signoff/qm.toml
+--release`` (46 minutes on ten threads), which compares the figures with
+``runs/signoff.csv`` as well and allows nothing open.
+
+::
+
+   PASS  mutants      2 of 2 items passed
+   PASS  goals        3 of 3 items passed
+   PASS  record       50 of 50 items passed
+   SIGNOFF PASS qm: 30 passed; not applicable: frozen, antenna, levels, faults
