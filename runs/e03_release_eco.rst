@@ -54,3 +54,15 @@ logic. The whole ``make signoff`` of r18 and e03 took 113 minutes.
 
 Memory timing, power and IR figures rest on the typical-only memory views
 and are estimates.
+
+Release bars
+------------
+
+The same build was then judged with ``signoff run signoff/qm_eco.toml
+--release`` on fourteen threads, after the level's release-bar run.
+
+::
+
+   PASS  frozen       5 of 5 items passed
+   PASS  record       50 of 50 items passed
+   SIGNOFF PASS qm_eco: 31 passed; not applicable: antenna, levels, faults
