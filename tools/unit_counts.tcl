@@ -29,3 +29,4 @@ read_rtl -top qm $rtl
 read_sdc -read_dir /opt/signoff $sdc
 synthesize
 report_cell_usage > $build/unit_counts.txt
+write_netlist $build/unit_counts.v
