@@ -11,7 +11,7 @@ export FLOW_HOME ?= /opt/orfs/flow
 export BUILD_DIR := $(BUILD)
 export SDC_FILE := $(SDC)
 
-.PHONY: signoff-eco handoff views handoff-eco views-eco check-views ci-steps seed-sweep stall-report sign-off-sources counts model synth floorplan pdn place stitch cts groute route final scan-flush reset-xcheck kit-update eco macro-views power-sources check-power-sources check-final-cells equiv-final latency signoff hold-fast picture check check-floorplan check-cells equiv early test test-checks ci FORCE
+.PHONY: area-report signoff-eco handoff views handoff-eco views-eco check-views ci-steps seed-sweep stall-report sign-off-sources counts model synth floorplan pdn place stitch cts groute route final scan-flush reset-xcheck kit-update eco macro-views power-sources check-power-sources check-final-cells equiv-final latency signoff hold-fast picture check check-floorplan check-cells equiv early test test-checks ci FORCE
 .DELETE_ON_ERROR:
 
 place: $(BUILD)/place.def
@@ -322,6 +322,11 @@ $(BUILD)/place.png: $(BUILD)/picture.inputs
 counts: $(BUILD)/banned_cells.txt
 	$(call logged,counts,$(count_units) $(BUILD) $(SDC) $(BUILD)/banned_cells.txt $(RTL))
 	@grep -E '^=== |cells$$' $(BUILD)/unit_counts.txt | paste - - | awk '{print $$2, $$4}'
+
+# standard-cell area by unit and class, and the cells that the layout adds, outside CI
+area-report: counts $(BUILD)/final.def
+	$(PYTHON) scripts/area_report.py --synth $(BUILD)/synth.v --units $(BUILD)/unit_counts.v \
+	  --placed $(BUILD)/place.def --final $(BUILD)/final.v
 
 check-floorplan: $(BUILD)/place.def
 	$(PYTHON) scripts/check_floorplan.py $(BUILD)/place.def

@@ -15,6 +15,9 @@ SIGNAL_TOP = "M7"
 SUPPLY_LAYERS = ("M8", "M9")
 ALLOWED_ORIENTATIONS = {"N": "R0", "FN": "MY"}
 PHYSICAL = re.compile(r"^(TAPCELL|FILLER|DECAP)")
+DECLARATIONS = {"input", "output", "inout", "wire", "reg", "assign", "supply0", "supply1"}
+INSTANCE = re.compile(r"(\S+)\s+(\\\S+|[\w$]+)\s*\((.*)\)", re.S)
+PIN = re.compile(r"\.(\w+)\s*\(([^()]*)\)")
 
 SIDES = [
     ("west edge", re.compile(r"^enq\d_")),
@@ -122,6 +125,34 @@ def overlap(a, b):
     return max(width, 0.0) * max(height, 0.0)
 
 
+def area_of_l(design):
+    (die_x1, die_y1), (die_x2, die_y2) = design["die"][0], design["die"][-1]
+    notch_box = (((die_x1 + die_x2) / 2, (die_y1 + die_y2) / 2), (die_x2, die_y2))
+    rows = design["rows"]
+    core = ((min(r[0] for r in rows), min(r[1] for r in rows)), (max(r[2] for r in rows), max(r[3] for r in rows)))
+    return (core[1][0] - core[0][0]) * (core[1][1] - core[0][1]) - overlap(core, notch_box)
+
+
+# netlists
+def read_netlist(path):
+    text = re.sub(r"/\*.*?\*/|//[^\n]*", "", path.read_text(), flags=re.S)
+    modules = {}
+    for match in re.finditer(r"^\s*module\s+(\S+?)\s*[(;](.*?)^\s*endmodule", text, re.M | re.S):
+        cells = modules[match.group(1)] = []
+        for statement in match.group(2).split(";")[1:]:
+            statement = statement.strip()
+            if not statement or statement.split()[0] in DECLARATIONS:
+                continue
+            instance = INSTANCE.fullmatch(statement)
+            if not instance:
+                raise ValueError(f"{path}: cannot read '{' '.join(statement.split())[:80]}'")
+            pins = {pin: net.strip().lstrip("\\").replace(" ", "") for pin, net in PIN.findall(instance.group(3))}
+            cells.append((instance.group(1), instance.group(2).lstrip("\\"), pins))
+    if not modules:
+        raise ValueError(f"{path}: no module")
+    return modules
+
+
 # pin sides of the interface
 def side_of(name):
     return next((label for label, pattern in SIDES if pattern.match(name)), None)
@@ -168,11 +199,10 @@ def check(design, sizes, flow):
     if not rows:
         record("rows present", False, "none")
         return results
-    core = ((min(r[0] for r in rows), min(r[1] for r in rows)), (max(r[2] for r in rows), max(r[3] for r in rows)))
     row_in_notch = sum(overlap((r[:2], r[2:]), notch_box) for r in rows)
     record("no rows in the notch", row_in_notch == 0.0, f"{row_in_notch:.1f} um2")
 
-    area_l = (core[1][0] - core[0][0]) * (core[1][1] - core[0][1]) - overlap(core, notch_box)
+    area_l = area_of_l(design)
     cells = macros = 0.0
     unknown = set()
     standard = []
