@@ -328,8 +328,8 @@ area-report: counts $(BUILD)/final.def
 	$(PYTHON) scripts/area_report.py --synth $(BUILD)/synth.v --units $(BUILD)/unit_counts.v \
 	  --placed $(BUILD)/place.def --final $(BUILD)/final.v
 
-check-floorplan: $(BUILD)/place.def
-	$(PYTHON) scripts/check_floorplan.py $(BUILD)/place.def
+check-floorplan: $(BUILD)/place.def $(BUILD)/synth.v
+	$(PYTHON) scripts/check_floorplan.py $(BUILD)/place.def --netlist $(BUILD)/synth.v
 
 check-cells: $(BUILD)/synth.v $(BUILD)/place.def
 	$(PYTHON) scripts/check_cell_mix.py --banned $(BUILD)/banned_cells.txt $(BUILD)/synth.v

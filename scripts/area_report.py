@@ -11,7 +11,7 @@ from collections import defaultdict
 from pathlib import Path
 
 sys.path.insert(0, str(Path(__file__).resolve().parent))
-from check_floorplan import PHYSICAL, area_of_l, macro_sizes, read_def, read_netlist  # noqa: E402
+from check_floorplan import PHYSICAL, area_of_l, leaf_cells, macro_sizes, read_def  # noqa: E402
 
 FLOP = re.compile(r"^(DFF|SDF|ASYNC_DFF)")
 SWAPPED = re.compile(r"^DFFHQNx([123])_ASAP7_75t_(\w+)$")
@@ -63,29 +63,6 @@ def class_of(master, pins, flop_nets):
     if master.startswith("ICG"):
         return "clock gates"
     return "other logic"
-
-
-# netlist cells with the module that holds each
-def leaf_cells(path, sizes):
-    modules = read_netlist(path)
-    used = {master for cells in modules.values() for master, name, pins in cells}
-    tops = [name for name in modules if name not in used]
-    if len(tops) != 1:
-        raise ValueError(f"{path}: {len(tops)} top modules")
-
-    def walk(module, trail):
-        for master, name, pins in modules[module]:
-            if master in modules:
-                yield from walk(master, trail + (master,))
-            elif master not in sizes:
-                raise ValueError(f"{path}: {master} has no LEF size")
-            else:
-                yield trail, module, master, name, pins
-
-    cells = list(walk(tops[0], ()))
-    if not cells:
-        raise ValueError(f"{path}: no cells")
-    return modules, cells
 
 
 def flop_nets_of(modules):

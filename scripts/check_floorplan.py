@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Hold a placed DEF and the flow's settings to the floorplan targets of the L outline."""
+"""Hold a placed DEF, its synthesized netlist and the flow's settings to the floorplan targets of the L outline."""
 
 import argparse
 import os
@@ -7,7 +7,7 @@ import re
 import sys
 from pathlib import Path
 
-UTILISATION_BAND = (0.50, 0.60)
+START_LIMIT = 0.52
 LEAST_HALO_UM = 1.0
 EDGE_TOLERANCE_UM = 0.5
 CORNER_REACH_UM = 20.0
@@ -153,6 +153,28 @@ def read_netlist(path):
     return modules
 
 
+def leaf_cells(path, sizes):
+    modules = read_netlist(path)
+    used = {master for cells in modules.values() for master, name, pins in cells}
+    tops = [name for name in modules if name not in used]
+    if len(tops) != 1:
+        raise ValueError(f"{path}: {len(tops)} top modules")
+
+    def walk(module, trail):
+        for master, name, pins in modules[module]:
+            if master in modules:
+                yield from walk(master, trail + (master,))
+            elif master not in sizes:
+                raise ValueError(f"{path}: {master} has no LEF size")
+            else:
+                yield trail, module, master, name, pins
+
+    cells = list(walk(tops[0], ()))
+    if not cells:
+        raise ValueError(f"{path}: no cells")
+    return modules, cells
+
+
 # pin sides of the interface
 def side_of(name):
     return next((label for label, pattern in SIDES if pattern.match(name)), None)
@@ -173,7 +195,7 @@ def on_side(side, point, die):
 
 
 # checks
-def check(design, sizes, flow):
+def check(design, sizes, flow, netlist):
     results = []
 
     def record(name, passed, figure):
@@ -220,10 +242,16 @@ def check(design, sizes, flow):
             standard.append((component, size))
     if unknown:
         record("every master has a LEF size", False, ", ".join(sorted(unknown)[:5]))
+
+    # starting and placed utilisation
+    start_cells = sum(sizes[master][0] * sizes[master][1] for trail, module, master, name, pins in netlist
+                      if not sizes[master][2] and not PHYSICAL.match(master))
+    start = (start_cells + macros) / area_l
+    record("starting utilisation of the L", start <= START_LIMIT,
+           f"{start:.1%} ({start_cells:.0f} um2 cells + {macros:.0f} um2 memories over {area_l:.0f} um2), at most {START_LIMIT:.0%}")
     utilisation = (cells + macros) / area_l
-    low, high = UTILISATION_BAND
-    record("utilisation of the L", low <= utilisation <= high,
-           f"{utilisation:.1%} ({cells:.0f} um2 cells + {macros:.0f} um2 memories over {area_l:.0f} um2), band {low:.0%}-{high:.0%}")
+    record("placed utilisation of the L", None,
+           f"{utilisation:.1%} ({cells:.0f} um2 cells + {macros:.0f} um2 memories over {area_l:.0f} um2)")
 
     record("memories placed", bool(memory_boxes) and all(c["at"] for c, s in memory_boxes), f"{len(memory_boxes)} memories")
     bad_orientation = [f"{c['name']} {c['orientation']}" for c, s in memory_boxes
@@ -298,15 +326,22 @@ def flow_settings(folder):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("def_file", type=Path, help="placed design")
+    parser.add_argument("--netlist", type=Path, required=True, help="synthesized netlist, for the starting utilisation")
     parser.add_argument("--flow", type=Path, default=Path(__file__).resolve().parent.parent / "flow",
                         help="folder of the layout scripts")
     arguments = parser.parse_args()
 
-    results = check(read_def(arguments.def_file), macro_sizes(), arguments.flow)
+    sizes = macro_sizes()
+    try:
+        netlist = leaf_cells(arguments.netlist, sizes)[1]
+    except (OSError, ValueError) as error:
+        sys.exit(f"error: {error}")
+    results = check(read_def(arguments.def_file), sizes, arguments.flow, netlist)
     for name, passed, figure in results:
-        print(f"{'pass' if passed else 'FAIL'}  {name:34} {figure}")
-    failed = [name for name, passed, figure in results if not passed]
-    print(f"{arguments.def_file}: {'FAIL, ' + str(len(failed)) + ' of ' + str(len(results)) if failed else 'pass'}")
+        print(f"{'info' if passed is None else 'pass' if passed else 'FAIL'}  {name:34} {figure}")
+    checked = [name for name, passed, figure in results if passed is not None]
+    failed = [name for name, passed, figure in results if passed is not None and not passed]
+    print(f"{arguments.def_file}: {'FAIL, ' + str(len(failed)) + ' of ' + str(len(checked)) if failed else 'pass'}")
     return 1 if failed else 0
 
 

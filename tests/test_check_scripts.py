@@ -15,18 +15,29 @@ def run(script, *arguments):
 
 
 class FloorplanCheck(unittest.TestCase):
+    def check(self, case, netlist="floorplan_good_netlist.v"):
+        return run("check_floorplan.py", CASES / case, "--netlist", CASES / netlist)
+
     def test_good_floorplan_passes(self):
-        result = run("check_floorplan.py", CASES / "floorplan_good.def")
+        result = self.check("floorplan_good.def")
         self.assertEqual(result.returncode, 0, result.stdout + result.stderr)
+        self.assertRegex(result.stdout, r"pass  starting utilisation of the L +42\.3% ")
+        self.assertRegex(result.stdout, r"info  placed utilisation of the L +51\.3% ")
 
     def test_faults_fail(self):
-        for case, item in [("floorplan_memory_mx.def", "memory orientation"),
-                           ("floorplan_no_keep_out.def", "keep-outs"),
-                           ("floorplan_pin_on_top_edge.def", "pins by edge")]:
-            with self.subTest(case=case):
-                result = run("check_floorplan.py", CASES / case)
+        for case, netlist, item in [("floorplan_memory_mx.def", "floorplan_good_netlist.v", "memory orientation"),
+                                    ("floorplan_no_keep_out.def", "floorplan_good_netlist.v", "keep-outs"),
+                                    ("floorplan_pin_on_top_edge.def", "floorplan_good_netlist.v", "pins by edge"),
+                                    ("floorplan_good.def", "floorplan_over_netlist.v", "starting utilisation of the L")]:
+            with self.subTest(case=case, netlist=netlist):
+                result = self.check(case, netlist)
                 self.assertEqual(result.returncode, 1, result.stdout + result.stderr)
                 self.assertIn(f"FAIL  {item}", result.stdout)
+
+    def test_unreadable_netlist_fails(self):
+        result = self.check("floorplan_good.def", "area_report_cut.v")
+        self.assertNotEqual(result.returncode, 0, result.stdout)
+        self.assertIn("no module", result.stderr)
 
 
 class CellMixCheck(unittest.TestCase):
