@@ -207,6 +207,16 @@ passes through a memory is an estimate.
      - 0
      - 0, router 0
      - 57.8%
+   * - r19
+     - commits 737d5f8 and 3485139, area of releases 1.0 and 1.1
+     - area measurement of the routed netlists
+     - 63,815 and 77,995
+     - not measured
+     - not measured
+     - not measured
+     - not measured
+     - not measured
+     - start 50.5% and 54.6%
 
 Each run that decided something has a record of its own: First placements
 (r01 and r02), Rewritten tail side (r03), Eight head-cache entries (r04), Tail
@@ -216,7 +226,10 @@ sign-off (r09), Second whole sign-off (r10), Fixed outline and new
 directed runs (r12), Merged RTL of the closure fixes (r13), Hold of the
 register port's crossings in shift mode (r14), Release 1.0 sign-off of
 the level (r15), Release 1.1 logic and the moved pins (r16), Release 1.1
-with the pins held (r17) and Release 1.1 sign-off of the level (r18). Run r11 repeated the two
+with the pins held (r17), Release 1.1 sign-off of the level (r18) and
+Area of releases 1.0 and 1.1 (r19). From r19 on, the utilisation column
+gives the starting figure, the synthesized cells and the memories over the
+L, which the floorplan check holds to 52%. Run r11 repeated the two
 checks that r10 failed on its configuration, after the retimed registers and
 the scan-output crossing were listed: ``rtl`` passed (7 of 7 items, 18 of
 38,625 compare points resting on 20,000 random cycles) and ``crossings``
