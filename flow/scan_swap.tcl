@@ -31,3 +31,16 @@ foreach instance [$block getInsts] {
 }
 
 puts "scan swap: $swapped flops"
+
+# clock gates that synthesis inferred have SE tied low, and would stop their flops during shift
+set gates 0
+foreach instance [$block getInsts] {
+  if {![string match ICG* [[$instance getMaster] getName]]} continue
+  set test_enable [$instance findITerm SE]
+  if {[$test_enable getNet] eq $scan_enable} continue
+  $test_enable disconnect
+  $test_enable connect $scan_enable
+  incr gates
+}
+
+puts "scan enable: $gates clock gates"
