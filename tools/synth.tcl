@@ -16,11 +16,13 @@ foreach macro {fakeram_256x128 fakeram7_256x32 fakeregfile_128x64} {
 }
 
 # DFFHQx4 has no scan twin, and SDF* are left for the scan swap after the floorplan.
-# The kit's fractional drives are barred as the platform does, for routability.
+# The kit's inverting AND-OR cells come only in fractional drives, so these are allowed here: they take the
+# flops' inverted outputs without an inverter. The layout's repair still sizes up into whole drives, and
+# the hold buffers are left to the layout, whose scan stitching expects whole buffers at the ports.
 set handle [open $banned_list]
 set banned [split [string trim [read $handle]] \n]
 close $handle
-set_dont_use {DFFHQx4_* SDF* *x1p*_ASAP7* *xp*_ASAP7*}
+set_dont_use {DFFHQx4_* SDF* *x1p*_ASAP7* HB*}
 set_dont_use -quiet $banned
 
 # registers as written
@@ -30,6 +32,9 @@ set_design_rules -same_polarity
 
 read_rtl -top qm $rtl
 read_sdc -read_dir /opt/signoff $sdc
+
+# enables of eight bits or more become clock gates in place of hold multiplexers
+set_clock_gating -cells ICGx1_ASAP7_75t_L -min_bits 8
 
 synthesize -stages $build/synth_stages
 write_netlist $build/synth.v
