@@ -34,7 +34,7 @@ if {[file size $build/place_setup.txt] > 0} {
 # a buffer on every port, so that no port meets logic directly
 buffer_ports -inputs -outputs
 
-global_placement -timing_driven -density 0.60
+global_placement -timing_driven -density 0.50
 
 # legal places, so that keep-outs and taps are judged on real rows
 detailed_placement
