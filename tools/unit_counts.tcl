@@ -15,7 +15,7 @@ foreach macro {fakeram_256x128 fakeram7_256x32 fakeregfile_128x64} {
 set handle [open $banned_list]
 set banned [split [string trim [read $handle]] \n]
 close $handle
-set_dont_use {DFFHQx4_* SDF* *x1p*_ASAP7* *xp*_ASAP7*}
+set_dont_use {DFFHQx4_* SDF* *x1p*_ASAP7* HB*}
 set_dont_use -quiet $banned
 set_register_policy keep
 set_keep_registers
@@ -27,6 +27,7 @@ set_keep_hierarchy qm_head_cache qm_dequeue qm_events qm_tail_cache qm_enqueue q
 
 read_rtl -top qm $rtl
 read_sdc -read_dir /opt/signoff $sdc
+set_clock_gating -cells ICGx1_ASAP7_75t_L -min_bits 8
 synthesize
 report_cell_usage > $build/unit_counts.txt
 write_netlist $build/unit_counts.v
