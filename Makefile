@@ -11,7 +11,7 @@ export FLOW_HOME ?= /opt/orfs/flow
 export BUILD_DIR := $(BUILD)
 export SDC_FILE := $(SDC)
 
-.PHONY: area-report signoff-eco handoff views handoff-eco views-eco check-views ci-steps seed-sweep stall-report sign-off-sources counts model synth floorplan pdn place stitch cts groute route final scan-flush reset-xcheck kit-update eco macro-views power-sources check-power-sources check-final-cells equiv-final latency signoff hold-fast picture check check-floorplan check-cells equiv early test test-checks ci FORCE
+.PHONY: area-report heatmaps signoff-eco handoff views handoff-eco views-eco check-views ci-steps seed-sweep stall-report sign-off-sources counts model synth floorplan pdn place stitch cts groute route final scan-flush reset-xcheck kit-update eco macro-views power-sources check-power-sources check-final-cells equiv-final latency signoff hold-fast picture check check-floorplan check-cells equiv early test test-checks ci FORCE
 .DELETE_ON_ERROR:
 
 place: $(BUILD)/place.def
@@ -314,6 +314,10 @@ signoff-eco: macro-views
 hold-fast: $(BUILD)/groute.def
 	$(call logged,hold_fast,START_DB=$(BUILD)/groute.odb $(layout) flow/hold_fast.tcl)
 	tail -4 $(BUILD)/hold_fast.log
+
+# placement density and routing congestion of the global route, outside CI
+heatmaps: $(BUILD)/groute.def
+	$(call logged,heatmaps,$(picture) flow/heatmaps.tcl)
 
 $(BUILD)/place.png: $(BUILD)/picture.inputs
 	$(call logged,picture,$(picture) flow/picture.tcl)
