@@ -875,9 +875,11 @@ The outline is fixed at 360.72 x 180.36 um, a die area of 65,060 um2. It is
 the box at which the first synthesized cells and the memories filled 52% of
 the L, rounded up to four cell rows and to no less than 180 um, so that a
 slot memory fits the south leg, and the floorplan sets it so that no later
-change of the logic moves it. The floorplan check reports the utilisation
-that results, 57.8% of the L after placement in release 1.1 (run r18),
-against 53.1% in release 1.0. The
+change of the logic moves it. The floorplan check holds the starting
+utilisation, the synthesized standard cells and the memories over the L, to
+52%, and reports the placed figure beside it. Release 1.0 started at 50.5%
+and release 1.1 at 54.6% (run r19), and release 1.2 starts at 50.9% (section
+Area). The
 coordinates, edge lengths and bank group below are those of the planned
 outline.
 
@@ -1097,7 +1099,10 @@ flops, so a load takes about 1,400 shift cycles, 14 us at
 100 MHz. The few reg_clk flops end one chain behind a lockup latch. Clock
 gates (ICG, with SE on ``scan_en``) sit on each of the two row buffers of
 every head-cache entry, on the write clock of each queue-state memory and
-on each counter.
+on each counter. Synthesis adds 1,032 more for enables of eight bits or
+more, and the scan swap ties their SE to ``scan_en`` as well, so that no
+flop stops during shift. 10,837 of the 13,388 flops (81%) are behind one
+of the 1,253 gates.
 
 Budgets
 -------
@@ -1115,67 +1120,80 @@ setting in the accepted range of 8 to 24 that comes nearest 50,000 cells.
 
 .. list-table::
    :header-rows: 1
-   :widths: 32 14 18 18 18
+   :widths: 28 12 15 15 15 15
 
    * - Unit
      - Planned cells
      - First synthesis
      - Release 1.0
      - Release 1.1
+     - Release 1.2
    * - head cache
      - 17,000
      - 26,209 (head side)
      - 14,485
      - 28,369
+     - 27,422
    * - dequeue pipelines
      - 2,500
      - (in head side)
      - 3,798
      - 3,699
+     - 4,492
    * - tail cache
      - 9,000
      - 83,365 (tail side)
      - 29,242
      - 30,212
+     - 26,723
    * - enqueue pipelines
      - 2,000
      - (in tail side)
      - 443
      - 442
+     - 369
    * - allocator
      - 2,000
      - (in tail side)
      - 12,376
      - 13,815
+     - 11,949
    * - banks and crossbar
      - 10,000
      - 4,955
      - 3,680
      - 3,669
+     - 4,329
    * - queue state
      - 2,000
      - 706
      - 838
      - 834
+     - 1,245
    * - events, register port and counters
      - 3,000
      - 1,806 (counters)
      - 1,968
      - 2,025
+     - 1,938
    * - total, units kept apart
      - 48,000
      -
      - 67,007
      - 83,239
+     - 78,654
    * - total, flat synthesis
      - 48,000
      - 116,556
      - 64,286
      - 78,015
+     - 73,647
 
-The release 1.0 column comes from ``make counts`` at commit 82f99af, and the
+The release 1.0 column comes from ``make counts`` at commit 82f99af, the
 release 1.1 column from ``make counts`` and the flow's synthesis on the
-release 1.1 RTL. Clock gates are counted in their units, and the top level's
+release 1.1 RTL, and the release 1.2 column from the same RTL under release
+1.2's synthesis settings (section Area). Release 1.2 maps to smaller cells,
+so it counts more cells in some units while their area falls. Clock gates are counted in their units, and the top level's
 own 174 to 177 cells are in the totals. In release 1.0 each head-cache entry
 cost about 1,400 cells. The shared open blocks bring each entry to about
 3,100: the capture's 128-bit row and its block, fill and previous block,
@@ -1187,10 +1205,82 @@ allocator. The accepted range of 8 to 24 entries now spans about 83,000 to
 133,000 cells kept apart, and the size check's bound of 150,000 logic
 cells is met at eight.
 
-Every flop is kept with its polarity, so each one costs a DFFHQN and an
-inverter, and storage costs two cells a bit. The allocator's largest
-structure is its release queues, 25 rows of eight bits in each bank (1,600
-flops), whose depth is derived in section Units.
+Every flop is kept with its polarity. The kit's flops give QN alone, so in
+release 1.1 9,317 of the 13,387 flops had an inverter behind them, and
+storage cost two cells a bit. The allocator's largest structure is its
+release queues, 25 rows of eight bits in each bank (1,600 flops), whose
+depth is derived in section Units.
+
+Area
+~~~~
+
+The outline was drawn for a starting utilisation of 52%: the synthesized
+standard cells and the 20 memories (15,168 um2) over the L (47,873 um2),
+so the synthesized cells may take 9,726 um2. Release 1.1 started at 54.6%
+with 10,953 um2 (run r19). Multiplexers were its largest class of cells
+(4,780 um2, 44%), followed by the flops (3,905 um2) and the inverters
+behind them (415 um2). 8,166 flop bits held their value through a
+multiplexer that fed the flop's output back, and only six of the kit's
+inverting AND-OR cells come in whole drives, which were the only drives
+that synthesis could use.
+
+Release 1.2 keeps the RTL of release 1.1 and changes two synthesis
+settings. Enables of eight bits or more become clock gates in place of
+their hold multiplexers, and the scan swap ties the test enable of each
+inferred gate to ``scan_en``. The kit's fractional drives are allowed, so
+that inverting AND-OR cells take the flops' QN outputs without an
+inverter, and the layout's repair still sizes into whole drives. Hold
+buffers stay barred in synthesis.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 14 14 14 14 10
+
+   * - Step
+     - Cells, flow
+     - Area, flow (um2)
+     - Cells, units apart
+     - Area, units apart (um2)
+     - Start
+   * - release 1.1
+     - 77,995
+     - 10,953
+     - 83,219
+     - 11,256
+     - 54.6%
+   * - clock gates for enables of eight bits or more
+     - 70,834
+     - 10,373
+     - 73,483
+     - 10,502
+     - 53.4%
+   * - fractional drives allowed, hold buffers barred
+     - 73,627
+     - 9,193
+     - 78,634
+     - 9,406
+     - 50.9%
+
+Cells and areas are those of standard cells alone, by their LEF size. With
+both settings the flop inverters fall from 9,317 to 2,944 (415 to 132 um2)
+and the multiplexers from 4,780 to 3,155 um2, while 1,032 inferred clock
+gates add 271 um2. Release 1.2 starts at 50.9%, 533 um2 inside the 52%.
+With the scan flops swapped in, which the floorplan does, it is 52.9%.
+
+Because the fractional drives bring the same pins in less area, cells are
+placed at a density of 0.50. At 0.60 the global route's tightest area
+reached 146% of what detailed routing can fill, and the router did not
+converge (run r20).
+
+Three other settings and changes were measured and not taken. Synthesis
+without its same-polarity rule, under the register policy that the
+sign-off's comparison with the RTL needs, gives the same netlist. A ring
+in place of the release queues' shift (pointers to the oldest and the free
+row) adds 34 um2 and 80 flops, because of the read selection across 25
+rows. With clock gating alone, synthesis at high effort saved 67 um2 in
+five times the time, and its area goal 22 um2. The head entry's capture (1,024 flops in the
+eight entries), the tail entry's selections and the word pool were left as
+they are, since the start is met without a change to the architecture.
 
 Tail cache
 ~~~~~~~~~~
