@@ -11,7 +11,7 @@ export FLOW_HOME ?= /opt/orfs/flow
 export BUILD_DIR := $(BUILD)
 export SDC_FILE := $(SDC)
 
-.PHONY: area-report heatmaps signoff-eco handoff views handoff-eco views-eco check-views ci-steps seed-sweep stall-report sign-off-sources counts model synth floorplan pdn place stitch cts groute route final scan-flush reset-xcheck kit-update eco macro-views power-sources check-power-sources check-final-cells equiv-final latency signoff hold-fast picture check check-floorplan check-cells equiv early test test-checks ci FORCE
+.PHONY: area-report heatmaps signoff-eco handoff views handoff-eco views-eco check-views ci-steps seed-sweep stall-report sign-off-sources counts model synth floorplan pdn place stitch cts groute route final scan-flush reset-xcheck kit-update eco macro-views power-sources check-power-sources check-final-cells equiv-final latency signoff hold-fast picture check check-floorplan check-cells equiv early test test-checks ci ci-sources ci-layout FORCE
 .DELETE_ON_ERROR:
 
 place: $(BUILD)/place.def
@@ -360,7 +360,7 @@ equiv-final: $(BUILD)/equiv_final/proved
 
 # constraints and taps of the placed design at every corner and mode
 early: $(BUILD)/place.def macro-views
-	signoff run signoff/qm.toml -j $(THREADS) --early $(BUILD)/place.def
+	signoff run signoff/qm.toml -j $(THREADS) --early $(BUILD)/place.def --out $(BUILD)/signoff/qm_early
 
 # protocol models, outside CI
 model:
@@ -388,16 +388,21 @@ test-checks:
 test:
 	$(PYTHON) -m pytest -q tests
 
-# continuous integration, stopping at the first failure
-ci_steps := test-checks test sign-off-sources place check equiv early seed-sweep
+# continuous integration in two lanes side by side, each stopping at its first failure
+# The lanes share no built file but the memory views, which are made first.
+ci_sources := test-checks test sign-off-sources seed-sweep
+ci_layout := place check equiv early
+ci_steps := $(ci_sources) $(ci_layout)
 
 ci-steps:
 	@printf '%s\n' $(ci_steps)
 
 # the sign-off command on the sources alone
 sign-off-sources: macro-views
-	signoff run signoff/qm.toml -j $(THREADS) --only lock,design,bench,mutants,coverage
+	signoff run signoff/qm.toml -j $(THREADS) --only lock,design,bench,mutants,coverage --out $(BUILD)/signoff/qm_sources
 
-ci:
-	mkdir -p $(BUILD)
-	for step in $(ci_steps); do $(MAKE) $$step || exit 1; done
+ci: macro-views
+	$(MAKE) -j2 --output-sync=line ci-sources ci-layout
+
+ci-sources ci-layout:
+	for step in $(ci_$(subst ci-,,$@)); do $(MAKE) $$step || exit 1; done
