@@ -390,3 +390,11 @@ or test that shows it.
      - sign-off's mutants check, ``test=first_block``
      - 26 of 30 and 15 of 20 (run r18), each survivor's reason in that
        run's record
+
+Release 1.2
+-----------
+
+Release 1.2 recovers area through two synthesis settings and the placement
+density (plan, section Area) on the RTL of release 1.1. It changes no
+structure, depth or protocol of the plan, so it adds no review rows, and
+the message and pipeline models are unchanged.
