@@ -117,9 +117,9 @@ Supplies and IR drop
 The block has one supply pair, VDD and VSS at 0.63 V at the slow corner,
 on the M9 straps. The static drop was judged with the supplies fed at bump
 points on M9 on a 50 um pitch (``signoff/qm.sources.toml`` lists them). The
-drop inside the block is 2.34% (14.7 mV on VDD, run r18) of the 3% that the
+drop inside the block is 2.25% (14.2 mV on VDD, run r21) of the 3% that the
 requirements allow per rail, so the package, the bumps and the chip's grid
-above the block's pins can take 0.66% (4.2 mV) for this block's rails. The
+above the block's pins can take 0.75% (4.7 mV) for this block's rails. The
 drops of the levels add, so a chip whose bumps feed the straps at fewer
 points than assumed must run the drop again with its own points. The
 figure is an estimate, because it rests on the memories' stated powers.

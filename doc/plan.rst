@@ -1022,8 +1022,8 @@ resources on M5 and 6% more on M3 and M4, which the removed stacks had
 blocked. The rails carry little current between straps (about 0.2 uA per
 um of rail), so most of the drop lies in the M9 mesh between the feed
 points, and the finer M5 pitch was not what the drop needed. The grid takes
-the coarser pitch, and the routed design of release 1.1 drops 2.34%
-(14.7 mV on VDD, run r18). The drops of the levels add, so the 0.66% that remains
+the coarser pitch, and the routed design of release 1.2 drops 2.25%
+(14.2 mV on VDD, run r21). The drops of the levels add, so the 0.75% that remains
 of the budget is left to the package and the chip's grid above the block's
 pins.
 
@@ -1046,8 +1046,10 @@ pins.
 
 The drop is judged at SS with the requirements' memory powers, with the feed
 points at an assumed 50 um bump pitch on M9, since a feed along every strap
-would show no drop at all. Sign-off measures 51.5 mW on the workload in
-release 1.1 (run r18), of which the memories take 32.4 mW.
+would show no drop at all. Sign-off measures 46.4 mW on the workload in
+release 1.2 (run r21), of which the memories take 32.4 mW, against 51.5 mW
+in release 1.1 (run r18), whose flops were gated only in the head cache's
+rows, the queue-state writes and the counters.
 
 Clocks and resets
 -----------------
