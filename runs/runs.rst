@@ -217,6 +217,26 @@ passes through a memory is an estimate.
      - not measured
      - not measured
      - start 50.5% and 54.6%
+   * - r20
+     - working trees on release 1.1's RTL, synthesis settings and density
+     - detailed route, views, ECO and ``--only`` sign-off checks
+     - 73,627
+     - 0 (+84.0 on core_clk)
+     - 0
+     - +3.9 (func, FF)
+     - 0
+     - 0 at density 0.50 (0.60 did not converge)
+     - start 50.9%
+   * - r21
+     - commit 473d8fb, clean clone, release 1.2
+     - whole sign-off, recorded, SIGNOFF PASS
+     - 73,627
+     - 0 (+84.0 on core_clk)
+     - 0
+     - +3.9 (func, FF)
+     - 0
+     - 0, router 0
+     - start 50.9%
 
 Each run that decided something has a record of its own: First placements
 (r01 and r02), Rewritten tail side (r03), Eight head-cache entries (r04), Tail
@@ -226,8 +246,9 @@ sign-off (r09), Second whole sign-off (r10), Fixed outline and new
 directed runs (r12), Merged RTL of the closure fixes (r13), Hold of the
 register port's crossings in shift mode (r14), Release 1.0 sign-off of
 the level (r15), Release 1.1 logic and the moved pins (r16), Release 1.1
-with the pins held (r17), Release 1.1 sign-off of the level (r18) and
-Area of releases 1.0 and 1.1 (r19). From r19 on, the utilisation column
+with the pins held (r17), Release 1.1 sign-off of the level (r18),
+Area of releases 1.0 and 1.1 (r19), Release 1.2 area recovery (r20) and
+Release 1.2 sign-off of the level (r21). From r19 on, the utilisation column
 gives the starting figure, the synthesized cells and the memories over the
 L, which the floorplan check holds to 52%. Run r11 repeated the two
 checks that r10 failed on its configuration, after the retimed registers and
@@ -236,5 +257,6 @@ the scan-output crossing were listed: ``rtl`` passed (7 of 7 items, 18 of
 passed (8 of 8). Each whole run's figures are also written to
 ``runs/signoff.csv`` by the sign-off command. The kit-update ECO's runs are
 numbered apart: e01 is the first, on r12's layout (First kit-update ECO),
-e02 is release 1.0's, on r15's layout (Release 1.0 sign-off of the ECO), and
-e03 is release 1.1's, on r18's layout (Release 1.1 sign-off of the ECO).
+e02 is release 1.0's, on r15's layout (Release 1.0 sign-off of the ECO),
+e03 is release 1.1's, on r18's layout (Release 1.1 sign-off of the ECO), and
+e04 is release 1.2's, on r21's layout (Release 1.2 sign-off of the ECO).

@@ -34,19 +34,19 @@ qm,bench_shallow_enqueue_cells_per_cycle,1.93
 qm,bench_skew_taking_edges,17
 qm,bench_spread_dequeue_cells_per_cycle,0.665
 qm,bench_spread_enqueue_cells_per_cycle,1.445
-qm,cell_area_um2,13085.3
+qm,cell_area_um2,11955.7
 qm,core_area_um2,63895.4
 qm,die_area_um2,65059.5
 qm,excepted_endpoints,112
 qm,exceptions,10
-qm,hold_slack_ns,0.006268
+qm,hold_slack_ns,0.003939
 qm,max_delays_ns,11.25
 qm,period_ns,1.25
-qm,power_mw,51.5464
-qm,setup_slack_ns,0.134845
-qm,synth_cells,77995
-qm,timed_endpoints,57762
-qm,wire_length_um,1.02498e+06
+qm,power_mw,46.3706
+qm,setup_slack_ns,0.084021
+qm,synth_cells,73627
+qm,timed_endpoints,59782
+qm,wire_length_um,1.04866e+06
 qm_eco,bench_closes_enqueue_cells_per_cycle,2
 qm_eco,bench_closes_together,64
 qm_eco,bench_contended_drain_stall_cycles,0
@@ -82,16 +82,16 @@ qm_eco,bench_shallow_enqueue_cells_per_cycle,1.93
 qm_eco,bench_skew_taking_edges,17
 qm_eco,bench_spread_dequeue_cells_per_cycle,0.665
 qm_eco,bench_spread_enqueue_cells_per_cycle,1.445
-qm_eco,cell_area_um2,13085.5
+qm_eco,cell_area_um2,11956.3
 qm_eco,core_area_um2,63895.4
 qm_eco,die_area_um2,65059.5
 qm_eco,excepted_endpoints,112
 qm_eco,exceptions,10
-qm_eco,hold_slack_ns,0.008198
+qm_eco,hold_slack_ns,0.005975
 qm_eco,max_delays_ns,11.25
 qm_eco,period_ns,1.25
-qm_eco,power_mw,51.7838
-qm_eco,setup_slack_ns,0.121815
-qm_eco,synth_cells,77995
-qm_eco,timed_endpoints,57762
-qm_eco,wire_length_um,1.02498e+06
+qm_eco,power_mw,46.6044
+qm_eco,setup_slack_ns,0.072452
+qm_eco,synth_cells,73627
+qm_eco,timed_endpoints,59782
+qm_eco,wire_length_um,1.04866e+06
