@@ -92,8 +92,43 @@ The full buffer's capacity stays 13,020 cells against the figure of
 13,012. Memory timing, power and IR figures rest on the typical-only
 memory views and are estimates.
 
-Not run here: the stall report and the seed sweep, which depend on the
-RTL alone. Both were run on release 1.2's commits: ``make stall-report``
-gives zero release-hold and open-block stall cycles at seeds 1 to 16, with
-the shallow run's 261 short cycles per 4,000 all scheduler gaps, as in
-release 1.1.
+What release 1.2 had to hold, and where it was seen:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Release 1.2
+     - Seen in
+   * - every run of the locked bench
+     - 16 of 16 pass, bench equal to release 1.1's (lock 3 of 3)
+     - r21 bench, lock
+   * - latency: 6 edges on a hit, 3 on an enqueue hit
+     - 6 and 3
+     - bench figures, latency table
+   * - prefetch and the one-cycle head-index loop
+     - pipeline registers unchanged (same RTL), prefetch run passes
+     - bench prefetch run
+   * - workload rates, shallow rate
+     - 2.000 and 2.000, 1.930
+     - r21 bench figures
+   * - full-buffer capacity
+     - 13,020 cells against 13,012
+     - bench full
+   * - mutants, coverage
+     - 26 of 30 (15 of 20 control), 98.985% lines, 98.189% branches
+     - r21 mutants, coverage
+   * - seed sweep
+     - 240 of 240 runs
+     - CI dry run on commit 35f410e
+   * - stall report, seeds 1 to 16
+     - 0 release-hold and 0 open-block stall cycles in every run
+     - ``make stall-report`` on commit 8096edd
+   * - equivalence with release 1.1's RTL
+     - the RTL is release 1.1's, file for file (no change under ``rtl/``
+       since 3485139), and every register is kept; the placed and routed
+       netlists are proved equal to it
+     - ``make equiv``, ``make equiv-final``, r21 equiv and rtl
+
+The stall report's shallow runs keep their 261 short cycles per 4,000, all
+scheduler gaps, as in release 1.1.
