@@ -123,7 +123,7 @@ What release 1.2 had to hold, and where it was seen:
      - CI dry run on commit 35f410e
    * - stall report, seeds 1 to 16
      - 0 release-hold and 0 open-block stall cycles in every run
-     - ``make stall-report`` on commit 8096edd
+     - ``make stall-report`` on the release 1.2 tree, whose RTL and probe are those of 3485139
    * - equivalence with release 1.1's RTL
      - the RTL is release 1.1's, file for file (no change under ``rtl/``
        since 3485139), and every register is kept; the placed and routed
