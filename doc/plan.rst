@@ -1283,6 +1283,8 @@ rows. With clock gating alone, synthesis at high effort saved 67 um2 in
 five times the time, and its area goal 22 um2. The head entry's capture (1,024 flops in the
 eight entries), the tail entry's selections and the word pool were left as
 they are, since the start is met without a change to the architecture.
+No depth or count of a structure was changed in this release, and none was
+derived again.
 
 Tail cache
 ~~~~~~~~~~
