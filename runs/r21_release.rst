@@ -132,3 +132,19 @@ What release 1.2 had to hold, and where it was seen:
 
 The stall report's shallow runs keep their 261 short cycles per 4,000, all
 scheduler gaps, as in release 1.1.
+
+Release bars
+------------
+
+The same build was then judged with ``signoff run signoff/qm.toml
+--release`` (41 minutes on ten threads), which compares the figures with
+``runs/signoff.csv`` as recorded by r21.
+
+::
+
+   PASS  rebuilt      7 of 7 items passed
+   PASS  slack        39 of 39 items passed
+   PASS  mutants      2 of 2 items passed
+   PASS  goals        3 of 3 items passed
+   PASS  record       50 of 50 items passed
+   SIGNOFF PASS qm: 30 passed; not applicable: frozen, antenna, levels, faults
