@@ -66,3 +66,17 @@ pin order, ports and logic. The whole ``make signoff`` of r21 and e04 took
 
 Memory timing, power and IR figures rest on the typical-only memory views
 and are estimates.
+
+Release bars
+------------
+
+The same build was then judged with ``signoff run signoff/qm_eco.toml
+--release`` (38 minutes on fourteen threads), after the level's
+release-bar run.
+
+::
+
+   PASS  frozen       5 of 5 items passed
+   PASS  slack        39 of 39 items passed
+   PASS  record       50 of 50 items passed
+   SIGNOFF PASS qm_eco: 31 passed; not applicable: antenna, levels, faults
