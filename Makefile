@@ -11,7 +11,7 @@ export FLOW_HOME ?= /opt/orfs/flow
 export BUILD_DIR := $(BUILD)
 export SDC_FILE := $(SDC)
 
-.PHONY: area-report heatmaps unit-slack signoff-eco handoff views handoff-eco views-eco check-views ci-steps seed-sweep stall-report sign-off-sources counts model synth floorplan pdn place stitch cts groute route final scan-flush reset-xcheck kit-update eco macro-views power-sources check-power-sources check-final-cells equiv-final latency signoff hold-fast picture check check-floorplan check-cells equiv early test test-checks ci ci-sources ci-layout FORCE
+.PHONY: area-report heatmaps hold-report unit-slack signoff-eco handoff views handoff-eco views-eco check-views ci-steps seed-sweep stall-report sign-off-sources counts model synth floorplan pdn place stitch cts groute route final scan-flush reset-xcheck kit-update eco macro-views power-sources check-power-sources check-final-cells equiv-final latency signoff hold-fast picture check check-floorplan check-cells equiv early test test-checks ci ci-sources ci-layout FORCE
 .DELETE_ON_ERROR:
 
 place: $(BUILD)/place.def
@@ -320,6 +320,11 @@ unit-slack: $(BUILD)/groute.def
 	$(call logged,unit_slack_place,START_DB=$(BUILD)/place.odb SLACK_STAGE=place $(layout) flow/unit_slack.tcl)
 	$(call logged,unit_slack_groute,START_DB=$(BUILD)/groute.odb SLACK_STAGE=groute $(layout) flow/unit_slack.tcl)
 	cat $(BUILD)/place_unit_slack.txt $(BUILD)/groute_unit_slack.txt
+
+# hold buffers of the routed design by the kind of path they sit on, outside CI
+hold-report: $(BUILD)/route.def
+	$(call logged,hold_report,START_DB=$(BUILD)/route.odb $(layout) flow/hold_report.tcl)
+	cat $(BUILD)/route_hold_buffers.txt
 
 # placement density and routing congestion of the global route, outside CI
 heatmaps: $(BUILD)/groute.def
