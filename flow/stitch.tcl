@@ -47,23 +47,51 @@ foreach instance [$block getInsts] {
 puts "stitch: [llength $core_flops] core_clk and [llength $register_flops] reg_clk scan flops"
 
 # order by location
-# Columns 3 um wide, walked up and down in turn, give a chain that never doubles back.
+# Columns 3 um wide, walked up and down in turn, give a chain that never doubles back. The
+# flops behind one clock gate are kept together at the place of their centre, because a chain
+# that crosses from one gated branch to another needs hold buffers in shift for the skew.
 proc location {instance} {
   set box [$instance getBBox]
   list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
 }
 
-proc serpentine {instances} {
+proc serpentine_key {x y} {
   global dbu
-  set column_width [expr {3 * $dbu}]
-  set keyed {}
-  foreach instance $instances {
-    lassign [location $instance] x y
-    set column [expr {$x / $column_width}]
-    set along [expr {$column % 2 ? -$y : $y}]
-    lappend keyed [list $column $along $instance]
+  set column [expr {$x / (3 * $dbu)}]
+  list $column [expr {$column % 2 ? -$y : $y}]
+}
+
+proc clock_gate {instance} {
+  foreach iterm [[[$instance findITerm CLK] getNet] getITerms] {
+    if {[$iterm isOutputSignal] && [string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+      return [[$iterm getInst] getName]
+    }
   }
-  lmap entry [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {lindex $entry 2}
+  return ""
+}
+
+proc serpentine {instances} {
+  set groups {}
+  foreach instance $instances {
+    set gate [clock_gate $instance]
+    dict lappend groups [expr {$gate eq "" ? [$instance getName] : $gate}] $instance
+  }
+  set keyed {}
+  dict for {gate members} $groups {
+    set sum_x 0
+    set sum_y 0
+    set inner {}
+    foreach instance $members {
+      lassign [location $instance] x y
+      incr sum_x $x
+      incr sum_y $y
+      lappend inner [list {*}[serpentine_key $x $y] $instance]
+    }
+    set count [llength $members]
+    set ordered [lmap entry [lsort -integer -index 0 [lsort -integer -index 1 $inner]] {lindex $entry 2}]
+    lappend keyed [list {*}[serpentine_key [expr {$sum_x / $count}] [expr {$sum_y / $count}]] $ordered]
+  }
+  concat {*}[lmap entry [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {lindex $entry 2}]
 }
 
 proc distance {a b} {
