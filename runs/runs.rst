@@ -237,6 +237,16 @@ passes through a memory is an estimate.
      - 0
      - 0, router 0
      - start 50.9%
+   * - r22
+     - r21's build, and commit 1cadabc with the period at 1.000 ns
+     - r21's layout timed at 1.000 ns; the 1.2 flow at 1.000 ns to detailed route, ``--only`` checks
+     - 77,050
+     - -166.0 on r21's layout; +37.2 on the new layout
+     - -200,631; 0
+     - +3.9; +7.0 (func, FF)
+     - 0
+     - 0, router 0
+     - start 51.6%
 
 Each run that decided something has a record of its own: First placements
 (r01 and r02), Rewritten tail side (r03), Eight head-cache entries (r04), Tail
@@ -248,7 +258,8 @@ register port's crossings in shift mode (r14), Release 1.0 sign-off of
 the level (r15), Release 1.1 logic and the moved pins (r16), Release 1.1
 with the pins held (r17), Release 1.1 sign-off of the level (r18),
 Area of releases 1.0 and 1.1 (r19), Release 1.2 area recovery (r20) and
-Release 1.2 sign-off of the level (r21). From r19 on, the utilisation column
+Release 1.2 sign-off of the level (r21) and Release 1.3 measurement at
+1.000 ns (r22). From r19 on, the utilisation column
 gives the starting figure, the synthesized cells and the memories over the
 L, which the floorplan check holds to 52%. Run r11 repeated the two
 checks that r10 failed on its configuration, after the retimed registers and
