@@ -1,4 +1,4 @@
-create_clock -name core_clk -period 1250 [get_ports core_clk]
+create_clock -name core_clk -period 1000 [get_ports core_clk]
 create_clock -name reg_clk -period 10000 [get_ports reg_clk]
 
 set_clock_uncertainty -setup 35 [all_clocks]
@@ -62,8 +62,8 @@ set_output_delay {*}$reg_edge -min 0 $register_out
 # The two clocks are asynchronous. Every crossing passes a two-flop synchroniser or is held
 # stable behind one, so only its delay is bounded, to one core_clk period, which keeps the held
 # address, data and acknowledge settled before the synchronised control can use them.
-set_max_delay 1250 -ignore_clock_latency -from [get_clocks reg_clk] -to [get_clocks core_clk]
-set_max_delay 1250 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks reg_clk]
+set_max_delay 1000 -ignore_clock_latency -from [get_clocks reg_clk] -to [get_clocks core_clk]
+set_max_delay 1000 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks reg_clk]
 # hold has no meaning between unrelated clocks
 set_false_path -hold -from [get_clocks reg_clk] -to [get_clocks core_clk]
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks reg_clk]
@@ -71,7 +71,7 @@ set_false_path -hold -from [get_clocks core_clk] -to [get_clocks reg_clk]
 # resets
 # Both resets are asserted asynchronously and released through their own synchroniser, so they
 # carry no input delay. Their wires are bounded to one period of their own clock instead.
-set_max_delay 1250 -ignore_clock_latency -from [get_ports core_rst_n]
+set_max_delay 1000 -ignore_clock_latency -from [get_ports core_rst_n]
 set_max_delay 10000 -ignore_clock_latency -from [get_ports reg_rst_n]
 # an asynchronous assertion has no hold requirement
 set_false_path -hold -from [get_ports {core_rst_n reg_rst_n}]

@@ -11,8 +11,6 @@ from sim_support import (SimulationError, Netlist, cell_models, declaration, mac
 CONTROL_OUTPUTS = ["enq0_ready", "enq1_ready", "enq0_cell_valid", "enq1_cell_valid", "deq0_ready",
                    "deq1_ready", "evt0_valid", "evt1_valid", "rsp0_valid", "rsp1_valid", "csr_ack",
                    "csr_error"]
-CORE_PERIOD_NS = 1.25
-REGISTER_PERIOD_NS = 10.0
 
 # reg_clk edges fall between core_clk edges, so that no crossing races in a zero-delay run
 REGISTER_OFFSET_NS = 0.3
@@ -37,7 +35,7 @@ def rtl_ports(path, top):
     return ports
 
 
-def testbench(top, ports, outputs, reset_cycles, cycles, first_check):
+def testbench(top, ports, outputs, reset_cycles, cycles, first_check, periods):
     lines = ["`timescale 1ns/1ps", "", "module reset_xcheck_tb;", "",
              f"  localparam int OUTPUTS = {len(outputs)};",
              f"  localparam int RESET_CYCLES = {reset_cycles};",
@@ -47,10 +45,10 @@ def testbench(top, ports, outputs, reset_cycles, cycles, first_check):
              "  logic reg_clk = 1'b0;",
              "  logic core_rst_n = 1'b0;",
              "  logic reg_rst_n = 1'b0;",
-             f"  always #{CORE_PERIOD_NS / 2} core_clk = ~core_clk;",
+             f"  always #{periods['core_clk'] / 2} core_clk = ~core_clk;",
              "  initial begin",
              f"    #{REGISTER_OFFSET_NS};",
-             f"    forever #{REGISTER_PERIOD_NS / 2} reg_clk = ~reg_clk;",
+             f"    forever #{periods['reg_clk'] / 2} reg_clk = ~reg_clk;",
              "  end", ""]
     driven = {"core_clk", "reg_clk", "core_rst_n", "reg_rst_n"}
     connections = []
@@ -114,6 +112,8 @@ def main():
     source.add_argument("--netlist", type=Path)
     source.add_argument("--rtl", type=Path, metavar="DESIGN_JSON")
     parser.add_argument("--work", type=Path, required=True)
+    parser.add_argument("--design", type=Path, default=Path(__file__).resolve().parent.parent / "design.json",
+                        help="clock periods")
     parser.add_argument("--output", action="append", default=None)
     parser.add_argument("--reset-cycles", type=int, default=32)
     parser.add_argument("--cycles", type=int, default=400)
@@ -126,6 +126,10 @@ def main():
     work = arguments.work.resolve()
 
     try:
+        clocks = json.loads(arguments.design.read_text())["clocks"]
+        periods = {clock["port"]: float(clock["period_ns"]) for clock in clocks}
+        if not {"core_clk", "reg_clk"} <= set(periods):
+            raise SimulationError(f"{arguments.design} gives no period for core_clk and reg_clk")
         template = simulator_template(arguments.simulator)
         if arguments.netlist:
             netlist = Netlist(arguments.netlist)
@@ -160,7 +164,7 @@ def main():
 
     work.mkdir(parents=True, exist_ok=True)
     bench = work / "reset_xcheck_tb.sv"
-    bench.write_text(testbench(top, ports, outputs, arguments.reset_cycles, arguments.cycles, arguments.first_check))
+    bench.write_text(testbench(top, ports, outputs, arguments.reset_cycles, arguments.cycles, arguments.first_check, periods))
     try:
         status, log, seconds, log_path = run_simulation(template, "reset_xcheck_tb", files + [bench], work,
                                                         "reset_xcheck", arguments.timeout)
