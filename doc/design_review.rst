@@ -398,3 +398,38 @@ Release 1.2 recovers area through two synthesis settings and the placement
 density (plan, section Area) on the RTL of release 1.1. It changes no
 structure, depth or protocol of the plan, so it adds no review rows, and
 the message and pipeline models are unchanged.
+
+Release 1.3
+-----------
+
+Release 1.3 closes the same RTL at a core clock of 1.000 ns (plan, section
+Speed grade). No pipeline register moves, no depth is derived again and no
+protocol timing changes, so the plan needed no new review, and the message
+and pipeline models are unchanged. One finding of release 1.2's layout is
+fixed in this release.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 9 27 20 8
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - State
+   * - R3-1
+     - Release 1.2's layout added 6,277 hold buffers (518.5 um2), 66% more
+       than release 1.1. 4,377 of them sat on scan paths, 3,580 between
+       flops behind two different clock gates, whose clock arrivals the
+       stitching by location did not match (run r22).
+     - moderate
+     - The scan chains are stitched so that the flops behind one clock gate
+       form one stretch of a chain, placed at their centre's position in
+       the serpentine order.
+     - ``make hold-report``, ``make scan-flush``, sign-off hold at FF in
+       both modes
+     - 2,848 hold buffers (234.4 um2), 768 on shift paths, and hold at
+       +7.0 ps in both modes at 1.000 ns (run r23); scan flush passes on all
+       eight chains
+

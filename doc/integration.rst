@@ -75,11 +75,21 @@ Clocks
      - Period
      - Source and use
    * - ``core_clk``
-     - 1.25 ns (800 MHz)
+     - 1.000 ns (1 GHz)
      - the pipe's core clock, every port but the register port
    * - ``reg_clk``
      - 10 ns (100 MHz)
      - the register port, asynchronous to ``core_clk``
+
+Release 1.3 is the 1 GHz grade of release 1.2 (1.25 ns, 800 MHz). Its
+outline, pins, pin order, memories and LEF are those of release 1.2, and
+its port budgets are the same in absolute time, so it replaces release 1.2
+in a chip without change of floorplan or top-level constraints other than
+the core clock's period. A chip that keeps 800 MHz can take it too, since
+its paths close at 1.000 ns and its hold does not depend on the period.
+The register port's crossings work at any ratio of the two clocks, and at
+1 GHz a register access takes about ten core cycles for each of its
+handshake phases.
 
 ``reg_clk`` is asynchronous to ``core_clk`` in functional mode, and the
 register port crosses into the core through its own synchronisers, so the
@@ -117,9 +127,11 @@ Supplies and IR drop
 The block has one supply pair, VDD and VSS at 0.63 V at the slow corner,
 on the M9 straps. The static drop was judged with the supplies fed at bump
 points on M9 on a 50 um pitch (``signoff/qm.sources.toml`` lists them). The
-drop inside the block is 2.25% (14.2 mV on VDD, run r21) of the 3% that the
-requirements allow per rail, so the package, the bumps and the chip's grid
-above the block's pins can take 0.75% (4.7 mV) for this block's rails. The
+drop inside the block is 2.23% (14.0 mV on VDD, run r23, at 1 GHz and
+50.2 mW) of the 3% that the requirements allow per rail, so the package,
+the bumps and the chip's grid above the block's pins can take 0.77%
+(4.9 mV) for this block's rails. Release 1.2 dropped 2.25% (14.2 mV) at
+800 MHz and 46.4 mW. The
 drops of the levels add, so a chip whose bumps feed the straps at fewer
 points than assumed must run the drop again with its own points. The
 figure is an estimate, because it rests on the memories' stated powers.
@@ -129,11 +141,15 @@ Timing models
 
 The Liberty models cover the functional mode at SS (0.63 V, 100 C), TT and
 FF, each written from the routed block's extracted parasitics in a session
-of its own, so the fast model carries the fast corner's delays. Port
-budgets inside the block are those of the interface (enqueue 500 ps,
-dequeue requests and events 440 ps, dequeue responses 680 ps, register port
-4 ns), measured from the mean arrival of the port's clock at its port
-registers. The memories have typical views only, and the block's timing
+of its own, so the fast model carries the fast corner's delays. They are
+written with the core clock at 1.000 ns, and the SDC views in ``views/``
+carry that period. Port budgets inside the block are those of the
+interface (enqueue 500 ps, dequeue requests and events 440 ps, dequeue
+responses 680 ps, register port 4 ns), measured from the mean arrival of
+the port's clock at its port registers. At 1.000 ns the block delivers a dequeue response at its pin within
+285 ps of the mean register clock (the period less the neighbour's 680 ps
+and the 35 ps setup uncertainty), and every neighbour keeps the budget
+that it had at 1.25 ns. The memories have typical views only, and the block's timing
 through them carries a 10% derate, so every figure that rests on them is an
 estimate. The shift mode has no model, because scan is run from the
 tester, whose timing the shift SDC gives.

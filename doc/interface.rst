@@ -200,7 +200,7 @@ register.
      - 1
      -
      -
-     - core clock, 1.25 ns (10 ns in scan shift)
+     - core clock, 1.000 ns (10 ns in scan shift)
    * - ``core_rst_n``
      - in
      - 1

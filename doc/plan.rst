@@ -2,9 +2,10 @@ Jobfish-QM design specification
 ===============================
 
 Jobfish-QM is the queue manager of one of the four pipes of a 12.8 Tbps
-switch, built in ASAP7 for an 800 MHz core clock. It keeps 256 queues of
-256-byte cells as linked lists of eight-slot blocks in a buffer of 16,384
-cells, and it holds only the cells' addresses and descriptors. Ingress
+switch, built in ASAP7 for a 1 GHz core clock (800 MHz up to release 1.2).
+It keeps 256 queues of 256-byte cells as linked lists of eight-slot
+blocks in a buffer of 16,384 cells, and it holds only the cells' addresses
+and descriptors. Ingress
 writes the payload at the address an enqueue returns, and payload read
 fetches it at the address a dequeue returns. The design is one flat level,
 ``qm``, with the parameters ``HEAD_ENTRIES = 8`` and ``TAIL_ENTRIES = 16``.
@@ -878,8 +879,8 @@ slot memory fits the south leg, and the floorplan sets it so that no later
 change of the logic moves it. The floorplan check holds the starting
 utilisation, the synthesized standard cells and the memories over the L, to
 52%, and reports the placed figure beside it. Release 1.0 started at 50.5%
-and release 1.1 at 54.6% (run r19), and release 1.2 starts at 50.9% (section
-Area). The
+and release 1.1 at 54.6% (run r19), release 1.2 at 50.9% and release 1.3
+at 51.6% (section Area). The
 coordinates, edge lengths and bank group below are those of the planned
 outline.
 
@@ -1023,7 +1024,8 @@ blocked. The rails carry little current between straps (about 0.2 uA per
 um of rail), so most of the drop lies in the M9 mesh between the feed
 points, and the finer M5 pitch was not what the drop needed. The grid takes
 the coarser pitch, and the routed design of release 1.2 drops 2.25%
-(14.2 mV on VDD, run r21). The drops of the levels add, so the 0.75% that remains
+(14.2 mV on VDD, run r21) and that of release 1.3 at 1 GHz 2.23%
+(14.0 mV, run r23). The drops of the levels add, so the 0.75% that remains
 of the budget is left to the package and the chip's grid above the block's
 pins.
 
@@ -1049,7 +1051,9 @@ points at an assumed 50 um bump pitch on M9, since a feed along every strap
 would show no drop at all. Sign-off measures 46.4 mW on the workload in
 release 1.2 (run r21), of which the memories take 32.4 mW, against 51.5 mW
 in release 1.1 (run r18), whose flops were gated only in the head cache's
-rows, the queue-state writes and the counters.
+rows, the queue-state writes and the counters. At 1 GHz release 1.3 takes
+50.2 mW (run r23), of which the memories take 32.5 mW at their stated
+powers, and its standard cells 17.7 mW against 14.0 mW at 800 MHz.
 
 Clocks and resets
 -----------------
@@ -1062,7 +1066,7 @@ Clocks and resets
      - Period
      - Domain
    * - ``core_clk``
-     - 1.25 ns (func), 10 ns (shift)
+     - 1.000 ns (func), 10 ns (shift)
      - everything but the register port's outer side
    * - ``reg_clk``
      - 10 ns, asynchronous (func), timed with core_clk (shift)
@@ -1096,9 +1100,11 @@ Scan and clock gating
 ---------------------
 
 Full scan uses eight balanced chains, stitched by location after the first
-global placement. With the synthesized flops a chain holds about 1,400
-flops, so a load takes about 1,400 shift cycles, 14 us at
-100 MHz. The few reg_clk flops end one chain behind a lockup latch. Clock
+global placement. The flops behind one clock gate form one stretch of a
+chain, placed in the serpentine order at their centre, so that a shift
+path crosses between gated branches of the tree only at the ends of such
+stretches. A chain holds about 1,670 flops, so a load takes about 1,670
+shift cycles, 17 us at 100 MHz. The few reg_clk flops end one chain behind a lockup latch. Clock
 gates (ICG, with SE on ``scan_en``) sit on each of the two row buffers of
 every head-cache entry, on the write clock of each queue-state memory and
 on each counter. Synthesis adds 1,032 more for enables of eight bits or
@@ -1286,6 +1292,11 @@ they are, since the start is met without a change to the architecture.
 No depth or count of a structure was changed in this release, and none was
 derived again.
 
+Release 1.3 synthesizes the same RTL with the same settings for 1.000 ns.
+Synthesis builds the long paths for the shorter period, which gives 77,050
+cells and 9,527 um2 of standard cells, so the start is 51.6%, 190 um2
+inside the 52% (run r22).
+
 Tail cache
 ~~~~~~~~~~
 
@@ -1348,73 +1359,167 @@ little, so the remainder is approximate.
 Core clock
 ~~~~~~~~~~
 
-The flop figures are those of the LVT scan flop at SS with a 20 ps input
-slew and about 3 fF of load. The memory figures are typical-only, with 10%
-added, and are estimates.
+Release 1.3 is the 1 GHz speed grade of the block: the same RTL, outline,
+pins and memories as release 1.2, closed with a core clock of 1.000 ns.
+Releases 1.0 to 1.2 run at 1.25 ns. The flop figures are those of the LVT
+scan flop at SS with a 20 ps input slew and about 3 fF of load. The memory
+figures are typical-only, with 10% added, and are estimates.
 
 .. list-table::
    :header-rows: 1
-   :widths: 60 40
+   :widths: 52 24 24
 
    * - Item
-     - Figure
+     - 1.000 ns (1.3)
+     - 1.25 ns (1.0 to 1.2)
    * - period, less 35 ps setup uncertainty
-     - 1,250 - 35 = 1,215 ps
+     - 965 ps
+     - 1,215 ps
    * - flop clock to output, flop setup
+     - 70 ps, 25 ps
      - 70 ps, 25 ps
    * - memory clock to output, 218 ps plus 10% (estimate)
      - 240 ps
+     - 240 ps
    * - memory setup (estimate)
      - 50 ps
-   * - flop to flop, logic and wire at 5% derate, (1,215 - 25) / 1.05 - 70
+     - 50 ps
+   * - flop to flop, logic and wire at 5% derate, (T - 25) / 1.05 - 70
+     - 825 ps
      - 1,063 ps
-   * - memory output to flop, (1,215 - 25 - 240) / 1.05
+   * - memory output to flop, (T - 25 - 240) / 1.05
+     - 667 ps
      - 905 ps
-   * - flop to memory input, (1,215 - 50) / 1.05 - 70
+   * - flop to memory input, (T - 50) / 1.05 - 70
+     - 801 ps
      - 1,040 ps
 
-A NAND2 stage with a fan-out of four takes about 25 ps at SS, so a
-flop-to-flop path holds about 40 such stages before wire. The head-index
+T is the period less the setup uncertainty. A NAND2 stage with a fan-out of
+four takes about 25 ps at SS, so a flop-to-flop path holds about 33 such
+stages before wire at 1.000 ns, against 40 at 1.25 ns. The head-index
 loop, which selects the entry by its registered one-hot hit, adds 0, 1 or 2
 across both ports and tests the registered cells-left count and flags, has
-to fit there. The prefetch return path leaves 905 ps for the crossbar
-multiplexer and the wire across the corner. In the placed design the worst
-paths run from the head-index stage to the status register of the slot read
-(Eight head-cache entries (r04)). Since the ports stall apart, each entry
-picks its step by both gos, and synthesis before repair puts the loop
-100 ps beyond the period, where the single go left it 8 ps inside. The
-synthesis estimate of the layout still meets the clock with 33 ps to spare
-(25 ps before), and the placed design has not been rerun with this change.
+to fit there. The prefetch return path leaves 667 ps for the crossbar
+multiplexer and the wire across the corner. In the placed design of the
+first releases the worst paths ran from the head-index stage to the status
+register of the slot read (Eight head-cache entries (r04)).
 
-The port budgets leave the following time inside the block, with the same
-derate and flop figures.
+The port budgets stay in absolute time, since the neighbours' delays do not
+shrink with this block's clock. They leave the following time inside the
+block, with the same derate and flop figures.
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 20 40
+   :widths: 30 14 28 28
 
    * - Port group
      - Outside
-     - Inside
+     - Inside, 1.000 ns
+     - Inside, 1.25 ns
    * - enqueue inputs
      - 500 ps
-     - (1,215 - 500 - 25) / 1.05 = 657 ps
+     - (965 - 500 - 25) / 1.05 = 419 ps
+     - 657 ps
    * - enqueue outputs
      - 500 ps
-     - (1,215 - 500) / 1.05 - 70 = 611 ps
+     - (965 - 500) / 1.05 - 70 = 373 ps
+     - 611 ps
    * - dequeue requests
      - 440 ps
-     - (1,215 - 440 - 25) / 1.05 = 714 ps
+     - (965 - 440 - 25) / 1.05 = 476 ps
+     - 714 ps
    * - dequeue readies and events
      - 440 ps
-     - (1,215 - 440) / 1.05 - 70 = 668 ps
+     - (965 - 440) / 1.05 - 70 = 430 ps
+     - 668 ps
    * - dequeue responses
      - 680 ps
-     - (1,215 - 680) / 1.05 - 70 = 440 ps
+     - (965 - 680) / 1.05 - 70 = 201 ps
+     - 440 ps
 
 Every port is registered at its edge, so these paths hold only wire and
 buffers between pin and register. The response path has the least time,
-which is why the response output registers sit at the east edge.
+285 ps from the mean register clock to the pin at 1.000 ns, which is why the
+response output registers sit at the east edge.
+
+Speed grade
+~~~~~~~~~~~
+
+Release 1.2's layout, timed at 1.000 ns, misses by 166.0 ps at SS over
+4,505 endpoints, and the flow of release 1.2 run again at 1.000 ns closes
+every unit (run r22). The budget of each unit at 1.000 ns is therefore the
+slack that r22 found missing on the old layout, closed by synthesis at the
+shorter period and by the layout's repair. No path needs a change of RTL,
+so no pipeline register moves and no latency changes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 14 14 46
+
+   * - Unit
+     - Slack to find, r22 (ps)
+     - Sign-off at 1.000 ns, r23 (ps)
+     - Closed by
+   * - allocator
+     - 166.0
+     - +46.9
+     - cells: the count of free blocks is a tree of full adders, rebuilt
+       for the period and sized, with some SLVT
+   * - head cache, shared parts
+     - 156.4
+     - +69.8
+     - cells
+   * - tail cache
+     - 155.2
+     - +54.6
+     - cells
+   * - head entry, with the head-index loop
+     - 142.1
+     - +39.8
+     - cells; the loop's slot index keeps +123.9 and its cells-left
+       count +71.6
+   * - inferred clock gates (enables)
+     - 126.2
+     - +62.3
+     - cells
+   * - CSR counters
+     - 111.6
+     - +112.3
+     - cells
+   * - memory inputs
+     - 65.3
+     - +105.7
+     - cells and buffers at the memories' pins
+   * - output ports
+     - 27.6
+     - +121.6
+     - cells; the response registers stay at the east edge
+   * - prefetch's block read across the corner
+     - none
+     - +130.2 into the slot memory, +421.9 back to the head cache
+     - nothing
+
+The slack to find is the miss of release 1.2's layout at 1.000 ns, and the
+sign-off figures are those of release 1.3's layout. Every path is closed
+by cells (drive and Vt) of the new synthesis and repair, and none by the
+RTL or the clock. The clock tree is built as in release 1.2, with its skew
+bound of 50 ps, and no useful skew is used.
+
+SLVT cells may take at most 28% of the cells, about 25,000 of the routed
+89,000. Flops and clock gates stay LVT, so the frozen design holds no x1
+SLVT flop for the kit update to ban, and only the repair swaps logic cells
+to SLVT where a path needs it. The routed design of release 1.3 holds
+3,355 SLVT cells, 3.76% (0.75% in release 1.2).
+
+The starting utilisation stays at most 52%. Synthesis at 1.000 ns gives
+9,527 um2 of standard cells against 9,193 um2 at 1.25 ns, a start of 51.6%
+with 190 um2 to spare.
+
+The kit update's capacitance rise took 8.6 ps of setup at SS from the
+frozen layout of release 1.3 in the flow's timing (31.3 to 22.7 ps), and
+the ECO keeps the rest. Hold is repaired at FF and SS with an 8 ps margin,
+and the worst hold slack has to stay positive after the 8 ps uncertainty in
+both modes.
 
 Threshold voltage
 ~~~~~~~~~~~~~~~~~
