@@ -62,7 +62,7 @@
     "data": [],
     "seconds": 40,
     "plusargs": [
-      "+test=workload",
+      "+test=workload,workload",
       "+test=pairs,release_burst",
       "+test=drain,prefetch",
       "+test=chase,closes",
