@@ -402,11 +402,11 @@ the message and pipeline models are unchanged.
 Release 1.3
 -----------
 
-Release 1.3 closes the same RTL at a core clock of 1.000 ns (plan, section
+Release 1.3 closes the design at a core clock of 1.000 ns (plan, section
 Speed grade). No pipeline register moves, no depth is derived again and no
 protocol timing changes, so the plan needed no new review, and the message
-and pipeline models are unchanged. One finding of release 1.2's layout is
-fixed in this release.
+and pipeline models are unchanged. One finding of release 1.2's layout and
+one fault that the seed sweep found at 1.000 ns are fixed in this release.
 
 .. list-table::
    :header-rows: 1
@@ -432,4 +432,20 @@ fixed in this release.
      - 2,848 hold buffers (234.4 um2), 768 on shift paths, and hold at
        +7.0 ps in both modes at 1.000 ns (run r23); scan flush passes on all
        eight chains
+   * - R3-2
+     - At 1.000 ns the seed sweep's chase run at seed 18 ended with 2,034
+       free blocks against 2,035. A head-cache entry retagged to a queue
+       received, in its first cycle, the notices of the last two cells of a
+       block together with that block's close. The capture started the
+       block from the notices and dropped the close, so the entry took the
+       full block as open and shared, handed it over and owed its release
+       to a close that had already passed, and the block was never
+       released. Releases 1.0 to 1.2 have the same RTL, and their runs never
+       met the case.
+     - serious
+     - The capture applies a close of the block that its notices start in
+       the same cycle, after the notices, as the message model orders them.
+     - ``make seed-sweep`` (test=chase, seed 18, fails at 1.000 ns without
+       the fix), in CI
+     - 240 of 240 runs pass at 1.000 ns, and at 0.9, 1.1 and 1.25 ns
 

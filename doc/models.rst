@@ -35,7 +35,9 @@ its block, slot and word.
 
 Every head entry keeps a capture of its queue's notices for one block, from the slot of
 the notice that started it, together with that block's close. A notice of another block
-restarts the capture. An entry that enters a block (its first block, the block of its
+restarts the capture. The model takes one message a step, where the RTL takes the notices of both lanes
+and a close in one cycle, and applies the close after the notices of that cycle. An entry
+that enters a block (its first block, the block of its
 head word after a fill, or the successor) takes the row from the capture when the
 capture holds the block from a slot no later than the head slot. A captured block whose
 close has passed is taken as closed. Otherwise the row is shared, every later notice of

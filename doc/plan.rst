@@ -270,8 +270,10 @@ Every head entry keeps a capture of its queue's newest block, built from the
 notices alone: the block number, the slot of the first notice captured, the
 fill so far and the eight slot entries. A notice of another block starts the
 capture again at that notice's slot. The capture also records the close of
-its block as it passes in the stream, and a close written while an INJECT
-bit is set marks the capture unusable. A retag clears it.
+its block as it passes in the stream, also when the close comes in the cycle
+of the first notices that the capture takes of the block, and a close
+written while an INJECT bit is set marks the capture unusable. A retag
+clears it.
 
 An entry that needs the row of its current block or of the successor takes
 it from the capture, without a read and without a close, when the capture

@@ -359,6 +359,12 @@ module qm_head_entry
         capn_fill = {1'b0, notice[l].slot} + 4'd1;
       end
     end
+    // the first notices that the capture takes of a block can come with that block's close, as after a retag
+    if (close[0].valid && capn_valid && !cap_close && close[0].block == capn_block) begin
+      capn_closed = 1'b1;
+      capn_next = close[0].next;
+      capn_clean = capn_clean && close_clean;
+    end
     capn_ready = capn_valid && capn_clean && close_clean;
   end
 
