@@ -294,11 +294,14 @@ latency:
 	$(PYTHON) scripts/bench_latency.py build/signoff/qm/bench/run.test=*.log
 
 # the whole sign-off of the routed layout, and the project's own checks of it
+# The sign-off's cores are set apart from the layout's threads, which pin the layout.
+SIGNOFF_JOBS ?= $(THREADS)
+
 # The hand-off views come first, since sign-off compares the committed ones with them.
 # The checks run even when the sign-off run fails, and the target fails if either did.
 signoff: $(BUILD)/final.gds macro-views check-power-sources $(foreach view,$(committed_views),$(HANDOFF)/$(view))
 	status=0; \
-	signoff run signoff/qm.toml -j $(THREADS) --record || status=1; \
+	signoff run signoff/qm.toml -j $(SIGNOFF_JOBS) --record || status=1; \
 	$(MAKE) -k equiv-final scan-flush reset-xcheck kit-update check-floorplan check-final-cells check-views latency || status=1; \
 	$(MAKE) signoff-eco || status=1; \
 	exit $$status
@@ -307,7 +310,7 @@ signoff: $(BUILD)/final.gds macro-views check-power-sources $(foreach view,$(com
 signoff-eco: macro-views
 	status=0; \
 	$(MAKE) eco views-eco || status=1; \
-	signoff run signoff/qm_eco.toml -j $(THREADS) --record || status=1; \
+	signoff run signoff/qm_eco.toml -j $(SIGNOFF_JOBS) --record || status=1; \
 	exit $$status
 
 # hold at the fast corner, in a session of its own
