@@ -429,9 +429,9 @@ one fault that the seed sweep found at 1.000 ns are fixed in this release.
        the serpentine order.
      - ``make hold-report``, ``make scan-flush``, sign-off hold at FF in
        both modes
-     - 2,848 hold buffers (234.4 um2), 768 on shift paths, and hold at
-       +7.0 ps in both modes at 1.000 ns (run r23); scan flush passes on all
-       eight chains
+     - 2,365 hold buffers (194.4 um2), 826 on shift paths, and hold at
+       +0.7 ps at FF in both modes at 1.000 ns (run r23); scan flush passes
+       on all eight chains
    * - R3-2
      - At 1.000 ns the seed sweep's chase run at seed 18 ended with 2,034
        free blocks against 2,035. A head-cache entry retagged to a queue

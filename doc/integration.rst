@@ -127,10 +127,10 @@ Supplies and IR drop
 The block has one supply pair, VDD and VSS at 0.63 V at the slow corner,
 on the M9 straps. The static drop was judged with the supplies fed at bump
 points on M9 on a 50 um pitch (``signoff/qm.sources.toml`` lists them). The
-drop inside the block is 2.23% (14.0 mV on VDD, run r23, at 1 GHz and
-50.2 mW) of the 3% that the requirements allow per rail, so the package,
-the bumps and the chip's grid above the block's pins can take 0.77%
-(4.9 mV) for this block's rails. Release 1.2 dropped 2.25% (14.2 mV) at
+drop inside the block is 2.30% (14.5 mV on VDD, run r23, at 1 GHz and
+50.0 mW) of the 3% that the requirements allow per rail, so the package,
+the bumps and the chip's grid above the block's pins can take 0.70%
+(4.4 mV) for this block's rails. Release 1.2 dropped 2.25% (14.2 mV) at
 800 MHz and 46.4 mW. The
 drops of the levels add, so a chip whose bumps feed the straps at fewer
 points than assumed must run the drop again with its own points. The

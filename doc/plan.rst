@@ -882,7 +882,7 @@ change of the logic moves it. The floorplan check holds the starting
 utilisation, the synthesized standard cells and the memories over the L, to
 52%, and reports the placed figure beside it. Release 1.0 started at 50.5%
 and release 1.1 at 54.6% (run r19), release 1.2 at 50.9% and release 1.3
-at 51.6% (section Area). The
+at 51.3% (section Area). The
 coordinates, edge lengths and bank group below are those of the planned
 outline.
 
@@ -1026,8 +1026,8 @@ blocked. The rails carry little current between straps (about 0.2 uA per
 um of rail), so most of the drop lies in the M9 mesh between the feed
 points, and the finer M5 pitch was not what the drop needed. The grid takes
 the coarser pitch, and the routed design of release 1.2 drops 2.25%
-(14.2 mV on VDD, run r21) and that of release 1.3 at 1 GHz 2.23%
-(14.0 mV, run r23). The drops of the levels add, so the 0.75% that remains
+(14.2 mV on VDD, run r21) and that of release 1.3 at 1 GHz 2.30%
+(14.5 mV, run r23). The drops of the levels add, so the 0.70% that remains
 of the budget is left to the package and the chip's grid above the block's
 pins.
 
@@ -1054,8 +1054,8 @@ would show no drop at all. Sign-off measures 46.4 mW on the workload in
 release 1.2 (run r21), of which the memories take 32.4 mW, against 51.5 mW
 in release 1.1 (run r18), whose flops were gated only in the head cache's
 rows, the queue-state writes and the counters. At 1 GHz release 1.3 takes
-50.2 mW (run r23), of which the memories take 32.5 mW at their stated
-powers, and its standard cells 17.7 mW against 14.0 mW at 800 MHz.
+50.0 mW (run r23), of which the memories take 32.5 mW at their stated
+powers, and its standard cells 17.5 mW against 14.0 mW at 800 MHz.
 
 Clocks and resets
 -----------------
@@ -1294,10 +1294,11 @@ they are, since the start is met without a change to the architecture.
 No depth or count of a structure was changed in this release, and none was
 derived again.
 
-Release 1.3 synthesizes the same RTL with the same settings for 1.000 ns.
-Synthesis builds the long paths for the shorter period, which gives 77,050
-cells and 9,527 um2 of standard cells, so the start is 51.6%, 190 um2
-inside the 52% (run r22).
+Release 1.3 synthesizes with the same settings for 1.000 ns. Synthesis
+builds the long paths for the shorter period, which gave 77,030 cells and
+9,527 um2 on the RTL of release 1.2 (run r22), and gives 75,076 cells and
+9,372 um2 on the RTL of release 1.3, so the start is 51.3%, 354 um2 inside
+the 52% (run r23).
 
 Tail cache
 ~~~~~~~~~~
@@ -1464,61 +1465,63 @@ so no pipeline register moves and no latency changes.
      - Closed by
    * - allocator
      - 166.0
-     - +46.9
+     - +33.8
      - cells: the count of free blocks is a tree of full adders, rebuilt
        for the period and sized, with some SLVT
    * - head cache, shared parts
      - 156.4
-     - +69.8
+     - +59.6
      - cells
    * - tail cache
      - 155.2
-     - +54.6
+     - +52.9
      - cells
    * - head entry, with the head-index loop
      - 142.1
-     - +39.8
-     - cells; the loop's slot index keeps +123.9 and its cells-left
-       count +71.6
+     - +46.2
+     - cells; the loop's slot index keeps +89.8 and its cells-left
+       count +46.2
    * - inferred clock gates (enables)
      - 126.2
-     - +62.3
+     - +48.8
      - cells
    * - CSR counters
      - 111.6
-     - +112.3
+     - +58.7
      - cells
    * - memory inputs
      - 65.3
-     - +105.7
+     - +107.5
      - cells and buffers at the memories' pins
    * - output ports
      - 27.6
-     - +121.6
+     - +109.8
      - cells; the response registers stay at the east edge
    * - prefetch's block read across the corner
      - none
-     - +130.2 into the slot memory, +421.9 back to the head cache
+     - +110.3 into the slot memory, +379.2 back to the head cache
      - nothing
 
 The slack to find is the miss of release 1.2's layout at 1.000 ns, and the
 sign-off figures are those of release 1.3's layout. Every path is closed
 by cells (drive and Vt) of the new synthesis and repair, and none by the
-RTL or the clock. The clock tree is built as in release 1.2, with its skew
+RTL or the clock. The one RTL change of release 1.3 is a functional fix
+(section Shared open blocks), which leaves every register and latency as
+it was. The clock tree is built as in release 1.2, with its skew
 bound of 50 ps, and no useful skew is used.
 
 SLVT cells may take at most 28% of the cells, about 25,000 of the routed
 89,000. Flops and clock gates stay LVT, so the frozen design holds no x1
 SLVT flop for the kit update to ban, and only the repair swaps logic cells
 to SLVT where a path needs it. The routed design of release 1.3 holds
-3,355 SLVT cells, 3.76% (0.75% in release 1.2).
+1,978 SLVT cells, 2.24% (0.75% in release 1.2).
 
 The starting utilisation stays at most 52%. Synthesis at 1.000 ns gives
-9,527 um2 of standard cells against 9,193 um2 at 1.25 ns, a start of 51.6%
-with 190 um2 to spare.
+9,372 um2 of standard cells against 9,193 um2 at 1.25 ns, a start of 51.3%
+with 354 um2 to spare.
 
-The kit update's capacitance rise took 8.6 ps of setup at SS from the
-frozen layout of release 1.3 in the flow's timing (31.3 to 22.7 ps), and
+The kit update's capacitance rise takes 5.3 ps of setup at SS from the
+frozen layout of release 1.3 in the flow's timing (31.5 to 26.2 ps), and
 the ECO keeps the rest. Hold is repaired at FF and SS with an 8 ps margin,
 and the worst hold slack has to stay positive after the 8 ps uncertainty in
 both modes.

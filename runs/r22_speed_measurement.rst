@@ -124,7 +124,7 @@ which paths need the RTL.
 The flow of release 1.2 at 1.000 ns
 -----------------------------------
 
-Synthesis at 1.000 ns gives 77,050 cells (73,627 at 1.25 ns) and
+Synthesis at 1.000 ns gives 77,030 cells (73,627 at 1.25 ns) and
 9,527 um2 of standard cells, a start of 51.6% of the L (50.9% at 1.25 ns),
 inside the 52% by 190 um2. Its own estimate of the layout misses the clock
 by 84 ps, on the core reset's path to ``enq1_ready``.

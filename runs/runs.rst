@@ -240,13 +240,23 @@ passes through a memory is an estimate.
    * - r22
      - r21's build, and commit 1cadabc with the period at 1.000 ns
      - r21's layout timed at 1.000 ns; the 1.2 flow at 1.000 ns to detailed route, ``--only`` checks
-     - 77,050
+     - 77,030
      - -166.0 on r21's layout; +37.2 on the new layout
      - -200,631; 0
      - +3.9; +7.0 (func, FF)
      - 0
      - 0, router 0
      - start 51.6%
+   * - r23
+     - commit 389e44c, clean clone, release 1.3 at 1.000 ns
+     - whole sign-off, recorded, SIGNOFF PASS
+     - 75,076
+     - 0 (+33.8 on core_clk)
+     - 0
+     - +0.7 (FF, both modes)
+     - 0
+     - 0, router 0
+     - start 51.3%
 
 Each run that decided something has a record of its own: First placements
 (r01 and r02), Rewritten tail side (r03), Eight head-cache entries (r04), Tail
@@ -257,9 +267,9 @@ directed runs (r12), Merged RTL of the closure fixes (r13), Hold of the
 register port's crossings in shift mode (r14), Release 1.0 sign-off of
 the level (r15), Release 1.1 logic and the moved pins (r16), Release 1.1
 with the pins held (r17), Release 1.1 sign-off of the level (r18),
-Area of releases 1.0 and 1.1 (r19), Release 1.2 area recovery (r20) and
-Release 1.2 sign-off of the level (r21) and Release 1.3 measurement at
-1.000 ns (r22). From r19 on, the utilisation column
+Area of releases 1.0 and 1.1 (r19), Release 1.2 area recovery (r20),
+Release 1.2 sign-off of the level (r21), Release 1.3 measurement at
+1.000 ns (r22) and Release 1.3 sign-off of the level (r23). From r19 on, the utilisation column
 gives the starting figure, the synthesized cells and the memories over the
 L, which the floorplan check holds to 52%. Run r11 repeated the two
 checks that r10 failed on its configuration, after the retimed registers and
@@ -269,5 +279,6 @@ passed (8 of 8). Each whole run's figures are also written to
 ``runs/signoff.csv`` by the sign-off command. The kit-update ECO's runs are
 numbered apart: e01 is the first, on r12's layout (First kit-update ECO),
 e02 is release 1.0's, on r15's layout (Release 1.0 sign-off of the ECO),
-e03 is release 1.1's, on r18's layout (Release 1.1 sign-off of the ECO), and
-e04 is release 1.2's, on r21's layout (Release 1.2 sign-off of the ECO).
+e03 is release 1.1's, on r18's layout (Release 1.1 sign-off of the ECO),
+e04 is release 1.2's, on r21's layout (Release 1.2 sign-off of the ECO), and
+e05 is release 1.3's, on r23's layout (Release 1.3 sign-off of the ECO).
