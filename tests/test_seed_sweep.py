@@ -1,3 +1,4 @@
+import json
 import subprocess
 import sys
 import tempfile
@@ -45,9 +46,10 @@ class SeedSweep(unittest.TestCase):
                            "--work", folder)
         self.assertEqual(result.returncode, 1, result.stdout + result.stderr)
         self.assertIn("FAIL  test=shallow,seed=6: BENCH FAIL stalled", result.stdout)
-        self.assertIn("FAIL  test=workload,seed=7: no BENCH PASS at the end", result.stdout)
-        self.assertNotIn("test=workload,seed=5:", result.stdout)
-        self.assertNotIn("test=workload,seed=6:", result.stdout)
+        first = ",".join(word.lstrip("+") for word in json.loads((ROOT / "design.json").read_text())["bench"]["plusargs"][0].split())
+        self.assertIn(f"FAIL  {first},seed=7: no BENCH PASS at the end", result.stdout)
+        self.assertNotIn(f"{first},seed=5:", result.stdout)
+        self.assertNotIn(f"{first},seed=6:", result.stdout)
         self.assertRegex(result.stdout, r"FAIL  \d+ of \d+ runs passed")
 
 if __name__ == "__main__":
