@@ -1,8 +1,8 @@
 name,figure,value
-qm,bench_closes_enqueue_cells_per_cycle,2
+qm,bench_closes_enqueue_cells_per_cycle,1.996
 qm,bench_closes_together,64
 qm,bench_contended_drain_stall_cycles,0
-qm,bench_cycles,43192
+qm,bench_cycles,85988
 qm,bench_dequeue_cells_per_cycle,2
 qm,bench_dequeue_hit_latency_edges,6
 qm,bench_drain_dequeue_cells_per_cycle,2
@@ -10,47 +10,47 @@ qm,bench_early_close_capacity_figure,12642
 qm,bench_early_close_cells,12650
 qm,bench_enqueue_cells_per_cycle,2
 qm,bench_enqueue_hit_latency_edges,3
-qm,bench_full_blocks_released,41
-qm,bench_full_blocks_without_cells_outside_bank,253
-qm,bench_full_capacity_figure,13012
-qm,bench_full_cells,13020
-qm,bench_full_empty_open_blocks,30
-qm,bench_full_free_bank,3
-qm,bench_onestate_enqueue_cells_per_cycle,0.794
+qm,bench_full_blocks_released,40
+qm,bench_full_blocks_without_cells_outside_bank,227
+qm,bench_full_capacity_figure,13014
+qm,bench_full_cells,13022
+qm,bench_full_empty_open_blocks,37
+qm,bench_full_free_bank,2
+qm,bench_onestate_enqueue_cells_per_cycle,0.793
 qm,bench_open_wait_after_miss_cycles,16
 qm,bench_open_wait_cycles,6
 qm,bench_open_wait_fill_cycles,3
 qm,bench_open_wait_served_takes,17
 qm,bench_prefetch_trials,9
-qm,bench_refill_capacity_figure,13042
-qm,bench_refill_cells,13050
+qm,bench_refill_capacity_figure,12998
+qm,bench_refill_cells,13022
 qm,bench_release_burst_accept_edges,4
-qm,bench_release_burst_bank,3
+qm,bench_release_burst_bank,5
 qm,bench_release_burst_capacity_figure,13028
 qm,bench_release_burst_cells,13052
 qm,bench_release_burst_ready_low_cycles,0
-qm,bench_shallow_dequeue_cells_per_cycle,1.93
-qm,bench_shallow_enqueue_cells_per_cycle,1.93
+qm,bench_shallow_dequeue_cells_per_cycle,1.932
+qm,bench_shallow_enqueue_cells_per_cycle,1.932
 qm,bench_skew_taking_edges,17
-qm,bench_spread_dequeue_cells_per_cycle,0.665
-qm,bench_spread_enqueue_cells_per_cycle,1.445
-qm,cell_area_um2,11955.7
+qm,bench_spread_dequeue_cells_per_cycle,0.633
+qm,bench_spread_enqueue_cells_per_cycle,1.462
+qm,cell_area_um2,11966.7
 qm,core_area_um2,63895.4
 qm,die_area_um2,65059.5
 qm,excepted_endpoints,112
 qm,exceptions,10
-qm,hold_slack_ns,0.003939
-qm,max_delays_ns,11.25
-qm,period_ns,1.25
-qm,power_mw,46.3706
-qm,setup_slack_ns,0.084021
-qm,synth_cells,73627
+qm,hold_slack_ns,0.000744
+qm,max_delays_ns,11
+qm,period_ns,1
+qm,power_mw,50.0032
+qm,setup_slack_ns,0.033848
+qm,synth_cells,75076
 qm,timed_endpoints,59782
-qm,wire_length_um,1.04866e+06
-qm_eco,bench_closes_enqueue_cells_per_cycle,2
+qm,wire_length_um,1.06213e+06
+qm_eco,bench_closes_enqueue_cells_per_cycle,1.996
 qm_eco,bench_closes_together,64
 qm_eco,bench_contended_drain_stall_cycles,0
-qm_eco,bench_cycles,43192
+qm_eco,bench_cycles,85988
 qm_eco,bench_dequeue_cells_per_cycle,2
 qm_eco,bench_dequeue_hit_latency_edges,6
 qm_eco,bench_drain_dequeue_cells_per_cycle,2
@@ -58,40 +58,40 @@ qm_eco,bench_early_close_capacity_figure,12642
 qm_eco,bench_early_close_cells,12650
 qm_eco,bench_enqueue_cells_per_cycle,2
 qm_eco,bench_enqueue_hit_latency_edges,3
-qm_eco,bench_full_blocks_released,41
-qm_eco,bench_full_blocks_without_cells_outside_bank,253
-qm_eco,bench_full_capacity_figure,13012
-qm_eco,bench_full_cells,13020
-qm_eco,bench_full_empty_open_blocks,30
-qm_eco,bench_full_free_bank,3
-qm_eco,bench_onestate_enqueue_cells_per_cycle,0.794
+qm_eco,bench_full_blocks_released,40
+qm_eco,bench_full_blocks_without_cells_outside_bank,227
+qm_eco,bench_full_capacity_figure,13014
+qm_eco,bench_full_cells,13022
+qm_eco,bench_full_empty_open_blocks,37
+qm_eco,bench_full_free_bank,2
+qm_eco,bench_onestate_enqueue_cells_per_cycle,0.793
 qm_eco,bench_open_wait_after_miss_cycles,16
 qm_eco,bench_open_wait_cycles,6
 qm_eco,bench_open_wait_fill_cycles,3
 qm_eco,bench_open_wait_served_takes,17
 qm_eco,bench_prefetch_trials,9
-qm_eco,bench_refill_capacity_figure,13042
-qm_eco,bench_refill_cells,13050
+qm_eco,bench_refill_capacity_figure,12998
+qm_eco,bench_refill_cells,13022
 qm_eco,bench_release_burst_accept_edges,4
-qm_eco,bench_release_burst_bank,3
+qm_eco,bench_release_burst_bank,5
 qm_eco,bench_release_burst_capacity_figure,13028
 qm_eco,bench_release_burst_cells,13052
 qm_eco,bench_release_burst_ready_low_cycles,0
-qm_eco,bench_shallow_dequeue_cells_per_cycle,1.93
-qm_eco,bench_shallow_enqueue_cells_per_cycle,1.93
+qm_eco,bench_shallow_dequeue_cells_per_cycle,1.932
+qm_eco,bench_shallow_enqueue_cells_per_cycle,1.932
 qm_eco,bench_skew_taking_edges,17
-qm_eco,bench_spread_dequeue_cells_per_cycle,0.665
-qm_eco,bench_spread_enqueue_cells_per_cycle,1.445
-qm_eco,cell_area_um2,11956.3
+qm_eco,bench_spread_dequeue_cells_per_cycle,0.633
+qm_eco,bench_spread_enqueue_cells_per_cycle,1.462
+qm_eco,cell_area_um2,11966.9
 qm_eco,core_area_um2,63895.4
 qm_eco,die_area_um2,65059.5
 qm_eco,excepted_endpoints,112
 qm_eco,exceptions,10
-qm_eco,hold_slack_ns,0.005975
-qm_eco,max_delays_ns,11.25
-qm_eco,period_ns,1.25
-qm_eco,power_mw,46.6044
-qm_eco,setup_slack_ns,0.072452
-qm_eco,synth_cells,73627
+qm_eco,hold_slack_ns,0.007903
+qm_eco,max_delays_ns,11
+qm_eco,period_ns,1
+qm_eco,power_mw,50.3
+qm_eco,setup_slack_ns,0.029857
+qm_eco,synth_cells,75076
 qm_eco,timed_endpoints,59782
-qm_eco,wire_length_um,1.04866e+06
+qm_eco,wire_length_um,1.06213e+06
