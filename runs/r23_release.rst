@@ -237,3 +237,22 @@ grid and density are unchanged.
    * - hold buffers
      - 6,277
      - 2,365
+
+Release bars
+------------
+
+The same build was then judged with ``signoff run signoff/qm.toml
+--release`` (24 minutes on fourteen cores), into its own output folder:
+
+::
+
+   PASS  slack        39 of 39 items passed
+   PASS  mutants      2 of 2 items passed
+   PASS  rtl          7 of 7 items passed
+   PASS  clocks       16 of 16 items passed
+   PASS  goals        3 of 3 items passed
+   PASS  record       50 of 50 items passed
+   SIGNOFF PASS qm: 30 passed; not applicable: frozen, antenna, levels, faults
+
+Every bar passed, and the record check found the run's figures within 2%
+of those that the whole run wrote.
