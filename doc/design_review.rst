@@ -446,6 +446,11 @@ one fault that the seed sweep found at 1.000 ns are fixed in this release.
      - The capture applies a close of the block that its notices start in
        the same cycle, after the notices, as the message model orders them.
      - ``make seed-sweep`` (test=chase, seed 18, fails at 1.000 ns without
-       the fix), in CI
-     - 240 of 240 runs pass at 1.000 ns, and at 0.9, 1.1 and 1.25 ns
+       the fix), and the head entry's unit test of the case in
+       ``make test``, both in CI
+     - 240 of 240 runs pass at 1.000 ns, and at 0.9, 1.1 and 1.25 ns. The
+       unit test drives a retag, the block's last two notices with its
+       close, and both dequeues: the entry releases the block once, and
+       without the fix it never does (7 failed checks), while the same
+       sequence with the close a cycle later passes both
 
