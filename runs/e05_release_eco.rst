@@ -75,3 +75,25 @@ buffers lift the hold at FF from the frozen layout's +0.7 ps to +7.9 ps.
 
 Memory timing, power and IR figures rest on the typical-only memory views
 and are estimates.
+
+Release bars
+------------
+
+r23's build was lost with its machine before the ECO's release bars had
+run. Run r24 repeated the whole ``make signoff`` from a clean clone with
+the same design files, and this ECO with it: the same 2 changed cells, the
+same 3 rerouted nets and the same recorded figures. That build was then
+judged with ``signoff run signoff/qm_eco.toml --release`` (64 minutes on
+fourteen cores), into its own output folder:
+
+::
+
+   PASS  frozen       5 of 5 items passed
+   PASS  mutants      2 of 2 items passed
+   PASS  slack        39 of 39 items passed
+   PASS  rtl          7 of 7 items passed
+   PASS  record       50 of 50 items passed
+   SIGNOFF PASS qm_eco: 31 passed; not applicable: antenna, levels, faults
+
+Every bar passed, and the record check found the run's figures within 2%
+of those in ``runs/signoff.csv``.

@@ -257,6 +257,16 @@ passes through a memory is an estimate.
      - 0
      - 0, router 0
      - start 51.3%
+   * - r24
+     - commit 91beb41 (design files of 389e44c), clean clone on a new machine
+     - whole sign-off repeated, recorded, SIGNOFF PASS; release bars of qm and qm_eco
+     - 75,076
+     - 0 (+33.8 on core_clk)
+     - 0
+     - +0.7 (FF, both modes)
+     - 0
+     - 0, router 0
+     - start 51.3%
 
 Each run that decided something has a record of its own: First placements
 (r01 and r02), Rewritten tail side (r03), Eight head-cache entries (r04), Tail
@@ -269,7 +279,8 @@ the level (r15), Release 1.1 logic and the moved pins (r16), Release 1.1
 with the pins held (r17), Release 1.1 sign-off of the level (r18),
 Area of releases 1.0 and 1.1 (r19), Release 1.2 area recovery (r20),
 Release 1.2 sign-off of the level (r21), Release 1.3 measurement at
-1.000 ns (r22) and Release 1.3 sign-off of the level (r23). From r19 on, the utilisation column
+1.000 ns (r22), Release 1.3 sign-off of the level (r23) and Release 1.3
+sign-off repeated (r24). From r19 on, the utilisation column
 gives the starting figure, the synthesized cells and the memories over the
 L, which the floorplan check holds to 52%. Run r11 repeated the two
 checks that r10 failed on its configuration, after the retimed registers and
@@ -281,4 +292,5 @@ numbered apart: e01 is the first, on r12's layout (First kit-update ECO),
 e02 is release 1.0's, on r15's layout (Release 1.0 sign-off of the ECO),
 e03 is release 1.1's, on r18's layout (Release 1.1 sign-off of the ECO),
 e04 is release 1.2's, on r21's layout (Release 1.2 sign-off of the ECO), and
-e05 is release 1.3's, on r23's layout (Release 1.3 sign-off of the ECO).
+e05 is release 1.3's, on r23's layout (Release 1.3 sign-off of the ECO),
+which r24 repeated with the same figures.
