@@ -65,4 +65,16 @@ its own output folder and one at a time. The ECO's run took 64 minutes:
    PASS  record       50 of 50 items passed
    SIGNOFF PASS qm_eco: 31 passed; not applicable: antenna, levels, faults
 
-The level's release bars had passed on r23's build (record 50 of 50).
+The level's run took 55 minutes:
+
+::
+
+   PASS  slack        39 of 39 items passed
+   PASS  mutants      2 of 2 items passed
+   PASS  rtl          7 of 7 items passed
+   PASS  clocks       16 of 16 items passed
+   PASS  record       50 of 50 items passed
+   SIGNOFF PASS qm: 30 passed; not applicable: frozen, antenna, levels, faults
+
+Every bar passed in both, as the level's had on r23's build, and the
+record checks found the figures within 2% of ``runs/signoff.csv``.
