@@ -20,6 +20,7 @@
     "rtl/qm_head_side.sv",
     "rtl/qm_queue_state.sv",
     "rtl/qm_reset_sync.sv",
+    "rtl/qm_revision.sv",
     "rtl/qm_sram_desc.sv",
     "rtl/qm_sram_slot.sv",
     "rtl/qm_sram_state.sv",

@@ -46,7 +46,7 @@ module qm_csr_core (
     10'h00C,
     10'h00D
   };
-  localparam logic [31:0] ID_VALUE = 32'h514D_0001;
+  localparam logic [23:0] ID_VALUE = 24'h514D_00;
 
   logic request_sync;
   logic pending;
@@ -57,6 +57,7 @@ module qm_csr_core (
   logic write_strobe;
   logic known;
   logic [31:0] read_value;
+  logic [7:0] revision;
   logic [2:0] inject;
   logic [31:0] counter_value [9];
   logic counter_clear [9];
@@ -104,12 +105,16 @@ module qm_csr_core (
     end
   end
 
+  qm_revision u_revision (
+    .revision(revision)
+  );
+
   // address decode
   always_comb begin
     known = 1'b1;
     read_value = '0;
     case (address)
-      ADDRESS_ID: read_value = ID_VALUE;
+      ADDRESS_ID: read_value = {ID_VALUE, revision};
       ADDRESS_STATUS: read_value = {4'd0, free_blocks, 15'd0, init_done};
       ADDRESS_CONTROL: read_value = {31'd0, event_enable};
       ADDRESS_INJECT: read_value = {29'd0, inject};
