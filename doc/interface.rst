@@ -549,8 +549,8 @@ value then.
    * - 0x000
      - ID
      - read only
-     - 0x514D0001
-     - block identifier
+     - 0x514D0001 (revision 2: 0x514D0002)
+     - [31:8] block identifier 0x514D00, [7:0] revision
    * - 0x001
      - STATUS
      - read only
@@ -582,6 +582,12 @@ value then.
      - read, write clears
      - 0
      - uncorrectable descriptor errors, saturating
+   * - 0x007
+     - FREE_LOW
+     - read, write loads
+     - 0x08000000
+     - [27:16] fewest free blocks since the initialisation or the last
+       write, which loads the free count (revision 2 and later)
    * - 0x008, 0x009
      - ENQ_CELLS0, ENQ_CELLS1
      - read, write clears
@@ -606,6 +612,48 @@ past that value. The traffic
 counters are exact when read while no request is in flight. A write to
 INJECT replaces all three bits, so writing 0 withdraws an injection that has
 not yet been used.
+
+The revision field of ID is 0x01 in the base layout and 0x02 in revision 2,
+which changes the metal layers alone. Revision 2 adds FREE_LOW. Before it,
+address 0x007 is not in the map and is answered with ``csr_error``.
+
+FREE_LOW
+~~~~~~~~
+
+FREE_LOW[27:16] holds the fewest free blocks seen since the initialisation
+ended or since the last write to FREE_LOW, in the encoding of STATUS[27:16].
+Its other bits read 0. The register is updated at every ``core_clk`` edge
+from the free count that STATUS shows in the cycle before the edge:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - In the cycle before the edge
+     - FREE_LOW[27:16] after the edge
+   * - the initialisation not done, which includes every cycle after the
+       first edge of a core reset
+     - 2,048
+   * - a write to FREE_LOW applied by the core
+     - the free count
+   * - otherwise, the free count below FREE_LOW
+     - the free count
+   * - otherwise
+     - unchanged
+
+A read after the initialisation therefore returns 2,048 until the first
+block is allocated. A write takes the free count of its own cycle and
+ignores its data. A count change that takes effect at the edge that ends the
+write's cycle is compared one cycle later, so when the count falls at that
+edge, FREE_LOW follows it one cycle after the write. The value read is that
+of the cycle in which the core forms the response, so with blocks being
+allocated or released while a request is in flight it may lag STATUS by the
+request's own cycles. Read while no block is allocated or released,
+FREE_LOW[27:16] is at most STATUS[27:16], and after a write with no traffic
+the two are equal.
+
+A core reset returns FREE_LOW to 2,048 once the initialisation that follows
+it has ended. A reset of the register side alone leaves it unchanged.
 
 Errors and error injection
 --------------------------

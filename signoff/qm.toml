@@ -1,4 +1,5 @@
 include = ["signoff/qm.limits.toml", "signoff/qm.sources.toml", "signoff/qm.common.toml"]
+design = "design.json"
 
 [files]
 synth = "build/flow/synth.v"
