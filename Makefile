@@ -11,14 +11,16 @@ export FLOW_HOME ?= /opt/orfs/flow
 export BUILD_DIR := $(BUILD)
 export SDC_FILE := $(SDC)
 
-.PHONY: area-report heatmaps hold-report unit-slack signoff-eco handoff views handoff-eco views-eco check-views ci-steps seed-sweep stall-report sign-off-sources counts model synth floorplan pdn place stitch cts groute route final scan-flush reset-xcheck kit-update eco macro-views power-sources check-power-sources check-final-cells equiv-final latency signoff hold-fast picture check check-floorplan check-cells equiv early test test-checks ci ci-sources ci-layout FORCE
+.PHONY: equiv-release spares route-hold rev-sources revision handoff-rev views-rev signoff-rev checks-rev area-report heatmaps hold-report unit-slack signoff-eco handoff views handoff-eco views-eco check-views ci-steps seed-sweep stall-report sign-off-sources counts model synth floorplan pdn place stitch cts groute route final scan-flush reset-xcheck kit-update eco macro-views power-sources check-power-sources check-final-cells equiv-final latency signoff hold-fast picture check check-floorplan check-cells equiv early test test-checks ci ci-sources ci-layout FORCE
 .DELETE_ON_ERROR:
 
 place: $(BUILD)/place.def
 stitch: $(BUILD)/stitch.def
+spares: $(BUILD)/spares.def
 cts: $(BUILD)/cts.def
 groute: $(BUILD)/groute.def
 route: $(BUILD)/route.def
+route-hold: $(BUILD)/route_hold.def
 final: $(BUILD)/final.gds
 synth: $(BUILD)/synth.v
 floorplan: $(BUILD)/floorplan.odb
@@ -40,10 +42,12 @@ inputs_floorplan := $(inputs_setup) flow/floorplan.tcl flow/scan_swap.tcl views/
 inputs_pdn := $(inputs_setup) flow/pdn.tcl $(BUILD)/floorplan.odb
 inputs_place := $(inputs_setup) flow/place.tcl $(BUILD)/pdn.odb
 inputs_stitch := $(inputs_setup) flow/scan_timing.tcl flow/stitch.tcl $(BUILD)/place.odb
-inputs_cts := $(inputs_setup) flow/scan_timing.tcl flow/clock_report.tcl tools/pnr_hooks.tcl flow/cts.tcl $(BUILD)/stitch.odb
+inputs_spares := $(inputs_setup) flow/spares.tcl $(BUILD)/stitch.odb
+inputs_cts := $(inputs_setup) flow/scan_timing.tcl flow/clock_report.tcl tools/pnr_hooks.tcl flow/cts.tcl $(BUILD)/spares.odb
 inputs_groute := $(inputs_setup) flow/scan_timing.tcl flow/clock_report.tcl tools/pnr_hooks.tcl flow/groute.tcl $(BUILD)/cts.odb
 inputs_route := $(inputs_setup) flow/scan_timing.tcl flow/clock_report.tcl tools/pnr_hooks.tcl flow/route.tcl $(BUILD)/groute.odb
-inputs_final := $(BUILD)/route.def
+inputs_route_hold := $(inputs_setup) flow/scan_timing.tcl flow/route_hold.tcl $(BUILD)/route.odb
+inputs_final := $(BUILD)/route_hold.def
 inputs_gds := scripts/gds_merge.py $(BUILD)/final.def
 inputs_picture_final := flow/picture.tcl $(BUILD)/final.def
 inputs_picture := flow/picture.tcl $(BUILD)/place.def
@@ -55,10 +59,12 @@ $(BUILD)/floorplan.inputs: $(BUILD)/synth.v
 $(BUILD)/pdn.inputs: $(BUILD)/floorplan.odb
 $(BUILD)/place.inputs: $(BUILD)/pdn.odb
 $(BUILD)/stitch.inputs: $(BUILD)/place.odb
-$(BUILD)/cts.inputs: $(BUILD)/stitch.odb
+$(BUILD)/spares.inputs: $(BUILD)/stitch.odb
+$(BUILD)/cts.inputs: $(BUILD)/spares.odb
 $(BUILD)/groute.inputs: $(BUILD)/cts.odb
 $(BUILD)/route.inputs: $(BUILD)/groute.odb
-$(BUILD)/final.inputs: $(BUILD)/route.def
+$(BUILD)/route_hold.inputs: $(BUILD)/route.odb
+$(BUILD)/final.inputs: $(BUILD)/route_hold.def
 $(BUILD)/gds.inputs $(BUILD)/picture_final.inputs: $(BUILD)/final.def
 $(BUILD)/picture.inputs: $(BUILD)/place.def
 $(BUILD)/equiv.inputs: $(BUILD)/place.v
@@ -94,8 +100,15 @@ $(BUILD)/stitch.def: $(BUILD)/stitch.inputs
 
 $(BUILD)/stitch.odb: $(BUILD)/stitch.def ;
 
+# spare cells in clusters, before the tree so that the spare flops are clocked
+$(BUILD)/spares.def: $(BUILD)/spares.inputs
+	$(call logged,spares,START_DB=$(BUILD)/stitch.odb $(layout) flow/spares.tcl)
+	grep -E '^(spares|revision bit)' $(BUILD)/spares.log
+
+$(BUILD)/spares.odb: $(BUILD)/spares.def ;
+
 $(BUILD)/cts.def: $(BUILD)/cts.inputs
-	$(call logged,cts,START_DB=$(BUILD)/stitch.odb $(layout) flow/cts.tcl)
+	$(call logged,cts,START_DB=$(BUILD)/spares.odb $(layout) flow/cts.tcl)
 
 $(BUILD)/cts.odb: $(BUILD)/cts.def ;
 
@@ -110,11 +123,18 @@ $(BUILD)/route.def: $(BUILD)/route.inputs
 
 $(BUILD)/route.odb $(BUILD)/route.v: $(BUILD)/route.def ;
 
+# hold repair on the routed wires, and the nets that it changes routed again
+$(BUILD)/route_hold.def: $(BUILD)/route_hold.inputs
+	$(call logged,route_hold,CORNERS="SS FF" START_DB=$(BUILD)/route.odb $(layout) flow/route_hold.tcl)
+	grep -E '^(before|after) repair' $(BUILD)/route_hold.log
+
+$(BUILD)/route_hold.odb $(BUILD)/route_hold.v: $(BUILD)/route_hold.def ;
+
 # the routed design as handed off, and its stream
 $(BUILD)/final.def: $(BUILD)/final.inputs
-	cp $(BUILD)/route.def $@
-	cp $(BUILD)/route.odb $(BUILD)/final.odb
-	cp $(BUILD)/route.v $(BUILD)/final.v
+	cp $(BUILD)/route_hold.def $@
+	cp $(BUILD)/route_hold.odb $(BUILD)/final.odb
+	cp $(BUILD)/route_hold.v $(BUILD)/final.v
 
 $(BUILD)/final.odb $(BUILD)/final.v: $(BUILD)/final.def ;
 
@@ -304,6 +324,7 @@ signoff: $(BUILD)/final.gds macro-views check-power-sources $(foreach view,$(com
 	signoff run signoff/qm.toml -j $(SIGNOFF_JOBS) --record || status=1; \
 	$(MAKE) -k equiv-final scan-flush reset-xcheck kit-update check-floorplan check-final-cells check-views latency || status=1; \
 	$(MAKE) signoff-eco || status=1; \
+	$(MAKE) signoff-rev || status=1; \
 	exit $$status
 
 # the kit-update ECO on the routed layout, its views, its change count and its own sign-off
@@ -346,8 +367,8 @@ area-report: counts $(BUILD)/final.def
 	$(PYTHON) scripts/area_report.py --synth $(BUILD)/synth.v --units $(BUILD)/unit_counts.v \
 	  --placed $(BUILD)/place.def --final $(BUILD)/final.v
 
-check-floorplan: $(BUILD)/place.def $(BUILD)/synth.v
-	$(PYTHON) scripts/check_floorplan.py $(BUILD)/place.def --netlist $(BUILD)/synth.v
+check-floorplan: $(BUILD)/place.def $(BUILD)/synth.v $(BUILD)/spares.def
+	$(PYTHON) scripts/check_floorplan.py $(BUILD)/place.def --netlist $(BUILD)/synth.v --spares $(BUILD)/spares.def
 
 check-cells: $(BUILD)/synth.v $(BUILD)/place.def
 	$(PYTHON) scripts/check_cell_mix.py --banned $(BUILD)/banned_cells.txt $(BUILD)/synth.v
@@ -371,6 +392,27 @@ $(BUILD)/equiv_final/proved: $(BUILD)/final.def
 	touch $@
 
 equiv-final: $(BUILD)/equiv_final/proved
+
+# the base's placed netlist against release 1.3's RTL, outside CI
+# With the placed netlist proved equal to this release's RTL (make equiv), this proves the
+# two releases' RTL equal.
+RELEASE_13 := 389e44c
+rtl_13 = $(BUILD)/rtl_13/rtl/qm_pkg.sv $(filter-out %/qm_pkg.sv,$(sort $(wildcard $(BUILD)/rtl_13/rtl/*.sv)))
+
+$(BUILD)/rtl_13/stamp: | $(BUILD)
+	rm -rf $(BUILD)/rtl_13
+	mkdir -p $(BUILD)/rtl_13
+	git archive $(RELEASE_13) rtl | tar -x -C $(BUILD)/rtl_13
+	touch $@
+
+$(BUILD)/equiv_13/proved: $(BUILD)/place.v tools/equiv.py tools/tools.mk $(BUILD)/rtl_13/stamp
+	$(call logged,equiv_13,$(prove_equal) --folder $(BUILD)/equiv_13 --netlist $(BUILD)/place.v \
+	  --stages $(BUILD)/synth_stages --top qm --clock core_clk --clock reg_clk \
+	  --hold scan_en=0 --added-output scan_out $(rtl_13))
+	tail -1 $(BUILD)/equiv_13.log
+	touch $@
+
+equiv-release: $(BUILD)/equiv_13/proved $(BUILD)/equiv/proved
 
 # constraints and taps of the placed design at every corner and mode
 early: $(BUILD)/place.def macro-views
@@ -420,3 +462,68 @@ ci: macro-views
 
 ci-sources ci-layout:
 	for step in $(ci_$(subst ci-,,$@)); do $(MAKE) $$step || exit 1; done
+
+# metal-only revision 2: the patched RTL and bench, in a copy under the build folder
+REV := $(BUILD)/rev
+rev_patches := $(sort $(wildcard eco/*.patch))
+rev_rtl = $(patsubst rtl/%,$(REV)/src/rtl/%,$(RTL))
+
+$(REV)/src/design.json: design.json $(RTL) tb/qm_tb.sv $(rev_patches) scripts/revision_sources.py | $(BUILD)
+	$(PYTHON) scripts/revision_sources.py --out $(REV)/src $(foreach patch,$(rev_patches),--patch $(patch))
+
+rev-sources: $(REV)/src/design.json
+
+# the revision's RTL synthesized, which its equivalence runs against
+$(REV)/synth.v: $(REV)/src/design.json tools/synth.tcl tools/tools.mk $(BUILD)/banned_cells.txt
+	$(call logged,rev/synth,$(synthesize) $(REV) $(SDC) $(BUILD)/banned_cells.txt $(rev_rtl))
+
+# the revision on the kit-update ECO's routed database, in metal alone
+inputs_rev := flow/revision.tcl constraints/qm_func.sdc constraints/qm_shift.sdc $(BUILD)/kit_update/rcx_patterns.rules $(BUILD)/eco/eco.def
+inputs_rev_gds := scripts/gds_merge.py $(REV)/rev.def
+
+$(BUILD)/rev.inputs: $(BUILD)/kit_update/rcx_patterns.rules $(BUILD)/eco/eco.def
+$(BUILD)/rev_gds.inputs: $(REV)/rev.def
+
+$(REV)/rev.def: $(BUILD)/rev.inputs
+	mkdir -p $(REV)
+	$(call logged,rev/layout,START_DB=$(BUILD)/eco/eco.odb $(layout) flow/revision.tcl)
+	grep -E '^(spares (used|left)|cells rewired|nets rerouted|target)' $(BUILD)/rev/layout.log
+
+$(REV)/rev.odb $(REV)/rev.v $(REV)/timing.txt: $(REV)/rev.def ;
+
+$(REV)/rev.gds: $(BUILD)/rev_gds.inputs
+	$(call logged,rev/gds,$(merge_gds) --def $(REV)/rev.def --out $@)
+	tail -1 $(REV)/gds.log
+
+revision: $(REV)/rev.gds $(REV)/synth.v
+	cat $(REV)/timing.txt
+
+# the same views of the revision's database under the updated kit
+rev_views := HANDOFF_DB=$(REV)/rev.odb HANDOFF=$(REV)/handoff HANDOFF_KIT=$(BUILD)/kit_update VIEWS=views/rev
+
+handoff-rev: $(REV)/rev.gds
+	$(MAKE) handoff $(rev_views)
+
+views-rev: $(REV)/rev.gds
+	$(MAKE) views $(rev_views)
+
+# the project's own checks on the revision: scan, reset, floorplan, cells, views and latency
+checks-rev: $(REV)/rev.gds $(REV)/synth.v
+	status=0; \
+	$(PYTHON) scripts/scan_flush.py --simulator '$(simulate)' --netlist $(REV)/rev.v \
+	  --chains $(BUILD)/scan_chains.txt --work $(REV)/scan_flush || status=1; \
+	$(PYTHON) scripts/reset_xcheck.py --simulator '$(simulate)' --netlist $(REV)/rev.v \
+	  --work $(REV)/reset_xcheck || status=1; \
+	$(PYTHON) scripts/check_floorplan.py $(REV)/rev.def --netlist $(BUILD)/synth.v --spares $(BUILD)/spares.def || status=1; \
+	$(PYTHON) scripts/check_cell_mix.py --banned $(BUILD)/kit_update/banned_cells.txt $(REV)/rev.def || status=1; \
+	$(MAKE) check-views $(rev_views) || status=1; \
+	$(PYTHON) scripts/bench_latency.py build/signoff/qm_rev/bench/run.test=*.log || status=1; \
+	exit $$status
+
+signoff-rev: macro-views
+	status=0; \
+	$(MAKE) revision views-rev || status=1; \
+	signoff run signoff/qm_rev.toml -j $(SIGNOFF_JOBS) --record || status=1; \
+	$(MAKE) checks-rev || status=1; \
+	exit $$status
+

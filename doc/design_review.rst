@@ -454,3 +454,86 @@ one fault that the seed sweep found at 1.000 ns are fixed in this release.
        without the fix it never does (7 failed checks), while the same
        sequence with the close a cycle later passes both
 
+
+Release 1.4
+-----------
+
+Release 1.4 adds spare cells and a revision field to the base layers, and a
+first revision in metal alone (plan, sections Spare cells and Revision
+field). The spare-cell plan was reviewed by one reviewer who read the
+requirements and the changed plan, and the plan was fixed before layout.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 9 27 20 8
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - State
+   * - R4-1
+     - A cluster's 90 tied inputs sum to 85 fF at SS and 102 fF at FF, so
+       one of two TIELOx1 cells carried at least 51 fF at FF before any
+       wire, against the 46 fF that the plan allowed, and repair could not
+       split a tie net that is held from it.
+     - serious
+     - Four tie cells a cluster, at most 23 pins and about 26 fF each at FF.
+     - the spare stage, the sign-off's electrical check on the base
+     - open until the base's sign-off
+   * - R4-2
+     - The reach rule guaranteed one cluster of 4 flops and 4 AOI22 within
+       55 um of any cell, while a 12-bit FREE_LOW needs 12 flops, 12 AOI22
+       and about 80 other gates beside the register logic, so the plan did
+       not show that the revision fits.
+     - serious
+     - Three clusters are seeded at the response register, the address
+       register and the allocator's free count, and held there. The spare
+       stage reports the stock of each type within 55 um of the response
+       register.
+     - the spare stage's stock report, the revision stage, which maps
+       FREE_LOW onto the base's spares
+     - 20 flops, 20 AOI22, 45 AOI21 and OAI21, 50 NAND2 and NOR2 and 40
+       inverters within reach in run r25; the revision open
+   * - R4-3
+     - The start of 51.8% counts the synthesized flops before the scan swap
+       of the floorplan stage, which adds about 976 um2, so with the
+       swapped flops the start would be about 53.8%.
+     - moderate
+     - None to the layout. The start keeps the basis that it has had since
+       release 1.0, which the plan's Area section derives and which every
+       release reported, and the plan now states it. Spares count at their
+       placed area.
+     - ``make check-floorplan`` in CI
+     - 51.8% on that basis
+   * - R4-4
+     - The 12 FREE_LOW flops of the revision are outside the scan chains,
+       so their state and about 100 gates of next-state logic are neither
+       controlled nor observed by scan.
+     - moderate
+     - None. The flops take their reset value of 2,048 through their own
+       scan mux (SE from the initialisation, SI the value), which keeps the
+       revision to rewiring without a reset gate for each bit. The loss of
+       scan cover is stated in the plan and the README.
+     - the revision's bench test ``free_low``
+     - open until the revision's sign-off
+   * - R4-5
+     - The plan put a 55 um hop at about 29 ps, while the Liberty gives
+       about 43 ps more in an x1 driver for the 9.5 fF and a doubled slew
+       into the next gate, about 64 ps a hop, so its path estimate of
+       550 ps was about 150 ps short.
+     - minor
+     - The plan derives the hop from the Liberty's figures and works the
+       FREE_LOW path: about 700 ps against 825 ps.
+     - the revision's timing under the updated kit
+     - open until the revision's sign-off
+   * - R4-6
+     - The plan said that the equivalence check finds no compare point
+       behind the spare flops, while each is a register that the RTL lacks.
+     - minor
+     - The plan says that the spare flops are registers without an RTL
+       counterpart that reach no compared output, and the base's sign-off
+       records how the equivalence checks treat them.
+     - the sign-off's equiv and rtl checks on the base
+     - open until the base's sign-off

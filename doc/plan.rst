@@ -1526,6 +1526,17 @@ the ECO keeps the rest. Hold is repaired at FF and SS with an 8 ps margin,
 and the worst hold slack has to stay positive after the 8 ps uncertainty in
 both modes.
 
+Release 1.3's worst hold, +0.7 ps at FF, sat on a queue-state memory's write
+data, whose view is typical-only. The route stage repairs hold to 8 ps on
+global routes, and the detailed routes then took that margin. From release
+1.4 a stage on the routed database (``make route-hold``) extracts the
+wires, repairs hold again at SS and FF with a 10 ps margin, places the new
+buffers around the routed cells, and routes again only the nets that it
+changed. The flow's constraints leave ``scan_en`` free, so its hold paths
+are those of both modes. The stage fails if a memory input keeps less than
++5 ps of hold at either corner, with the 8 ps uncertainty in, and it reports
+the hold buffers and their area before and after.
+
 Threshold voltage
 ~~~~~~~~~~~~~~~~~
 
@@ -1553,9 +1564,9 @@ and uses no x1 SLVT flop. That leaves about 2,000 changes for timing repair.
 The capacitance rise slows a 20-stage path by about 30 to 40 ps, so the
 frozen design is also timed with the updated capacitance from the first
 full pass on (``make kit-update``), and closure keeps positive slack there.
-No spare cells are placed, because the update needs no new function. The
-routed design passes the cell-mix check with no three-stack AOI or OAI cell
-and no x1 SLVT flop.
+The routed design passes the cell-mix check with no three-stack AOI or OAI
+cell and no x1 SLVT flop. The kit update itself needs no new function, and
+later fixes of function use the spare cells below.
 
 The ECO is a stage of its own on the frozen routed database (``make eco``).
 It reads the updated kit, which ``scripts/kit_update.py`` derives at build
@@ -1574,6 +1585,116 @@ instances against the 6% allowance and holds the outline, the memories and
 the pins in place. The ECO's own sign-off configuration,
 ``signoff/qm_eco.toml``, gives every corner the updated kit and keeps the
 outline, pins, pin order, ports and logic of the frozen layout.
+
+Spare cells
+~~~~~~~~~~~
+
+A fix of function after tape-out must be possible in metal alone, so the
+base layers carry spare cells from release 1.4 on. A revision maps its
+change onto spares and rewires nets, and adds, removes or moves no cell.
+
+The spares stand in clusters of 46 cells. The mix follows the cells that the
+design's own logic is built from, in whole drives that the flow allows and
+that the kit update does not ban. The kit has no two-input mux cell, so an
+AOI22 with an inverter on its select stands for one.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 12 48
+
+   * - Cell
+     - Per cluster
+     - Use
+   * - ``SDFHx1`` (LVT)
+     - 4
+     - register, the design's own scan flop
+   * - ``AOI22x1``
+     - 4
+     - two-input mux, with an inverter
+   * - ``AOI21x1``, ``OAI21x1``
+     - 4, 5
+     - AND-OR and OR-AND terms, comparator stages
+   * - ``NAND2x1``, ``NOR2x1``
+     - 5, 5
+     - decoding, gating
+   * - ``XOR2x1``, ``XNOR2x1``
+     - 1, 1
+     - parity, equality
+   * - ``BUFx2``, ``INVx1``
+     - 3, 8
+     - polarity, fanout, hold delay
+   * - ``TIEHIx1``, ``TIELOx1``
+     - 1, 1
+     - new constants
+   * - ``TIELOx1``
+     - 4
+     - ties of the spares' inputs
+
+Three clusters are seeded at the register logic that a revision of the
+registers is most likely to touch: the response register and the address
+register of the CSR core, and the allocator's free count. These seeds stay
+where they are. Further clusters are seeded at the standard cell farthest
+from every earlier cluster, until every standard cell lies within 45 um of
+a seed. Four rounds
+then move each seed to the median of the cells nearest it, which takes the
+seeds off the die's edges and corners into the logic that they serve, and
+seeds are added again wherever a cell is left out of reach. The spare stage
+places each cluster's cells on the free sites nearest its seed, found by
+querying the rows, the placed cells and the blockages, and keeps them 3 um
+clear of the memories, whose channels carry the densest routes. The stage
+fails if a standard cell lies more than 55 um from the centre of its
+nearest cluster, and it reports the stock of each type within that reach
+of the response register.
+
+A hop between clusters at the full reach costs more in the driver than in
+the wire. At SS the platform's RC gives 55 um 1.8 kOhm and 9.5 fF, about
+9 ps of wire delay, while the load takes an x1 inverter, NAND2 or AOI21
+from about 22 to 65 ps and doubles the slew into the next gate, about
+64 ps a hop in all. The longest path of a 12-bit minimum register built
+from spares (a free-count flop, a borrow chain of twelve inverting stages,
+the load select across three clusters and the mux into the register) is
+about 700 ps, inside the 825 ps that a register-to-register path has at
+1.000 ns after the uncertainty, the derate and the flop's own times. Such a
+revision needs about 108 gates and 12 flops: 12 SDFHx1, 12 AOI22, about 24
+AOI21 and OAI21, 37 NAND2 and NOR2, 31 inverters and a few buffers.
+
+The release 1.4 base places 40 clusters, 1,840 cells and 206 um2 (run r25),
+about 2% of the routed standard-cell instances against the 1% wanted, and
+no cell lies farther than 40 um from a cluster. Within 55 um of the response
+register lie 20 SDFHx1, 20 AOI22, 45 AOI21 and OAI21, 50 NAND2 and NOR2, 40
+inverters and 15 buffers, enough for the minimum register above. The start
+keeps the basis that it has had since release 1.0, the synthesized cells
+before the scan swap and the memories over the L, with the spares counted
+at their placed area. It is 51.8% against 52%.
+
+Every input of a spare gate and the D, SI and SE inputs of a spare flop are
+tied low by the four tie cells of the cluster, at most 23 pins and about
+26 fF on each at FF, so no spare ever switches. Spare
+flops take ``core_clk`` from the start, before the clock tree is built, and
+the tree builder clocks them with the other registers. A flop that a
+revision clocks through a new metal wire would hang on a leaf of the built
+tree and change its skew and hold, while a flop already on the tree only
+needs its D, SI, SE and QN rewired. The spare gates and tie cells are held
+from repair (dont_touch), and the spare flops are left free, because the
+tree builder stops at a register that may not be touched.
+
+The spares are placed after the scan chains are stitched, so no spare flop
+is in a chain, and scan neither shifts nor observes them. The spare flops
+are registers that the RTL does not have, and their outputs drive nothing,
+so they reach no compared output. Timing sees only the constant tie nets
+and the spare flops' clock pins. A revision flop is outside the chains too,
+and its state is covered by function tests alone.
+
+Revision field
+~~~~~~~~~~~~~~
+
+The ID register's low byte is the revision. Each of its eight bits comes
+from a tie cell of its own behind the wrapper ``qm_revision``, which
+synthesis keeps because a cell instance is opaque to it, and which the
+layout holds from repair. Each tie cell lands next to the read logic that it
+feeds, within 0.3 um in run r25, so a revision changes the field by moving
+the loads of a bit to a tie cell of the other value, in metal alone. The
+base reads 0x514D0001.
 
 Verification
 ------------

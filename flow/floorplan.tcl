@@ -1,5 +1,14 @@
 source flow/setup.tcl
 
+# revision bits
+# Each bit of the ID register's revision field keeps its own tie cell, which repair would
+# otherwise share with the other bits of its value.
+foreach instance [[ord::get_db_block] getInsts] {
+  if {[string match u_csr_core.u_revision.* [$instance getName]]} {
+    $instance setDoNotTouch 1
+  }
+}
+
 # outline
 # A 2:1 rectangle whose north-east quarter is left to the egress scheduler. The outline is
 # fixed: 360.72 x 180.36 um, the bounding box at which the first synthesis's cells and the

@@ -195,7 +195,7 @@ def on_side(side, point, die):
 
 
 # checks
-def check(design, sizes, flow, netlist):
+def check(design, sizes, flow, netlist, spares=None):
     results = []
 
     def record(name, passed, figure):
@@ -246,9 +246,14 @@ def check(design, sizes, flow, netlist):
     # starting and placed utilisation
     start_cells = sum(sizes[master][0] * sizes[master][1] for trail, module, master, name, pins in netlist
                       if not sizes[master][2] and not PHYSICAL.match(master))
-    start = (start_cells + macros) / area_l
+    spare_cells = [c for c in (spares or {"components": []})["components"] if c["name"].startswith("spare_")]
+    spare_area = sum(sizes[c["master"]][0] * sizes[c["master"]][1] for c in spare_cells)
+    if spares is not None:
+        record("spare cells placed", bool(spare_cells), f"{len(spare_cells)} cells, {spare_area:.1f} um2")
+    start = (start_cells + spare_area + macros) / area_l
     record("starting utilisation of the L", start <= START_LIMIT,
-           f"{start:.1%} ({start_cells:.0f} um2 cells + {macros:.0f} um2 memories over {area_l:.0f} um2), at most {START_LIMIT:.0%}")
+           f"{start:.1%} ({start_cells:.0f} um2 cells + {spare_area:.0f} um2 spares + {macros:.0f} um2 memories "
+           f"over {area_l:.0f} um2), at most {START_LIMIT:.0%}")
     utilisation = (cells + macros) / area_l
     record("placed utilisation of the L", None,
            f"{utilisation:.1%} ({cells:.0f} um2 cells + {macros:.0f} um2 memories over {area_l:.0f} um2)")
@@ -327,6 +332,7 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("def_file", type=Path, help="placed design")
     parser.add_argument("--netlist", type=Path, required=True, help="synthesized netlist, for the starting utilisation")
+    parser.add_argument("--spares", type=Path, help="design after the spare cells are placed, whose spares count in the start")
     parser.add_argument("--flow", type=Path, default=Path(__file__).resolve().parent.parent / "flow",
                         help="folder of the layout scripts")
     arguments = parser.parse_args()
@@ -336,7 +342,8 @@ def main():
         netlist = leaf_cells(arguments.netlist, sizes)[1]
     except (OSError, ValueError) as error:
         sys.exit(f"error: {error}")
-    results = check(read_def(arguments.def_file), sizes, arguments.flow, netlist)
+    spares = read_def(arguments.spares) if arguments.spares else None
+    results = check(read_def(arguments.def_file), sizes, arguments.flow, netlist, spares)
     for name, passed, figure in results:
         print(f"{'info' if passed is None else 'pass' if passed else 'FAIL'}  {name:34} {figure}")
     checked = [name for name, passed, figure in results if passed is not None]
