@@ -34,6 +34,19 @@ class FloorplanCheck(unittest.TestCase):
                 self.assertEqual(result.returncode, 1, result.stdout + result.stderr)
                 self.assertIn(f"FAIL  {item}", result.stdout)
 
+    def test_spares_count_in_the_start(self):
+        result = run("check_floorplan.py", CASES / "floorplan_good.def", "--netlist", CASES / "floorplan_good_netlist.v",
+                     "--spares", CASES / "floorplan_spares.def")
+        self.assertEqual(result.returncode, 0, result.stdout + result.stderr)
+        self.assertRegex(result.stdout, r"pass  spare cells placed +3 cells, 0\.5 um2")
+        self.assertRegex(result.stdout, r"pass  starting utilisation of the L +42\.4% ")
+
+    def test_missing_spares_fail(self):
+        result = run("check_floorplan.py", CASES / "floorplan_good.def", "--netlist", CASES / "floorplan_good_netlist.v",
+                     "--spares", CASES / "floorplan_good.def")
+        self.assertEqual(result.returncode, 1, result.stdout + result.stderr)
+        self.assertIn("FAIL  spare cells placed", result.stdout)
+
     def test_unreadable_netlist_fails(self):
         result = self.check("floorplan_good.def", "area_report_cut.v")
         self.assertNotEqual(result.returncode, 0, result.stdout)
