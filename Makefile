@@ -498,6 +498,14 @@ $(REV)/rev.gds: $(BUILD)/rev_gds.inputs
 revision: $(REV)/rev.gds $(REV)/synth.v
 	cat $(REV)/timing.txt
 
+# the revision's rerouted nets over the cells, half size, beside the layout picture
+$(REV)/rev_nets.png: $(REV)/rev.def flow/picture.tcl
+	$(call logged,rev/picture,PICTURE_STAGE=rev/rev PICTURE_NETS=$(REV)/rerouted_nets.txt $(picture) flow/picture.tcl)
+
+doc/revision.png: $(REV)/rev_nets.png
+	@command -v convert > /dev/null || { apt-get update -qq && apt-get install -y -qq imagemagick; }
+	convert $< -resize 50% $@
+
 # the same views of the revision's database under the updated kit
 rev_views := HANDOFF_DB=$(REV)/rev.odb HANDOFF=$(REV)/handoff HANDOFF_KIT=$(BUILD)/kit_update VIEWS=views/rev
 

@@ -1203,7 +1203,7 @@ The release 1.0 column comes from ``make counts`` at commit 82f99af, the
 release 1.1 column from ``make counts`` and the flow's synthesis on the
 release 1.1 RTL, and the release 1.2 column from the same RTL under release
 1.2's synthesis settings (section Area). Release 1.2 maps to smaller cells,
-so it counts more cells in some units while their area falls. Clock gates are counted in their units, and the top level's
+so it counts more cells in some units while their area falls. The flat totals include the 20 memories, which the sign-off's size check leaves out (release 1.2: 73,627 standard cells). Clock gates are counted in their units, and the top level's
 own 174 to 177 cells are in the totals. In release 1.0 each head-cache entry
 cost about 1,400 cells. The shared open blocks bring each entry to about
 3,100: the capture's 128-bit row and its block, fill and previous block,

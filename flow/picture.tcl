@@ -11,7 +11,21 @@ set stage [expr {[info exists ::env(PICTURE_STAGE)] ? $::env(PICTURE_STAGE) : "p
 read_def $build/$stage.def
 
 # cells, memories and pins without the supply wiring
-save_image -resolution 0.25 \
-  -display_option {{Nets/Power} false} -display_option {{Nets/Ground} false} \
-  -display_option {{Instances/Physical/*} false} \
-  $build/$stage.png
+# With a list of nets, only those nets are drawn, highlighted over the cells.
+if {[info exists ::env(PICTURE_NETS)]} {
+  set handle [open $::env(PICTURE_NETS)]
+  foreach name [split [string trim [read $handle]] \n] {
+    select -type Net -name "^[string map {[ \\[ ] \\] . \\. $ \\$} $name]\$" -highlight 0
+  }
+  close $handle
+  save_image -resolution 0.25 \
+    -display_option {{Nets/Power} false} -display_option {{Nets/Ground} false} \
+    -display_option {{Nets/Signal} false} -display_option {{Nets/Clock} false} \
+    -display_option {{Instances/Physical/*} false} \
+    $build/${stage}_nets.png
+} else {
+  save_image -resolution 0.25 \
+    -display_option {{Nets/Power} false} -display_option {{Nets/Ground} false} \
+    -display_option {{Instances/Physical/*} false} \
+    $build/$stage.png
+}
