@@ -267,6 +267,16 @@ passes through a memory is an estimate.
      - 0
      - 0, router 0
      - start 51.3%
+   * - r25
+     - commit 2de6dd3, release 1.4 base with spare cells, and tries on copies of one script each
+     - detailed route, not closed (76 to 2,191 violations at bank 4's slot memory)
+     - 75,736
+     - -247.7 placed; 0 at global route
+     - -104,229 placed; 0 at global route
+     - not extracted
+     - 1 to 5 (1,393 at density 0.45)
+     - 76 router violations at best
+     - start 51.8% with spares
 
 Each run that decided something has a record of its own: First placements
 (r01 and r02), Rewritten tail side (r03), Eight head-cache entries (r04), Tail
@@ -279,8 +289,8 @@ the level (r15), Release 1.1 logic and the moved pins (r16), Release 1.1
 with the pins held (r17), Release 1.1 sign-off of the level (r18),
 Area of releases 1.0 and 1.1 (r19), Release 1.2 area recovery (r20),
 Release 1.2 sign-off of the level (r21), Release 1.3 measurement at
-1.000 ns (r22), Release 1.3 sign-off of the level (r23) and Release 1.3
-sign-off repeated (r24). From r19 on, the utilisation column
+1.000 ns (r22), Release 1.3 sign-off of the level (r23), Release 1.3
+sign-off repeated (r24) and Release 1.4 base with spare cells (r25). From r19 on, the utilisation column
 gives the starting figure, the synthesized cells and the memories over the
 L, which the floorplan check holds to 52%. Run r11 repeated the two
 checks that r10 failed on its configuration, after the retimed registers and
