@@ -106,6 +106,10 @@ Tries, each judged at global or detailed route:
    * - a third of the global-route tracks of M2, M4 and M6 held back on the
        memory's pin side
      - 3,632 tracks of overflow at global route, 2,191 violations left
+   * - the head cache's cells held west of the south leg by a placement
+       region
+     - refused by global placement, which closes a region's rows to every
+       other cell (164.8% of the rows left outside it)
 
 The router names the cause in the last two runs:
 
@@ -142,11 +146,13 @@ Next
 ----
 
 The plan puts the head cache against the notch corner in the south-west
-quarter. The next run holds the head cache's cells west of the south
-leg's first memory by a placement region, and is judged by the count of
-crossing nets at global route before detailed routing starts. No routed
-base, kit-update ECO or revision exists from r25, so the sign-off of the
-three databases did not run.
+quarter. A placement region cannot hold it there alone, because the placer
+closes a region's rows to every other cell. The next run has to keep the
+head cache's cells out of the south leg east of the corner by other means,
+such as a density limit over the rows where they landed, and is judged by
+the count of crossing nets at global route before detailed routing starts.
+No routed base, kit-update ECO or revision exists from r25, so the sign-off
+of the three databases did not run.
 
 Not run in r25: the post-route hold stage (no clean route to extract), the
 kit-update ECO on the new base, the revision stage with routing, and every

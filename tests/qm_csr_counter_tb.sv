@@ -14,6 +14,19 @@ module ICGx1_ASAP7_75t_L (
   assign GCLK = CLK && open;
 endmodule
 
+// tie cells of the revision field
+module TIEHIx1_ASAP7_75t_L (
+  output logic H
+);
+  assign H = 1'b1;
+endmodule
+
+module TIELOx1_ASAP7_75t_L (
+  output logic L
+);
+  assign L = 1'b0;
+endmodule
+
 module qm_csr_counter_tb;
 
   logic clk = 1'b0;

@@ -13,7 +13,7 @@ def simulator():
     if shutil.which("verilator") is None:
         pytest.fail("verilator is not installed")
     BUILD.mkdir(parents=True, exist_ok=True)
-    sources = [ROOT / "rtl" / name for name in ("qm_csr_core.sv", "qm_csr_counter.sv", "qm_clock_gate.sv", "qm_sync.sv")]
+    sources = [ROOT / "rtl" / name for name in ("qm_csr_core.sv", "qm_csr_counter.sv", "qm_revision.sv", "qm_clock_gate.sv", "qm_sync.sv")]
     sources.append(ROOT / "tests" / "qm_csr_counter_tb.sv")
     command = ["verilator", "--binary", "--timing", "-Wno-fatal", "-Wno-lint", "-Wno-style",
                "--top-module", "qm_csr_counter_tb", "-Mdir", str(BUILD), "-o", "sim"] + [str(s) for s in sources]
