@@ -110,6 +110,11 @@ Tries, each judged at global or detailed route:
        region
      - refused by global placement, which closes a region's rows to every
        other cell (164.8% of the rows left outside it)
+   * - the registers of banks 4 to 7 (1,252 cells) held in a region over
+       the south leg east of the corner during global placement alone
+     - no head-cache cell east of the corner, 983 crossing nets, 1,408 hold
+       buffers, but 86 violations left at the region's west edge, where the
+       banks' unnamed logic piled up outside it
 
 The router names the cause in the last two runs:
 
@@ -122,9 +127,10 @@ Nets that have pins on both sides of bank 4's slot memory in the south leg
 were counted in the routed DEF. Release 1.3 has 803 of them and r25 has
 1,092, 36% more, against M6 alone over the memory. The difference is the
 head cache: release 1.3 placed 23 head-cache pins of such nets east of the
-memory, and r25 places 301 there, so part of one entry's row buffers went
-east of the corner into the south leg, where the plan puts none. In
-release 1.3 the allocator took that place (210 pins east).
+memory, and r25 places 301 there. Global placement put 2,487 head-cache
+cells of every entry into the south leg east of the corner, where the plan
+puts none, against 33 in release 1.3. In release 1.3 the allocator took
+that place (210 pins east).
 
 Revision mapping without routing
 --------------------------------
@@ -147,10 +153,13 @@ Next
 
 The plan puts the head cache against the notch corner in the south-west
 quarter. A placement region cannot hold it there alone, because the placer
-closes a region's rows to every other cell. The next run has to keep the
-head cache's cells out of the south leg east of the corner by other means,
-such as a density limit over the rows where they landed, and is judged by
-the count of crossing nets at global route before detailed routing starts.
+closes a region's rows to every other cell. A region over the south leg
+for its own banks kept the head cache out, but held only the registers,
+since synthesis keeps names on registers alone, so the banks' logic piled
+up at the region's edge. The next run puts each bank's logic cone (the
+cells between its registers and its memories) into the south leg's group
+with its registers, and is judged by the count of crossing nets at global
+route and by where cells pile up before detailed routing starts.
 No routed base, kit-update ECO or revision exists from r25, so the sign-off
 of the three databases did not run.
 
