@@ -115,6 +115,11 @@ Tries, each judged at global or detailed route:
      - no head-cache cell east of the corner, 983 crossing nets, 1,408 hold
        buffers, but 86 violations left at the region's west edge, where the
        banks' unnamed logic piled up outside it
+   * - the same region, with the logic that feeds only the banks' registers
+       and memories (4,428 cells in all)
+     - **routed with no violation** after six iterations: 124% at the
+       tightest place of global routing, 4.5% of the die above 100%, 991
+       crossing nets, 1,501 hold buffers in the route stage
 
 The router names the cause in the last two runs:
 
@@ -148,21 +153,27 @@ The spares do not cause the crowding: without them the global route
 crowds the same place just as hard. The cause is where global placement
 puts the head cache for this netlist.
 
-Next
-----
+The routed base
+---------------
 
-The plan puts the head cache against the notch corner in the south-west
-quarter. A placement region cannot hold it there alone, because the placer
-closes a region's rows to every other cell. A region over the south leg
-for its own banks kept the head cache out, but held only the registers,
-since synthesis keeps names on registers alone, so the banks' logic piled
-up at the region's edge. The next run puts each bank's logic cone (the
-cells between its registers and its memories) into the south leg's group
-with its registers, and is judged by the count of crossing nets at global
-route and by where cells pile up before detailed routing starts.
-No routed base, kit-update ECO or revision exists from r25, so the sign-off
-of the three databases did not run.
+The last try is now the flow's placement (commit cc11e1b), and a placement
+from that script on eight threads equals the try's, which ran on twelve.
+Its routed database then went through the post-route hold stage:
 
-Not run in r25: the post-route hold stage (no clean route to extract), the
-kit-update ECO on the new base, the revision stage with routing, and every
-layout check of the sign-off.
+::
+
+   before repair: 2438 hold buffers, 202.7 um2; worst memory input hold -37.5 ps at u_bank[3].u_desc_ram.u_macro/addr_in[5] (2016 inputs)
+   after repair: 2601 hold buffers, 215.8 um2; worst memory input hold 18.5 ps at u_queue_state.u_state[1].u_ram.u_macro/raddr_in[2] (2016 inputs)
+
+The stage inserted 163 hold buffers, and its detailed routing of the
+changed nets closed with no violation. In the flow's own timing on
+extracted wires (SS and FF in one session), the worst hold went from
+-103.5 to +10.0 ps and the worst setup from +84.0 to +16.0 ps. The route
+stage had reported +8.2 ps of hold on its own extraction, so the two
+stages' figures before the repair disagree, and the cause is not yet
+known. The sign-off, one corner at a time, decides.
+
+Not run in r25: the base's sign-off, the kit-update ECO on the new base,
+the revision stage with its routing, and the sign-off of both. The next
+run is ``make signoff`` from a clean clone.
+

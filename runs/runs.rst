@@ -268,14 +268,14 @@ passes through a memory is an estimate.
      - 0, router 0
      - start 51.3%
    * - r25
-     - commit 2de6dd3, release 1.4 base with spare cells, and tries on copies of one script each
-     - detailed route, not closed (76 to 2,191 violations at bank 4's slot memory)
+     - commit 2de6dd3, release 1.4 base with spare cells, and tries on copies of one script each; the last is commit cc11e1b's placement
+     - detailed route and the post-route hold repair; ten tries left 76 to 2,191 violations, the south-leg region none; not signed off
      - 75,736
-     - -247.7 placed; 0 at global route
-     - -104,229 placed; 0 at global route
-     - not extracted
-     - 1 to 5 (1,393 at density 0.45)
-     - 76 router violations at best
+     - +16.0 (flow's timing, SS, after the hold repair)
+     - 0
+     - +10.0 (flow's timing); memory inputs +18.5
+     - 8, then 0 after repair
+     - router 0
      - start 51.8% with spares
 
 Each run that decided something has a record of its own: First placements
