@@ -969,6 +969,16 @@ the banks east of it (1,073 nets at the westmost one) and the upper half of
 each channel is a clear corridor. The response stage sits in the channel
 left at the east edge (South-leg channel (r08)).
 
+From release 1.4 on, global placement holds banks 4 to 7, their share of
+the allocator and the logic that feeds only them or their memories in a
+region over the south leg east of the corner, which ends 10 um short of the
+east edge so that the response ports' buffers keep their rows. The region
+only guides global placement and is removed before the rows are
+legalised. Without it, the base's netlist placed 2,487 head-cache cells in
+the south leg, 1,092 nets crossed bank 4's slot memory on M6 against 803
+in release 1.3, and detailed routing did not close (run r25). With it, no
+head-cache cell lies east of the corner and the route closes.
+
 Power grid
 ----------
 
