@@ -971,7 +971,7 @@ left at the east edge (South-leg channel (r08)).
 
 From release 1.4 on, global placement holds banks 4 to 7, their share of
 the allocator and the logic that feeds only them or their memories in a
-region over the south leg east of the corner, which ends 10 um short of the
+region over the south leg east of the corner, which ends about 10 um short of the
 east edge so that the response ports' buffers keep their rows. The region
 only guides global placement and is removed before the rows are
 legalised. Without it, the base's netlist placed 2,487 head-cache cells in
