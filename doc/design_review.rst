@@ -494,10 +494,11 @@ requirements and the changed plan, and the plan was fixed before layout.
        register.
      - the spare stage's stock report, the revision stage, which maps
        FREE_LOW onto the base's spares
-     - 20 flops, 20 AOI22, 45 AOI21 and OAI21, 50 NAND2 and NOR2 and 40
-       inverters within reach in run r25; the revision open
+     - 12 flops, 12 AOI22, 27 AOI21 and OAI21, 30 NAND2 and NOR2 and 24
+       inverters within reach on the routed base of run r25, so some of
+       FREE_LOW's gates come from farther clusters; the revision open
    * - R4-3
-     - The start of 51.8% counts the synthesized flops before the scan swap
+     - The start of 51.7% counts the synthesized flops before the scan swap
        of the floorplan stage, which adds about 976 um2, so with the
        swapped flops the start would be about 53.8%.
      - moderate
@@ -506,7 +507,7 @@ requirements and the changed plan, and the plan was fixed before layout.
        release reported, and the plan now states it. Spares count at their
        placed area.
      - ``make check-floorplan`` in CI
-     - 51.8% on that basis
+     - 51.7% on that basis
    * - R4-4
      - The 12 FREE_LOW flops of the revision are outside the scan chains,
        so their state and about 100 gates of next-state logic are neither

@@ -1668,14 +1668,17 @@ about 700 ps, inside the 825 ps that a register-to-register path has at
 revision needs about 108 gates and 12 flops: 12 SDFHx1, 12 AOI22, about 24
 AOI21 and OAI21, 37 NAND2 and NOR2, 31 inverters and a few buffers.
 
-The release 1.4 base places 40 clusters, 1,840 cells and 206 um2 (run r25),
-about 2% of the routed standard-cell instances against the 1% wanted, and
-no cell lies farther than 40 um from a cluster. Within 55 um of the response
-register lie 20 SDFHx1, 20 AOI22, 45 AOI21 and OAI21, 50 NAND2 and NOR2, 40
-inverters and 15 buffers, enough for the minimum register above. The start
-keeps the basis that it has had since release 1.0, the synthesized cells
-before the scan swap and the memories over the L, with the spares counted
-at their placed area. It is 51.8% against 52%.
+The number of clusters follows the placement. On the release 1.4 base's
+placement the stage places 33 clusters, 1,518 cells and 170 um2 (run r25),
+about 1.7% of the routed standard-cell instances against the 1% wanted, and
+no cell lies farther than 45 um from a cluster. Within 55 um of the
+response register lie the three anchored clusters: 12 SDFHx1, 12 AOI22, 27
+AOI21 and OAI21, 30 NAND2 and NOR2, 24 inverters and 9 buffers. That covers
+the flops and muxes of the minimum register above, while about 12 of its
+NAND2 and NOR2 gates and 7 of its inverters have to come from clusters
+farther out. The start keeps the basis that it has had since release 1.0,
+the synthesized cells before the scan swap and the memories over the L,
+with the spares counted at their placed area. It is 51.7% against 52%.
 
 Every input of a spare gate and the D, SI and SE inputs of a spare flop are
 tied low by the four tie cells of the cluster, at most 23 pins and about

@@ -3,7 +3,8 @@ Release 1.4 base with spare cells (r25)
 
 Run r25 is the first layout of the release 1.4 base: the RTL with the
 revision field behind its tie cells, the spare stage after the scan stitch
-(40 clusters, 1,840 cells, 206 um2), and the post-route hold stage. Its
+(40 clusters, 1,840 cells and 206 um2 on the first placement, 33 clusters,
+1,518 cells and 170 um2 on the last), and the post-route hold stage. Its
 first route came from the flow of commit 2de6dd3 before the review's
 fixes (33 clusters with two tie cells each). The later tries use that
 commit's flow, and each change in the table below is a copy of one script

@@ -276,7 +276,7 @@ passes through a memory is an estimate.
      - +10.0 (flow's timing); memory inputs +18.5
      - 8, then 0 after repair
      - router 0
-     - start 51.8% with spares
+     - start 51.7% with spares
 
 Each run that decided something has a record of its own: First placements
 (r01 and r02), Rewritten tail side (r03), Eight head-cache entries (r04), Tail
