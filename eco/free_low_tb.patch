@@ -64,7 +64,7 @@
          fail($sformatf("first register read after a register-port reset: error %b data %h", error, data));
        end
      end
-@@ -3750,6 +3751,203 @@
+@@ -3740,6 +3741,203 @@
      end
    endtask
  
@@ -268,7 +268,7 @@
    function automatic string_queue_t split_tests(string list);
      string_queue_t names;
      int start;
-@@ -3817,6 +4015,7 @@
+@@ -3807,6 +4005,7 @@
          "skew": test_skew();
          "writeback": test_writeback();
          "release_burst": test_release_burst();

@@ -2801,8 +2801,6 @@ module qm_tb;
     int other;
     int fill_start;
     int fill_end;
-    int miss_accept;
-    int served_limit;
     int served_while_waiting;
     int served_accepts [$];
     int served_taken;
@@ -2821,7 +2819,6 @@ module qm_tb;
     waiting_sent = 1'b0;
     fill_start = -1;
     fill_end = -1;
-    miss_accept = -1;
     served_while_waiting = 0;
 
     @(negedge core_clk);
@@ -2838,16 +2835,12 @@ module qm_tb;
         served_accepts.push_back(cycle);
         served_taken++;
       end
-      // served dequeues taken from the miss on are held for as long as the fill holds the ports
+      // served dequeues are hits, and keep the hit bound beside the miss
       if (rsp_valid[port]) begin
-        served_limit = HIT_DEQUEUE_EDGES;
-        if (miss_accept >= 0 && served_accepts[0] >= miss_accept && fill_start >= 0) begin
-          served_limit += (fill_end >= 0 ? fill_end : cycle) - fill_start;
-        end
         latency = cycle - served_accepts.pop_front();
-        if (latency > served_limit) begin
+        if (latency > HIT_DEQUEUE_EDGES) begin
           fail($sformatf("rsp%0d of the served queue at edge %0d beside deq%0d on the waiting queue, limit %0d",
-                         port, latency, other, served_limit));
+                         port, latency, other, HIT_DEQUEUE_EDGES));
         end
       end
       if (!follow && waiting_accepts.size() > 0 && fill_end < 0) begin
@@ -2878,9 +2871,6 @@ module qm_tb;
       end
       if (deq_took[other]) begin
         waiting_accepts.push_back(cycle);
-        if (!follow && miss_accept < 0) begin
-          miss_accept = cycle;
-        end
         if (follow && cycle != answer_cycle + 1) begin
           fail($sformatf("deq%0d taken at cycle %0d, not in the cycle after the cell's address left enq%0d at %0d",
                          other, cycle, enqueue_port, answer_cycle));
