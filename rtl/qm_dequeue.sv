@@ -307,7 +307,7 @@ module qm_dequeue
       count_empty <= 1'b0;
     end else begin
       rsp_valid <= s4_valid;
-      count_dequeue <= s4_valid && s4_status != STATUS_EMPTY;
+      count_dequeue <= s4_valid && (s4_status == STATUS_CELL || s4_status == STATUS_PARITY);
       count_empty <= s4_valid && s4_status == STATUS_EMPTY;
     end
     rsp_queue <= s4_queue;
