@@ -4,8 +4,9 @@ create_clock -name reg_clk -period 10000 [get_ports reg_clk]
 set_clock_uncertainty -setup 35 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
 
-# scan enable is held on while the chains shift, and both resets are held off
-set_case_analysis 1 [get_ports scan_en]
+# both resets are held off while the chains shift
+# scan_en is left free, so that its tree into the SE pins of the scan flops and clock gates is
+# timed at the shift period, from the 40% input delay below
 set_case_analysis 1 [get_ports {core_rst_n reg_rst_n}]
 
 # ports face a neighbour's port register: a BUFx4 drives them, 4 fF loads them
