@@ -87,9 +87,11 @@ its port budgets are the same in absolute time, so it replaces release 1.2
 in a chip without change of floorplan or top-level constraints other than
 the core clock's period. A chip that keeps 800 MHz can take it too, since
 its paths close at 1.000 ns and its hold does not depend on the period.
-The register port's crossings work at any ratio of the two clocks, and at
-1 GHz a register access takes about ten core cycles for each of its
-handshake phases.
+The register port's crossings work at any ratio of the two clocks, provided
+that ``reg_clk`` runs at power-up as section Resets below requires. Its
+acknowledge bound of 16 ``reg_clk`` cycles holds while ``reg_clk`` is no
+faster than ``core_clk``. At 1 GHz a register access takes about ten core
+cycles for each of its handshake phases.
 
 ``reg_clk`` is asynchronous to ``core_clk`` in functional mode, and the
 register port crosses into the core through its own synchronisers, so the
@@ -107,9 +109,12 @@ synchronously inside the block, each in its own domain. A core reset alone
 empties every queue, clears the registers and counters, and starts the
 256-cycle initialisation, after which the readies rise. A register-port
 reset alone drops a request in flight and leaves the core untouched. Every
-``ready`` is low while the core is in reset or initialising. The Jobfish-QM
-interface, section Resets, gives the full table and the minimum pulse
-widths.
+``ready`` is low while the core is in reset or initialising. ``reg_clk``
+must run while ``reg_rst_n`` is low, for at least four cycles before
+``core_rst_n`` is released after power-up, because the register side's
+request flops are reset only at a ``reg_clk`` edge. At other times it may
+stop while no request is in flight. The Jobfish-QM interface, section
+Resets, gives the full table and the minimum pulse widths.
 
 Scan
 ----

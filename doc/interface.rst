@@ -271,7 +271,8 @@ cell address on ``enqI_cell`` with ``enqI_cell_valid`` high for one cycle.
 
 Addresses leave each port in the order in which the port took its
 requests. On a tail-cache hit the address is at edge 3, provided that no
-older enqueue on either port is still waiting for its address. Of two
+older enqueue on either port is still waiting for its address. Otherwise
+its address follows the older ones in order, at no fixed edge. Of two
 enqueues taken at the same edge, the one on port 0 is the older. A hit
 taken behind a miss waits for the miss's address and then follows it. On a
 miss, and while the buffer is full, the address comes later. The tail cache
@@ -361,8 +362,8 @@ hold is a miss, which loads the queue into an entry and, with every entry
 taken, replaces the queue held there. A miss is seen at the ports as a
 response later than edge 6, with both dequeue readies held low meanwhile.
 
-Each entry has a use flag, which is set when the entry is loaded and by every
-dequeue that hits it. When the flags of all occupied entries are set, they are
+Each entry has a use flag, which is set when a miss takes the entry, again
+when the dequeue that missed is served, and by every dequeue that hits it. When the flags of all occupied entries are set, they are
 cleared at the next edge, except those of entries hit at that edge. A miss
 takes the lowest-numbered free entry. With none free, it takes the
 lowest-numbered entry whose flag is clear, and with every flag set, the
@@ -387,6 +388,11 @@ transfers taken per cycle over 10,000 cycles, after each served queue has
 been given a backlog of closed blocks, and both the enqueue and the dequeue
 figure must be 2.0 or more.
 
+The block is delivered and signed off with HEAD_ENTRIES = 8 and
+TAIL_ENTRIES = 16. With more than 16 head-cache entries, the matched rate
+holds only over at most 16 served queues, because ingress to more queues
+misses in the tail cache.
+
 Ingress spread at random over all 256 queues cannot be measured that way.
 Of 20,000 enqueues, about 18,750 go to queues that are not being served,
 and the buffer fills within about 8,000 cycles, so no design holds 2.0 for
@@ -409,7 +415,9 @@ An enqueue's cell address leaves its port at the edge at which
 next edge or later must find that cell, unless an older dequeue has taken
 it. A dequeue taken at that edge or earlier may or may not find it. If it
 does not, it answers as if the cell had not yet been enqueued, with one of
-the queue's older cells or with status 1.
+the queue's older cells or with status 1. A response carries a cell only
+after the edge at which that cell's address left its enqueue port, and at
+the earliest six edges after it.
 
 Queue-empty events
 ------------------
@@ -420,7 +428,7 @@ of its queue (status 0 or 2). An event always belongs to the dequeue of the
 same port whose response is valid in the same cycle, and it never comes with
 status 1 or 3. The event is required when the queue holds no further cell
 once the response is seen, counting every enqueue taken up to that edge and
-every cell that a younger dequeue takes. It
+every cell that a younger dequeue taken up to that edge takes. It
 must not be raised when the queue still holds a cell whose address left its
 port before the dequeue was taken. In the cases between, while an enqueue of
 the queue is in flight, the event is optional. Events are raised only while
@@ -523,8 +531,8 @@ and holds all four until ``csr_ack`` is high. ``csr_rdata`` and
 ``csr_error`` are valid while ``csr_ack`` is high. The requester then lowers
 ``csr_req``, and ``csr_ack`` falls after that. A new request may be raised
 once ``csr_ack`` has been seen low. Every request is acknowledged within 16
-``reg_clk`` cycles of ``csr_req`` rising, and a write answers with read data
-0.
+``reg_clk`` cycles of ``csr_req`` rising while ``reg_clk`` is no faster than
+``core_clk``, and a write answers with read data 0.
 
 While the core is in reset or initialising, the register side answers each
 request itself with ``csr_error`` high and read data 0, and nothing is read
@@ -604,6 +612,8 @@ value then.
      - 0
      - responses with status 1 on port 0, port 1, wrapping
 
+Bits not listed read 0, and writes to them have no effect.
+
 A write of any data to a counter clears it, and events of the same cycle are
 counted after the clear. Every counter is 32 bits wide. A wrapping counter
 counts modulo 2^32, so one event at 0xFFFFFFFF gives 0. A saturating counter
@@ -622,7 +632,7 @@ FREE_LOW
 
 FREE_LOW[27:16] holds the fewest free blocks seen since the initialisation
 ended or since the last write to FREE_LOW, in the encoding of STATUS[27:16].
-Its other bits read 0. The register is updated at every ``core_clk`` edge
+The register is updated at every ``core_clk`` edge
 from the free count that STATUS shows in the cycle before the edge:
 
 .. list-table::
@@ -680,7 +690,9 @@ the next write of its kind and then clears itself.
      - ERR_DESC_CORRECTED
    * - 2
      - two bits of the next descriptor written by a block close
-     - status 3 for the first dequeue that reaches the block
+     - status 3 for every dequeue of that queue after the head cache has
+       read the block, which it does when a dequeue enters the block before
+       it, so cells of that block can answer status 3 as well
      - ERR_DESC_UNCORRECTABLE
 
 A slot row is written when a block closes and when the tail cache writes an
@@ -702,6 +714,9 @@ Each reset is asserted asynchronously at its port and released
 synchronously in its own domain. ``core_rst_n`` must be held low for at
 least four ``core_clk`` cycles, and ``reg_rst_n`` for at least four
 ``reg_clk`` cycles. ``csr_req`` must be low while ``reg_rst_n`` is low.
+``reg_clk`` must run while ``reg_rst_n`` is low, for at least four cycles
+before ``core_rst_n`` is released after power-up. At other times it may stop
+while no request is in flight.
 
 .. list-table::
    :header-rows: 1
@@ -733,7 +748,7 @@ two edges, and the initialisation then chains the free lists and clears the
 queue state in 256 cycles, because the memories power up with any content.
 Every enqueue and dequeue ``ready`` rises no earlier than 256 and no later
 than 272 ``core_clk`` cycles after the first edge at which ``core_rst_n`` is
-high. A request presented at the first edge with ``ready`` high is taken and
+high, counted to the first edge that samples ``ready`` high. A request presented at the first edge with ``ready`` high is taken and
 served like any other. A register request in flight when a core reset is
 asserted is answered either normally or with ``csr_error`` and read data 0.
 
@@ -741,7 +756,8 @@ A request that the register side drops on its own reset is never
 acknowledged, and the core may or may not have carried it out. A request
 raised in the first ``reg_clk`` cycle after ``reg_rst_n`` rises is served
 normally, although its acknowledge can come later than usual while the
-dropped request finishes inside the block.
+dropped request finishes inside the block, within 16 ``reg_clk`` cycles as
+well, while ``reg_clk`` is no faster than ``core_clk``.
 
 Scan
 ----

@@ -9,7 +9,10 @@ and descriptors. Ingress
 writes the payload at the address an enqueue returns, and payload read
 fetches it at the address a dequeue returns. The design is one flat level,
 ``qm``, with the parameters ``HEAD_ENTRIES = 8`` and ``TAIL_ENTRIES = 16``.
-What is seen at its ports and registers is specified in the Jobfish-QM
+The block is delivered and signed off with HEAD_ENTRIES = 8 and
+TAIL_ENTRIES = 16. With more than 16 head-cache entries, the matched rate
+holds only over at most 16 served queues, because ingress to more queues
+misses in the tail cache. What is seen at its ports and registers is specified in the Jobfish-QM
 interface.
 
 The organisation follows the hybrid packet buffers of the references. Queue
