@@ -267,7 +267,7 @@ foreach point $points {
   for {set index 0} {$index < $tie_cells_per_cluster} {incr index} {
     set instance [odb::dbInst_create $block [$db findMaster TIELOx1_ASAP7_75t_L] ${prefix}_tie_$index]
     place_near $instance $x $y
-    lappend ties [odb::dbNet_create $block ${prefix}_tie_$index]
+    lappend ties [odb::dbNet_create $block ${prefix}_low_$index]
     [$instance findITerm L] connect [lindex $ties end]
     lappend spares $instance
   }
