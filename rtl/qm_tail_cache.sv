@@ -290,8 +290,10 @@ module qm_tail_cache
                           && entry_state[i].fill - entry_state[i].base <= 3'd2);
     end
     victim_low = vacant_any ? vacant_low : lowest_entry(candidates);
-    victim_high = vacant_two ? vacant_high : highest_entry(candidates);
-    victim_two = victim_low != victim_high;
+
+    // a lone empty entry is masked out of the second pick, because it is also the highest candidate
+    victim_high = vacant_two ? vacant_high : highest_entry(candidates & ~vacant_low);
+    victim_two = vacant_two || (candidates & ~victim_low) != '0;
   end
 
   // flushes count the entries that qualify before this cycle's lookups, which keeps the lookup off the
