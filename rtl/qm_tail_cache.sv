@@ -173,6 +173,9 @@ module qm_tail_cache
   queue_t slot_queue;
   block_t slot_block;
   entry_index_t slot_entry;
+  entry_vector_t close_hold;
+  logic close_turn;
+  logic close_first;
 
   // word write-back pool and first block register
   word_vector_t word_used;
@@ -443,7 +446,7 @@ module qm_tail_cache
     logic close_taken;
     taken = 1'b0;
     taken_choice = 1'b0;
-    first_taken = first_valid;
+    first_taken = first_valid || close_first;
     close_taken = 1'b0;
     chained_apply = 1'b0;
     for (int lane = 0; lane < 2; lane++) begin
@@ -541,15 +544,25 @@ module qm_tail_cache
                       && offer_block[1][10:8] != slot_in.block[10:8]);
   end
 
+  logic lanes_take;
+  logic close_busy;
+  count_t answer_count;
+
   always_comb begin
-    logic lanes_take;
-    logic close_busy;
     lanes_take = lane_take[0] || lane_take[1];
     close_busy = !row_room[0] || close_source != 2'd2;
     slot_ready = slot_valid && !entry_loading[slot_entry];
+
+    // a count may go beside its queue's lanes and then counts their cells, because the head side takes the count
+    // in place of the notices of its own cycle. a close or a first block in that cycle, and any lane of the entry
+    // beside an early close or a NO_CELL, still hold the slot
+    answer_count = slot_in.count;
     for (int lane = 0; lane < 2; lane++) begin
       if (lane_apply[lane] && head_select[lane][slot_entry]) begin
-        slot_ready = 1'b0;
+        answer_count = lane_out[lane].count;
+        if ((slot_kind == REQUEST_CLOSE && (slot_early || slot_answer)) || lane_close[lane] || lane_first[lane]) begin
+          slot_ready = 1'b0;
+        end
       end
     end
 
@@ -561,6 +574,29 @@ module qm_tail_cache
       slot_ready = 1'b0;
     end
     slot_apply = slot_ready;
+  end
+
+  // an answer waiting for a close of its queue holds that queue's next close, so that the wait ends with the
+  // closes already in the write-back. an early close that lanes kept from the offers or the first insert goes
+  // ahead of their closes and first blocks in the next cycle in which none of its own lanes can apply
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      close_hold <= '0;
+      close_turn <= 1'b0;
+    end else begin
+      close_hold <= (slot_valid && slot_answer && close_pending) ? decode_entry(slot_entry) : '0;
+      close_turn <= slot_valid && slot_early && !slot_apply && !entry_loading[slot_entry]
+                    && (close_turn || lanes_take || close_busy);
+    end
+  end
+
+  always_comb begin
+    close_first = close_turn && slot_early && row_room[0] && (offer_valid[0] || offer_valid[1]);
+    for (int lane = 0; lane < 2; lane++) begin
+      if (head_active[lane] && head_select[lane][slot_entry]) begin
+        close_first = 1'b0;
+      end
+    end
   end
 
   always_comb begin
@@ -599,8 +635,10 @@ module qm_tail_cache
 
     // the multiplexers follow what would close, so they do not wait for the apply decisions.
     // a lane held at the reserve leaves its insert to flushes, which the early closes can need for a victim
-    close_second = close_intent[1] && free_one && (offer_valid[0] || offer_valid[1]);
-    if (close_intent[0] && free_one && (offer_valid[0] || offer_valid[1])) begin
+    close_second = close_intent[1] && free_one && (offer_valid[0] || offer_valid[1]) && !close_first
+                   && (head_select[1] & close_hold) == '0;
+    if (close_intent[0] && free_one && (offer_valid[0] || offer_valid[1]) && !close_first
+        && (head_select[0] & close_hold) == '0) begin
       close_source = 2'd0;
     end else if (slot_valid && slot_early) begin
       close_source = 2'd2;
@@ -1191,7 +1229,7 @@ module qm_tail_cache
         answer.kind <= slot_answer_kind;
         answer.queue <= slot_queue;
         answer.block <= slot_in.word_valid ? slot_in.block : '0;
-        answer.count <= slot_in.word_valid ? slot_in.count : '0;
+        answer.count <= slot_in.word_valid ? answer_count : '0;
       end
     end
   end
