@@ -275,7 +275,10 @@ older enqueue on either port is still waiting for its address. Otherwise
 its address follows the older ones in order, at no fixed edge. Of two
 enqueues taken at the same edge, the one on port 0 is the older. A hit
 taken behind a miss waits for the miss's address and then follows it. On a
-miss, and while the buffer is full, the address comes later. The tail cache
+miss, and while the buffer is full, the address comes later. A hit that
+fills the last slot of its block can also come later while the write-back
+of earlier rows is busy, or while a request of the head cache (the count
+of a miss, or an early close) is served ahead of it. The tail cache
 holds 16 queues, so ingress that keeps to at most 16 queues, with dequeues
 of those queues only, hits after the first enqueue of each.
 

@@ -206,7 +206,8 @@ The head side takes cells from closed blocks, and from its queue's open block
 through the notices (section Shared open blocks). All that the tail side
 tells the head side travels in one ordered stream without back-pressure.
 Within a cycle the stream carries at most one close, one answer and two
-notices, in that order.
+notices. The close comes first. A COUNT answer follows the notices of its
+cycle and counts them, and every other answer comes before them.
 
 .. list-table::
    :header-rows: 1
@@ -231,7 +232,7 @@ notices, in that order.
        empty
    * - answer COUNT
      - reply to a count request, giving Q's enqueue count including every
-       notice sent so far, and Q's open block
+       notice sent so far and in its own cycle, and Q's open block
 
 The head side sends two kinds of request, one at a time and held until
 taken. An early-close request names the block that a head entry is waiting
@@ -244,7 +245,19 @@ count. Both requests are served on the queue's tail-cache entry, which
 orders the answer with the queue's own notices and closes. A request waits
 in its own one-entry slot while that entry is claimed and loaded, and a
 COUNT or NO_CELL answer also waits while a close or the first block of its
-queue is still in flight.
+queue is still in flight. Every wait of the slot is bounded, so that a miss
+is answered within a time that does not depend on ingress:
+
+- A COUNT answer goes beside its queue's enqueues in the same cycle and
+  counts their cells. It waits only in a cycle in which one of them closes
+  the queue's block or takes its first block.
+- While an answer waits for a close of its queue that is still in the
+  write-back queue, the queue's next close is held, so the wait ends once
+  the at most four rows ahead of it are written.
+- An early close or NO_CELL answer waits for the enqueues of its entry, which
+  end within a block's eight cells. An early close that the lanes keep from
+  the offered blocks or from the write-back insert goes ahead of their closes
+  and first blocks in the next cycle in which none of its own lanes applies.
 
 A head entry that awaits the closed block, as its current block or as the
 successor, takes the row that travels beside the close. The head cache
