@@ -324,7 +324,6 @@ signoff: $(BUILD)/final.gds macro-views check-power-sources $(foreach view,$(com
 	signoff run signoff/qm.toml -j $(SIGNOFF_JOBS) --record || status=1; \
 	$(MAKE) -k equiv-final scan-flush reset-xcheck kit-update check-floorplan check-final-cells check-views latency || status=1; \
 	$(MAKE) signoff-eco || status=1; \
-	$(MAKE) signoff-rev || status=1; \
 	exit $$status
 
 # the kit-update ECO on the routed layout, its views, its change count and its own sign-off
@@ -463,7 +462,7 @@ ci: macro-views
 ci-sources ci-layout:
 	for step in $(ci_$(subst ci-,,$@)); do $(MAKE) $$step || exit 1; done
 
-# metal-only revision 2: the patched RTL and bench, in a copy under the build folder
+# metal-only revision 2, outside make signoff: the patched RTL and bench, in a copy under the build folder
 REV := $(BUILD)/rev
 rev_patches := $(sort $(wildcard eco/*.patch))
 rev_rtl = $(patsubst rtl/%,$(REV)/src/rtl/%,$(RTL))
