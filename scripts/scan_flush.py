@@ -303,7 +303,23 @@ def main():
         for problem in problems:
             print(f"      chain {chain['chain']}: {problem}")
 
-    loose = [name for name, (cell, _) in netlist.instances.items() if kind(cell) == "flop" and name not in on_chains]
+    # a spare flop drives nothing, so it is kept out of the chains and out of this count
+    loaded = {source for _, source in netlist.assigns} | set(netlist.ports)
+    for cell, pins in netlist.instances.values():
+        role = kind(cell)
+        loaded.update(net for pin, net in pins.items() if role != "flop" or pin not in ("Q", "QN"))
+    loose = []
+    spares = []
+    for name, (cell, pins) in netlist.instances.items():
+        if kind(cell) != "flop" or name in on_chains:
+            continue
+        nets = [pins.get(pin) for pin in ("Q", "QN") if pins.get(pin)]
+        if any(net in loaded or net.split("[")[0] in netlist.ports for net in nets):
+            loose.append(name)
+        else:
+            spares.append(name)
+    if spares:
+        print(f"note: {len(spares)} scan flops drive nothing and are left off the chains as spares, such as {spares[0]}")
     if loose:
         print(f"FAIL  {len(loose)} scan flops are on no chain, such as {loose[0]}")
         failed += 1

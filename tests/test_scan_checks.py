@@ -32,6 +32,13 @@ class ScanFlush(unittest.TestCase):
         self.assertRegex(result.stdout, r"\n\s+1\s+2\s+2\s+1 inverted\s+\d+\s+0\s+0  ok")
         self.assertRegex(result.stdout, r"\n\s+2\s+3\s+3\s+1\s+true\s+\d+\s+0\s+0  ok")
 
+    def test_spare_flop_left_off_the_chains(self):
+        result = self.flush("scan_chains_spare.v", "scan_chains_good.txt")
+        self.assertEqual(result.returncode, 0, result.stdout + result.stderr)
+        self.assertIn("note: 1 scan flops drive nothing and are left off the chains as spares, such as spare_c00_sdfhx1_0",
+                      result.stdout)
+        self.assertIn("PASS  3 chains", result.stdout)
+
     def test_swapped_shift_inputs_fail(self):
         result = self.flush("scan_chains_swapped.v", "scan_chains_good.txt")
         self.assertEqual(result.returncode, 1, result.stdout + result.stderr)
