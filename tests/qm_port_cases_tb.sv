@@ -58,6 +58,15 @@ module qm_port_cases_tb;
   localparam int HELD_QUEUES = 4;
   localparam int HELD_CELLS = 40;
 
+  // head_miss_stream behind read-backs
+  localparam int FLUSHED_QUEUES = 14;
+  localparam int FLUSHED_CELLS = 4;
+  localparam int RELOADED_QUEUES = 10;
+  localparam int RELOADED_CELLS = 3;
+  localparam int ROUND_ROWS = 5;
+  localparam int READ_BACK_EDGES = 100;
+  localparam int READ_BACK_MISS_EDGE = 2;
+
   // clocks and resets
   logic core_clk = 1'b0;
   logic reg_clk = 1'b0;
@@ -833,6 +842,136 @@ module qm_port_cases_tb;
     end
   endtask
 
+  // head_miss_stream behind read-backs: every fifth row of the stream also closes a block whose older slots lie
+  // in the bank
+  task automatic head_miss_read_backs(string name);
+    int queue;
+    int fillers [$];
+    int flushed [$];
+    int reloaded_ids [$];
+    int first;
+    int miss;
+    int stream_taken;
+    int last_take;
+    int closing_cells;
+    int latency;
+    start(name);
+    queue = 77;
+    for (int k = 0; k < TAIL_ENTRIES; k++) begin
+      fillers.push_back(10 + 3 * k);
+    end
+    for (int k = 0; k < FLUSHED_QUEUES; k++) begin
+      flushed.push_back(100 + k);
+    end
+
+    // tail words with flushed slots
+    // with every entry holding seven open slots, each queue of four cells that follows finds too few victims,
+    // so it is flushed and then evicted by the next one, and its tail word keeps four slots in the bank
+    foreach (fillers[k]) begin
+      enqueue_cells(fillers[k], 7);
+    end
+    foreach (flushed[k]) begin
+      enqueue_cells(flushed[k], FLUSHED_CELLS);
+    end
+
+    // reloads
+    // a filler closed by one more cell becomes a victim for the reloads, while a reloaded queue, with three open
+    // slots above the four in the bank, is not one
+    foreach (fillers[k]) begin
+      enqueue_cells(fillers[k], 1);
+    end
+    for (int k = 0; k < RELOADED_QUEUES; k++) begin
+      enqueue_cells(flushed[k], RELOADED_CELLS);
+    end
+    enqueue_cells(queue, 7);
+    repeat (10) @(negedge core_clk);
+    if (stuck) begin
+      return;
+    end
+
+    // stream and miss
+    // a round puts a reloaded queue beside the eighth cell of the streamed queue, so both blocks close in one row
+    // and the streamed queue's close waits in the write-back behind the other's read-back. seven more cells of the
+    // streamed queue end the round, and two cells a cycle follow the last one
+    first = now + 1;
+    last_take = -1;
+    stream_taken = 0;
+    miss = -1;
+    fork
+      begin
+        for (int k = 0; k < READ_BACK_EDGES && !stuck; k++) begin
+          int round;
+          int row;
+          int waited;
+          round = k / ROUND_ROWS;
+          row = k % ROUND_ROWS;
+          present_enqueue(0, (round < RELOADED_QUEUES && row == 0) ? flushed[round] : queue);
+          if (round < RELOADED_QUEUES && row == ROUND_ROWS - 1) begin
+            enq_valid[1] = 1'b0;
+          end else begin
+            present_enqueue(1, queue);
+          end
+          waited = 0;
+          while (enq_valid[0] || enq_valid[1]) begin
+            @(negedge core_clk);
+            for (int port = 0; port < 2; port++) begin
+              if (enq_took[port]) begin
+                enq_valid[port] = 1'b0;
+                last_take = now;
+                if (enq_queue[port] == queue) begin
+                  stream_taken++;
+                end else begin
+                  reloaded_ids.push_back(enq_last_id[port]);
+                end
+              end
+            end
+            if (++waited > ANSWER_LIMIT) begin
+              error($sformatf("stream row %0d not taken within %0d edges", k, ANSWER_LIMIT));
+              stuck = 1'b1;
+              break;
+            end
+          end
+        end
+        enq_valid[0] = 1'b0;
+        enq_valid[1] = 1'b0;
+      end
+      begin
+        repeat (READ_BACK_MISS_EDGE) @(negedge core_clk);
+        dequeue(1, queue);
+        if (!stuck) begin
+          miss = deq_last_id[1];
+        end
+      end
+    join
+    wait_answers("after the stream");
+    if (miss < 0 || stuck) begin
+      return;
+    end
+
+    latency = requests[miss].response_edge - requests[miss].taken_edge;
+    closing_cells = 0;
+    foreach (reloaded_ids[k]) begin
+      if (cells[reloaded_ids[k]].address[2:0] == 3'd7) begin
+        closing_cells++;
+      end
+    end
+    note($sformatf("stream took %0d to edge %0d, miss taken at edge %0d, answered %0d later with status %0d",
+                   stream_taken, last_take - first, requests[miss].taken_edge - first, latency,
+                   requests[miss].status));
+    note($sformatf("%0d of the %0d cells of reloaded queues took slot 7", closing_cells, reloaded_ids.size()));
+    if (requests[miss].status != STATUS_CELL) begin
+      error($sformatf("miss of queue %0d answered status %0d, expected a cell", queue, requests[miss].status));
+    end
+    if (latency > MISS_LIMIT) begin
+      error($sformatf("miss of queue %0d answered %0d edges after it was taken behind read-backs, limit %0d", queue,
+                      latency, MISS_LIMIT));
+    end
+    if (requests[miss].response_edge > last_take) begin
+      error($sformatf("miss of queue %0d answered at stream edge %0d, after the stream's last enqueue at edge %0d",
+                      queue, requests[miss].response_edge - first, last_take - first));
+    end
+  endtask
+
   // deq_cells_status3: status-3 responses must not count as cells
   task automatic counters_control();
     int parity_queue;
@@ -959,6 +1098,7 @@ module qm_port_cases_tb;
         head_miss_stream("replaced with closed blocks, enq0", 1'b1, 19, "enq0", 77);
         head_miss_stream("fresh, both ports", 1'b0, 0, "both", 77);
         head_miss_stream("replaced with closed blocks, both ports", 1'b1, 19, "both", 77);
+        head_miss_read_backs("behind read-backs of other queues' closes");
       end
       "deq_cells_status3": begin
         counters_control();
