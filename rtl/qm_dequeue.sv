@@ -13,6 +13,7 @@ module qm_dequeue
   output logic deq_ready,
   input  logic release_hold,
   input  logic skew_hold,
+  input  logic miss_hold,
   input  stamp_t stamp,
   output logic accepted,
   output logic rsp_valid,
@@ -97,7 +98,7 @@ module qm_dequeue
       deq_ready <= 1'b0;
     end else begin
       skid_count <= skid_next;
-      deq_ready <= init_done && go && skid_next == 2'd0 && !release_hold && !skew_hold;
+      deq_ready <= init_done && go && skid_next == 2'd0 && !release_hold && !skew_hold && !miss_hold;
     end
 
     if (pop) begin
@@ -179,7 +180,11 @@ module qm_dequeue
 
   // update stage register, held while the head cache stalls
   // the hits are kept twice, and one copy feeds only the stall, which has the longest loop in the head cache
+  // a lookup of the queue being retagged compared the old tags, so it takes the retagged entry as it moves on
   logic [HEAD_ENTRIES-1:0] hit_q;
+  logic retag_lookup;
+
+  assign retag_lookup = retag_valid && head_valid && head_queue == retag_queue;
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -189,9 +194,9 @@ module qm_dequeue
       stall_hit <= '0;
     end else if (go) begin
       update_valid <= head_valid;
-      update_miss <= head_valid && lookup_hit == '0;
-      hit_q <= lookup_hit;
-      stall_hit <= lookup_hit;
+      update_miss <= head_valid && lookup_hit == '0 && !retag_lookup;
+      hit_q <= retag_lookup ? retag_entry : lookup_hit;
+      stall_hit <= retag_lookup ? retag_entry : lookup_hit;
     end else if (retag_valid && update_valid && update_miss && update_queue == retag_queue) begin
       update_miss <= 1'b0;
       hit_q <= retag_entry;

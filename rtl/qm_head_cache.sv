@@ -19,13 +19,14 @@ module qm_head_cache
   input  queue_t behind_queue [2][4],
   input  stamp_t behind_stamp [2][4],
   output logic go [2],
+  output logic miss_hold,
   output logic [1:0] update_status [2],
   output cell_t update_cell [2],
   output logic update_buffer [2],
   output logic update_last [2],
 
   // tags and rows
-  output logic [HEAD_ENTRIES-1:0] entry_valid,
+  output logic [HEAD_ENTRIES-1:0] lookup_valid,
   output queue_t entry_queue [HEAD_ENTRIES],
   output row_t rows [HEAD_ENTRIES][2],
   output logic retag_valid,
@@ -92,6 +93,7 @@ module qm_head_cache
   end
 
   // entry outputs
+  logic [HEAD_ENTRIES-1:0] entry_valid;
   logic used [HEAD_ENTRIES];
   logic busy [HEAD_ENTRIES];
   logic entry_hold [HEAD_ENTRIES][2];
@@ -243,10 +245,10 @@ module qm_head_cache
         end
       end
     end
-    // a miss holds both ports, and port 1 waits with an older port 0 on a shared entry
+    // a miss holds its own port alone, and port 1 waits with an older port 0 on a shared entry
     miss_any = update_miss[0] || update_miss[1];
-    port_stall[0] = miss_any || block[0] || (older1 && (stall_hit[0] & stall_hit[1]) != '0);
-    port_stall[1] = miss_any || block[1] || (block[0] && (hold_hit[0] & hold_hit[1]) != '0);
+    port_stall[0] = update_miss[0] || block[0] || (older1 && (stall_hit[0] & stall_hit[1]) != '0);
+    port_stall[1] = update_miss[1] || block[1] || (block[0] && (hold_hit[0] & hold_hit[1]) != '0);
     port_offset = 1'b0;
     for (int e = 0; e < HEAD_ENTRIES; e++) begin
       if (hold_hit[0][e]) begin
@@ -554,9 +556,25 @@ module qm_head_cache
   end
 
   // victim choice, free entries first, then not recently used
+  // the other port goes on through a miss, so an entry is kept while any dequeue already taken names it, which
+  // would otherwise miss and wait for a second fill
+  logic [HEAD_ENTRIES-1:0] named;
   logic [HEAD_ENTRIES-1:0] eligible;
   logic victim_found;
   logic [INDEX-1:0] victim_pick;
+
+  always_comb begin
+    for (int e = 0; e < HEAD_ENTRIES; e++) begin
+      named[e] = update_hit[0][e] || update_hit[1][e] || lookup_hit[0][e] || lookup_hit[1][e];
+      for (int p = 0; p < 2; p++) begin
+        for (int k = 1; k < 4; k++) begin
+          if (behind_valid[p][k] && entry_valid[e] && behind_queue[p][k] == entry_queue[e]) begin
+            named[e] = 1'b1;
+          end
+        end
+      end
+    end
+  end
 
   always_comb begin
     logic found_free;
@@ -571,7 +589,7 @@ module qm_head_cache
     old_pick = '0;
     any_pick = '0;
     for (int e = HEAD_ENTRIES - 1; e >= 0; e--) begin
-      eligible[e] = !busy[e] && !update_hit[0][e] && !update_hit[1][e];
+      eligible[e] = !busy[e] && !named[e];
       if (eligible[e]) begin
         victim_found = 1'b1;
         any_pick = INDEX'(e);
@@ -672,6 +690,18 @@ module qm_head_cache
                     || (fill_state == FILL_IDLE && miss_present && victim_found && victim_pick == INDEX'(e));
     end
   end
+
+  // a lookup made after the choice misses the victim and waits for a fill of its own, because the victim holds
+  // another queue by the time such a request could take a cell
+  always_comb begin
+    for (int e = 0; e < HEAD_ENTRIES; e++) begin
+      lookup_valid[e] = entry_valid[e] && !(fill_state == FILL_EVICT && victim == INDEX'(e));
+    end
+  end
+
+  // both readies stay low from a miss until the head-word read of its fill is granted, a cycle after the retag,
+  // while the dequeues already taken go on
+  assign miss_hold = miss_any || fill_state == FILL_READ;
 
   assign retag_valid = evict_now;
   assign retag_queue = fill_queue;

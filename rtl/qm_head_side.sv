@@ -60,7 +60,7 @@ module qm_head_side
   output logic error_desc_uncorrectable
 );
 
-  logic [HEAD_ENTRIES-1:0] entry_valid;
+  logic [HEAD_ENTRIES-1:0] lookup_valid;
   queue_t entry_queue [HEAD_ENTRIES];
   row_t rows [HEAD_ENTRIES][2];
   logic retag_valid;
@@ -94,6 +94,7 @@ module qm_head_side
   stamp_t stamp_count;
   stamp_t stamp;
   logic skew_hold;
+  logic miss_hold;
 
   assign stamp = stamp_count + stamp_t'(accepted[0] || accepted[1]);
 
@@ -130,6 +131,7 @@ module qm_head_side
       .deq_ready(deq_ready[p]),
       .release_hold(release_hold),
       .skew_hold(skew_hold),
+      .miss_hold(miss_hold),
       .stamp(stamp),
       .accepted(accepted[p]),
       .rsp_valid(rsp_valid[p]),
@@ -137,7 +139,7 @@ module qm_head_side
       .rsp_cell(rsp_cell[p]),
       .rsp_slot(rsp_slot[p]),
       .rsp_status(rsp_status[p]),
-      .entry_valid(entry_valid),
+      .entry_valid(lookup_valid),
       .entry_queue(entry_queue),
       .rows(rows),
       .retag_valid(retag_valid),
@@ -183,11 +185,12 @@ module qm_head_side
     .behind_queue(behind_queue),
     .behind_stamp(behind_stamp),
     .go(go),
+    .miss_hold(miss_hold),
     .update_status(update_status),
     .update_cell(update_cell),
     .update_buffer(update_buffer),
     .update_last(update_last),
-    .entry_valid(entry_valid),
+    .lookup_valid(lookup_valid),
     .entry_queue(entry_queue),
     .rows(rows),
     .retag_valid(retag_valid),
