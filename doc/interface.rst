@@ -348,8 +348,8 @@ waiting dequeue, before it moves on, and both readies are low after that. The
 waiting dequeue moves on at the fourth edge before its response, and a ready
 held by this bound rises in time for a request to be taken no earlier than
 the second edge after that. Counted up to the third edge before the response,
-at most 17 edges therefore take dequeues. A head-cache miss holds both
-readies low until the queue's entry is filled.
+at most 17 edges therefore take dequeues. A head-cache miss holds the
+readies as section `Head cache`_ gives.
 
 The order between the ports is kept for each queue. Of two dequeues of one
 queue, the one taken at the earlier edge takes the older cell, whichever
@@ -363,7 +363,13 @@ The head cache holds up to eight queues in entries numbered 0 to 7, all of
 which a core reset leaves free. A dequeue of a queue that the cache does not
 hold is a miss, which loads the queue into an entry and, with every entry
 taken, replaces the queue held there. A miss is seen at the ports as a
-response later than edge 6, with both dequeue readies held low meanwhile.
+response later than edge 6. Counted from the edge that took the missing
+dequeue, both dequeue readies are low from edge 3 until the edge after the
+fill's read of the queue's head word is granted, so at edges 3 to 5 when
+the queue-state memory is free. The missing port's ready then stays low
+until the entry is filled and the missing dequeue moves on, while the other
+port takes requests again. Dequeues that the other port took before the
+readies fell are served at their usual edges, a hit at edge 6 or earlier.
 
 Each entry has a use flag, which is set when a miss takes the entry, again
 when the dequeue that missed is served, and by every dequeue that hits it. When the flags of all occupied entries are set, they are
@@ -372,7 +378,9 @@ takes the lowest-numbered free entry. With none free, it takes the
 lowest-numbered entry whose flag is clear, and with every flag set, the
 lowest-numbered entry. An entry is never replaced while it waits for a block
 read, an early close, its own load, or the close of a block whose cells have
-all been taken, nor when a dequeue hits it at the edge of the miss.
+all been taken, nor while a dequeue already taken on either port names its
+queue. A dequeue of the replaced queue taken later misses and loads the
+queue again.
 
 For example, after a core reset, single dequeues of queues A to H load
 entries 0 to 7 in turn. A's flag was cleared while A was the only queue held,

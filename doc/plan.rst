@@ -363,8 +363,9 @@ tail entry is evicted and loaded again, up to the block's release after a
 shared fill. The cycle-level model follows the head cache, the prefetch
 and both dequeue ports edge by edge. Both models pass, and their sizes and
 counterexamples are given in Protocol models, section Results. The
-cycle-level model still holds both ports on every stall, so the separate
-stalls of the two ports are checked only by the testbench.
+cycle-level model still holds both ports on every stall and has no
+head-cache miss, so the separate stalls of the two ports, and the miss that
+holds only its own port, are checked only by the testbench.
 
 Full buffer and reserve
 -----------------------
@@ -456,8 +457,11 @@ block. The release is delayed so that the block is released in the cycle
 its last response leaves, because the tail side may hand it out again at
 once.
 
-A head-cache miss holds both dequeue ports until the entry is filled. Any
-other wait, for a cell that still lies in an open block or for a row that has
+A head-cache miss holds only the update stage of its own port until the
+entry is filled, so that dequeues already taken on the other port keep their
+hit latency. Both readies are low from the miss until the fill's head-word
+read is granted, which bounds what the other port takes meanwhile, and the
+missing port's ready stays low until its entry is filled. Any other wait, for a cell that still lies in an open block or for a row that has
 not landed, holds only the port whose update stage waits. Requests that came
 in behind that port's registered ready wait in its own skid buffer, and the
 other port goes on with requests for other queues. Responses leave each port
@@ -535,10 +539,15 @@ register when the successor lands.
 An entry whose capture cannot serve a block asks for its early close in the
 three cases of section Shared open blocks. A prefetch issued ahead for a
 lookup may have missed the close, so it never counts as a read that found
-the block open. Head-cache misses are served one at a time while both ports
-are held. The victim is a free entry, or else one not recently used, and
-never one with a read, a fill or an early close in flight, or one that has
-used up its block and not yet left it. From its choice to the retag it takes
+the block open. Head-cache misses are served one at a time. The victim is a
+free entry, or else one not recently used, and never one with a read, a
+fill or an early close in flight, one that has used up its block and not
+yet left it, or one whose queue a dequeue already taken names, in either
+port's update stage, lookup register, skid buffer or port register. From
+the choice to the retag the victim's tag is masked from the lookups, so a
+dequeue of its old queue taken later misses and waits for a fill of its
+own. A lookup of the missing queue that moves on at the retag takes the
+retagged entry. From its choice to the retag it takes
 no read and sends no request, because an answer would reach the retagged
 entry. Its head word is written back only if it holds a valid head block.
 The entry is then retagged, the queue's head word is read, and the count
