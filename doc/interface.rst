@@ -276,7 +276,8 @@ its address follows the older ones in order, at no fixed edge. Of two
 enqueues taken at the same edge, the one on port 0 is the older. A hit
 taken behind a miss waits for the miss's address and then follows it. On a
 miss, and while the buffer is full, the address comes later. A hit that
-fills the last slot of its block can also come later while the write-back
+fills the last slot of its block, and an enqueue taken at the same edge, can
+also come later while the write-back
 of earlier rows is busy, or while a request of the head cache (the count
 of a miss, or an early close) is served ahead of it. The tail cache
 holds 16 queues, so ingress that keeps to at most 16 queues, with dequeues
@@ -369,14 +370,19 @@ fill's read of the queue's head word is granted, so at edges 3 to 5 when
 the queue-state memory is free. The missing port's ready then stays low
 until the entry is filled and the missing dequeue moves on, while the other
 port takes requests again. Dequeues that the other port took before the
-readies fell are served at their usual edges, a hit at edge 6 or earlier.
+readies fell are served at their usual edges, a hit at edge 6 or earlier,
+with two exceptions. A dequeue that waits for an older dequeue of its queue
+on the missing port follows it, because the order of a queue is kept across
+the ports. A dequeue taken at edge 2 of the queue that the miss replaces
+misses as well and loads that queue again.
 
 Each entry has a use flag, which is set when a miss takes the entry, again
 when the dequeue that missed is served, and by every dequeue that hits it. When the flags of all occupied entries are set, they are
 cleared at the next edge, except those of entries hit at that edge. A miss
 takes the lowest-numbered free entry. With none free, it takes the
 lowest-numbered entry whose flag is clear, and with every flag set, the
-lowest-numbered entry. An entry is never replaced while it waits for a block
+lowest-numbered entry. Entries that may not be replaced are left out of
+this choice. An entry is never replaced while it waits for a block
 read, an early close, its own load, or the close of a block whose cells have
 all been taken, nor while a dequeue already taken on either port names its
 queue. A dequeue of the replaced queue taken later misses and loads the

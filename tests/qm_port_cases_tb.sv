@@ -36,6 +36,7 @@ module qm_port_cases_tb;
   localparam logic [1:0] STATUS_DESC = 2'd3;
 
   localparam logic [9:0] ADDR_STATUS = 10'h001;
+  localparam logic [9:0] ADDR_CONTROL = 10'h002;
   localparam logic [9:0] ADDR_INJECT = 10'h003;
   localparam logic [9:0] ADDR_ERR_SLOT_PARITY = 10'h004;
   localparam logic [9:0] ADDR_ERR_DESC_UNCORRECTABLE = 10'h006;
@@ -66,6 +67,13 @@ module qm_port_cases_tb;
   localparam int ROUND_ROWS = 5;
   localparam int READ_BACK_EDGES = 100;
   localparam int READ_BACK_MISS_EDGE = 2;
+
+  // head_miss_pair
+  localparam int PAIR_QUEUE = 61;
+  localparam int MISS_READY_EDGE = 3;
+  localparam int HIT_EDGE = 6;
+  localparam int ADDRESS_TO_RESPONSE = 6;
+  localparam int READY_TRACE_EDGES = 16;
 
   // clocks and resets
   logic core_clk = 1'b0;
@@ -162,6 +170,8 @@ module qm_port_cases_tb;
     logic sop;
     logic eop;
     logic [3:0] flags;
+    logic event_valid;
+    logic [7:0] event_queue;
   } request_t;
 
   cell_t cells [int];
@@ -179,6 +189,8 @@ module qm_port_cases_tb;
   int enq_last_id [2];
   int deq_last_id [2];
   int statuses [2][4];
+  int stray_events [2];
+  logic [1:0] deq_ready_seen [int];
   bit parity_armed = 1'b0;
   bit contents_undefined = 1'b0;
 
@@ -199,6 +211,7 @@ module qm_port_cases_tb;
   function automatic void clear_scoreboard();
     cells.delete();
     requests.delete();
+    deq_ready_seen.delete();
     for (int q = 0; q < 256; q++) begin
       queue_cells[q].delete();
       queue_requests[q].delete();
@@ -206,6 +219,7 @@ module qm_port_cases_tb;
     for (int port = 0; port < 2; port++) begin
       enq_waiting[port].delete();
       deq_waiting[port].delete();
+      stray_events[port] = 0;
       for (int s = 0; s < 4; s++) begin
         statuses[port][s] = 0;
       end
@@ -332,6 +346,8 @@ module qm_port_cases_tb;
     requests[id].sop = rsp_sop[port];
     requests[id].eop = rsp_eop[port];
     requests[id].flags = rsp_flags[port];
+    requests[id].event_valid = evt_valid[port];
+    requests[id].event_queue = evt_queue[port];
     statuses[port][rsp_status[port]]++;
     while (queue_requests[queue].size() > 0 && requests[queue_requests[queue][0]].responded) begin
       resolve(queue_requests[queue].pop_front());
@@ -352,8 +368,11 @@ module qm_port_cases_tb;
         end
         if (rsp_valid[port]) begin
           dequeue_answered(port);
+        end else if (evt_valid[port]) begin
+          stray_events[port]++;
         end
       end
+      deq_ready_seen[now] = {deq_ready[1], deq_ready[0]};
       for (int port = 0; port < 2; port++) begin
         if (enq_valid[port] && enq_ready[port]) begin
           enqueue_taken(port);
@@ -972,6 +991,215 @@ module qm_port_cases_tb;
     end
   endtask
 
+  // head_miss_pair: dequeues of one queue at one edge or at nearby edges while the head cache does not hold it
+  function automatic void expect_response(int id, int expected_cell, bit last, string what);
+    request_t request;
+    request = requests[id];
+    if (!request.responded) begin
+      error($sformatf("%s on deq%0d not answered", what, request.port));
+      return;
+    end
+    if (expected_cell < 0 && request.status != STATUS_EMPTY) begin
+      error($sformatf("%s on deq%0d answered status %0d with cell %h, expected status 1", what, request.port,
+                      request.status, request.address));
+    end
+    if (expected_cell >= 0 && (request.status != STATUS_CELL || request.address != cells[expected_cell].address)) begin
+      error($sformatf("%s on deq%0d answered status %0d with cell %h, expected cell %h", what, request.port,
+                      request.status, request.address, cells[expected_cell].address));
+    end
+    if (expected_cell >= 0 && request.status == STATUS_CELL &&
+        request.response_edge < cells[expected_cell].answer_edge + ADDRESS_TO_RESPONSE) begin
+      error($sformatf("%s on deq%0d answered cell %h at edge %0d, %0d edges after its address left its port", what,
+                      request.port, request.address, request.response_edge,
+                      request.response_edge - cells[expected_cell].answer_edge));
+    end
+    if (last && !request.event_valid) begin
+      error($sformatf("%s on deq%0d took the last cell of queue %0d with no queue-empty event", what, request.port,
+                      request.queue));
+    end
+    if (!last && request.event_valid) begin
+      error($sformatf("%s on deq%0d answered status %0d with a queue-empty event", what, request.port,
+                      request.status));
+    end
+    if (request.event_valid && request.event_queue != request.queue) begin
+      error($sformatf("%s on deq%0d raised its event for queue %0d, expected %0d", what, request.port,
+                      request.event_queue, request.queue));
+    end
+  endfunction
+
+  // each request is presented from its edge, counted from the next one, until its port takes it
+  task automatic dequeue_plan(int queue, string plan, output int ids [$]);
+    int ports [$];
+    int offsets [$];
+    int pending [2][$];
+    int first;
+    int waited;
+    if (plan == "pair") begin
+      ports = {0, 1};
+      offsets = {0, 0};
+    end else begin
+      ports = {0, 0, 1};
+      offsets = {0, 1, 2};
+    end
+    ids.delete();
+    foreach (ports[n]) begin
+      pending[ports[n]].push_back(n);
+      ids.push_back(-1);
+    end
+    if (stuck) begin
+      return;
+    end
+
+    first = now + 1;
+    waited = 0;
+    while (pending[0].size() + pending[1].size() > 0) begin
+      for (int port = 0; port < 2; port++) begin
+        deq_valid[port] = pending[port].size() > 0 && now + 1 - first >= offsets[pending[port][0]];
+        deq_queue[port] = 8'(queue);
+      end
+      @(negedge core_clk);
+      for (int port = 0; port < 2; port++) begin
+        if (deq_took[port]) begin
+          ids[pending[port].pop_front()] = deq_last_id[port];
+        end
+      end
+      if (++waited > ANSWER_LIMIT) begin
+        error($sformatf("dequeues of queue %0d (%s) not taken within %0d edges, readies %b%b", queue, plan,
+                        ANSWER_LIMIT, deq_ready[0], deq_ready[1]));
+        stuck = 1'b1;
+        break;
+      end
+    end
+    deq_valid[0] = 1'b0;
+    deq_valid[1] = 1'b0;
+  endtask
+
+  task automatic head_miss_pair(string name, bit held, int backlog, string plan);
+    int queue;
+    int order [$];
+    int expected [$];
+    int origin;
+    int fresh;
+    int waited;
+    string taken;
+    string trace [2];
+    start(name);
+    queue = PAIR_QUEUE;
+    register_expect(ADDR_CONTROL, 32'h1, "CONTROL after the reset");
+
+    // held queue, loaded while empty
+    if (held) begin
+      dequeue_one(0, queue);
+      if (!stuck) begin
+        expect_response(deq_last_id[0], -1, 1'b0, "load of the empty queue");
+      end
+    end
+
+    // backlog
+    enqueue_cells(queue, backlog);
+    expected = queue_cells[queue];
+    repeat (10) @(negedge core_clk);
+    if (stuck) begin
+      return;
+    end
+
+    // planned dequeues
+    dequeue_plan(queue, plan, order);
+    wait_answers(plan == "pair" ? "the pair of dequeues" : "the staggered dequeues");
+    if (stuck) begin
+      return;
+    end
+    order.sort();
+    origin = requests[order[0]].taken_edge;
+    foreach (order[k]) begin
+      request_t request;
+      request = requests[order[k]];
+      if (taken != "") begin
+        taken = {taken, ", "};
+      end
+      taken = {taken, $sformatf("deq%0d taken at edge %0d, status %0d at edge %0d", request.port,
+                                request.taken_edge - origin, request.status, request.response_edge - origin)};
+      if (request.event_valid) begin
+        taken = {taken, " with its event"};
+      end
+      expect_response(order[k], k < backlog ? expected[k] : -1, k == backlog - 1,
+                      $sformatf("dequeue %0d of the %s", k, plan));
+    end
+    while (now < origin + READY_TRACE_EDGES) begin
+      @(negedge core_clk);
+    end
+    for (int edge_offset = 0; edge_offset < READY_TRACE_EDGES; edge_offset++) begin
+      for (int port = 0; port < 2; port++) begin
+        trace[port] = {trace[port], deq_ready_seen[origin + edge_offset][port] ? "1" : "0"};
+      end
+    end
+    note(taken);
+    note($sformatf("readies from edge 0: deq0 %s, deq1 %s", trace[0], trace[1]));
+
+    // the miss itself
+    if (!held) begin
+      if (deq_ready_seen[origin + MISS_READY_EDGE] != 2'b00) begin
+        error($sformatf("deq0 ready %b and deq1 ready %b at edge %0d of the miss, expected both low",
+                        deq_ready_seen[origin + MISS_READY_EDGE][0], deq_ready_seen[origin + MISS_READY_EDGE][1],
+                        MISS_READY_EDGE));
+      end
+      if (requests[order[0]].response_edge - origin <= HIT_EDGE) begin
+        error($sformatf("first dequeue answered at edge %0d, so the head cache held queue %0d",
+                        requests[order[0]].response_edge - origin, queue));
+      end
+    end
+
+    // the rest one at a time, then status 1 on both ports
+    for (int k = order.size(); k < backlog && !stuck; k++) begin
+      dequeue_one(k % 2, queue);
+      if (!stuck) begin
+        expect_response(deq_last_id[k % 2], expected[k], k == backlog - 1, $sformatf("later dequeue %0d", k));
+      end
+    end
+    for (int port = 0; port < 2 && !stuck; port++) begin
+      dequeue_one(port, queue);
+      if (!stuck) begin
+        expect_response(deq_last_id[port], -1, 1'b0, "dequeue of the emptied queue");
+      end
+    end
+
+    // a new cell, asked for at one edge from the edge after its address
+    enqueue(1, queue);
+    if (stuck) begin
+      return;
+    end
+    fresh = enq_last_id[1];
+    waited = 0;
+    while (!cells[fresh].answered) begin
+      @(negedge core_clk);
+      if (++waited > ANSWER_LIMIT) begin
+        error($sformatf("enq1 address of queue %0d not out within %0d edges", queue, ANSWER_LIMIT));
+        stuck = 1'b1;
+        return;
+      end
+    end
+    dequeue_plan(queue, "pair", order);
+    wait_answers("the pair after a new enqueue");
+    if (stuck) begin
+      return;
+    end
+    order.sort();
+    expect_response(order[0], fresh, 1'b1, "older dequeue of the new cell");
+    expect_response(order[1], -1, 1'b0, "younger dequeue of the new cell");
+    for (int port = 0; port < 2 && !stuck; port++) begin
+      dequeue_one(port, queue);
+      if (!stuck) begin
+        expect_response(deq_last_id[port], -1, 1'b0, "dequeue after the new cell");
+      end
+    end
+
+    for (int port = 0; port < 2; port++) begin
+      if (stray_events[port] != 0) begin
+        error($sformatf("evt%0d raised %0d times with no response", port, stray_events[port]));
+      end
+    end
+  endtask
+
   // deq_cells_status3: status-3 responses must not count as cells
   task automatic counters_control();
     int parity_queue;
@@ -1099,6 +1327,16 @@ module qm_port_cases_tb;
         head_miss_stream("fresh, both ports", 1'b0, 0, "both", 77);
         head_miss_stream("replaced with closed blocks, both ports", 1'b1, 19, "both", 77);
         head_miss_read_backs("behind read-backs of other queues' closes");
+      end
+      "head_miss_pair": begin
+        head_miss_pair("control, one cell, held", 1'b1, 1, "pair");
+        head_miss_pair("control, three cells, held", 1'b1, 3, "pair");
+        head_miss_pair("control, staggered on an open block, held", 1'b1, 5, "staggered");
+        head_miss_pair("control, staggered on a closed block, held", 1'b1, 11, "staggered");
+        head_miss_pair("one cell", 1'b0, 1, "pair");
+        head_miss_pair("three cells", 1'b0, 3, "pair");
+        head_miss_pair("staggered on an open block", 1'b0, 5, "staggered");
+        head_miss_pair("staggered on a closed block", 1'b0, 11, "staggered");
       end
       "deq_cells_status3": begin
         counters_control();

@@ -10,7 +10,9 @@ import pytest
 ROOT = Path(__file__).resolve().parent.parent
 BUILD = ROOT / "build" / "tests" / "port_cases"
 BENCH = ROOT / "tests" / "qm_port_cases_tb.sv"
-CASES = ("tail_victim", "head_miss_stream", "deq_cells_status3")
+CASES = ("tail_victim", "head_miss_stream", "deq_cells_status3", "head_miss_pair")
+# head_miss_pair has no defect patch, so the restored-defect test leaves it out
+DEFECT_CASES = ("tail_victim", "head_miss_stream", "deq_cells_status3")
 
 
 def design_sources(root):
@@ -92,7 +94,7 @@ def test_case_passes(simulator, case):
 
 
 # the same case on the RTL with its defect put back fails in the case itself, not in its control
-@pytest.mark.parametrize("case", CASES)
+@pytest.mark.parametrize("case", DEFECT_CASES)
 def test_case_fails_with_defect_restored(case):
     code, lines = run(build(restored_rtl(case), f"{case}_defect"), case)
     assert code != 0, "\n".join(lines[-30:])
