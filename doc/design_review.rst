@@ -538,3 +538,75 @@ requirements and the changed plan, and the plan was fixed before layout.
        records how the equivalence checks treat them.
      - the sign-off's equiv and rtl checks on the base
      - open until the base's sign-off
+
+Repairs of the head-cache miss and the request slot
+----------------------------------------------------
+
+Four defects seen at the ports were repaired after release 1.4's base:
+the tail cache's second victim, the waits of its request slot, the head
+cache's stall of both ports on a miss, and the dequeue counters. The
+changed rules for the miss and for the request slot (plan, sections
+Visibility between the caches and Dequeue pipelines and head cache) were
+reviewed by one reviewer who read the requirements, the plan and the
+interface only.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 40 10 24 18
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - R5-1
+     - Both ports take a queue that the cache does not hold at one edge.
+       The plan's rules turned only a lookup that moves on at the retag
+       into a hit, so the second waiting miss would load the queue into a
+       second entry and answer the same cell twice.
+     - serious
+     - None to the design, which turns a miss waiting in the other update
+       stage for the same queue into a hit at the retag. The plan now
+       states it.
+     - port-level case ``head_miss_pair``
+   * - R5-2
+     - A dequeue that the other port takes at edge 2 of the queue that the
+       miss replaces is not yet named when the victim is chosen, so it
+       misses, although the interface promised the usual edges for
+       dequeues taken before the readies fall.
+     - moderate
+     - None to the design, since the dequeue is answered correctly after
+       a fill of its own. The interface states the exception.
+     - the sign-off bench, whose runs made about 90 lookups of a masked
+       victim in a probe, all answered correctly
+   * - R5-3
+     - A dequeue on the other port that follows an older dequeue of its
+       queue waiting behind the miss is held with it for the whole fill.
+     - moderate
+     - None, because the order of a queue is kept across the ports. The
+       interface states the exception.
+     - port-level case ``head_miss_pair``, staggered variants
+   * - R5-4
+     - The interface did not say which entry is replaced when its choice
+       falls on an entry that may not be replaced.
+     - minor
+     - The interface says that such entries are left out of the choice.
+     - no test, since the choice shows only in latency
+   * - R5-5
+     - The plan did not say where a close held for a waiting answer waits.
+       Held in the write-back queue it would deadlock with the answer, and
+       held before it, it delays the other enqueue of its row.
+     - moderate
+     - The close is held before the write-back insert, so the answer waits
+       only for the rows already in the write-back queue. The interface
+       now allows the later address of the enqueue taken beside it.
+     - port-level case ``head_miss_stream``, read-back variant
+   * - R5-6
+     - A COUNT answer and another queue's FIRST answer can fall due in one
+       cycle, and the stream carries one answer a cycle.
+     - moderate
+     - None. The COUNT yields to the FIRST for that cycle only, and the
+       first blocks are taken one at a time, each over several cycles, so
+       the COUNT goes in a later cycle and its bound holds.
+     - no test forces the collision; the port-level case
+       ``head_miss_stream`` bounds the answer under ingress
