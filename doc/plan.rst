@@ -546,8 +546,9 @@ yet left it, or one whose queue a dequeue already taken names, in either
 port's update stage, lookup register, skid buffer or port register. From
 the choice to the retag the victim's tag is masked from the lookups, so a
 dequeue of its old queue taken later misses and waits for a fill of its
-own. A lookup of the missing queue that moves on at the retag takes the
-retagged entry. From its choice to the retag it takes
+own. A lookup of the missing queue that moves on at the retag, and a miss
+of the same queue waiting in the other update stage, take the retagged
+entry, so a queue is never held twice. From its choice to the retag it takes
 no read and sends no request, because an answer would reach the retagged
 entry. Its head word is written back only if it holds a valid head block.
 The entry is then retagged, the queue's head word is read, and the count
