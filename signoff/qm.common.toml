@@ -83,3 +83,8 @@ reason = "the reg_clk flops of the register port end one scan chain, whose scan_
 [[retimed]]
 registers = ["u_tail_side.u_allocator.*", "u_head_side.u_head_cache.release_valid*"]
 reason = "synthesis simplifies the release queues and the ready-block stacks with their reachable counts (at most 25 queued releases and two ready blocks), so these next states differ only in states that reset never reaches; the equivalence checker proves the routed netlist equal to the RTL from reset (make equiv-final)"
+
+[[extra_bench]]
+top = "qm_port_cases_tb"
+files = ["tests/qm_port_cases_tb.sv"]
+plusargs = ["+case=tail_victim", "+case=head_miss_stream", "+case=deq_cells_status3", "+case=head_miss_pair", "+case=entry_drain"]

@@ -75,6 +75,12 @@ module qm_port_cases_tb;
   localparam int ADDRESS_TO_RESPONSE = 6;
   localparam int READY_TRACE_EDGES = 16;
 
+  // entry_drain
+  localparam int HEAD_ENTRIES = 8;
+  localparam int DRAIN_CELLS = 40;
+  localparam int DRAIN_ROUNDS = 5;
+  localparam int LOW_BANK_CROSSINGS = 3;
+
   // clocks and resets
   logic core_clk = 1'b0;
   logic reg_clk = 1'b0;
@@ -1200,6 +1206,121 @@ module qm_port_cases_tb;
     end
   endtask
 
+  // entry_drain: both ports on one queue at every edge, for a queue in each head-cache entry
+  task automatic drain_pairs(int queue, inout int crossings, inout int low_crossings);
+    int expected [$];
+    int ids [$];
+    int left;
+    int waited;
+    expected = queue_cells[queue];
+    left = expected.size();
+    waited = 0;
+    while (ids.size() < left + 1) begin
+      deq_valid[0] = 1'b1;
+      deq_valid[1] = ids.size() + 1 < left + 1;
+      deq_queue[0] = 8'(queue);
+      deq_queue[1] = 8'(queue);
+      @(negedge core_clk);
+      for (int port = 0; port < 2; port++) begin
+        if (deq_took[port]) begin
+          ids.push_back(deq_last_id[port]);
+        end
+      end
+      if (++waited > ANSWER_LIMIT) begin
+        error($sformatf("drain of queue %0d took %0d of %0d dequeues in %0d edges, readies %b%b", queue, ids.size(),
+                        left + 1, ANSWER_LIMIT, deq_ready[0], deq_ready[1]));
+        stuck = 1'b1;
+        break;
+      end
+    end
+    deq_valid[0] = 1'b0;
+    deq_valid[1] = 1'b0;
+    wait_answers($sformatf("drain of queue %0d", queue));
+    if (stuck) begin
+      return;
+    end
+
+    // last cell with its event, then status 1
+    foreach (ids[k]) begin
+      request_t request;
+      request = requests[ids[k]];
+      if (k == left && request.status != STATUS_EMPTY) begin
+        error($sformatf("deq%0d after the %0d cells of queue %0d answered status %0d, expected 1", request.port, left,
+                        queue, request.status));
+      end
+      if (request.event_valid != (k == left - 1) || (request.event_valid && request.event_queue != queue)) begin
+        error($sformatf("deq%0d taking place %0d of %0d in queue %0d answered with event %b for queue %0d",
+                        request.port, k, left, queue, request.event_valid, request.event_queue));
+      end
+    end
+    if (queue_cells[queue].size() != 0) begin
+      error($sformatf("queue %0d still holds %0d cells after the drain", queue, queue_cells[queue].size()));
+    end
+
+    // same-edge pairs across a block boundary
+    for (int k = 0; k + 1 < left; k++) begin
+      if (requests[ids[k]].port == 0 && requests[ids[k + 1]].port == 1 &&
+          requests[ids[k]].taken_edge == requests[ids[k + 1]].taken_edge &&
+          cells[expected[k]].address[13:3] != cells[expected[k + 1]].address[13:3]) begin
+        crossings++;
+        if (!cells[expected[k + 1]].address[13]) begin
+          low_crossings++;
+        end
+      end
+    end
+  endtask
+
+  task automatic entry_drain(string name);
+    int queues [$];
+    int crossings [HEAD_ENTRIES];
+    int low_crossings [HEAD_ENTRIES];
+    int first_edge;
+    first_edge = now;
+    start(name);
+    for (int entry = 0; entry < HEAD_ENTRIES; entry++) begin
+      queues.push_back((37 * entry + 11) % 256);
+      crossings[entry] = 0;
+      low_crossings[entry] = 0;
+    end
+
+    // The successor's bank is drawn at random, so one backlog of 40 cells gives each entry only four boundaries,
+    // about two of them into banks 0 to 3. The backlog is refilled and drained again to reach the count checked below.
+    for (int round = 0; round < DRAIN_ROUNDS && !stuck; round++) begin
+      foreach (queues[entry]) begin
+        enqueue_cells(queues[entry], DRAIN_CELLS);
+      end
+
+      // one dequeue each, which loads entries 0 to 7 in turn after the reset
+      foreach (queues[entry]) begin
+        dequeue_one(0, queues[entry]);
+      end
+
+      foreach (queues[entry]) begin
+        if (!stuck) begin
+          drain_pairs(queues[entry], crossings[entry], low_crossings[entry]);
+        end
+      end
+    end
+    if (stuck) begin
+      return;
+    end
+
+    foreach (queues[entry]) begin
+      note($sformatf("queue %0d in entry %0d: %0d block boundaries crossed by a same-edge pair, %0d into banks 0 to 3",
+                     queues[entry], entry, crossings[entry], low_crossings[entry]));
+      if (low_crossings[entry] < LOW_BANK_CROSSINGS) begin
+        error($sformatf("entry %0d saw %0d same-edge crossings into banks 0 to 3, fewer than %0d", entry,
+                        low_crossings[entry], LOW_BANK_CROSSINGS));
+      end
+    end
+    for (int port = 0; port < 2; port++) begin
+      if (stray_events[port] != 0) begin
+        error($sformatf("evt%0d raised %0d times with no response", port, stray_events[port]));
+      end
+    end
+    note($sformatf("%0d edges from the reset", now - first_edge));
+  endtask
+
   // deq_cells_status3: status-3 responses must not count as cells
   task automatic counters_control();
     int parity_queue;
@@ -1297,12 +1418,14 @@ module qm_port_cases_tb;
   initial begin
     #200_000;
     $display("ERROR case %s, %s: run not finished after 200,000 edges", case_name, variant);
+    $display("BENCH FAIL case %s, %0d errors", case_name, errors + 1);
     $fatal(1, "watchdog");
   end
 
   initial begin
     quiet_inputs();
     if (!$value$plusargs("case=%s", case_name)) begin
+      $display("BENCH FAIL case none, 1 errors");
       $fatal(1, "no +case given");
     end
 
@@ -1342,6 +1465,9 @@ module qm_port_cases_tb;
         counters_control();
         deq_cells_status3();
       end
+      "entry_drain": begin
+        entry_drain("eight entries");
+      end
       default: begin
         $display("ERROR case %s: unknown case", case_name);
         errors++;
@@ -1350,9 +1476,11 @@ module qm_port_cases_tb;
 
     if (errors == 0) begin
       $display("PASS");
+      $display("BENCH PASS");
       $finish;
     end else begin
       $display("FAIL case %s, %0d errors", case_name, errors);
+      $display("BENCH FAIL case %s, %0d errors", case_name, errors);
       $fatal(1, "%0d checks failed", errors);
     end
   end

@@ -10,8 +10,8 @@ import pytest
 ROOT = Path(__file__).resolve().parent.parent
 BUILD = ROOT / "build" / "tests" / "port_cases"
 BENCH = ROOT / "tests" / "qm_port_cases_tb.sv"
-CASES = ("tail_victim", "head_miss_stream", "deq_cells_status3", "head_miss_pair")
-# head_miss_pair has no defect patch, so the restored-defect test leaves it out
+CASES = ("tail_victim", "head_miss_stream", "deq_cells_status3", "head_miss_pair", "entry_drain")
+# head_miss_pair and entry_drain have no defect patch, so the restored-defect test leaves them out
 DEFECT_CASES = ("tail_victim", "head_miss_stream", "deq_cells_status3")
 
 
@@ -49,7 +49,7 @@ def run(simulator, case):
     lines = [line for line in result.stdout.splitlines() if line.strip()]
     (simulator.parent.parent / f"{case}.log").write_text(result.stdout + result.stderr)
     print(f"{case}: ran in {time.monotonic() - begin:.1f} s, exit {result.returncode}")
-    print("\n".join(line for line in lines if line.startswith(("ERROR", "NOTE", "PASS", "FAIL"))))
+    print("\n".join(line for line in lines if line.startswith(("ERROR", "NOTE", "PASS", "FAIL", "BENCH"))))
     return result.returncode, lines
 
 
@@ -91,6 +91,8 @@ def test_case_passes(simulator, case):
     assert code == 0, "\n".join(lines[-30:])
     assert "PASS" in lines, "\n".join(lines[-30:])
     assert not any(line.startswith("ERROR") for line in lines), "\n".join(lines[-30:])
+    # the simulator's own closing lines start with "- "
+    assert [line for line in lines if not line.startswith("- ")][-1] == "BENCH PASS", "\n".join(lines[-30:])
 
 
 # the same case on the RTL with its defect put back fails in the case itself, not in its control
@@ -102,3 +104,4 @@ def test_case_fails_with_defect_restored(case):
     assert any(line.startswith(f"ERROR case {case}, ") and not line.startswith(f"ERROR case {case}, control")
                for line in lines), "\n".join(lines[-30:])
     assert not any(line.startswith(f"ERROR case {case}, control") for line in lines), "\n".join(lines[-30:])
+    assert any(line.startswith(f"BENCH FAIL case {case}, ") for line in lines), "\n".join(lines[-30:])
