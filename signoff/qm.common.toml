@@ -77,8 +77,8 @@ reason = "loaded by the core with the acknowledge and held until the next reques
 scheme = "other"
 from = ["u_csr.*"]
 to = ["scan_out"]
-modes = ["func"]
-reason = "the reg_clk flops of the register port end one scan chain, whose scan_out is read only in shift mode, where core_clk and reg_clk are one clock, and carries no data in the functional mode"
+modes = ["func", "shift"]
+reason = "the reg_clk flops of the register port end one scan chain, whose scan_out is read only in shift mode, where core_clk and reg_clk come from one source and the shift constraints time them as one clock, and which carries no data in the functional mode"
 
 [[retimed]]
 registers = ["u_tail_side.u_allocator.*", "u_head_side.u_head_cache.release_valid*"]
