@@ -1693,6 +1693,11 @@ about 700 ps, inside the 825 ps that a register-to-register path has at
 1.000 ns after the uncertainty, the derate and the flop's own times. Such a
 revision needs about 108 gates and 12 flops: 12 SDFHx1, 12 AOI22, about 24
 AOI21 and OAI21, 37 NAND2 and NOR2, 31 inverters and a few buffers.
+Mapped onto the spares of a routed base in run r26 (121 spares, 385 cells
+rewired, 183 nets rerouted), this path missed by 324 ps at SS under the
+updated kit, because its chain runs through three clusters at up to about
+100 ps a gate, so the estimate above does not hold and a revision of this
+size does not meet 1.000 ns from the spares as placed.
 
 The number of clusters follows the placement. On the release 1.4 base's
 placement the stage places 33 clusters, 1,518 cells and 170 um2 (run r25),
