@@ -81,6 +81,11 @@ module qm_port_cases_tb;
   localparam int DRAIN_ROUNDS = 5;
   localparam int LOW_BANK_CROSSINGS = 3;
 
+  // entry_drain, closes behind a burst
+  localparam int BURST_ENTRIES = 7;
+  localparam int BURST_ROUNDS = 48;
+  localparam int SUCCESSOR_DELAYS = 16;
+
   // clocks and resets
   logic core_clk = 1'b0;
   logic reg_clk = 1'b0;
@@ -1321,6 +1326,123 @@ module qm_port_cases_tb;
     note($sformatf("%0d edges from the reset", now - first_edge));
   endtask
 
+  // entry_drain, closes behind a burst: the eighth cells of seven queues are enqueued together and taken at once,
+  // so each entry uses up its block before the close arrives. The entries then wait their turn at the release
+  // register, lowest first, and entry 6 waits longest. A successor cell enqueued meanwhile is taken by deq0 while
+  // entry 6 still stands on the used-up block.
+  task automatic close_burst(string name);
+    int queues [$];
+    int newest [BURST_ENTRIES];
+    int successors;
+    int low_successors;
+    start(name);
+    for (int entry = 0; entry < BURST_ENTRIES; entry++) begin
+      queues.push_back((37 * entry + 11) % 256);
+      newest[entry] = -1;
+    end
+
+    // entries 0 to 6 loaded while empty
+    foreach (queues[entry]) begin
+      dequeue_one(entry % 2, queues[entry]);
+    end
+
+    successors = 0;
+    low_successors = 0;
+    for (int round = 0; round < BURST_ROUNDS && !stuck; round++) begin
+      int delay;
+      int ids [BURST_ENTRIES];
+      int successor;
+      int request;
+      delay = round % SUCCESSOR_DELAYS;
+      foreach (ids[entry]) begin
+        ids[entry] = -1;
+      end
+
+      // blocks filled to slot 6 and drained
+      foreach (queues[entry]) begin
+        int count;
+        count = newest[entry] < 6 ? 6 - newest[entry] : 14 - newest[entry];
+        enqueue_cells(queues[entry], count);
+        if (!stuck) begin
+          newest[entry] = cells[queue_cells[queues[entry]][$]].address[2:0];
+        end
+      end
+      drain(queues);
+      if (stuck) begin
+        break;
+      end
+
+      // eighth cells, two a cycle, each dequeued from the edge after its address
+      fork
+        begin
+          for (int entry = 0; entry < BURST_ENTRIES; entry += 2) begin
+            fork
+              enqueue(0, queues[entry]);
+              if (entry + 1 < BURST_ENTRIES) begin
+                enqueue(1, queues[entry + 1]);
+              end
+            join
+            ids[entry] = enq_last_id[0];
+            if (entry + 1 < BURST_ENTRIES) begin
+              ids[entry + 1] = enq_last_id[1];
+            end
+          end
+        end
+        begin
+          for (int entry = 0; entry < BURST_ENTRIES && !stuck; entry++) begin
+            while (!stuck && ids[entry] < 0) begin
+              @(negedge core_clk);
+            end
+            dequeue(entry % 2, queues[entry]);
+          end
+        end
+      join
+      foreach (queues[entry]) begin
+        newest[entry] = 7;
+      end
+
+      // successor cell of entry 6 after the sweep's delay, taken by deq0 at the edge after its address
+      repeat (delay / 4) @(negedge core_clk);
+      fork
+        enqueue(1, queues[BURST_ENTRIES - 1]);
+        begin
+          repeat (delay % 4) @(negedge core_clk);
+          dequeue(0, queues[BURST_ENTRIES - 1]);
+        end
+      join
+      successor = enq_last_id[1];
+      request = deq_last_id[0];
+      wait_answers($sformatf("successor cell of queue %0d", queues[BURST_ENTRIES - 1]));
+
+      // a dequeue that came ahead of the successor's count leaves the cell for a later one
+      if (!stuck && requests[request].status == STATUS_EMPTY) begin
+        dequeue_one(0, queues[BURST_ENTRIES - 1]);
+        request = deq_last_id[0];
+      end
+      newest[BURST_ENTRIES - 1] = 0;
+      if (!stuck && cells[successor].address[2:0] == 3'd0 && requests[request].status == STATUS_CELL) begin
+        successors++;
+        if (!cells[successor].address[13]) begin
+          low_successors++;
+        end
+      end
+    end
+    if (stuck) begin
+      return;
+    end
+
+    note($sformatf("deq0 took the first cell of a successor block from entry 6 %0d times, %0d of them in banks 0 to 3",
+                   successors, low_successors));
+    if (low_successors == 0) begin
+      error("deq0 took no first cell of a successor block in banks 0 to 3 from entry 6");
+    end
+    for (int port = 0; port < 2; port++) begin
+      if (stray_events[port] != 0) begin
+        error($sformatf("evt%0d raised %0d times with no response", port, stray_events[port]));
+      end
+    end
+  endtask
+
   // deq_cells_status3: status-3 responses must not count as cells
   task automatic counters_control();
     int parity_queue;
@@ -1467,6 +1589,7 @@ module qm_port_cases_tb;
       end
       "entry_drain": begin
         entry_drain("eight entries");
+        close_burst("closes behind a burst");
       end
       default: begin
         $display("ERROR case %s: unknown case", case_name);
