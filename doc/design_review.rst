@@ -481,7 +481,7 @@ requirements and the changed plan, and the plan was fixed before layout.
      - serious
      - Four tie cells a cluster, at most 23 pins and about 26 fF each at FF.
      - the spare stage, the sign-off's electrical check on the base
-     - open until the base's sign-off
+     - electrical passed, 13 of 13 items, in run r27
    * - R4-2
      - The reach rule guaranteed one cluster of 4 flops and 4 AOI22 within
        55 um of any cell, while a 12-bit FREE_LOW needs 12 flops, 12 AOI22
@@ -495,8 +495,10 @@ requirements and the changed plan, and the plan was fixed before layout.
      - the spare stage's stock report, the revision stage, which maps
        FREE_LOW onto the base's spares
      - 12 flops, 12 AOI22, 27 AOI21 and OAI21, 30 NAND2 and NOR2 and 24
-       inverters within reach on the routed base of run r25, so some of
-       FREE_LOW's gates come from farther clusters; the revision open
+       inverters within reach on the routed base of run r25, and 16 flops,
+       16 AOI22, 36 AOI21 and OAI21, 40 NAND2 and NOR2 and 32 inverters in
+       run r27; the revision mapped in run r26 missed timing, so the row
+       stays open
    * - R4-3
      - The start of 51.7% counts the synthesized flops before the scan swap
        of the floorplan stage, which adds about 976 um2, so with the
@@ -507,7 +509,7 @@ requirements and the changed plan, and the plan was fixed before layout.
        release reported, and the plan now states it. Spares count at their
        placed area.
      - ``make check-floorplan`` in CI
-     - 51.7% on that basis
+     - 51.8% on that basis in run r27
    * - R4-4
      - The 12 FREE_LOW flops of the revision are outside the scan chains,
        so their state and about 100 gates of next-state logic are neither
@@ -518,7 +520,7 @@ requirements and the changed plan, and the plan was fixed before layout.
        revision to rewiring without a reset gate for each bit. The loss of
        scan cover is stated in the plan and the README.
      - the revision's bench test ``free_low``
-     - open until the revision's sign-off
+     - open, since no revision is signed off
    * - R4-5
      - The plan put a 55 um hop at about 29 ps, while the Liberty gives
        about 43 ps more in an x1 driver for the 9.5 fF and a doubled slew
@@ -528,7 +530,9 @@ requirements and the changed plan, and the plan was fixed before layout.
      - The plan derives the hop from the Liberty's figures and works the
        FREE_LOW path: about 700 ps against 825 ps.
      - the revision's timing under the updated kit
-     - open until the revision's sign-off
+     - open: the revision of run r26 missed setup at SS by 324 ps, at up to
+       about 100 ps a gate through three clusters, so the worked path
+       estimate was still short
    * - R4-6
      - The plan said that the equivalence check finds no compare point
        behind the spare flops, while each is a register that the RTL lacks.
@@ -537,7 +541,7 @@ requirements and the changed plan, and the plan was fixed before layout.
        counterpart that reach no compared output, and the base's sign-off
        records how the equivalence checks treat them.
      - the sign-off's equiv and rtl checks on the base
-     - open until the base's sign-off
+     - equiv 6 of 6 and rtl 7 of 7 items passed in run r27
 
 Repairs of the head-cache miss and the request slot
 ----------------------------------------------------

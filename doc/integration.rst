@@ -87,6 +87,15 @@ its port budgets are the same in absolute time, so it replaces release 1.2
 in a chip without change of floorplan or top-level constraints other than
 the core clock's period. A chip that keeps 800 MHz can take it too, since
 its paths close at 1.000 ns and its hold does not depend on the period.
+Release 1.4 keeps release 1.3's outline, pins, pin order, memories, LEF,
+clock and port budgets, and replaces it in a chip without change. It adds
+spare cells and the revision byte of ID, and it repairs four faults at the
+ports, which the Jobfish-QM interface describes as the design now behaves:
+a row of two new queues no longer stops the enqueue ports, a head-cache miss
+is answered in a bounded time under any ingress, a hit on the other port
+beside a miss keeps its six edges, and DEQ_CELLS0 and DEQ_CELLS1 no longer
+count status 3.
+
 The register port's crossings work at any ratio of the two clocks, provided
 that ``reg_clk`` runs at power-up as section Resets below requires. Its
 acknowledge bound of 16 ``reg_clk`` cycles holds while ``reg_clk`` is no
@@ -122,7 +131,9 @@ Scan
 Full scan has eight chains, ``scan_in[k]`` to ``scan_out[k]``, stitched by
 location after placement and of equal length to within one flop. In shift
 mode ``scan_en`` is held high and ``core_clk`` and ``reg_clk`` run at 10 ns
-from one source. The reg_clk flops of the register port end one chain behind
+from one source. The shift SDC times ``scan_en`` from an input delay of 40%
+of the shift period into the SE pins of the scan flops and clock gates,
+with +4.335 ns of setup slack at SS in run r27. The reg_clk flops of the register port end one chain behind
 a lockup latch. The chains' order and lengths are written by the layout
 (``build/flow/scan_chains.txt``) and are checked by ``make scan-flush``.
 
@@ -132,11 +143,10 @@ Supplies and IR drop
 The block has one supply pair, VDD and VSS at 0.63 V at the slow corner,
 on the M9 straps. The static drop was judged with the supplies fed at bump
 points on M9 on a 50 um pitch (``signoff/qm.sources.toml`` lists them). The
-drop inside the block is 2.30% (14.5 mV on VDD, run r23, at 1 GHz and
-50.0 mW) of the 3% that the requirements allow per rail, so the package,
-the bumps and the chip's grid above the block's pins can take 0.70%
-(4.4 mV) for this block's rails. Release 1.2 dropped 2.25% (14.2 mV) at
-800 MHz and 46.4 mW. The
+drop inside the block is 2.55% (16.1 mV, run r27, at 1 GHz and 51.1 mW)
+of the 3% that the requirements allow per rail, so the package, the bumps
+and the chip's grid above the block's pins can take 0.45% (2.8 mV) for
+this block's rails. Release 1.3 dropped 2.30% (14.5 mV) at 50.0 mW. The
 drops of the levels add, so a chip whose bumps feed the straps at fewer
 points than assumed must run the drop again with its own points. The
 figure is an estimate, because it rests on the memories' stated powers.

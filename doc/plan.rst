@@ -1062,10 +1062,10 @@ blocked. The rails carry little current between straps (about 0.2 uA per
 um of rail), so most of the drop lies in the M9 mesh between the feed
 points, and the finer M5 pitch was not what the drop needed. The grid takes
 the coarser pitch, and the routed design of release 1.2 drops 2.25%
-(14.2 mV on VDD, run r21) and that of release 1.3 at 1 GHz 2.30%
-(14.5 mV, run r23). The drops of the levels add, so the 0.70% that remains
-of the budget is left to the package and the chip's grid above the block's
-pins.
+(14.2 mV on VDD, run r21), that of release 1.3 at 1 GHz 2.30%
+(14.5 mV, run r23) and that of release 1.4 2.55% (16.1 mV, run r27). The
+drops of the levels add, so the 0.45% that remains of the budget is left to
+the package and the chip's grid above the block's pins.
 
 .. list-table::
    :header-rows: 1
@@ -1699,17 +1699,15 @@ updated kit, because its chain runs through three clusters at up to about
 100 ps a gate, so the estimate above does not hold and a revision of this
 size does not meet 1.000 ns from the spares as placed.
 
-The number of clusters follows the placement. On the release 1.4 base's
-placement the stage places 33 clusters, 1,518 cells and 170 um2 (run r25),
-about 1.7% of the routed standard-cell instances against the 1% wanted, and
-no cell lies farther than 45 um from a cluster. Within 55 um of the
-response register lie the three anchored clusters: 12 SDFHx1, 12 AOI22, 27
-AOI21 and OAI21, 30 NAND2 and NOR2, 24 inverters and 9 buffers. That covers
-the flops and muxes of the minimum register above, while about 12 of its
-NAND2 and NOR2 gates and 7 of its inverters have to come from clusters
-farther out. The start keeps the basis that it has had since release 1.0,
+The number of clusters follows the placement. On release 1.4's placement
+the stage places 34 clusters, 1,564 cells and 175 um2 (run r27), about 1.7%
+of the routed standard-cell instances against the 1% wanted, and no cell
+lies farther than 44 um from a cluster. Within 55 um of the response
+register lie four clusters: 16 SDFHx1, 16 AOI22, 36 AOI21 and OAI21, 40
+NAND2 and NOR2, 32 inverters and 12 buffers, which covers the gate counts
+of the minimum register above. The start keeps the basis that it has had since release 1.0,
 the synthesized cells before the scan swap and the memories over the L,
-with the spares counted at their placed area. It is 51.7% against 52%.
+with the spares counted at their placed area. It is 51.8% against 52%.
 
 Every input of a spare gate and the D, SI and SE inputs of a spare flop are
 tied low by the four tie cells of the cluster, at most 23 pins and about

@@ -277,6 +277,26 @@ passes through a memory is an estimate.
      - 8, then 0 after repair
      - router 0
      - start 51.7% with spares
+   * - r26
+     - commit 4ab60cb, the base with the counter repair, beside the other repairs
+     - whole sign-off as a trial, stopped in the revision's sign-off; found the tie nets, the spare flops and the revision's timing
+     - 75,804
+     - passed (slack 39 of 39)
+     - 0
+     - passed
+     - 0
+     - router 0
+     - start 51.7% with spares
+   * - r27
+     - layout of commit c8bab99, sign-off of commit beba0cb, clean clone
+     - whole sign-off, recorded, SIGNOFF PASS; kit-update check -20.3 ps
+     - 76,038
+     - 0 (+2.1 on core_clk)
+     - 0
+     - +8.4 (FF, both modes)
+     - 0
+     - 0, router 0
+     - start 51.8% with spares
 
 Each run that decided something has a record of its own: First placements
 (r01 and r02), Rewritten tail side (r03), Eight head-cache entries (r04), Tail
@@ -290,7 +310,9 @@ with the pins held (r17), Release 1.1 sign-off of the level (r18),
 Area of releases 1.0 and 1.1 (r19), Release 1.2 area recovery (r20),
 Release 1.2 sign-off of the level (r21), Release 1.3 measurement at
 1.000 ns (r22), Release 1.3 sign-off of the level (r23), Release 1.3
-sign-off repeated (r24) and Release 1.4 base with spare cells (r25). From r19 on, the utilisation column
+sign-off repeated (r24), Release 1.4 base with spare cells (r25), Trial
+sign-off of the base with spare cells (r26) and Release 1.4 sign-off of the
+level (r27). From r19 on, the utilisation column
 gives the starting figure, the synthesized cells and the memories over the
 L, which the floorplan check holds to 52%. Run r11 repeated the two
 checks that r10 failed on its configuration, after the retimed registers and
@@ -303,4 +325,5 @@ e02 is release 1.0's, on r15's layout (Release 1.0 sign-off of the ECO),
 e03 is release 1.1's, on r18's layout (Release 1.1 sign-off of the ECO),
 e04 is release 1.2's, on r21's layout (Release 1.2 sign-off of the ECO), and
 e05 is release 1.3's, on r23's layout (Release 1.3 sign-off of the ECO),
-which r24 repeated with the same figures.
+which r24 repeated with the same figures, and e06 is release 1.4's, on
+r27's layout (Release 1.4 sign-off of the ECO).
