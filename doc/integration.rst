@@ -185,7 +185,9 @@ Latency and rate at the ports
        the block's first cell
      - 6 edges
    * - enqueue request to cell address, tail-cache hit, no older answer pending
-     - 3 edges
+     - 3 edges, later for a hit that fills the last slot of its block, and an
+       enqueue taken at the same edge, while the write-back is busy or a
+       request of the head cache is served ahead of it
    * - enqueues and dequeues per cycle, ingress to the served queues
      - 2.000 enqueues, 2.000 dequeues (2.0 required)
    * - rate with ingress spread over all 256 queues, 2,000 cycles

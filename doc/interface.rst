@@ -277,9 +277,9 @@ enqueues taken at the same edge, the one on port 0 is the older. A hit
 taken behind a miss waits for the miss's address and then follows it. On a
 miss, and while the buffer is full, the address comes later. A hit that
 fills the last slot of its block, and an enqueue taken at the same edge, can
-also come later while the write-back
-of earlier rows is busy, or while a request of the head cache (the count
-of a miss, or an early close) is served ahead of it. The tail cache
+also come later while the write-back of earlier rows is busy, or while a
+request of the head cache (the count of a miss, or an early close) is
+served ahead of it. The tail cache
 holds 16 queues, so ingress that keeps to at most 16 queues, with dequeues
 of those queues only, hits after the first enqueue of each.
 
@@ -406,9 +406,11 @@ been given a backlog of closed blocks, and both the enqueue and the dequeue
 figure must be 2.0 or more.
 
 The block is delivered and signed off with HEAD_ENTRIES = 8 and
-TAIL_ENTRIES = 16. With more than 16 head-cache entries, the matched rate
-holds only over at most 16 served queues, because ingress to more queues
-misses in the tail cache.
+TAIL_ENTRIES = 16. With more than 12 head-cache entries, the matched rate
+holds only over at most 12 served queues. Ingress to 13 or more queues
+leaves fewer than four tail-cache entries free, so the tail cache writes the
+cells of open blocks back early to keep entries ready for replacement, and
+these writes hold back closes of the served queues.
 
 Ingress spread at random over all 256 queues cannot be measured that way.
 Of 20,000 enqueues, about 18,750 go to queues that are not being served,
@@ -707,9 +709,10 @@ the next write of its kind and then clears itself.
      - ERR_DESC_CORRECTED
    * - 2
      - two bits of the next descriptor written by a block close
-     - status 3 for every dequeue of that queue after the head cache has
-       read the block, which it does when a dequeue enters the block before
-       it, so cells of that block can answer status 3 as well
+     - status 3 for every dequeue of that queue that finds a cell, after the
+       head cache has read the block, which it does when a dequeue enters the
+       block before it, so cells of the block before it can answer status 3
+       as well
      - ERR_DESC_UNCORRECTABLE
 
 A slot row is written when a block closes and when the tail cache writes an

@@ -8,12 +8,9 @@ blocks in a buffer of 16,384 cells, and it holds only the cells' addresses
 and descriptors. Ingress
 writes the payload at the address an enqueue returns, and payload read
 fetches it at the address a dequeue returns. The design is one flat level,
-``qm``, with the parameters ``HEAD_ENTRIES = 8`` and ``TAIL_ENTRIES = 16``.
-The block is delivered and signed off with HEAD_ENTRIES = 8 and
-TAIL_ENTRIES = 16. With more than 16 head-cache entries, the matched rate
-holds only over at most 16 served queues, because ingress to more queues
-misses in the tail cache. What is seen at its ports and registers is specified in the Jobfish-QM
-interface.
+``qm``, with the parameters ``HEAD_ENTRIES = 8`` and ``TAIL_ENTRIES = 16``,
+the setting in which it is delivered and signed off. What is seen at its
+ports and registers is specified in the Jobfish-QM interface.
 
 The organisation follows the hybrid packet buffers of the references. Queue
 bodies lie in banked memory, while small caches hold the tail block that is
