@@ -86,6 +86,12 @@ module qm_port_cases_tb;
   localparam int BURST_ROUNDS = 48;
   localparam int SUCCESSOR_DELAYS = 16;
 
+  // matched_in_step
+  localparam int FIRST_SERVED = 120;
+  localparam int WINDOW_EDGES = 10_000;
+  localparam int WINDOW_TAKES = 2 * WINDOW_EDGES;
+  localparam int LOW_EDGES_SHOWN = 6;
+
   // clocks and resets
   logic core_clk = 1'b0;
   logic reg_clk = 1'b0;
@@ -1536,6 +1542,103 @@ module qm_port_cases_tb;
     end
   endtask
 
+  // matched_in_step: every port presents a request at every edge, rotating over served queues that hold backlogs
+  task automatic matched_in_step(string name, int count, int backlog, int step);
+    int queues [$];
+    int first;
+    int empties;
+    int events;
+    int enq_taken;
+    int deq_taken;
+    int low_edges;
+    string separator;
+    string shown;
+    start(name);
+    for (int k = 0; k < count; k++) begin
+      queues.push_back(FIRST_SERVED + k);
+    end
+
+    // backlogs, one enqueue outstanding
+    foreach (queues[k]) begin
+      for (int n = 0; n < backlog + step * k && !stuck; n++) begin
+        enqueue(n % 2, queues[k]);
+        wait_answers($sformatf("enqueue %0d of queue %0d", n, queues[k]));
+      end
+    end
+
+    // head cache loads
+    foreach (queues[k]) begin
+      dequeue_one(k % 2, queues[k]);
+    end
+    repeat (30) @(negedge core_clk);
+    if (stuck) begin
+      return;
+    end
+
+    // window
+    // the rotation moves on at every edge, so a request that was not taken is dropped, and with every valid high
+    // a port that took nothing had its ready low
+    empties = status_count(0, STATUS_EMPTY) + status_count(1, STATUS_EMPTY);
+    first = now + 1;
+    enq_taken = 0;
+    deq_taken = 0;
+    low_edges = 0;
+    separator = ", first at";
+    for (int i = 0; i < WINDOW_EDGES; i++) begin
+      for (int port = 0; port < 2; port++) begin
+        present_enqueue(port, queues[(2 * i + port) % count]);
+        deq_valid[port] = 1'b1;
+        deq_queue[port] = 8'(queues[(2 * i + port) % count]);
+      end
+      @(negedge core_clk);
+      enq_taken += enq_took[0] + enq_took[1];
+      deq_taken += deq_took[0] + deq_took[1];
+      if (!(enq_took[0] && enq_took[1] && deq_took[0] && deq_took[1])) begin
+        if (low_edges < LOW_EDGES_SHOWN) begin
+          shown = {shown, separator, $sformatf(" %0d (enq %b%b, deq %b%b)", i, enq_took[0], enq_took[1], deq_took[0],
+                                               deq_took[1])};
+          separator = ",";
+        end
+        low_edges++;
+      end
+    end
+    quiet_inputs();
+    wait_answers("after the window");
+
+    // rates
+    note($sformatf("%0d enqueues and %0d dequeues taken in %0d edges", enq_taken, deq_taken, WINDOW_EDGES));
+    note($sformatf("a ready low at %0d edges%s", low_edges, shown));
+    if (enq_taken < WINDOW_TAKES) begin
+      error($sformatf("%0d enqueues taken in %0d edges over %0d queues, fewer than %0d", enq_taken, WINDOW_EDGES,
+                      count, WINDOW_TAKES));
+    end
+    if (deq_taken < WINDOW_TAKES) begin
+      error($sformatf("%0d dequeues taken in %0d edges over %0d queues, fewer than %0d", deq_taken, WINDOW_EDGES,
+                      count, WINDOW_TAKES));
+    end
+    if (stuck) begin
+      return;
+    end
+
+    // backlogs held through the window
+    empties = status_count(0, STATUS_EMPTY) + status_count(1, STATUS_EMPTY) - empties;
+    events = 0;
+    foreach (requests[id]) begin
+      if (requests[id].taken_edge >= first && requests[id].event_valid) begin
+        events++;
+      end
+    end
+    if (empties != 0 || events != 0) begin
+      error($sformatf("dequeues of the window answered status 1 %0d times and raised %0d queue-empty events",
+                      empties, events));
+    end
+    for (int port = 0; port < 2; port++) begin
+      if (stray_events[port] != 0) begin
+        error($sformatf("evt%0d raised %0d times with no response", port, stray_events[port]));
+      end
+    end
+  endtask
+
   // watchdog
   initial begin
     #200_000;
@@ -1590,6 +1693,12 @@ module qm_port_cases_tb;
       "entry_drain": begin
         entry_drain("eight entries");
         close_burst("closes behind a burst");
+      end
+      "matched_in_step": begin
+        matched_in_step("control, seven queues of 32 to 50 cells", 7, 32, 3);
+        matched_in_step("seven queues of 40 cells", 7, 40, 0);
+        matched_in_step("six queues of 36 cells", 6, 36, 0);
+        matched_in_step("eight queues of 32 cells", 8, 32, 0);
       end
       default: begin
         $display("ERROR case %s: unknown case", case_name);
