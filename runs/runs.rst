@@ -297,6 +297,16 @@ passes through a memory is an estimate.
      - 0
      - 0, router 0
      - start 51.8% with spares
+   * - r28
+     - commit f457a43 and copies with deeper write-back queues
+     - synthesis and the port-level case; no layout
+     - 76,058 (copies up to 80,874)
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - start 51.8%, copies 52.2% to 53.0%
 
 Each run that decided something has a record of its own: First placements
 (r01 and r02), Rewritten tail side (r03), Eight head-cache entries (r04), Tail
@@ -311,8 +321,8 @@ Area of releases 1.0 and 1.1 (r19), Release 1.2 area recovery (r20),
 Release 1.2 sign-off of the level (r21), Release 1.3 measurement at
 1.000 ns (r22), Release 1.3 sign-off of the level (r23), Release 1.3
 sign-off repeated (r24), Release 1.4 base with spare cells (r25), Trial
-sign-off of the base with spare cells (r26) and Release 1.4 sign-off of the
-level (r27). From r19 on, the utilisation column
+sign-off of the base with spare cells (r26), Release 1.4 sign-off of the
+level (r27) and Write-back depth for closes in step (r28). From r19 on, the utilisation column
 gives the starting figure, the synthesized cells and the memories over the
 L, which the floorplan check holds to 52%. Run r11 repeated the two
 checks that r10 failed on its configuration, after the retimed registers and
