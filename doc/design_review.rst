@@ -614,3 +614,133 @@ interface only.
        the COUNT goes in a later cycle and its bound holds.
      - no test forces the collision; the port-level case
        ``head_miss_stream`` bounds the answer under ingress
+
+Write-back queue for closes in step
+-----------------------------------
+
+The write-back queue was sized for a burst of closes of every served queue,
+and the tail side's writes were put ahead of the head reads other than due
+prefetches in each bank while two or more rows wait (plan, sections Units
+and Pipelines and latency). The change was reviewed
+by one reviewer who read the requirements, the plan, the interface, the
+protocol models and the changed RTL. The reviewed rule let a write go ahead
+only while two or more rows waited, and not twice running in one bank.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 40 10 24 18
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - R6-1
+     - A write can still lose its bank to a head read during a burst: with
+       eight served queues and six rows, two rows running in one bank
+       leave the second write refused, and the fourth row of closes finds
+       five rows queued, so port 1's close has no room. With nine served
+       queues, bursts of one, two, two, two and two closes, a write refused
+       while one row waits gives the same result.
+     - serious
+     - A marked write now goes ahead of every head read but a due
+       prefetch, with no exception for the previous cycle's bank. Putting
+       it ahead of due prefetches as well was tried and failed the
+       sign-off bench's ``test=drain`` at 14 of 20 seeds (stalls of 7 to
+       21 cycles), so a due prefetch in the bank of a write can still hold
+       it for a cycle (R7-1).
+     - port-level case ``matched_in_step``, six to eight queues; run r29,
+       in-step starts over five to 12 served queues; the nine-queue case
+       by R7-2
+   * - R6-2
+     - Under the reviewed rule a refused write cleared the mark of the
+       previous one, so a prefetch on the second head channel could lose
+       three to five cycles running, against two before the change.
+     - moderate
+     - The rule was replaced (R6-1). Due prefetches keep the bank ahead of
+       every write, and other head reads lose it only while two rows wait.
+     - the sign-off bench's ``test=drain`` and ``test=prefetch`` (no stall
+       cycle), in the seed sweep of run r29
+   * - R6-3
+     - The plan still bounded an answer's wait for its queue's close by the
+       four rows ahead of it.
+     - minor
+     - The plan gives ROW_ENTRIES - 1 rows.
+     - port-level case ``head_miss_stream``
+   * - R6-4
+     - S / 2 + 2 read literally gives 6.5 rows for nine served queues,
+       which rounds to eight, where the RTL takes six.
+     - minor
+     - The plan gives the rule as the RTL computes it, since R7-2
+       ceil(S / 2) + 2 rounded up to an even number.
+     - no test, since only HEAD_ENTRIES = 8 and, in run r29, 24 were
+       run; 9 to 11 entries were not
+   * - R6-5
+     - The plan's Errors section still said that slot parity is formed in
+       the enqueue pipeline, where the rows' parity is now made at the
+       write and read-back slots keep the parity from the bank.
+     - minor
+     - The plan states all three.
+     - the sign-off bench's ``test=errors``
+
+The rule as changed by R6-1 was reviewed again by another reviewer, who
+read the same documents and the RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 40 10 24 18
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - R7-1
+     - Eight served queues in step: a due prefetch in the bank of the
+       burst's first row, in the burst's second or third cycle, holds that
+       write for a cycle. The queue then holds five rows when the fourth
+       pair of closes comes, and port 1's close has no room.
+     - moderate
+     - None in this release. Eight rows would absorb it but do not fit
+       the starting utilisation (run r28), and putting the write ahead of
+       due prefetches stalls drains (R6-1). Crossing reads of queues in
+       step are seldom due prefetches, because a due prefetch goes only
+       while alone on its channel. Listed as open in the README.
+     - not seen in run r29's in-step starts; no test forces it
+   * - R7-2
+     - Nine served queues: a burst that opens with one close leaves the
+       write of its second cycle unmarked, one row waiting, and a head read
+       refuses it. Six rows then give port 1's close no room at the fifth
+       cycle of the burst.
+     - moderate
+     - The queue holds ceil(S / 2) + 2 rows, rounded up to an even
+       number, which gives eight for nine to 12 served queues and six for
+       eight.
+     - no test, since HEAD_ENTRIES = 9 was not built
+   * - R7-3
+     - Two entries on one head channel that cross a block end in one cycle
+       issue no due prefetch, because a due prefetch goes only while alone
+       on its channel. Their reads go as other reads, and a marked write
+       in the bank can delay the lower entry's read by a cycle, so a queue
+       then drained at two cells per cycle stalls.
+     - moderate
+     - None in this release, for the reason given in R7-1. The plan states
+       the case. Listed as open in the README.
+     - the sign-off bench's ``test=drain`` and ``test=prefetch`` pass at
+       all seeds of the seed sweep
+   * - R7-4
+     - Not from this change: two entries on one channel that cross a
+       block end in one cycle leave the higher entry's prefetch to the
+       next free issue slot, three cycles late with no bank contention,
+       against the four-cycle bound of a prefetch.
+     - moderate
+     - None in this release. Listed as open in the README.
+     - no test forces it
+   * - R7-5
+     - The design review cited a run record and a README item that did
+       not exist yet, and its lead-in put the writes ahead of every head
+       read.
+     - minor
+     - The record of run r29 and the README's Open list were written, and
+       the lead-in corrected.
+     - the documents

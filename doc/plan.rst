@@ -172,29 +172,43 @@ dequeue ports for 15 cycles of the measured window, in seven episodes, three
 of them behind a refill read.
 
 Each bank arbitrates its slot and descriptor memories in a fixed order:
-reads from the head side, writes from the tail side, reads from the tail
-side, and the allocator. A request is granted only when every memory it
+due prefetches from the head side, writes from the tail side that are
+marked to go first, the other reads from the head side, the other writes
+from the tail side, reads from the tail side, and the allocator. The
+write-back queue marks its write to go first while two or more rows wait
+(section Pipelines and latency). A request is granted only when every memory it
 needs is free after the higher requests, so a head read, which needs both,
 is granted atomically, and a blocked request never holds back a lower one
 that needs only the other memory. During initialisation the allocator comes
 first and nothing else runs. Each queue-state memory serves the head side
 ahead of the tail side's two channels, on its read and its write port alike.
 
-Head reads come first because a prefetch that waits for its bank can stall a
-dequeue port, while a tail write that waits delays a close or a flush. The
-first head channel wins over the second. A channel is chosen by the parity
-of the entry, not by whether the entry is being dequeued, so no fixed order
-of the channels could favour that entry. The second channel loses at most
-two cycles to the first, because a channel presents no read in the cycle
-after a grant unless a due prefetch follows a granted read, which it does at
-most once before the next gap. A tail write that loses to head reads cannot
-hold back a close that the head side waits for. An entry whose awaited block
-was found open issues no read for it unless the close comes without its
-row, and every other
-head read serves a block being entered or a head-cache fill. No block closes
-while the write-back queue waits behind that write, so those reads run out,
-apart from the fills, which come one at a time and leave the bank idle in
-most cycles.
+Due prefetches come first because a queue drained at two cells per cycle
+leaves the prefetch loop no spare cycle, so a prefetch that waits for its
+bank stalls both dequeue ports (design review, DR-13). A marked tail write
+comes next because a write that waits during a burst of closes leaves a
+close without room, and at two enqueues per cycle the rows held behind it
+never drain. A tail write that is not marked delays only a close or a
+flush. Other head reads mostly serve blocks well ahead of their use, or
+fills, but when two entries on one channel cross a block end in one cycle,
+neither read goes as a due prefetch, and a marked write can delay the
+lower entry's read by a cycle and stall a queue drained at two cells per
+cycle.
+The first head channel wins over the second. A channel is chosen by the
+parity of the entry, not by whether the entry is being dequeued, so no
+fixed order of the channels could favour that entry. The second channel
+loses at most two cycles to the first, because a channel presents no read
+in the cycle after a grant unless a due prefetch follows a granted read,
+which it does at most once before the next gap. A tail write that loses to
+head reads cannot hold back a close that the head side waits for. An entry
+whose awaited block was found open issues no read for it unless the close
+comes without its row, and every other head read serves a block being
+entered or a head-cache fill. No block closes while the write-back queue
+waits behind that write, so those reads run out, apart from the fills,
+which come one at a time and leave the bank idle in most cycles. A head
+read that is not a due prefetch loses its bank to a marked write only while
+two rows wait, and the queue then writes one row a cycle until it holds
+fewer, so no head read starves.
 
 Visibility between the caches
 -----------------------------
@@ -250,7 +264,8 @@ is answered within a time that does not depend on ingress:
   the queue's block or takes its first block.
 - While an answer waits for a close of its queue that is still in the
   write-back queue, the queue's next close is held, so the wait ends once
-  the at most four rows ahead of it are written.
+  the at most ROW_ENTRIES - 1 rows ahead of it are written (five for
+  HEAD_ENTRIES = 8).
 - An early close or NO_CELL answer waits for the enqueues of its entry, which
   end within a block's eight cells. An early close that the lanes keep from
   the offered blocks or from the write-back insert goes ahead of their closes
@@ -595,16 +610,42 @@ ready for the tail word's spare bits. The row itself stores only slots 2 to
 6, because slots 0 and 1 are always among those two or already in the bank,
 and slot 7 goes from its lane straight into the closing row.
 
-The write-back queue holds four rows in order and takes up to two rows per
+The write-back queue holds its rows in order and takes up to two rows per
 cycle. The first comes from port 0's close, an early close or a flush, and
 the second from port 1's close, so a row in which both enqueues close a
 block applies in one cycle. The second row is selected by the registered
-one-hot entry of the head row, which keeps it off the lookup's paths. For a
-block whose older slots were flushed before, the queue reads them back from
-the bank and merges them. It then writes one row per cycle and announces a
-close in the cycle its write is granted, so the stream still carries at most
-one close per cycle. The row being written goes to the head side beside
-the close. A read waits behind any older write to the same block.
+one-hot entry of the head row, which keeps it off the lookup's paths. The
+queue writes one row per cycle and announces a close in the cycle its write
+is granted, so the stream still carries at most one close per cycle. The
+row being written goes to the head side beside the close.
+
+The served queues' blocks can fill in step, when their backlogs are equal
+and ingress serves them in turn. Their closes then come in a burst, two a
+cycle over S / 2 cycles for S served queues, while the queue writes one.
+The second close of a row needs two free rows, so the queue holds
+ceil(S / 2) + 2 rows, rounded up to an even number: six rows for the eight
+served queues of HEAD_ENTRIES = 8, and eight for nine to 12 served queues,
+the most that the Jobfish-QM interface allows (``ROW_ENTRIES`` in ``qm``).
+An odd S takes the extra row because a burst that opens with one close
+leaves one row waiting in its second cycle, when the write goes after the
+head reads. A close that found no room would hold the apply stage for a cycle,
+and at two enqueues per cycle the pending rows would never drain again.
+The burst has no row to spare, so while two or more rows wait the queue's
+write goes ahead of every head read but a due prefetch (section Units).
+A due prefetch in the bank of the burst's first row, in the burst's second
+or third cycle, still holds that write for a cycle, and port 1's close of
+the burst's last pair then finds no room. Crossing reads of queues in step
+are seldom due prefetches, because a due prefetch goes only while alone on
+its channel.
+
+A row holds the 14 bits of each slot's contents, and the slot parity is
+made at the write. Rows alternate between two insert buses by the parity of
+their index, so each row has one write source. For a block whose older
+slots were flushed before, the queue reads them back from the bank into one
+merge register, which serves the oldest such row, and puts them into the
+write with the parity that they had in the bank. A read waits behind any
+older write to the same block, and the next read-back waits until the
+merged row is written.
 
 With matched ingress on eight queues the workload run on the sign-off bench
 measures 2.000 enqueues and 2.000 dequeues per cycle, the rate required in
@@ -802,7 +843,10 @@ random streams differed, and are kept in the run records.
 Errors
 ------
 
-Slot parity is formed in the enqueue pipeline and checked at the slot read.
+Slot parity is formed in the enqueue pipeline for the notices, and again by
+the write-back queue for the rows that it writes, except for slots read back
+from the bank, which keep the parity that they had there. It is checked at
+the slot read.
 Descriptor codes are formed when a descriptor is written and checked
 wherever one is read, in the head cache and in the allocator. Error
 injection flips row bit 8 (slot 0 length[0]) in the next slot-row write,

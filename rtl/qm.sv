@@ -283,8 +283,17 @@ module qm
     .error_desc_uncorrectable(error_desc_uncorrectable[0])
   );
 
+  // the write-back absorbs the closes of every served queue's block in one burst, two a cycle while it
+  // writes one, so it holds two rows more than half the served queues, rounded up. a burst that opens
+  // with one close gives its second cycle's write no mark, so an odd count needs the extra row. the
+  // interface serves at most 12
+  localparam int SERVED_QUEUES = HEAD_ENTRIES < 12 ? HEAD_ENTRIES : 12;
+  localparam int ROW_BURST = (SERVED_QUEUES + 1) / 2 + 2;
+  localparam int ROW_ENTRIES = ROW_BURST + ROW_BURST % 2;
+
   qm_tail_side #(
-    .TAIL_ENTRIES(TAIL_ENTRIES)
+    .TAIL_ENTRIES(TAIL_ENTRIES),
+    .ROW_ENTRIES(ROW_ENTRIES)
   ) u_tail_side (
     .clk(core_clk),
     .reset(reset),

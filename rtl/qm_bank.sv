@@ -61,19 +61,39 @@ module qm_bank
       desc_taken = 1'b1;
     end
 
-    // head reads first, since a late prefetch holds both dequeue ports
+    // due prefetches first, since a late prefetch holds both dequeue ports. a tail write that asks to go first
+    // comes next, ahead of the other head reads, since a write that loses its bank in a burst of closes holds
+    // an enqueue
     for (int c = 0; c < 2; c++) begin
-      head_read_grant[c] = head_hit[c] && !slot_taken && !desc_taken;
+      head_read_grant[c] = head_hit[c] && head_read[c].urgent && !slot_taken && !desc_taken;
       slot_taken = slot_taken || head_read_grant[c];
       desc_taken = desc_taken || head_read_grant[c];
     end
 
     for (int c = 0; c < 2; c++) begin
-      tail_write_grant[c] = write_hit[c]
+      tail_write_grant[c] = write_hit[c] && tail_write[c].first
                           && !(tail_write[c].write_row && slot_taken)
                           && !(tail_write[c].write_desc && desc_taken);
       slot_taken = slot_taken || (tail_write_grant[c] && tail_write[c].write_row);
       desc_taken = desc_taken || (tail_write_grant[c] && tail_write[c].write_desc);
+    end
+
+    for (int c = 0; c < 2; c++) begin
+      if (!head_read[c].urgent) begin
+        head_read_grant[c] = head_hit[c] && !slot_taken && !desc_taken;
+        slot_taken = slot_taken || head_read_grant[c];
+        desc_taken = desc_taken || head_read_grant[c];
+      end
+    end
+
+    for (int c = 0; c < 2; c++) begin
+      if (!tail_write[c].first) begin
+        tail_write_grant[c] = write_hit[c]
+                            && !(tail_write[c].write_row && slot_taken)
+                            && !(tail_write[c].write_desc && desc_taken);
+        slot_taken = slot_taken || (tail_write_grant[c] && tail_write[c].write_row);
+        desc_taken = desc_taken || (tail_write_grant[c] && tail_write[c].write_desc);
+      end
     end
 
     for (int c = 0; c < 2; c++) begin

@@ -548,6 +548,7 @@ module qm_head_cache
   always_comb begin
     for (int c = 0; c < 2; c++) begin
       head_read[c].valid = issue_valid[c];
+      head_read[c].urgent = issue_urgent[c];
       head_read[c].block = issue_block[c];
       decoded[c] = desc_decode(return_desc[c]);
       desc_corrected[c] = return_valid[c] && decoded[c].corrected;

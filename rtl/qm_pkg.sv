@@ -105,6 +105,7 @@ package qm_pkg;
   // bank channels
   typedef struct packed {
     logic valid;
+    logic first;
     block_t block;
     logic write_row;
     row_t row;
@@ -114,6 +115,7 @@ package qm_pkg;
 
   typedef struct packed {
     logic valid;
+    logic urgent;
     block_t block;
   } bank_read_t;
 

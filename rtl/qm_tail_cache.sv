@@ -5,7 +5,7 @@ module qm_tail_cache
   parameter int PENDING_ROWS = 6,
   parameter int CLOSE_BLOCKS = QUEUES,
   parameter int WORD_ENTRIES = 6,
-  parameter int ROW_ENTRIES = 4
+  parameter int ROW_ENTRIES = 6
 ) (
   input  logic clk,
   input  logic reset,

@@ -1,7 +1,8 @@
 module qm_tail_side
   import qm_pkg::*;
 #(
-  parameter int TAIL_ENTRIES = 16
+  parameter int TAIL_ENTRIES = 16,
+  parameter int ROW_ENTRIES = 6
 ) (
   input  logic clk,
   input  logic reset,
@@ -101,7 +102,8 @@ module qm_tail_side
   qm_tail_cache #(
     .TAIL_ENTRIES(TAIL_ENTRIES),
     .PENDING_ROWS(PENDING_ROWS),
-    .CLOSE_BLOCKS(CLOSE_BLOCKS)
+    .CLOSE_BLOCKS(CLOSE_BLOCKS),
+    .ROW_ENTRIES(ROW_ENTRIES)
   ) u_tail_cache (
     .clk,
     .reset,
