@@ -87,4 +87,5 @@ reason = "synthesis simplifies the release queues and the ready-block stacks wit
 [[extra_bench]]
 top = "qm_port_cases_tb"
 files = ["tests/qm_port_cases_tb.sv"]
-plusargs = ["+case=tail_victim", "+case=head_miss_stream", "+case=deq_cells_status3", "+case=head_miss_pair", "+case=entry_drain"]
+plusargs = ["+case=tail_victim", "+case=head_miss_stream", "+case=deq_cells_status3", "+case=head_miss_pair", "+case=entry_drain",
+            "+case=matched_in_step"]

@@ -12,12 +12,7 @@ BUILD = ROOT / "build" / "tests" / "port_cases"
 BENCH = ROOT / "tests" / "qm_port_cases_tb.sv"
 CASES = ("tail_victim", "head_miss_stream", "deq_cells_status3", "head_miss_pair", "entry_drain", "matched_in_step")
 # head_miss_pair and entry_drain have no defect patch, so the restored-defect test leaves them out
-DEFECT_CASES = ("tail_victim", "head_miss_stream", "deq_cells_status3")
-# Cases that the design still fails are run and must fail, so that a mend shows up here. Each stands in the
-# README's Open list.
-MISSES = {
-    "matched_in_step": "listed miss: matched ingress from a start in step loses enqueue cycles at the write-back",
-}
+DEFECT_CASES = ("tail_victim", "head_miss_stream", "deq_cells_status3", "matched_in_step")
 
 
 def design_sources(root):
@@ -90,9 +85,7 @@ def simulator():
     return build(ROOT, "rtl")
 
 
-@pytest.mark.parametrize("case", [pytest.param(case, marks=pytest.mark.xfail(strict=True, raises=AssertionError,
-                                                                             reason=MISSES[case]))
-                                  if case in MISSES else case for case in CASES])
+@pytest.mark.parametrize("case", CASES)
 def test_case_passes(simulator, case):
     code, lines = run(simulator, case)
     assert code == 0, "\n".join(lines[-30:])
