@@ -418,7 +418,7 @@ def report(arguments):
     text = "\n".join(lines) + "\n"
     (arguments.folder / "summary.txt").write_text(text)
     print(text, end="")
-    return 0
+    return 0 if all(passed for name, passed, figure in verdicts) else 1
 
 
 def main():

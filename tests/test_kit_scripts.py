@@ -2,6 +2,7 @@ import gzip
 import itertools
 import os
 import re
+import shutil
 import subprocess
 import sys
 import tempfile
@@ -181,6 +182,24 @@ class KitUpdateRules(unittest.TestCase):
             self.assertEqual(result.returncode, 2, result.stdout + result.stderr)
             self.assertIn("no capacitance table found for M5", result.stderr)
             self.assertFalse((Path(folder) / "rcx_patterns.rules").exists())
+
+    def test_report_passes_on_positive_slack(self):
+        with tempfile.TemporaryDirectory() as folder:
+            build = Path(folder) / "kit_update"
+            shutil.copytree(CASES / "kit_report_good", build)
+            result = run("kit_update.py", "report", build)
+        self.assertEqual(result.returncode, 0, result.stdout + result.stderr)
+        self.assertIn("PASS  setup at SS, updated kit   4.1 ps", result.stdout)
+
+    def test_report_fails_on_negative_setup(self):
+        with tempfile.TemporaryDirectory() as folder:
+            build = Path(folder) / "kit_update"
+            shutil.copytree(CASES / "kit_report_good", build)
+            timing = build / "updated_SS" / "timing.txt"
+            timing.write_text(timing.read_text().replace("worst slack max 4.1", "worst slack max -3.7"))
+            result = run("kit_update.py", "report", build)
+        self.assertEqual(result.returncode, 1, result.stdout + result.stderr)
+        self.assertIn("FAIL  setup at SS, updated kit   -3.7 ps", result.stdout)
 
     def test_report_without_runs_fails(self):
         with tempfile.TemporaryDirectory() as folder:
