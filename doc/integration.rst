@@ -94,7 +94,10 @@ ports, which the Jobfish-QM interface describes as the design now behaves:
 a row of two new queues no longer stops the enqueue ports, a head-cache miss
 is answered in a bounded time under any ingress, a hit on the other port
 beside a miss keeps its six edges, and DEQ_CELLS0 and DEQ_CELLS1 no longer
-count status 3.
+count status 3. Release 1.5 keeps release 1.4's outline, pins, pin order,
+memories, LEF, clock and port budgets, and replaces it in a chip without
+change. Its tail side takes two enqueues per cycle also when the blocks of
+the served queues fill in step, as after equal backlogs.
 
 The register port's crossings work at any ratio of the two clocks, provided
 that ``reg_clk`` runs at power-up as section Resets below requires. Its
@@ -188,14 +191,15 @@ Latency and rate at the ports
      - 3 edges, later for a hit that fills the last slot of its block, and an
        enqueue taken at the same edge, while the write-back is busy or a
        request of the head cache is served ahead of it
-   * - enqueues and dequeues per cycle, ingress to the served queues
+   * - enqueues and dequeues per cycle, ingress to the served queues, also
+       when their blocks fill in step
      - 2.000 enqueues, 2.000 dequeues (2.0 required)
    * - rate with ingress spread over all 256 queues, 2,000 cycles
-     - 1.445 enqueues, 0.665 dequeues
+     - 1.031 enqueues, 0.551 dequeues (1.446 and 0.684 in release 1.4)
    * - rate with every enqueue missing into one queue-state memory
      - 0.79 enqueues
    * - dequeue rate over eight shallow queues
-     - 1.93 dequeues
+     - 2.000 dequeues
 
 Ingress that spreads over more queues than the tail cache holds misses in
 the tail cache and reads the queue state, so its rate is lower than the

@@ -651,16 +651,20 @@ With matched ingress on eight queues the workload run on the sign-off bench
 measures 2.000 enqueues and 2.000 dequeues per cycle, the rate required in
 the Jobfish-QM interface, section Throughput.
 
-With ingress spread at random over all 256 queues the run measures 1.445
-enqueues and 0.665 dequeues per cycle over a 2,000-cycle window that ends
-before the buffer fills. Enqueues there lose rate to the tail-word reads
-that rows wait for after misses, and every move of the scheduler's window
-is a head-cache miss of about 12 cycles, most of it spent waiting for the
-COUNT answer. With every enqueue missing into queues of one state memory the
-rate is 0.79 per cycle. The shallow run, in which the scheduler serves eight
-queues of a few cells each and ingress refills every queue it takes from,
-measures 1.930 dequeues per cycle. Every cycle in which it takes fewer than
-two lies in a gap of the scheduler, which has no visible cell to ask for.
+With ingress spread at random over all 256 queues the run measures 1.031
+enqueues and 0.551 dequeues per cycle over a 2,000-cycle window that ends
+before the buffer fills (run r29, against 1.446 and 0.684 in release 1.4).
+Enqueues there lose rate to the tail-word reads that rows wait for after
+misses, and from release 1.5 also to the write-back queue's single merge
+register, because most rows of that workload are flushed blocks that need a
+read-back, and each then waits for the merged row before it is written.
+Every move of the scheduler's window is a head-cache miss of about 12
+cycles, most of it spent waiting for the COUNT answer. With every enqueue
+missing into queues of one state memory the rate is 0.79 per cycle. The
+shallow run, in which the scheduler serves eight queues of a few cells each
+and ingress refills every queue it takes from, measures 2.000 dequeues per
+cycle (1.930 in release 1.4, whose short cycles all lay in gaps of the
+scheduler).
 
 Dequeue waits
 ~~~~~~~~~~~~~
@@ -687,134 +691,11 @@ head side, outside the sign-off bench, and sorts every cycle of the measured
 window in which fewer than two dequeues are taken by its cause: a bank's
 release hold, a wait for an open block's close, a wait for a row being
 read, a head-cache miss, the order between the ports, or a scheduler with
-nothing to ask. At every seed from 1 to 16 the workload's 10,000-cycle
-window has no such cycle, with enqueues and dequeues at 2.000 per cycle. The
-shallow run's stimulus does not depend on the seed, and its 4,000-cycle
-window has 261 such cycles at every seed, all of them scheduler gaps.
-
-.. list-table:: Workload and shallow runs, sign-off bench's simulator, measured windows
-   :header-rows: 1
-   :widths: 10 12 12 12 14 14 26
-
-   * - Seed
-     - Enqueues
-     - Dequeues
-     - Shallow
-     - Release hold
-     - Open block
-     - Other causes
-   * - 1
-     - 2.000
-     - 2.000
-     - 1.930
-     - 0
-     - 0
-     - none in the workload, 261 scheduler gaps in the shallow run
-   * - 2
-     - 2.000
-     - 2.000
-     - 1.930
-     - 0
-     - 0
-     - none in the workload, 261 scheduler gaps in the shallow run
-   * - 3
-     - 2.000
-     - 2.000
-     - 1.930
-     - 0
-     - 0
-     - none in the workload, 261 scheduler gaps in the shallow run
-   * - 4
-     - 2.000
-     - 2.000
-     - 1.930
-     - 0
-     - 0
-     - none in the workload, 261 scheduler gaps in the shallow run
-   * - 5
-     - 2.000
-     - 2.000
-     - 1.930
-     - 0
-     - 0
-     - none in the workload, 261 scheduler gaps in the shallow run
-   * - 6
-     - 2.000
-     - 2.000
-     - 1.930
-     - 0
-     - 0
-     - none in the workload, 261 scheduler gaps in the shallow run
-   * - 7
-     - 2.000
-     - 2.000
-     - 1.930
-     - 0
-     - 0
-     - none in the workload, 261 scheduler gaps in the shallow run
-   * - 8
-     - 2.000
-     - 2.000
-     - 1.930
-     - 0
-     - 0
-     - none in the workload, 261 scheduler gaps in the shallow run
-   * - 9
-     - 2.000
-     - 2.000
-     - 1.930
-     - 0
-     - 0
-     - none in the workload, 261 scheduler gaps in the shallow run
-   * - 10
-     - 2.000
-     - 2.000
-     - 1.930
-     - 0
-     - 0
-     - none in the workload, 261 scheduler gaps in the shallow run
-   * - 11
-     - 2.000
-     - 2.000
-     - 1.930
-     - 0
-     - 0
-     - none in the workload, 261 scheduler gaps in the shallow run
-   * - 12
-     - 2.000
-     - 2.000
-     - 1.930
-     - 0
-     - 0
-     - none in the workload, 261 scheduler gaps in the shallow run
-   * - 13
-     - 2.000
-     - 2.000
-     - 1.930
-     - 0
-     - 0
-     - none in the workload, 261 scheduler gaps in the shallow run
-   * - 14
-     - 2.000
-     - 2.000
-     - 1.930
-     - 0
-     - 0
-     - none in the workload, 261 scheduler gaps in the shallow run
-   * - 15
-     - 2.000
-     - 2.000
-     - 1.930
-     - 0
-     - 0
-     - none in the workload, 261 scheduler gaps in the shallow run
-   * - 16
-     - 2.000
-     - 2.000
-     - 1.930
-     - 0
-     - 0
-     - none in the workload, 261 scheduler gaps in the shallow run
+nothing to ask. On release 1.5 (run r29), at every seed from 1 to 16, the
+workload's 10,000-cycle window and the shallow run's 4,000-cycle window
+have no such cycle, with enqueues and dequeues at 2.000 per cycle. In
+release 1.4 the shallow run's window had 261 such cycles at every seed, all
+of them scheduler gaps.
 
 .. list-table:: Workload dequeue rate, per cycle
    :header-rows: 1
@@ -1741,14 +1622,19 @@ updated kit, because its chain runs through three clusters at up to about
 size does not meet 1.000 ns from the spares as placed.
 
 The number of clusters follows the placement. On release 1.4's placement
-the stage places 34 clusters, 1,564 cells and 175 um2 (run r27), about 1.7%
-of the routed standard-cell instances against the 1% wanted, and no cell
-lies farther than 44 um from a cluster. Within 55 um of the response
-register lie four clusters: 16 SDFHx1, 16 AOI22, 36 AOI21 and OAI21, 40
-NAND2 and NOR2, 32 inverters and 12 buffers, which covers the gate counts
-of the minimum register above. The start keeps the basis that it has had since release 1.0,
+the stage placed 34 clusters, 1,564 cells and 175 um2 (run r27), and on
+release 1.5's it places 32 clusters, 1,472 cells and 164.7 um2 (run r29),
+about 1.6% of the routed standard-cell instances against the 1% wanted.
+No cell lies farther than 45 um from a cluster. Within 55 um of the
+response register, release 1.4 had 16 SDFHx1, 16 AOI22, 36 AOI21 and
+OAI21, 40 NAND2 and NOR2, 32 inverters and 12 buffers, which covered the
+gate counts of the minimum register above. Release 1.5 has
+12 SDFHx1, 12 AOI22, 27 AOI21 and OAI21, 30 NAND2 and NOR2, 24
+inverters and 9 buffers, which falls short of its NAND2, NOR2 and
+inverters. The start keeps the basis that it has had since release 1.0,
 the synthesized cells before the scan swap and the memories over the L,
-with the spares counted at their placed area. It is 51.8% against 52%.
+with the spares counted at their placed area. It is 51.97% against 52% in
+release 1.5 (51.8% in release 1.4).
 
 Every input of a spare gate and the D, SI and SE inputs of a spare flop are
 tied low by the four tie cells of the cluster, at most 23 pins and about

@@ -119,14 +119,6 @@ those of four.
 Result
 ------
 
-No depth of the write-back that holds closes in step fits the starting
-utilisation, so the mend has to raise the rate at which the queue drains.
-The crossbar and the banks already arbitrate a second tail write channel,
-so two rows can be written in one cycle to different banks. The close
-announcements then come two a cycle, and the head entries must take a
-close on the second lane wherever they now take one on the first (the
-capture of the newest block and the release of a block left at a
-hand-over). This changes the stream's rule of at most one close per cycle,
-which the plan states and the pipeline model holds, so the models and a
-review come before the RTL. The case stays in the project's tests as a
-listed miss, run and required to fail until then.
+No depth of the write-back queue as written holds closes in step within
+the starting utilisation. The leaner forms above show where a row's cost
+lies, and run r29 continues from them.

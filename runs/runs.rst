@@ -307,6 +307,16 @@ passes through a memory is an estimate.
      - not run
      - not run
      - start 51.8%, copies 52.2% to 53.0%
+   * - r29
+     - layout of commit 4a38045, sign-off of commit e189d8e, clean clone
+     - whole sign-off, recorded, SIGNOFF PASS; kit-update check -3.7 ps
+     - 75,973
+     - 0 (+13.1 on core_clk)
+     - 0
+     - +9.4 (FF, both modes)
+     - 0
+     - 0, router 0
+     - start 51.97% with spares
 
 Each run that decided something has a record of its own: First placements
 (r01 and r02), Rewritten tail side (r03), Eight head-cache entries (r04), Tail
@@ -322,7 +332,8 @@ Release 1.2 sign-off of the level (r21), Release 1.3 measurement at
 1.000 ns (r22), Release 1.3 sign-off of the level (r23), Release 1.3
 sign-off repeated (r24), Release 1.4 base with spare cells (r25), Trial
 sign-off of the base with spare cells (r26), Release 1.4 sign-off of the
-level (r27) and Write-back depth for closes in step (r28). From r19 on, the utilisation column
+level (r27), Write-back depth for closes in step (r28) and Release 1.5
+write-back queue and sign-off (r29). From r19 on, the utilisation column
 gives the starting figure, the synthesized cells and the memories over the
 L, which the floorplan check holds to 52%. Run r11 repeated the two
 checks that r10 failed on its configuration, after the retimed registers and
@@ -336,4 +347,5 @@ e03 is release 1.1's, on r18's layout (Release 1.1 sign-off of the ECO),
 e04 is release 1.2's, on r21's layout (Release 1.2 sign-off of the ECO), and
 e05 is release 1.3's, on r23's layout (Release 1.3 sign-off of the ECO),
 which r24 repeated with the same figures, and e06 is release 1.4's, on
-r27's layout (Release 1.4 sign-off of the ECO).
+r27's layout (Release 1.4 sign-off of the ECO), and e07 is release 1.5's,
+on r29's layout (Release 1.5 sign-off of the ECO).
